@@ -7,6 +7,7 @@ ir_drop_pct = 2
 
 [routing]
 top_layer = "M7"
+top_supply_layer = "M9"
 
 [power.macro_mw]
 fakeregfile_128x64 = 3.0
@@ -75,6 +76,31 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# PORT BUDGETS IN SCAN SHIFT
+[[timing.port]]
+name = "dci_*"
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "map_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 0.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
@@ -88,3 +114,9 @@ max = 3850
 [[goal]]
 figure = "bench_dci_interval_cycles"
 max = 96
+
+# OUTLINE
+# 1.6:1 at 48% starting utilization of the one-lane netlist frozen for layout
+[[goal]]
+figure = "die_area_um2"
+max = 23150

@@ -32,26 +32,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
-# PORT BUDGETS IN SHIFT MODE
-# The functional ports keep their outside delays while the test clocks run, so shift mode times them as func does.
-[[timing.port]]
-name = "dci_*"
-modes = ["shift"]
-input_ns = [0.0, 0.360]
-output_ns = [0.0, 0.360]
-
-[[timing.port]]
-name = "map_*"
-modes = ["shift"]
-input_ns = [0.0, 1.0]
-output_ns = [0.0, 0.9]
-
-[[timing.port]]
-name = "apb_*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
 # SCAN PORTS
 # The tester drives and samples the chains with 3 ns of outside delay on the 10 ns shift clock.
 [[timing.port]]
