@@ -307,6 +307,192 @@ Power grid
 The static drop limit is 2% of the supply on each rail.
 The macros add 8 x 3 mW for the banks and 2 x 2 mW for the tables, 28 mW in all, on top of the cells.
 
+Floorplan
+---------
+
+The floorplan follows the data flow.
+Descriptors and APB come in on the west edge, the lane runs west to east across the north half, and the eight banks stand against the east edge, where the mapper reads them.
+The scripts find macros, pins and track grids by query.
+
+Outline
+~~~~~~~
+
+The outline was sized once, from the netlist frozen for layout, and is now fixed in the flow settings.
+Flops are counted at the size of their scan twin, because the swap to scan flops follows the floorplan.
+
+* Cells 7,863.6 um2 and macros 2,608.3 um2 give 10,471.9 um2, so 48% utilization needs a core of 21,816.5 um2.
+* The die is 1.6 times as wide as it is high, and the core lies 2.16 um inside it on every side. With the die height h this gives (1.6 h - 4.32)(h - 4.32) = 21,816.5, so h = 120.28 um.
+* The core height of 115.96 um is rounded to 429 rows of 0.270 um (115.830 um). The core width is then 21,816.5 / 115.830 = 188.35 um, rounded to 3,488 sites of 0.054 um (188.352 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 192.672
+     - 120.150
+     - 23,149.5
+   * - Core, from (2.160, 2.160)
+     - 188.352
+     - 115.830
+     - 21,816.8
+
+The die is 1.604:1 and the utilization at the floorplan is 48.0%.
+The margin of 2.16 um is eight rows and 40 sites, so the core starts on both grids.
+
+Macros
+~~~~~~
+
+The table (fakeram7_128x64, 16.72 x 21.60 um) serves the lane's scan stage, which sits in the west third of the lane.
+The table is placed against the north core edge with its east side at one third of the core width (x = 64.944 um).
+It is mirrored (MY), so that its pins, which the macro has on its west edge in M4, face east towards lane_scan.
+
+The banks (fakeregfile_128x64, 8.36 x 33.60 um) are written from grid_writer on clk and read from grid_read on rd_clk.
+The read port has the tighter budget and its pins are on the east edge, so the banks are placed at the east edge in two rows of four, one row on each side of the core's horizontal centre line.
+The row channel between them faces the read port pins, and the read pipeline is placed there.
+Columns pair up around a pin channel: the first column from the west is MY (pins east) and the second R0 (pins west), and the third and fourth repeat that.
+The two inner columns stand back to back, and the east column touches the core edge.
+
+.. list-table:: Macro placement of run C
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left (um)
+   * - table
+     - MY
+     - (48.224, 96.336)
+   * - banks 0 and 4
+     - MY
+     - (118.516, 69.744) and (118.516, 16.848)
+   * - banks 1 and 5
+     - R0
+     - (146.154, 69.744) and (146.154, 16.848)
+   * - banks 2 and 6
+     - MY
+     - (154.514, 69.744) and (154.514, 16.848)
+   * - banks 3 and 7
+     - R0
+     - (182.152, 69.744) and (182.152, 16.848)
+
+Halos and channels
+~~~~~~~~~~~~~~~~~~
+
+Every macro has a halo of 1.08 um (four rows) on each side, and rows and taps keep the same distance.
+A pin channel serves the two facing banks of a row, and its width is the larger of what its cells and its wires need:
+
+* Cells: each bank has 144 signal inputs and 64 outputs. We allow five hold buffers on every input and one capture flop on every read data bit, for both banks, at the placement density of 0.62 over the bank height. That needs 7.28 um.
+* Wires: every signal pin of both banks (2 x 208) gets a vertical track on M3 or M5 (pitches 0.036 and 0.048 um, 48.6 tracks per um), and half of the tracks stay free for through traffic. That needs 17.12 um.
+* The wires decide, so the channel is 17.12 um plus two halos, 19.28 um, rounded up to 357 sites (19.278 um).
+
+The row channel is the same width, rounded to rows (19.296 um).
+The floorplan script computes the channel from the bank's pins and prints it with its parts.
+
+Pins
+~~~~
+
+Pin groups, their edges and their order are set in the pin order file of the flow, and the pin placer keeps each group within its span and in the listed order.
+West and east pins use the horizontal layers M4 and M6, south pins M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Span (fraction of the edge)
+     - Span (um)
+     - Pins
+   * - west
+     - 0.52 to 0.90
+     - y 62.48 to 108.14
+     - clk, rst_n, dci_valid, dci_last, dci_data[63:0], dci_ready
+   * - west
+     - 0.10 to 0.46
+     - y 12.02 to 55.27
+     - pclk, presetn, ``apb_*`` (81 pins)
+   * - east
+     - 0.38 to 0.62
+     - y 45.66 to 74.49
+     - rd_clk, rd_rst_n, map_rd_en, map_rd_addr[9:0], map_rd_data[63:0], map_slot_ready[1:0]
+   * - south
+     - 0.06 to 0.94
+     - x 11.56 to 181.11
+     - scan_en, scan_mode, then scan_in[k] and scan_out[k] for k = 0 to 23
+
+The descriptor group sits above the horizontal centre line, next to the lane's input, and the APB group below it.
+The east span straddles the row channel between the banks.
+The scan pins take the south edge, which the functional interfaces leave free.
+
+M7 reservation
+~~~~~~~~~~~~~~
+
+The processor keeps a third of the M7 tracks for its own routing across the block.
+M7 runs vertically with a pitch of 0.064 um (3,011 tracks across the die).
+Of every 12 tracks we reserve the first four, so the pattern repeats every 0.768 um and reserves exactly one third.
+Each reservation is an obstruction over four tracks, 0.224 um wide, from the die's south edge to its north edge, and 251 of them reserve 1,004 tracks.
+An obstruction covers the wires of its tracks up to their edges, so the neighbouring free tracks still meet the spacing rule.
+The router sees the stripes as obstructions, and the final DEF is written from the final database so that it keeps them.
+
+Power grid
+~~~~~~~~~~
+
+The grid is a mesh from the M1 and M2 rails up to M8 and M9, and its pins are the M8 and M9 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - one row
+     - cell rails
+   * - M5
+     - vertical
+     - 0.12
+     - 6.144
+     - straps in the gaps between the M7 stripes, VDD and VSS 3.072 um apart
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - straps
+   * - M8, M9
+     - horizontal, vertical
+     - 1.6
+     - 10.8
+     - mesh and pins, VDD and VSS 5.4 um apart
+
+The M5 straps carry the via stacks up to M8, so each one is centred in a gap between two M7 stripes, eight reservation periods apart.
+The M5 to M8 stacks have at most four rows of cuts, because taller stacks left M6 landings that broke M6.W.2 (run A).
+The macros have their own grid of M5 straps every 1.536 um across their M4 supply rails, joined to M4 and to the core M6 straps above them.
+The banks draw most of the current at the east edge, so their M5 straps also stack straight up to the M8 mesh.
+The table reaches the mesh through the core M6 straps only, and its path to the mesh is being improved.
+
+The static drop limit is 2% of the supply on each rail, for the processor as a whole.
+Drops add across levels, so the block's drop from its own M9 pins uses part of that budget and the rest is left for the processor's grid.
+The drop figures of the block are those of the closing run.
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock port drives its own tree (clk, rd_clk and pclk).
+The trees use LVT buffers only (BUFx4, BUFx6f, BUFx8 and BUFx12f, with a BUFx16f at the root), as the flops do.
+Clock wires are routed on M5 to M7 and estimated with M5 and M6 values while the tree is built.
+
+* The skew bound of 30 ps is 3.3% of the clk period, within the 5% that sign-off allows at the port registers.
+* The slew aim of 55 ps at the slow corner keeps the clock pins under the 60 ps limit at the typical corner.
+* The SRAM clock pins are taken off their nets while the tree is built, so that the tree is balanced for the registers. Each pin then gets its own BUFx4 beside it, fed from the net that drives the nearest register leaf buffer. The pin sees the latency of a leaf without loading a leaf with its 25 fF.
+* After the tree the constraints are read again, so that the port budgets count from the mean clock arrival at the registers, and timing is repaired at both corners.
+
+Run C built trees for 11,494 clk sinks, 219 rd_clk sinks and 171 pclk sinks, with 17 SRAM clock pins on their own buffers.
+
 Verification
 ------------
 
