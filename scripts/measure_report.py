@@ -126,7 +126,8 @@ def main():
 
     # CLOCKS AT THE PORT REGISTERS
     lines += [
-        "Clock insertion delay at the port registers (ps), midway between early and late arrival;",
+        "Clock insertion delay at the port registers (ps), midway between early and late arrival,",
+        "from the clock edge at the SDC's driving cell of the clock port, as the port budgets count it;",
         "early and late are the extremes with the derates of the SDC",
         "",
         f"{'clock':<8}{'corner':<9}{'registers':>10}{'min':>9}{'mean':>9}{'max':>9}{'skew':>8}"
