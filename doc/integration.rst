@@ -31,13 +31,13 @@ The block is a rectangle with its origin at the lower left corner.
    * - Utilization (run C measured)
      - 53.0% without physical-only cells, 97.1% with taps and fillers (macros counted in both)
    * - Signal layers
-     - M1 to M7, with a third of the M7 tracks left to the processor
+     - M2 to M7 for wires (M1 inside the cells), with a third of the M7 tracks left to the processor
    * - Supply layers
      - M8 and M9, pins on both
 
 The views are written for orientation R0.
 MX keeps every pin on its edge and the M7 stripes and M9 straps at the same x, and mirrors the pin spans from north to south.
-MY and R180 would put the descriptor and APB pins on the east edge, which the processor's floorplan does not expect.
+MY and R180 would put the descriptor and APB pins on the east edge, where the requirements put them on the west.
 
 The instance must be placed so that the block's M7 tracks lie on the processor's M7 track grid (pitch 0.064 um, the block's first track at x = 0.016 um).
 
@@ -129,7 +129,7 @@ Clocks
 ------
 
 Each clock port drives its own tree, and the clocks are asynchronous to each other.
-The SRAM clock pins hang on buffers of their own at the level of the register leaves, so their latency follows the registers'.
+The SRAM clock pins hang on buffers of their own, each fed from the net that drives the nearest register leaf buffer.
 The insertion delay below is taken at the port registers, which capture from a port or launch to one (scan and reset ports included).
 It is the midpoint of the early and late arrival, counted from the clock edge at the input of the driving cell that the SDC puts on the clock port.
 
@@ -165,7 +165,9 @@ The skew among the port registers is at most 9.3 ps on clk, 17.2 ps on rd_clk an
 With the 5% derates of the SDC, the earliest arrival at the slow corner is 183.6 ps (clk), 87.6 ps (rd_clk) and 92.3 ps (pclk), and the latest is 228.8, 123.3 and 112.7 ps.
 The largest clock slew at a register is 37.8 ps at the typical corner (run C).
 
-The port budgets of the block's SDC count from the mean arrival at its registers, so the processor meets them when its clock reaches the block's clock pin at the processor's own register arrival less the mean above.
+The port budgets of the block's SDC count from the mean clock arrival at all registers of the clock.
+Sign-off put that mean within 2 ps of the port-register mean above at every corner (206.6 ps for clk at the slow corner, run C).
+The processor's clock should therefore reach the block's clock port that much earlier than it reaches the neighbour's registers.
 Shift mode uses the same trees, so the same insertion delays hold there.
 
 Port paths
@@ -378,16 +380,14 @@ Views
 
    * - Corner
      - Cells
-     - SRAM macros
    * - slow
      - SS, 0.63 V, 100 C
-     - typical view with 10% derate
    * - typical
      - TT, 0.70 V, 25 C
-     - typical view
    * - fast
      - FF, 0.77 V, 0 C
-     - typical view with 10% derate
+
+The SRAM macros have a typical view only (0.70 V, 25 C), which the constraints derate by 10% at every corner.
 
 The kit has one set of extraction rules, so the three SPEF files come from the same extraction, and sign-off read the same wire capacitance at every corner (50.8 pF, run C).
 The SRAM macros are kit stand-ins without a layout, so their cells in the GDS are empty, and timing, power and drop that involve them are estimates.
