@@ -134,10 +134,13 @@ foreach group $::env(MEASURE_GROUPS) {
       lappend outputs $port
     }
   }
-  foreach {direction from to} [list input $inputs {} output {} $outputs] {
-    set options [expr {$direction eq "input" ? [list -from $from] : [list -to $to]}]
+  foreach {direction ports option} [list input $inputs -from output $outputs -to] {
+    # An empty list would let the search take paths from anywhere.
+    if {[llength $ports] == 0} {
+      utl::error FLW 970 "No $direction port matches ${group}_*."
+    }
     set longest ""
-    foreach timing_path [find_timing_paths {*}$options -path_delay max -group_path_count 100000 \
+    foreach timing_path [find_timing_paths $option $ports -path_delay max -group_path_count 100000 \
                            -endpoint_path_count 1] {
       set points [get_property $timing_path points]
       set end [lindex $points end]
