@@ -346,13 +346,13 @@ The margin of 2.16 um is eight rows and 40 sites, so the core starts on both gri
 Macros
 ~~~~~~
 
-The table (fakeram7_128x64, 16.72 x 21.60 um) serves the lane's scan stage, which sits in the west third of the lane.
-The table is placed against the north core edge with its east side at one third of the core width (x = 64.944 um).
+The table (fakeram7_128x64, 16.72 x 21.60 um) is read by the lane's scan stage, early in the lane.
+It is placed against the north core edge with its east side at one third of the core width (x = 64.944 um).
 It is mirrored (MY), so that its pins, which the macro has on its west edge in M4, face east towards lane_scan.
 
 The banks (fakeregfile_128x64, 8.36 x 33.60 um) are written from grid_writer on clk and read from grid_read on rd_clk.
-The read port has the tighter budget and its pins are on the east edge, so the banks are placed at the east edge in two rows of four, one row on each side of the core's horizontal centre line.
-The row channel between them faces the read port pins, and the read pipeline is placed there.
+The mapper reads them from the east edge, so the banks stand against the east core edge in two rows of four, one row on each side of the core's horizontal centre line.
+The east pin span faces the channel between the two rows.
 Columns pair up around a pin channel: the first column from the west is MY (pins east) and the second R0 (pins west), and the third and fourth repeat that.
 The two inner columns stand back to back, and the east column touches the core edge.
 
@@ -469,7 +469,8 @@ The grid is a mesh from the M1 and M2 rails up to M8 and M9, and its pins are th
      - 10.8
      - mesh and pins, VDD and VSS 5.4 um apart
 
-The M5 straps carry the via stacks up to M8, so each one is centred in a gap between two M7 stripes, eight reservation periods apart.
+The M5 straps carry the via stacks up to M8, whose M7 landings must stay out of the reserved stripes.
+Each M5 strap is therefore centred in a gap between two stripes, and a VDD and VSS pair repeats every eight reservation periods.
 The M5 to M8 stacks have at most four rows of cuts, because taller stacks left M6 landings that broke M6.W.2 (run A).
 The macros have their own grid of M5 straps every 1.536 um across their M4 supply rails, joined to M4 and to the core M6 straps above them.
 The banks draw most of the current at the east edge, so their M5 straps also stack straight up to the M8 mesh.
@@ -486,7 +487,7 @@ Each clock port drives its own tree (clk, rd_clk and pclk).
 The trees use LVT buffers only (BUFx4, BUFx6f, BUFx8 and BUFx12f, with a BUFx16f at the root), as the flops do.
 Clock wires are routed on M5 to M7 and estimated with M5 and M6 values while the tree is built.
 
-* The skew bound of 30 ps is 3.3% of the clk period, within the 5% that sign-off allows at the port registers.
+* The skew bound of 30 ps is 3.3% of the clk period, below the 5% of the period by which sign-off lets a port register differ from the mean arrival.
 * The slew aim of 55 ps at the slow corner keeps the clock pins under the 60 ps limit at the typical corner.
 * The SRAM clock pins are taken off their nets while the tree is built, so that the tree is balanced for the registers. Each pin then gets its own BUFx4 beside it, fed from the net that drives the nearest register leaf buffer. The pin sees the latency of a leaf without loading a leaf with its 25 fF.
 * After the tree the constraints are read again, so that the port budgets count from the mean clock arrival at the registers, and timing is repaired at both corners.
