@@ -92,7 +92,7 @@ if {[dict size $port_registers] == 0} {
 # register that hangs on the clock port's own net has no tree above it.
 set found_clocks {}
 set arrivals {}
-set untreed 0
+set without_tree 0
 dict for {inst_name pin} $port_registers {
   set pin_name [get_full_name $pin]
   set iterm [[$block findInst $inst_name] findITerm [string range $pin_name [string last / $pin_name]+1 end]]
@@ -103,15 +103,15 @@ dict for {inst_name pin} $port_registers {
   }
   foreach {port port_net} $clock_nets {
     if {[$port_net getId] == [$net getId]} {
-      incr untreed
+      incr without_tree
     }
   }
   dict set found_clocks $clock 1
   dict set arrivals $inst_name $late
   puts $out "latency $clock $inst_name $early $late"
 }
-if {$untreed > 0} {
-  utl::error FLW 966 "$untreed port registers are clocked straight from a clock port, so the database has no clock tree."
+if {$without_tree > 0} {
+  utl::error FLW 966 "$without_tree port registers are clocked straight from a clock port, so the database has no clock tree."
 }
 foreach clock [all_clocks] {
   if {![dict exists $found_clocks [get_name $clock]]} {
