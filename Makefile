@@ -8,6 +8,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/measure.mk
 -include tests/tests.mk
+-include flow/views.mk
 
 help:
 	@echo "targets: test synth floorplan place signoff"

@@ -1,0 +1,166 @@
+# HAND-OFF VIEWS
+# Built from the final database and stream of $(LAYOUT_DIR), which these rules take as
+# they are: they never start the layout, so run make layout first.
+VIEWS_DIR    ?= $(BUILD)/views
+VIEWS_WORK   ?= $(BUILD)/views_work
+VIEWS_ODB    := $(LAYOUT_RESULTS)/6_final.odb
+VIEW_CORNERS := slow typ fast
+VIEW_MODES   := func shift
+
+VIEWS_SPEF_ALL := $(VIEWS_WORK)/$(TOP).spef
+VIEWS_LIBS     := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEWS_SPEFS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEWS_SDCS     := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+VIEWS_NETLISTS := $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_physical.v
+VIEWS_ALL      := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_LIBS) $(VIEWS_SPEFS) \
+                  $(VIEWS_SDCS) $(VIEWS_NETLISTS) $(VIEWS_DIR)/NOTES.rst
+
+# The logs stay beside the views, so the layout folder is only read.
+# $(call VIEWS_RUN,SCRIPT,LOG_STEM,VARIABLES)
+VIEWS_RUN = $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) \
+            LOG_DIR=$(abspath $(VIEWS_WORK)/logs) VIEWS_ODB=$(abspath $(VIEWS_ODB)) $(3)
+
+views: $(VIEWS_ALL)
+
+# GDS
+$(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# PARASITICS
+$(VIEWS_SPEF_ALL): $(VIEWS_ODB) flow/views_extract.tcl
+	mkdir -p $(VIEWS_WORK)
+	$(call VIEWS_RUN,flow/views_extract.tcl,views_extract,VIEWS_SPEF=$(abspath $@))
+	test -s $@
+
+$(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_SPEF_ALL)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# CONSTRAINTS
+$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(VIEWS_SPEF_ALL) flow/views_sdc.tcl flow/views_corner.tcl
+	mkdir -p $(VIEWS_DIR)
+	rm -f $@
+	$(call VIEWS_RUN,flow/views_sdc.tcl,views_sdc_$*,VIEWS_SPEF=$(abspath $(VIEWS_SPEF_ALL)) \
+	  VIEWS_SDC_SOURCE=$(abspath $<) VIEWS_SDC=$(abspath $@))
+	test -s $@
+
+# The models count no driving cell into their arcs.
+$(VIEWS_WORK)/model_func.sdc: $(VIEWS_DIR)/$(TOP)_func.sdc
+	mkdir -p $(VIEWS_WORK)
+	grep -v '^set_driving_cell' $< > $@
+
+# TIMING MODELS
+# One session a corner.
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_WORK)/model_func.sdc $(VIEWS_SPEF_ALL) flow/views_model.tcl flow/views_corner.tcl
+	mkdir -p $(VIEWS_DIR)
+	rm -f $@
+	$(call VIEWS_RUN,flow/views_model.tcl,views_model_$*,VIEW_CORNER=$* \
+	  VIEWS_SPEF=$(abspath $(VIEWS_SPEF_ALL)) VIEWS_MODEL_SDC=$(abspath $<) \
+	  VIEWS_SRAM_PORTS=$(abspath $(VIEWS_WORK)/sram_ports_$*.txt) VIEWS_FIGURES=$(abspath $(VIEWS_WORK)/worst_$*.txt) \
+	  VIEWS_LIB=$(abspath $@))
+	test -s $@
+
+# NETLISTS
+$(VIEWS_NETLISTS) &: $(VIEWS_ODB) flow/views_netlist.tcl
+	mkdir -p $(VIEWS_DIR)
+	rm -f $(VIEWS_NETLISTS)
+	$(call VIEWS_RUN,flow/views_netlist.tcl,views_netlist,VIEWS_NETLIST=$(abspath $(VIEWS_DIR)/$(TOP).v) \
+	  VIEWS_PHYSICAL_NETLIST=$(abspath $(VIEWS_DIR)/$(TOP)_physical.v))
+	test -s $(VIEWS_DIR)/$(TOP).v && test -s $(VIEWS_DIR)/$(TOP)_physical.v
+
+# ABSTRACT
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_ODB) flow/views_lef.tcl scripts/views.py
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	rm -f $(VIEWS_WORK)/abstract_closed.lef
+	$(call VIEWS_RUN,flow/views_lef.tcl,views_lef,VIEWS_RAW_LEF=$(abspath $(VIEWS_WORK)/abstract_closed.lef) \
+	  VIEWS_STRIPES=$(abspath $(VIEWS_WORK)/m7_stripes.txt))
+	python3 scripts/views.py lef --raw $(VIEWS_WORK)/abstract_closed.lef --stripes $(VIEWS_WORK)/m7_stripes.txt --out $@
+
+# NOTES
+$(VIEWS_DIR)/NOTES.rst: $(VIEWS_LIBS) scripts/views.py
+	python3 scripts/views.py notes --layout $(LAYOUT_DIR) --commit $$(git rev-parse --short HEAD) \
+	  $(foreach corner,$(VIEW_CORNERS),--model $(corner)=$(VIEWS_DIR)/$(TOP)_$(corner).lib \
+	  --sram-ports $(VIEWS_WORK)/sram_ports_$(corner).txt --worst $(corner)=$(VIEWS_WORK)/worst_$(corner).txt) --out $@
+
+.PHONY: views
+
+# CHECK
+# The models against flat timing of the routed netlist with its parasitics, port by port
+# at every corner, and the abstract read back against the layout and the pin order.
+VIEWS_CHECK_DIR := $(VIEWS_WORK)/check
+VIEWS_TOLERANCE ?= 2
+VIEW_CLOCKS     := clk rd_clk pclk
+VIEWS_TABLES    := $(foreach corner,$(VIEW_CORNERS),$(foreach side,flat model,$(VIEWS_CHECK_DIR)/ports_$(side)_$(corner).txt))
+
+$(VIEWS_CHECK_DIR)/check.sdc: $(VIEWS_DIR)/$(TOP)_func.sdc scripts/check_views.py
+	mkdir -p $(@D)
+	python3 scripts/check_views.py port-sdc --sdc $< --out $@
+
+$(VIEWS_CHECK_DIR)/wrapper.v: $(VIEWS_DIR)/$(TOP).v scripts/check_views.py
+	mkdir -p $(@D)
+	python3 scripts/check_views.py wrapper --netlist $< --cell $(TOP) --out $@
+
+$(VIEWS_CHECK_DIR)/ports_flat_%.txt: $(VIEWS_CHECK_DIR)/check.sdc $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_%.spef \
+                                     flow/views_ports.tcl flow/views_corner.tcl
+	rm -f $@
+	$(call VIEWS_RUN,flow/views_ports.tcl,views_check_flat_$*,VIEW_SIDE=flat VIEW_CORNER=$* VIEWS_TOP=$(TOP) \
+	  VIEWS_NETLIST=$(abspath $(VIEWS_DIR)/$(TOP).v) VIEWS_SPEF=$(abspath $(VIEWS_DIR)/$(TOP)_$*.spef) \
+	  VIEWS_CHECK_SDC=$(abspath $<) VIEWS_PORTS=$(abspath $@))
+	test -s $@
+
+$(VIEWS_CHECK_DIR)/ports_model_%.txt: $(VIEWS_CHECK_DIR)/check.sdc $(VIEWS_CHECK_DIR)/wrapper.v $(VIEWS_DIR)/$(TOP)_%.lib \
+                                      flow/views_ports.tcl
+	rm -f $@
+	$(call VIEWS_RUN,flow/views_ports.tcl,views_check_model_$*,VIEW_SIDE=model VIEWS_TOP=pdcch_tx_model_top \
+	  VIEWS_LIB=$(abspath $(VIEWS_DIR)/$(TOP)_$*.lib) VIEWS_WRAPPER=$(abspath $(VIEWS_CHECK_DIR)/wrapper.v) \
+	  VIEWS_CHECK_SDC=$(abspath $<) VIEWS_PORTS=$(abspath $@))
+	test -s $@
+
+$(VIEWS_CHECK_DIR)/lef_dump.txt: $(VIEWS_DIR)/$(TOP).lef flow/views_lef_read.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	$(call VIEWS_RUN,flow/views_lef_read.tcl,views_check_lef,VIEWS_TOP=$(TOP) VIEWS_LEF=$(abspath $<) \
+	  VIEWS_LEF_DUMP=$(abspath $@))
+
+# $(call VIEWS_CHECK_LEF,DUMP)
+VIEWS_CHECK_LEF = python3 scripts/check_views.py lef --dump $(1) --def $(LAYOUT_DIR)/final.def --config flow/config.mk \
+                  --pins flow/pin_order.cfg --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+# $(call VIEWS_CHECK_TIMING,DIR,LIB_PATTERN,CORNERS)
+VIEWS_CHECK_TIMING = python3 scripts/check_views.py timing --dir $(1) --lib-pattern $(2) --corners $(3) \
+                     --clocks $(VIEW_CLOCKS) --tolerance $(VIEWS_TOLERANCE)
+
+views-check: $(VIEWS_CHECK_DIR)/lef_dump.txt $(VIEWS_TABLES)
+	status=0; \
+	$(call VIEWS_CHECK_LEF,$(VIEWS_CHECK_DIR)/lef_dump.txt) || status=1; \
+	$(call VIEWS_CHECK_TIMING,$(VIEWS_CHECK_DIR),$(VIEWS_DIR)/$(TOP)_CORNER.lib,$(VIEW_CORNERS)) || status=1; \
+	exit $$status
+
+# A copy of the abstract with M7 closed over its first stripes and dci_ready on M3, and
+# a copy of the slow model with dci_ready 30 ps later. Passes only if the check rejects
+# exactly those faults.
+VIEWS_BAD_DIR := $(VIEWS_WORK)/bad
+
+views-check-bad: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_CHECK_DIR)/ports_flat_slow.txt \
+                 $(VIEWS_CHECK_DIR)/check.sdc $(VIEWS_CHECK_DIR)/wrapper.v
+	rm -rf $(VIEWS_BAD_DIR)
+	mkdir -p $(VIEWS_BAD_DIR)
+	python3 scripts/check_views.py damage --pin dci_ready --lef $(VIEWS_DIR)/$(TOP).lef $(VIEWS_BAD_DIR)/$(TOP).lef \
+	  --lib $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_BAD_DIR)/$(TOP)_slow.lib
+	cp $(VIEWS_CHECK_DIR)/ports_flat_slow.txt $(VIEWS_BAD_DIR)/
+	$(call VIEWS_RUN,flow/views_lef_read.tcl,views_check_bad_lef,VIEWS_TOP=$(TOP) \
+	  VIEWS_LEF=$(abspath $(VIEWS_BAD_DIR)/$(TOP).lef) VIEWS_LEF_DUMP=$(abspath $(VIEWS_BAD_DIR)/lef_dump.txt))
+	$(call VIEWS_RUN,flow/views_ports.tcl,views_check_bad_model,VIEW_SIDE=model VIEWS_TOP=pdcch_tx_model_top \
+	  VIEWS_LIB=$(abspath $(VIEWS_BAD_DIR)/$(TOP)_slow.lib) VIEWS_WRAPPER=$(abspath $(VIEWS_CHECK_DIR)/wrapper.v) \
+	  VIEWS_CHECK_SDC=$(abspath $(VIEWS_CHECK_DIR)/check.sdc) VIEWS_PORTS=$(abspath $(VIEWS_BAD_DIR)/ports_model_slow.txt))
+	! $(call VIEWS_CHECK_LEF,$(VIEWS_BAD_DIR)/lef_dump.txt) > $(VIEWS_BAD_DIR)/lef.log
+	! $(call VIEWS_CHECK_TIMING,$(VIEWS_BAD_DIR),$(VIEWS_BAD_DIR)/$(TOP)_CORNER.lib,slow) > $(VIEWS_BAD_DIR)/timing.log
+	grep '^FAIL' $(VIEWS_BAD_DIR)/lef.log $(VIEWS_BAD_DIR)/timing.log
+	grep -q '^FAIL M7 stripe' $(VIEWS_BAD_DIR)/lef.log
+	grep -q '^FAIL pin dci_ready is on M3' $(VIEWS_BAD_DIR)/lef.log
+	grep -q '^FAIL slow: dci_ready setup slack' $(VIEWS_BAD_DIR)/timing.log
+	grep -q '^FAIL slow: dci_ready hold slack' $(VIEWS_BAD_DIR)/timing.log
+	[ $$(grep -c '^FAIL' $(VIEWS_BAD_DIR)/timing.log) -eq 2 ]
+
+.PHONY: views-check views-check-bad

@@ -1,0 +1,380 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import read_pin_order, read_settings  # noqa: E402
+
+WRAPPER_TOP = "pdcch_tx_model_top"
+SIDE_LAYERS = {"west": "IO_PLACER_H", "east": "IO_PLACER_H", "south": "IO_PLACER_V", "north": "IO_PLACER_V"}
+CLOSED_LAYERS = [f"M{n}" for n in range(1, 7)]
+SUPPLY_LAYERS = ("M8", "M9")
+EDGE = 0.001
+
+
+class Checker:
+    def __init__(self):
+        self.failures = []
+
+    def fail(self, message):
+        self.failures.append(message)
+        print(f"FAIL {message}")
+
+    def finish(self, name):
+        print(f"{name}: {len(self.failures)} failures")
+        return 1 if self.failures else 0
+
+
+# CHECK CONSTRAINTS
+# The port budgets of the block count from an inner register, which the model lacks, so
+# both sides are timed from the clock ports. The reset bounds ignore clock latency, which
+# a model arc to the clock can't express, so the resets are timed as inputs of their clock.
+def port_sdc(args):
+    text = open(args.sdc).read()
+    text = re.sub(r" -reference_pin \[get_pins \{[^}]*\}\]", "", text)
+    text = re.sub(r"^set_driving_cell .*\n", "", text, flags=re.M)
+    text, resets = re.subn(r"set_max_delay -ignore_clock_latency\\\n\s+-from \[get_ports \{\w+\}\] [0-9.]+\n", "", text)
+    if "reference_pin" in text or resets == 0:
+        print(f"FAIL {args.sdc}: budgets or reset bounds not in the expected form")
+        return 1
+    with open(args.out, "w") as out:
+        out.write(text)
+    print(f"{args.out}: {resets} reset bounds left out")
+    return 0
+
+
+def read_ports(netlist):
+    ports = []
+    for line in open(netlist):
+        if re.match(r"\s*(wire|[A-Za-z_]\w*\s+[\\\w])", line) and not re.match(r"\s*(input|output|module)\b", line):
+            break
+        match = re.match(r"\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);", line)
+        if match:
+            ports.append((match.group(1), (match.group(2) or "").strip(), match.group(3)))
+    return ports
+
+
+def wrapper(args):
+    ports = read_ports(args.netlist)
+    if not ports:
+        print(f"FAIL {args.netlist}: no ports read")
+        return 1
+    lines = [f"module {WRAPPER_TOP} ({', '.join(name for _, _, name in ports)});"]
+    lines += [f"  {direction} {f'{width} ' if width else ''}{name};" for direction, width, name in ports]
+    lines.append(f"  {args.cell} u_block ({', '.join(f'.{name}({name})' for _, _, name in ports)});")
+    lines.append("endmodule")
+    with open(args.out, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    print(f"{args.out}: {len(ports)} ports")
+    return 0
+
+
+# ABSTRACT
+def union_area(rects):
+    xs = sorted({x for r in rects for x in (r[0], r[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((r[1], r[3]) for r in rects if r[0] <= left and r[2] >= right)
+        covered = 0.0
+        top = -math.inf
+        for y0, y1 in spans:
+            if y1 > top:
+                covered += y1 - max(y0, top)
+                top = y1
+        area += covered * (right - left)
+    return area
+
+
+def read_def_outline(path):
+    die = None
+    tracks = []
+    dbu = None
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "UNITS":
+            dbu = float(words[3])
+        elif words[0] == "DIEAREA":
+            die = [int(n) for n in re.findall(r"-?\d+", line)]
+        elif words[0] == "TRACKS" and words[1] == "X" and words[-2] == "M7":
+            start, count, step = int(words[2]), int(words[4]), int(words[6])
+            tracks += [start + i * step for i in range(count)]
+        elif words[0] == "COMPONENTS":
+            break
+    if dbu is None or die is None:
+        return None, []
+    return [value / dbu for value in die[:4]], sorted(track / dbu for track in tracks)
+
+
+def read_layer_width(tech_lef, layer):
+    inside = False
+    for line in open(tech_lef):
+        words = line.split()
+        if words[:2] == ["LAYER", layer]:
+            inside = True
+        elif inside and words[:1] == ["WIDTH"]:
+            return float(words[1])
+        elif inside and words[:2] == ["END", layer]:
+            break
+    return None
+
+
+def expected_stripes(tracks, width, reserved, period):
+    stripes = []
+    for first in range(0, len(tracks) - reserved + 1, period):
+        stripes.append((tracks[first] - width / 2, tracks[first + reserved - 1] + width / 2))
+    return stripes
+
+
+def check_lef(args):
+    checker = Checker()
+    if not os.path.exists(args.dump):
+        checker.fail(f"{args.dump} is missing, so the abstract was not read back")
+        return checker.finish("check_views lef")
+    settings = read_settings(args.config)
+    groups = read_pin_order(args.pins)
+    die, tracks = read_def_outline(args.def_file)
+    width = read_layer_width(args.tech_lef, "M7")
+    if die is None or not tracks or width is None:
+        checker.fail(f"no die, M7 tracks or M7 width in {args.def_file} and {args.tech_lef}")
+        return checker.finish("check_views lef")
+
+    size = None
+    site = None
+    pins = {}
+    obstructions = {}
+    for line in open(args.dump):
+        words = line.replace("{", "").replace("}", "").split()
+        if not words:
+            continue
+        if words[0] == "size":
+            size = (float(words[1]), float(words[2]))
+        elif words[0] == "site":
+            site = words[1]
+        elif words[0] == "pin":
+            pins.setdefault(words[1], []).append((words[2], words[3], words[4], tuple(float(v) for v in words[5:9])))
+        elif words[0] == "obs":
+            obstructions.setdefault(words[1], []).append(tuple(float(v) for v in words[2:6]))
+
+    # SIZE AND SITE
+    width_die, height_die = die[2] - die[0], die[3] - die[1]
+    print(f"size {size[0] if size else 'none'} x {size[1] if size else 'none'} um "
+          f"(layout die {width_die:g} x {height_die:g} um), site {site}")
+    if size is None or abs(size[0] - width_die) > EDGE or abs(size[1] - height_die) > EDGE:
+        checker.fail("the abstract's size is not the layout's die")
+    if site in (None, "none"):
+        checker.fail("the abstract names no site")
+
+    # SIGNAL PINS
+    listed = set()
+    for side, start, end, names in groups:
+        layers = settings[SIDE_LAYERS[side]].split()
+        positions = []
+        for name in names:
+            listed.add(name)
+            shapes = pins.get(name)
+            if not shapes:
+                checker.fail(f"pin {name} is missing")
+                continue
+            x0, y0, x1, y1 = shapes[0][3]
+            on_side = {"west": abs(x0) < EDGE, "east": abs(x1 - size[0]) < EDGE,
+                       "south": abs(y0) < EDGE, "north": abs(y1 - size[1]) < EDGE}[side]
+            if not on_side:
+                checker.fail(f"pin {name} is not on the {side} edge")
+            if any(shape[2] not in layers for shape in shapes):
+                checker.fail(f"pin {name} is on {shapes[0][2]}, not on {' or '.join(layers)}")
+            along = (y0 + y1) / 2 / size[1] if side in ("west", "east") else (x0 + x1) / 2 / size[0]
+            if not start - 0.005 <= along <= end + 0.005:
+                checker.fail(f"pin {name} lies at {along:.3f} of the {side} edge, outside {start} to {end}")
+            positions.append((along, name))
+        steps = [b[0] - a[0] for a, b in zip(positions, positions[1:])]
+        if steps and not (all(step > 0 for step in steps) or all(step < 0 for step in steps)):
+            checker.fail(f"the pins from {names[0]} to {names[-1]} on the {side} edge are not in the pin order")
+        print(f"{side} {start} to {end}: {len(positions)} of {len(names)} pins on {' '.join(layers)}")
+    for name, shapes in pins.items():
+        if shapes[0][1] == "SIGNAL" and name not in listed:
+            checker.fail(f"pin {name} has no place in the pin order")
+
+    # SUPPLY PINS
+    for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        shapes = pins.get(name, [])
+        layers = sorted({shape[2] for shape in shapes})
+        print(f"{name}: {len(shapes)} shapes on {' '.join(layers) or 'no layer'}")
+        if not shapes or any(shape[1] != use for shape in shapes) or layers != list(SUPPLY_LAYERS):
+            checker.fail(f"{name} is not a {use} pin on the {' and '.join(SUPPLY_LAYERS)} straps")
+
+    # OBSTRUCTIONS
+    die_area = size[0] * size[1]
+    for layer in CLOSED_LAYERS:
+        covered = union_area(obstructions.get(layer, []))
+        if abs(covered - die_area) > 1e-3:
+            checker.fail(f"{layer} is closed over {100 * covered / die_area:.2f}% of the die, not all of it")
+    for layer in SUPPLY_LAYERS:
+        if obstructions.get(layer):
+            checker.fail(f"{layer} has {len(obstructions[layer])} obstructions beside the supply pins")
+
+    reserved = int(settings["M7_RESERVED_TRACKS"])
+    period = int(settings["M7_RESERVE_PERIOD"])
+    stripes = expected_stripes(tracks, width, reserved, period)
+    m7 = obstructions.get("M7", [])
+    closed = [(sx0, sx1) for sx0, sx1 in stripes
+              if any(r[0] < sx1 - EDGE and r[2] > sx0 + EDGE and r[1] < size[1] and r[3] > 0 for r in m7)]
+    open_area = sum(sx1 - sx0 for sx0, sx1 in stripes) * size[1]
+    covered = union_area(m7)
+    print(f"M7: {len(stripes)} stripes of {reserved} tracks every {period} expected, {len(stripes) - len(closed)} open, "
+          f"{100 * covered / die_area:.2f}% of the die closed")
+    for sx0, sx1 in closed[:5]:
+        checker.fail(f"M7 stripe {sx0:.3f} to {sx1:.3f} um is closed")
+    if len(closed) > 5:
+        checker.fail(f"{len(closed) - 5} more M7 stripes are closed")
+    if abs(covered - (die_area - open_area)) > 1e-3 and not closed:
+        checker.fail(f"M7 is closed over {covered:.1f} um2, not the {die_area - open_area:.1f} um2 outside the stripes")
+    return checker.finish("check_views lef")
+
+
+# TIMING
+def read_table(path):
+    table = {}
+    for line in open(path):
+        words = line.replace("{", "").replace("}", "").split()
+        if len(words) == 4:
+            table[words[0]] = (words[1], words[2], words[3])
+    return table
+
+
+def slack(text):
+    return math.inf if text.upper() in ("INF", "1E+30") else float(text)
+
+
+def read_model(path):
+    text = open(path).read()
+    clocks = re.findall(r'pin\("?([\w\[\]]+)"?\)\s*\{\s*direction : input;\s*clock : true;', text)
+    figures = {}
+    for key in ("area", "cell_leakage_power"):
+        match = re.search(rf"\b{key} : ([-0-9.eE]+);", text)
+        figures[key] = float(match.group(1)) if match else None
+    return clocks, figures
+
+
+def check_timing(args):
+    checker = Checker()
+    print(f"{'corner':6} {'ports':>5} {'setup, largest difference':>34} {'hold, largest difference':>34}")
+    for corner in args.corners:
+        paths = {side: os.path.join(args.dir, f"ports_{side}_{corner}.txt") for side in ("flat", "model")}
+        library = args.lib_pattern.replace("CORNER", corner)
+        missing = [path for path in list(paths.values()) + [library] if not os.path.exists(path)]
+        if missing:
+            checker.fail(f"{corner}: {' '.join(missing)} missing")
+            continue
+
+        clocks, figures = read_model(library)
+        if sorted(clocks) != sorted(args.clocks):
+            checker.fail(f"{corner}: the model's clocks are {' '.join(clocks) or 'none'}, not {' '.join(args.clocks)}")
+        for key, value in figures.items():
+            if value is None or value <= 0:
+                checker.fail(f"{corner}: the model has no {key}")
+
+        flat = read_table(paths["flat"])
+        model = read_table(paths["model"])
+        if not flat or set(flat) != set(model):
+            checker.fail(f"{corner}: the ports differ between flat timing ({len(flat)}) and the model ({len(model)})")
+        worst = {0: (0.0, None), 1: (0.0, None)}
+        compared = 0
+        for name in sorted(set(flat) & set(model)):
+            if name in args.clocks:
+                continue
+            compared += 1
+            for index, label in ((1, "setup"), (2, "hold")):
+                expected = slack(flat[name][index])
+                found = slack(model[name][index])
+                if math.isinf(expected) or math.isinf(found):
+                    if expected != found:
+                        checker.fail(f"{corner}: {name} {label} slack {expected} in flat timing, {found} with the model")
+                    continue
+                difference = found - expected
+                if abs(difference) > abs(worst[index - 1][0]):
+                    worst[index - 1] = (difference, name)
+                if abs(difference) > args.tolerance:
+                    checker.fail(f"{corner}: {name} {label} slack {expected:.2f} ps in flat timing, "
+                                 f"{found:.2f} ps with the model")
+        setup, hold = worst[0], worst[1]
+        print(f"{corner:6} {compared:5} {setup[0]:+10.2f} ps at {str(setup[1]):20} {hold[0]:+10.2f} ps at {str(hold[1]):20}")
+        print(f"{'':6} model area {figures['area']} um2, leakage {figures['cell_leakage_power']} pW")
+    print(f"tolerance {args.tolerance} ps on every setup and hold slack of {len(args.corners)} corners")
+    return checker.finish("check_views timing")
+
+
+# DAMAGED COPIES
+def damage(args):
+    if args.lef:
+        source, target = args.lef
+        text = open(source).read()
+        text, closed = re.subn(r"(\n\s+LAYER M7 ;\n)", r"\1     RECT  0 0 10 120.15 ;\n", text, count=1)
+        text, moved = re.subn(rf"(PIN {re.escape(args.pin)}\n(?:.*\n){{1,4}}?\s+LAYER )M\d+", r"\1M3", text, count=1)
+        open(target, "w").write(text)
+        print(f"{target}: M7 closed over the first stripes ({closed}), {args.pin} moved to M3 ({moved})")
+        if not closed or not moved:
+            return 1
+    if args.lib:
+        source, target = args.lib
+        text = open(source).read()
+        start = text.find(f'pin("{args.pin}")')
+        end = text.find("\n    pin(", start + 1)
+        if start < 0:
+            print(f"FAIL {source} has no pin {args.pin}")
+            return 1
+
+        def shifted(match):
+            numbers = re.sub(r"-?\d+(?:\.\d+)?", lambda number: f"{float(number.group(0)) + args.add:g}", match.group(2))
+            return match.group(1) + numbers
+
+        block = re.sub(r"(cell_(?:rise|fall)\(\w+\) \{\s*values\()([^;]*)", shifted, text[start:end])
+        open(target, "w").write(text[:start] + block + text[end:])
+        print(f"{target}: {args.pin} clock to output {args.add:+g} ps")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check the hand-off views against the routed block.")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("port-sdc", help="constraints that both the model and the netlist can take")
+    command.add_argument("--sdc", required=True)
+    command.add_argument("--out", required=True)
+
+    command = commands.add_parser("wrapper", help="a top with the model as its only cell")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--cell", required=True)
+    command.add_argument("--out", required=True)
+
+    command = commands.add_parser("lef", help="the abstract read back")
+    command.add_argument("--dump", required=True)
+    command.add_argument("--def", dest="def_file", required=True)
+    command.add_argument("--config", required=True)
+    command.add_argument("--pins", required=True)
+    command.add_argument("--tech-lef", required=True)
+
+    command = commands.add_parser("timing", help="the models against flat timing")
+    command.add_argument("--dir", required=True, help="folder of ports_flat_CORNER.txt and ports_model_CORNER.txt")
+    command.add_argument("--lib-pattern", required=True, help="model path with CORNER in place of the corner")
+    command.add_argument("--corners", nargs="+", required=True)
+    command.add_argument("--clocks", nargs="+", required=True)
+    command.add_argument("--tolerance", type=float, required=True, help="ps")
+
+    command = commands.add_parser("damage", help="damaged copies that the check must reject")
+    command.add_argument("--lef", nargs=2, metavar=("IN", "OUT"))
+    command.add_argument("--lib", nargs=2, metavar=("IN", "OUT"))
+    command.add_argument("--pin", required=True)
+    command.add_argument("--add", type=float, default=30.0, help="ps added to the pin's clock to output")
+
+    args = parser.parse_args()
+    return {"port-sdc": port_sdc, "wrapper": wrapper, "lef": check_lef, "timing": check_timing,
+            "damage": damage}[args.command](args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

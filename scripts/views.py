@@ -1,0 +1,263 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+SUPPLY_LAYERS = ("M8", "M9")
+
+
+def read_stripes(path):
+    site = None
+    stripes = []
+    for line in open(path):
+        words = line.split()
+        if words and words[0] == "site":
+            site = words[1]
+        elif words and words[0] == "stripe":
+            stripes.append(tuple(float(value) for value in words[2:6]))
+    return site, sorted(stripes)
+
+
+def cut_stripes(rect, stripes):
+    x0, y0, x1, y1 = rect
+    pieces = []
+    left = x0
+    for sx0, sy0, sx1, sy1 in stripes:
+        if sx1 <= left or sx0 >= x1:
+            continue
+        if sy0 > y0 or sy1 < y1:
+            raise ValueError(f"stripe {sx0} to {sx1} does not span the obstruction {rect}")
+        if sx0 > left:
+            pieces.append((left, y0, sx0, y1))
+        left = max(left, sx1)
+    if left < x1:
+        pieces.append((left, y0, x1, y1))
+    return pieces
+
+
+def open_lef(args):
+    site, stripes = read_stripes(args.stripes)
+    if site is None or not stripes:
+        print(f"FAIL {args.stripes} lists no site or no M7 stripe")
+        return 1
+
+    output = ["# M7 reservation opened by scripts/views.py"]
+    layer = None
+    in_obstructions = False
+    sized = False
+    opened = 0
+    for line in open(args.raw).read().splitlines():
+        words = line.split()
+        if words[:1] == ["SIZE"] and not sized:
+            output.append(line)
+            output.append(f"  SITE {site} ;")
+            sized = True
+            continue
+        if words == ["OBS"]:
+            in_obstructions = True
+        elif in_obstructions and words == ["END"]:
+            in_obstructions = False
+        elif in_obstructions and words[:1] == ["LAYER"]:
+            layer = words[1]
+            if layer in SUPPLY_LAYERS:
+                continue
+        elif in_obstructions and words[:1] == ["RECT"]:
+            if layer in SUPPLY_LAYERS:
+                continue
+            if layer == "M7":
+                rect = tuple(float(value) for value in words[1:5])
+                indent = line[:len(line) - len(line.lstrip())]
+                for piece in cut_stripes(rect, stripes):
+                    output.append(f"{indent}RECT  {' '.join(f'{value:g}' for value in piece)} ;")
+                opened += 1
+                continue
+        output.append(line)
+
+    if not sized or opened == 0:
+        print(f"FAIL {args.raw} has no SIZE or no M7 obstruction")
+        return 1
+    with open(args.out, "w") as out:
+        out.write("\n".join(output) + "\n")
+    print(f"{args.out}: site {site}, {len(stripes)} M7 stripes opened, no obstruction on {' '.join(SUPPLY_LAYERS)}")
+    return 0
+
+
+def read_model(path):
+    text = open(path).read()
+    figures = {}
+    for key in ("area", "cell_leakage_power", "nom_voltage", "nom_temperature"):
+        match = re.search(rf"\b{key} : ([-0-9.eE]+);", text)
+        figures[key] = float(match.group(1)) if match else None
+    return figures
+
+
+def write_notes(args):
+    corners = []
+    for item in args.model:
+        corner, path = item.split("=", 1)
+        corners.append((corner, read_model(path)))
+    worst = {}
+    for item in args.worst:
+        corner, path = item.split("=", 1)
+        for line in open(path):
+            words = line.replace("{", "").replace("}", "").split()
+            if len(words) == 4:
+                worst[(corner, words[0])] = (float(words[1]), words[2], words[3])
+    estimated = {}
+    for path in args.sram_ports:
+        for line in open(path):
+            words = line.split()
+            if words:
+                estimated.setdefault(words[0], set()).update(words[1:])
+
+    lines = [
+        "pdcch_tx hand-off views",
+        "=======================",
+        "",
+        f"These views were built by ``make views`` from the routed layout in ``{args.layout}``, at commit {args.commit}.",
+        "The block is not signed off (see the README of the repository).",
+        "",
+        "Files",
+        "-----",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - File",
+        "     - Content",
+        "   * - pdcch_tx.gds",
+        "     - merged stream of the final layout",
+        "   * - pdcch_tx.lef",
+        "     - abstract: size, site, signal pins, supply pins on the M8 and M9 straps, obstructions",
+        "   * - pdcch_tx_slow.lib, pdcch_tx_typ.lib, pdcch_tx_fast.lib",
+        "     - timing model of the func mode, one corner each",
+        "   * - pdcch_tx.v, pdcch_tx_physical.v",
+        "     - final netlist without and with taps, fillers and decaps (the second with supply connections)",
+        "   * - pdcch_tx_slow.spef, pdcch_tx_typ.spef, pdcch_tx_fast.spef",
+        "     - parasitics of the routed block",
+        "   * - pdcch_tx_func.sdc, pdcch_tx_shift.sdc",
+        "     - block constraints with the port budgets resolved",
+        "",
+        "Timing models",
+        "-------------",
+        "",
+        "Each corner's model was written in a session of its own, with only that corner's libraries loaded, from the func SDC without its set_driving_cell lines.",
+        "Ports therefore see an ideal input transition, and no driving cell is counted into any arc.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - Corner",
+        "     - Voltage (V)",
+        "     - Temperature (C)",
+        "     - Area (um2)",
+        "     - Leakage (uW)",
+    ]
+    for corner, figures in corners:
+        leakage = figures["cell_leakage_power"]
+        lines += [
+            f"   * - {corner}",
+            f"     - {figures['nom_voltage']:g}" if figures["nom_voltage"] is not None else "     - none",
+            f"     - {figures['nom_temperature']:g}" if figures["nom_temperature"] is not None else "     - none",
+            f"     - {figures['area']:.1f}" if figures["area"] is not None else "     - none",
+            f"     - {leakage / 1e6:.1f}" if leakage is not None else "     - none",
+        ]
+    lines += [
+        "",
+        "With the same constraints, the routed block itself has these worst paths at each corner:",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - Corner",
+        "     - Setup slack (ps)",
+        "     - Hold slack (ps)",
+        "     - Worst hold path",
+    ]
+    for corner, figures in corners:
+        setup = worst.get((corner, "max"))
+        hold = worst.get((corner, "min"))
+        lines += [
+            f"   * - {corner}",
+            f"     - {setup[0]:.1f}" if setup else "     - none",
+            f"     - {hold[0]:.1f}" if hold else "     - none",
+            f"     - {hold[1]} to {hold[2]}" if hold else "     - none",
+        ]
+    lines += [
+        "",
+        "Sign-off times the ports with the driving cell of the block's SDC, so its hold slack at the ports can differ from these.",
+        "",
+        "The clock-to-output arcs hold no OCV derate of their own, and the setup and hold arcs already contain the block's derated internal paths.",
+        "``make views-check`` compares the models with flat timing while the block's derates (0.95 early, 1.05 late) apply to the model cell, as the func SDC sets them.",
+        "A top that reads the models must derate the cell the same way.",
+        "scan_en and scan_mode are held at 0 by case analysis in func mode, so they have no arcs, and shift-mode timing at the top needs the netlist, the parasitics and the shift SDC.",
+        "The reset inputs (rst_n, rd_rst_n, presetn) have setup arcs to their own clocks that include the clock tree.",
+        "The block's own bound on them (one period from the port, without clock latency) is not in the model, so the top must keep its own bound on each reset.",
+        "",
+        "Estimates",
+        "---------",
+        "",
+        "The SRAMs (fakeram7_128x64, fakeregfile_128x64) have a typical view only, which every corner uses with a derate of 10%.",
+        "The leakage of every corner rests on those views, most of it being the macros' own, so it is an estimate.",
+    ]
+    if estimated:
+        lines += [
+            "The arcs of these ports, whose worst path starts or ends at an SRAM at some corner, are estimates as well:",
+            "",
+        ]
+        lines += [f"- {name} ({', '.join(sorted(estimated[name]))})" for name in sorted(estimated)]
+    else:
+        lines.append("No port's worst path starts or ends at an SRAM at any corner, so the port arcs do not rest on those views.")
+    lines += [
+        "",
+        "Parasitics",
+        "----------",
+        "",
+        "The routed block was extracted in the flow with the platform's extraction rules, which hold one process corner.",
+        "The three SPEF files are therefore the same extraction under each corner's name, and the models of all three corners rest on it.",
+        "Sign-off extracts its own parasitics from the same rules, so these files are not the ones that sign-off timed.",
+        "",
+        "Constraints",
+        "-----------",
+        "",
+        "The block's SDC counts each port budget from the mean clock arrival at the registers, which a procedure of the sign-off command finds.",
+        "These files were written after reading that SDC on the routed block with the tree built, so each budget names its reference register (-reference_pin) and no procedure is needed.",
+        "They keep the set_driving_cell lines of the block's SDC, which name the slow library.",
+        "",
+        "Abstract",
+        "--------",
+        "",
+        "Every layer from M1 to M6 is closed over the whole die, and M7 is closed except for the reserved stripes, which stay open for the processor's routing.",
+        "M8 and M9 carry only the supply pins (the block's straps), with no obstruction.",
+    ]
+    with open(args.out, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    print(f"{args.out}: {len(corners)} corners, {len(estimated)} ports with estimated arcs")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Post-process and describe the hand-off views.")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    lef = commands.add_parser("lef", help="open the M7 reservation in an abstract closed over every layer")
+    lef.add_argument("--raw", required=True)
+    lef.add_argument("--stripes", required=True)
+    lef.add_argument("--out", required=True)
+
+    notes = commands.add_parser("notes", help="write the notes of the views")
+    notes.add_argument("--model", action="append", default=[], help="CORNER=LIBERTY")
+    notes.add_argument("--sram-ports", action="append", default=[])
+    notes.add_argument("--worst", action="append", default=[], help="CORNER=FILE")
+    notes.add_argument("--layout", required=True)
+    notes.add_argument("--commit", required=True)
+    notes.add_argument("--out", required=True)
+
+    args = parser.parse_args()
+    if args.command == "lef":
+        return open_lef(args)
+    return write_notes(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
