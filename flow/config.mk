@@ -33,10 +33,13 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFL* DHL* 
                                  DFFHQN*_R SDFH*_R $(file < $(LAYOUT_DONT_USE))
 
 # FLOORPLAN
-export FLOORPLAN_UTILIZATION = 48
-export FLOORPLAN_UTILIZATION_SPREAD = 8
-export FLOORPLAN_ASPECT      = 1.6
-export FLOORPLAN_MARGIN      = 2.16
+# The outline is fixed from the netlist frozen for layout (plan, Floorplan): 48% starting
+# utilization at 1.6:1, with the core 2.16 um inside the die on every side.
+export DIE_AREA  = 0 0 192.672 120.150
+export CORE_AREA = 2.16 2.16 190.512 117.990
+FLOORPLAN_UTILIZATION        = 48
+FLOORPLAN_UTILIZATION_SPREAD = 8
+FLOORPLAN_ASPECT             = 1.6
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl

@@ -160,6 +160,12 @@ def check_utilization(design, macros, settings, checker):
         checker.fail(f"utilization {utilization:.1f}% is off the target {target:.0f}%")
     die_x0, die_y0, die_x1, die_y1 = design["die"]
     aspect = (die_x1 - die_x0) / (die_y1 - die_y0)
+    for name, box in (("die", design["die"]), ("core", design["core"])):
+        built = [round(value / dbu, 3) for value in box]
+        wanted = [round(float(value), 3) for value in settings[f"{name.upper()}_AREA"].split()]
+        print(f"{name} {' '.join(f'{value:.3f}' for value in built)} (fixed outline {' '.join(f'{value:.3f}' for value in wanted)})")
+        if built != wanted:
+            checker.fail(f"{name} is not the fixed outline")
     if abs(aspect - float(settings["FLOORPLAN_ASPECT"])) > 0.01:
         checker.fail(f"die aspect {aspect:.3f}:1 is not {settings['FLOORPLAN_ASPECT']}:1")
 
