@@ -48,8 +48,12 @@ close $listing
 # MODEL
 write_timing_model -library_name pdcch_tx_$corner -cell_name pdcch_tx $::env(VIEWS_LIB).raw
 
-# The model has no leakage of its own. The total of the design at this corner goes in
-# beside the area, in the model's own unit.
+# The model gives the cells' area and no leakage. A hard macro takes the die's area at
+# the top, and the leakage is the design's total at this corner in the model's own unit.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set die_area [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
 set leakage [lindex [sta::design_power [sta::cmd_corner]] 2]
 set file [open $::env(VIEWS_LIB).raw]
 set text [read $file]
@@ -58,11 +62,15 @@ if {![regexp {leakage_power_unit : 1pW;} $text]} {
   error "the model's leakage unit is not 1pW"
 }
 set value [format %.1f [expr {$leakage * 1e12}]]
-if {![regsub {\n(\s+)area : ([0-9.]+);\n} $text "\n\\1area : \\2;\n\\1cell_leakage_power : $value;\n" text]} {
+if {![regexp {\n\s+area : ([0-9.]+);\n} $text -> cell_area]} {
   error "the model has no area line"
 }
+regsub {\n(\s+)area : [0-9.]+;\n} $text "\n\\1area : $die_area;\n\\1cell_leakage_power : $value;\n" text
 set file [open $::env(VIEWS_LIB) w]
 puts -nonewline $file $text
 close $file
 file delete $::env(VIEWS_LIB).raw
-puts "model $corner: leakage $value pW"
+set figures [open $::env(VIEWS_FIGURES) a]
+puts $figures [list cells $cell_area]
+close $figures
+puts "model $corner: die area $die_area um2 (cells $cell_area um2), leakage $value pW"

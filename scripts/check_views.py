@@ -262,7 +262,7 @@ def read_model(path):
 
 def check_timing(args):
     checker = Checker()
-    print(f"{'corner':6} {'ports':>5} {'setup, largest difference':>34} {'hold, largest difference':>34}")
+    print(f"{'corner':6} {'ports':>5}  {'largest setup difference':34} {'largest hold difference':34}")
     for corner in args.corners:
         paths = {side: os.path.join(args.dir, f"ports_{side}_{corner}.txt") for side in ("flat", "model")}
         library = args.lib_pattern.replace("CORNER", corner)
@@ -302,8 +302,9 @@ def check_timing(args):
                     checker.fail(f"{corner}: {name} {label} slack {expected:.2f} ps in flat timing, "
                                  f"{found:.2f} ps with the model")
         setup, hold = worst[0], worst[1]
-        print(f"{corner:6} {compared:5} {setup[0]:+10.2f} ps at {str(setup[1]):20} {hold[0]:+10.2f} ps at {str(hold[1]):20}")
-        print(f"{'':6} model area {figures['area']} um2, leakage {figures['cell_leakage_power']} pW")
+        print(f"{corner:6} {compared:5}  {setup[0]:+6.2f} ps at {str(setup[1]):24} {hold[0]:+6.2f} ps at {str(hold[1]):24}")
+        if None not in figures.values():
+            print(f"{'':6} model area {figures['area']:.1f} um2, leakage {figures['cell_leakage_power'] / 1e6:.1f} uW")
     print(f"tolerance {args.tolerance} ps on every setup and hold slack of {len(args.corners)} corners")
     return checker.finish("check_views timing")
 

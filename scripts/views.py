@@ -103,6 +103,8 @@ def write_notes(args):
             words = line.replace("{", "").replace("}", "").split()
             if len(words) == 4:
                 worst[(corner, words[0])] = (float(words[1]), words[2], words[3])
+            elif len(words) == 2:
+                worst[(corner, words[0])] = float(words[1])
     estimated = {}
     for path in args.sram_ports:
         for line in open(path):
@@ -143,6 +145,7 @@ def write_notes(args):
         "",
         "Each corner's model was written in a session of its own, with only that corner's libraries loaded, from the func SDC without its set_driving_cell lines.",
         "Ports therefore see an ideal input transition, and no driving cell is counted into any arc.",
+        "The area of each model is the die's, which the block takes at the top, and its leakage is the total of every cell and macro at that corner.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -150,7 +153,8 @@ def write_notes(args):
         "   * - Corner",
         "     - Voltage (V)",
         "     - Temperature (C)",
-        "     - Area (um2)",
+        "     - Die area (um2)",
+        "     - Cell area (um2)",
         "     - Leakage (uW)",
     ]
     for corner, figures in corners:
@@ -160,6 +164,7 @@ def write_notes(args):
             f"     - {figures['nom_voltage']:g}" if figures["nom_voltage"] is not None else "     - none",
             f"     - {figures['nom_temperature']:g}" if figures["nom_temperature"] is not None else "     - none",
             f"     - {figures['area']:.1f}" if figures["area"] is not None else "     - none",
+            f"     - {worst[(corner, 'cells')]:.1f}" if (corner, "cells") in worst else "     - none",
             f"     - {leakage / 1e6:.1f}" if leakage is not None else "     - none",
         ]
     lines += [
