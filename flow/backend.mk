@@ -11,8 +11,11 @@ export TIMING_SDC   = $(LAYOUT_SDC)
 export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 
 # REPAIR
+# A scan hop between two flops of one leaf has about 14 ps of hold slack at the fast
+# corner (a lightly loaded QN against the 5% early and late derates), so the hold margin
+# stays below that to leave those hops unbuffered.
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN  = 15
+export HOLD_SLACK_MARGIN  = 8
 
 # GLOBAL ROUTE
 # M2 and M3 carry most of the pin access, so they keep the largest reserve. M7 is

@@ -79,6 +79,11 @@ export IO_PLACER_V          = M5
 export SCAN_CHAINS        = 24
 export SCAN_CHAIN_LIMIT   = 800
 export SCAN_DOMAIN_ORDER  = clk rd_clk pclk
+# A chain ends on a flop that reset clears, found with the synchronized resets held at
+# the last synchronizer stage (QN high while reset is asserted), and never on a first stage.
+export SCAN_RESET_PINS    = u_core_reset.stage2_n*/QN u_apb_reset.stage2_n*/QN u_read_reset.stage2_n*/QN
+export SCAN_RESET_LEVEL   = 1
+export SCAN_END_EXCLUDE   = *.meta* *.stage1_n*
 export SCAN_ENABLE_FANOUT = 24
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl

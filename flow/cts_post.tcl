@@ -94,6 +94,11 @@ foreach entry $::macro_clock_pins {
 }
 global_connect
 
+# SCAN ORDER ALONG THE TREE
+# Chains are stitched again now that each flop has its clock leaf, so that most hops join
+# flops of one leaf and need no hold buffer.
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival at the registers, which exists only now.
 set ::clock_tree_built 1

@@ -2,13 +2,15 @@ LAYOUT_DIR     ?= $(BUILD)/layout
 LAYOUT_RESULTS := $(LAYOUT_DIR)/results/asap7/$(TOP)/base
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC     ?= constraints/$(TOP)_func.sdc
-LAYOUT_CORES   ?= 4
+# The router's results depend on its thread count, so the count is fixed here and a
+# layout repeats exactly only at this count.
+LAYOUT_CORES   ?= 8
 
 FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
                      flow/tapcell.tcl flow/m7_reserve.tcl flow/pdn.tcl
-PLACE_SCRIPTS     := flow/pin_order.cfg flow/pins.tcl flow/scan_stitch.tcl flow/place_pre.tcl \
+PLACE_SCRIPTS     := flow/pin_order.cfg flow/pins.tcl flow/scan_procs.tcl flow/scan_stitch.tcl flow/place_pre.tcl \
                      flow/place_post.tcl flow/place_detail_post.tcl flow/path_classes.tcl
-CTS_SCRIPTS       := flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/timing_summary.tcl
+CTS_SCRIPTS       := flow/backend.mk flow/cts_pre.tcl flow/scan_order.tcl flow/cts_post.tcl flow/timing_summary.tcl
 GRT_SCRIPTS       := flow/route_pre.tcl flow/route_post.tcl
 FINAL_SCRIPTS     := flow/final_pre.tcl flow/final_post.tcl
 

@@ -1,73 +1,11 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# CLOCK DOMAINS
-# Each scan flop's clock net is followed back through clock gates and buffers to its
-# clock port.
-proc clock_port {net} {
-  global clock_ports
-  set start $net
-  while {![dict exists $clock_ports $net]} {
-    set bterms [$net getBTerms]
-    if {[llength $bterms] > 0} {
-      dict set clock_ports $start [[lindex $bterms 0] getName]
-      return [dict get $clock_ports $start]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      utl::error FLW 941 "Clock net [$start getName] has no driver."
-    }
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm A]
-    }
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      utl::error FLW 942 "Clock net [$start getName] leads to [$inst getName], which is no gate or buffer."
-    }
-    set net [$input getNet]
-  }
-  dict set clock_ports $start [dict get $clock_ports $net]
-  return [dict get $clock_ports $start]
-}
+source [file join [file dirname [info script]] scan_procs.tcl]
 
-set ::clock_ports {}
-set domains {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    dict lappend domains [clock_port [[$inst findITerm CLK] getNet]] $inst
-  }
-}
-
-# CHAINS PER DOMAIN
-# Every domain gets the fewest chains that keep it within the limit, and the chains
-# left over go one by one to the domain with the longest chains.
-set limit $::env(SCAN_CHAIN_LIMIT)
-set counts {}
-set used 0
-dict for {domain flops} $domains {
-  dict set counts $domain [expr {int(ceil([llength $flops] / double($limit)))}]
-  incr used [dict get $counts $domain]
-}
-if {$used > $::env(SCAN_CHAINS)} {
-  utl::error FLW 943 "$used chains of at most $limit flops are needed, only $::env(SCAN_CHAINS) ports exist."
-}
-for {} {$used < $::env(SCAN_CHAINS)} {incr used} {
-  set longest ""
-  dict for {domain flops} $domains {
-    set length [expr {[llength $flops] / double([dict get $counts $domain])}]
-    if {$longest eq "" || $length > $longest_length} {
-      set longest $domain
-      set longest_length $length
-    }
-  }
-  dict incr counts $longest
-}
+set domains [scan_domains $block]
+set counts [scan_chain_counts $domains]
+set cleared [scan_reset_flops $block]
 
 # ORDER BY LOCATION
 # A domain is cut into vertical strips of equal count, one per chain. Each chain runs
@@ -95,32 +33,32 @@ dict for {domain flops} $domains {
 set chains [lsort -integer -index 1 $chains]
 set chains [lsort -integer -index 0 $chains]
 
+# RESET FLOP LAST
+# Each flop is its own group here, so only the cleared flop moves.
+set groups {}
+dict for {domain flops} $domains {
+  foreach flop $flops {
+    dict set groups $flop $flop
+  }
+}
+set ordered [scan_end_on_reset [lmap chain $chains {lindex $chain 3}] [lmap chain $chains {lindex $chain 2}] $cleared $groups]
+
 # STITCH
 # Chains are numbered by domain in SCAN_DOMAIN_ORDER, as the constraints expect, and
 # from west to east within a domain. The tie cells that held the scan outputs low in
 # the netlist go once the outputs are driven.
 set index 0
-foreach chain $chains {
-  lassign $chain rank x domain flops
-
+foreach chain $chains flops $ordered {
+  set domain [lindex $chain 2]
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     utl::error FLW 944 "Port scan_in\[$index\] or scan_out\[$index\] is missing."
   }
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$index\]"]
-    $scan_in connect $net
-  }
-
-  foreach flop $flops {
-    [$flop findITerm SI] connect $net
-    set net [[$flop findITerm QN] getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "[$flop getName]_scan"]
-      [$flop findITerm QN] connect $net
-    }
+  set head [$scan_in getNet]
+  if {$head eq "NULL"} {
+    set head [odb::dbNet_create $block "scan_in\[$index\]"]
+    $scan_in connect $head
   }
 
   set tied [$scan_out getNet]
@@ -141,9 +79,10 @@ foreach chain $chains {
       }
     }
   }
-  $scan_out connect $net
+  scan_connect $block $index $head $flops $scan_out
 
   puts "Scan chain $index: $domain, [llength $flops] flops"
+  puts "Scan chain $index ends on [[lindex $flops end] getName]"
   incr index
 }
 

@@ -153,13 +153,14 @@ slvt-share-bad:
 # own checks on the routed netlist. Every step runs, and the summary counts them.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 ROUTE_NETLIST := $(LAYOUT_DIR)/route.v
+CTS_LOG := $(LAYOUT_DIR)/logs/asap7/$(TOP)/base/4_1_cts.log
 
 signoff: final $(ROUTE_NETLIST)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory check-cells CHECK_NETLIST=$(ROUTE_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory slvt-share SLVT_NETLIST=$(ROUTE_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ROUTE_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ROUTE_NETLIST) SCAN_REPORT=$(CTS_LOG) || status=1; \
 	$(MAKE) --no-print-directory reset-sim RESET_NETLIST=$(ROUTE_NETLIST) || status=1; \
 	scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --config flow/config.mk \
 	  --pins flow/pin_order.cfg --lef $(FLOW_HOME)/platforms/asap7/lef || status=1; \
