@@ -11,6 +11,6 @@ include tools/tools.mk
 -include flow/views.mk
 
 help:
-	@echo "targets: test synth floorplan place signoff"
+	@echo "targets: test synth floorplan place layout signoff measure views views-check"
 
 .PHONY: help

@@ -150,7 +150,8 @@ slvt-share-bad:
 
 # FULL SIGN-OFF
 # Rebuilds the layout to GDS, runs the sign-off command at every check, then the project's
-# own checks on the routed netlist. Every step runs, and the summary counts them.
+# own checks on the routed netlist, the measurements for chip integration and the hand-off
+# views with their check. Every step runs, and the exit status counts them all.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 ROUTE_NETLIST := $(LAYOUT_DIR)/route.v
 CTS_LOG := $(LAYOUT_DIR)/logs/asap7/$(TOP)/base/4_1_cts.log
@@ -164,6 +165,9 @@ signoff: final $(ROUTE_NETLIST)
 	$(MAKE) --no-print-directory reset-sim RESET_NETLIST=$(ROUTE_NETLIST) || status=1; \
 	scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --config flow/config.mk \
 	  --pins flow/pin_order.cfg --lef $(FLOW_HOME)/platforms/asap7/lef || status=1; \
+	python3 scripts/hold_buffers.py $(ROUTE_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory measure measure-bad || status=1; \
+	$(MAKE) --no-print-directory views views-check views-check-bad || status=1; \
 	exit $$status
 
 .PHONY: slvt-share slvt-share-bad signoff
