@@ -30,7 +30,7 @@ model = ["models/fakeregfile_128x64.v"]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after the first global placement and stitched again along the clock leaves after the tree"
 
 # SCAN PORTS
 # The tester drives and samples the chains with 3 ns of outside delay on the 10 ns shift clock.
