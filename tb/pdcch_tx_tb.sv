@@ -1853,6 +1853,7 @@ module pdcch_tx_tb;
     check_status_register();
 
     saturate_counters(set, 7);
+    reuse_buffers(set, 9);
   endtask
 
   // REG COLLISIONS
@@ -2302,6 +2303,27 @@ module pdcch_tx_tb;
 
     send_desc(desc);
     check_buffer((slot + 1) % 2);
+  endtask
+
+  // BUFFERS REUSED AFTER SATURATION
+  // The slot after the saturated one on the same buffer must start its status fields from zero,
+  // and a slot closed by the next slot's first descriptor reports bit 24 as 0 on either buffer.
+  task automatic reuse_buffers(cfg_set_t set, int slot);
+    send_slot('{random_dci(slot, 0, set, 0, 1'b0), random_dci(slot, 1, set, 1, 1'b0)});
+    send_desc(random_dci(slot + 1, 0, set, 0, 1'b0));
+    check_buffer(slot % 2);
+
+    // DROP_CORESET past 8,192, so its bit 13 is carried
+    for (int i = 0; i < 8200; i++) begin
+      queue_desc(dci_desc(2, 0, rnd_range(0, 11), rnd_range(12, 84), slot + 1, 1'b0));
+    end
+    wait_sent();
+    check_counters();
+
+    send_desc(marker_desc(slot + 2, 1'b1));
+    check_buffer((slot + 1) % 2);
+    check_buffer(slot % 2);
+    check_counters();
   endtask
 
   // ALL RESETS TOGETHER
