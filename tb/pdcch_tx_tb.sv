@@ -1559,6 +1559,7 @@ module pdcch_tx_tb;
     logic [63:0]  word;
     cfg_set_t     set_x;
     cfg_set_t     set_y;
+    cfg_set_t     set_z;
     order_t       order_a;
     order_t       order_b;
     logic [255:0] descs [$];
@@ -1718,6 +1719,24 @@ module pdcch_tx_tb;
     check_buffer(0);
     check_counters();
     check_status_register();
+
+    // CORESETs 0 and 1 enabled with a zero duration, so their CCE counts are zeroed at slot start,
+    // while CORESET 2 spans groups 10 to 21; on both buffers
+    set_z = set_y;
+    set_z.cs[0].duration = 2'd0;
+    set_z.cs[1].duration = 2'd0;
+    set_z.cs[2] = coreset_config(groups_from(10, 12), 1, 1'b0, 1'b0, 0, 0, 1'b1, int'(rnd() % 65536));
+    write_config(set_z, 1'b1);
+    for (int slot = 7; slot < 9; slot++) begin
+      reset_placement();
+      descs = {};
+      descs.push_back(placed_dci(slot, 2, set_z, 3, rnd_range(12, 140), 1'b0));
+      descs.push_back(placed_dci(slot, 2, set_z, 2, rnd_range(12, 140), 1'b0));
+      descs.push_back(dci_desc(rnd_range(0, 1), 0, 0, 40, slot, 1'b1));
+      send_slot(descs);
+      check_buffer(slot % 2);
+    end
+    check_counters();
   endtask
 
   // ERRORS AND SLOT TRACKING
