@@ -300,12 +300,14 @@ Scan
 
 The plan's estimate is about 12,500 flops in the clk domain, a few hundred in rd_clk and about 150 in pclk.
 With at most 800 flops a chain and no chain across domains, we provide 24 chains: up to 22 for clk, one for rd_clk and one for pclk.
+Every chain ends on a flop that reset clears, so that ``scan_out`` is known once the resets have acted in func mode.
+The stitching finds those flops by holding each synchronized reset asserted and reading which D inputs become constant, and never ends a chain on a synchronizer's first stage.
 
 Power grid
 ~~~~~~~~~~
 
 The static drop limit is 2% of the supply on each rail.
-The macros add 8 x 3 mW for the banks and 2 x 2 mW for the tables, 28 mW in all, on top of the cells.
+The macros add 8 x 3 mW for the banks and 2 mW for the table (one lane), 26 mW in all, on top of the cells.
 
 Floorplan
 ---------
@@ -472,9 +474,10 @@ The grid is a mesh from the M1 and M2 rails up to M8 and M9, and its pins are th
 The M5 straps carry the via stacks up to M8, whose M7 landings must stay out of the reserved stripes.
 Each M5 strap is therefore centred in a gap between two stripes, and a VDD and VSS pair repeats every eight reservation periods.
 The M5 to M8 stacks have at most four rows of cuts, because taller stacks left M6 landings that broke M6.W.2 (run A).
-The macros have their own grid of M5 straps every 1.536 um across their M4 supply rails, joined to M4 and to the core M6 straps above them.
-The banks draw most of the current at the east edge, so their M5 straps also stack straight up to the M8 mesh.
-The table reaches the mesh through the core M6 straps only, and its path to the mesh is being improved.
+The macros have their own grid of M5 straps every 1.536 um across their M4 supply rails, joined to M4 and stacked straight up to the M8 mesh.
+The banks draw most of the current at the east edge, and the table's current came in sideways over the core M6 straps at 2.6% of drop until its straps got stacks too (ir-2).
+The table's strap offset is worked out from its position, so that each strap sits in an M7 gap and its stacks find M7 landings.
+The halo below the table is 1.20 um instead of 1.08 um, so that the core straps end at the M6 strap below the M8 strap that crosses the table's lower edge, and no strap end gets a one-cut stack (two M5 router markers otherwise).
 
 The static drop limit is 2% of the supply on each rail, for the processor as a whole.
 Drops add across levels, so the block's drop from its own M9 pins uses part of that budget and the rest is left for the processor's grid.
@@ -490,7 +493,8 @@ Clock wires are routed on M5 to M7 and estimated with M5 and M6 values while the
 * The skew bound of 30 ps is 3.3% of the clk period, below the 5% of the period by which sign-off lets a port register differ from the mean arrival.
 * The slew aim of 55 ps at the slow corner keeps the clock pins under the 60 ps limit at the typical corner.
 * The SRAM clock pins are taken off their nets while the tree is built, so that the tree is balanced for the registers. Each pin then gets its own BUFx4 beside it, fed from the net that drives the nearest register leaf buffer. The pin sees the latency of a leaf without loading a leaf with its 25 fF.
-* After the tree the constraints are read again, so that the port budgets count from the mean clock arrival at the registers, and timing is repaired at both corners.
+* After the tree the scan chains are stitched again leaf by leaf, so that a hop joins two flops of one leaf wherever it can. Such a hop has about 14 ps of hold slack at the fast corner, so the hold margin of the repair is 8 ps and those hops get no buffer.
+* The constraints are then read again, so that the port budgets count from the mean clock arrival at the registers, and timing is repaired at both corners.
 
 Run C built trees for 11,494 clk sinks, 219 rd_clk sinks and 171 pclk sinks, with 17 SRAM clock pins on their own buffers.
 
