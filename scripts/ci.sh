@@ -41,6 +41,9 @@ step "unit benches and model self-test" make --no-print-directory unit
 step "four-state reset simulation" make --no-print-directory reset-sim
 step "scan shift through every chain of the placed netlist" make --no-print-directory scan-sim
 
+# MUTANT PROOFS
+step "proofs of the mutants that the bench cannot see" make --no-print-directory mutant-proofs
+
 # EQUIVALENCE
 step "equivalence of the placed netlist with the RTL" make --no-print-directory equiv-place
 

@@ -14,6 +14,8 @@ signoff-early: $(BUILD)/layout/place.def
 
 .PHONY: test signoff-function signoff-early
 
+-include tests/mutants/mutants.mk
+
 # UNIT BENCHES
 # Benches with a LANES parameter run at one and at two lanes.
 UNIT_LISTS ?= $(sort $(wildcard tests/unit/*.f)) $(sort $(wildcard tests/model/*.f))
