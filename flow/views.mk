@@ -80,6 +80,7 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_ODB) flow/views_lef.tcl scripts/views.py
 # NOTES
 $(VIEWS_DIR)/NOTES.rst: $(VIEWS_LIBS) scripts/views.py
 	python3 scripts/views.py notes --layout $(LAYOUT_DIR) --commit $$(git rev-parse --short HEAD) \
+	  --signoff-report $(SIGNOFF_OUT)/report.json \
 	  $(foreach corner,$(VIEW_CORNERS),--model $(corner)=$(VIEWS_DIR)/$(TOP)_$(corner).lib \
 	  --sram-ports $(VIEWS_WORK)/sram_ports_$(corner).txt --worst $(corner)=$(VIEWS_WORK)/worst_$(corner).txt) --out $@
 

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
+import json
+import os
 import re
 import sys
 
@@ -91,6 +94,24 @@ def read_model(path):
     return figures
 
 
+# The sign-off report names the stream that it judged by its digest.
+def signoff_status(report_path, layout):
+    if not report_path or not os.path.exists(report_path):
+        return "No sign-off report was found for this layout, so these views are not signed off."
+    report = json.load(open(report_path))
+    judged = [digest for name, digest in report.get("inputs", {}).items() if name.endswith("final.gds")]
+    digest = hashlib.sha256(open(os.path.join(layout, "final.gds"), "rb").read()).hexdigest()
+    if judged != [digest]:
+        return f"The sign-off report ``{report_path}`` judged another layout, so these views are not signed off."
+    verdict = report.get("verdict", "none")
+    text = f"Sign-off (signoff {report.get('version', '?')}) ended SIGNOFF {verdict} on this layout"
+    if report.get("not_run"):
+        text += ", with " + ", ".join(report["not_run"]) + " not run"
+    if verdict != "PASS" or report.get("not_run"):
+        return text + ", so these views are not signed off."
+    return text + "."
+
+
 def write_notes(args):
     corners = []
     for item in args.model:
@@ -117,7 +138,7 @@ def write_notes(args):
         "=======================",
         "",
         f"These views were built by ``make views`` from the routed layout in ``{args.layout}``, at commit {args.commit}.",
-        "The block is not signed off (see the README of the repository).",
+        signoff_status(args.signoff_report, args.layout),
         "",
         "Files",
         "-----",
@@ -256,6 +277,7 @@ def main():
     notes.add_argument("--worst", action="append", default=[], help="CORNER=FILE")
     notes.add_argument("--layout", required=True)
     notes.add_argument("--commit", required=True)
+    notes.add_argument("--signoff-report", help="report.json of the sign-off run on this layout")
     notes.add_argument("--out", required=True)
 
     args = parser.parse_args()
