@@ -116,3 +116,53 @@ One row per run that decided something. Slacks are setup on clk at the slow corn
      - 0
      - 65,300 cells
      - signoff-1.rst
+   * - ir-2, table stacked to the M8 mesh
+     - 742c116
+     - final DEF and GDS, sign-off ir and drc pass
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 59,458 cells
+     - ir-2.rst
+   * - signoff-2 A
+     - 89860a2
+     - full sign-off, SIGNOFF OPEN (ir 2.57% VDD, 2.71% VSS)
+     - +90.1 (sign-off)
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 60,218 cells
+     - signoff-2.rst
+   * - signoff-2 B
+     - 8da3bc5
+     - full sign-off, SIGNOFF PASS
+     - +131.9 (sign-off)
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 59,458 cells, 50.8%
+     - signoff-2.rst
+   * - signoff-2 C, closing run
+     - cd4dd50
+     - full sign-off, SIGNOFF PASS, every own check passing
+     - +131.9 (sign-off)
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 59,458 cells, 50.8%
+     - signoff-2.rst
+   * - release-1.0
+     - cd4dd50
+     - sign-off with release bars on run C's layout
+     - +131.9 (sign-off)
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 59,458 cells, 50.8%
+     - release-1.0.rst
