@@ -51,12 +51,12 @@ First review
      - The first budget (730 ps) assumed LVT flops and no clock-path OCV.
      - minor
      - Sequential cells are LVT. Budgets by path class in the plan.
-     - place-1 (slack by path class after placement), signoff-1 (+72 ps setup at sign-off)
+     - place-1 (slack by path class after placement), signoff-2 run C (+131.9 ps setup, +5.6 ps hold at sign-off)
    * - 8
      - Only M6 crosses the bank rows, and eight 136-net write buses need about 1,090 tracks where M6 has about 900.
      - minor
      - Two half-word enables per bank, buffered beside the bank, and channels sized for the write buses, hold buffers and read pipeline.
-     - route-1 (congestion map of the bank channels: 50 to 80%, nothing over 100%)
+     - route-1 (congestion map of the bank channels: 50 to 80%, nothing over 100%), signoff-2 run C (no global-route overflow, no router violation, sign-off routing check passes)
    * - 9
      - At AL16 the last lane stage needs all 96 cycles, so a reload bubble gives 97.
      - minor
@@ -66,7 +66,7 @@ First review
      - 190 x 120 um at 48% leaves too little area for the flops, and is not 1.6:1.
      - minor
      - Outline set from the first synthesis at 1.6:1 and 48%.
-     - synth-1 and place-1 (205.9 x 128.5 um, 1.602:1, 48.0%)
+     - synth-1 and the fixed outline in the plan (192.672 x 120.150 um, 1.604:1, 48.0% at the floorplan), signoff-2 run C (floorplan check and sign-off's die-area goal pass)
    * - 11
      - Table word 73 holds entry 511 and six unused slots. Zeros there would keep position 0 six times at AL8 and AL16.
      - minor

@@ -4,12 +4,9 @@ pdcch_tx integration notes
 pdcch_tx is a hard block with nine SRAM macros, one instance per 100 MHz carrier, so the processor carries four of them.
 It is timed and signed off on its own, with each port group budgeted against its neighbour, and the processor sees it through the views listed below.
 
-Figures come from two runs on the same layout:
-
-* run C, the full sign-off of commit bccdbaf (first full sign-off runs, run C);
-* run C measured, ``make measure`` on run C's layout at commit 7e9b8fc, which writes its report into ``measure/`` of the layout folder.
-
-The block is not signed off yet, and the closing run will renew these figures.
+Figures come from the closing run, ``make signoff`` from a clean checkout of commit cd4dd50 (signoff-2, run C).
+That run ended SIGNOFF PASS, and its measurements (``make measure``, report in ``measure/`` of the layout folder) and views come from the same layout.
+Release 1.0 is this layout.
 Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
 Outline and orientation
@@ -26,10 +23,10 @@ The block is a rectangle with its origin at the lower left corner.
      - 192.672 x 120.150 um (23,149.5 um2)
    * - Core
      - (2.160, 2.160) to (190.512, 117.990) um
-   * - Cells (run C)
-     - 65,300 standard cells, 9 macros
-   * - Utilization (run C measured)
-     - 53.0% without physical-only cells, 97.1% with taps and fillers (macros counted in both)
+   * - Cells
+     - 59,458 standard cells, 9 macros
+   * - Utilization
+     - 50.8% without physical-only cells, 97.1% with taps and fillers (macros counted in both)
    * - Signal layers
      - M2 to M7 for wires (M1 inside the cells), with a third of the M7 tracks left to the processor
    * - Supply layers
@@ -54,7 +51,7 @@ The positions inside a span come from the pin placer, and the LEF of the closing
    * - Edge
      - Layer
      - Span allowed (um)
-     - Span used in run C (um)
+     - Span used (um)
      - Pins
    * - west
      - M4
@@ -74,10 +71,11 @@ The positions inside a span come from the pin placer, and the LEF of the closing
    * - south
      - M5
      - x 11.56 to 181.11
-     - x 92.94 to 97.64
+     - x 93.23 to 97.93
      - scan_en, scan_mode, scan_in[k] and scan_out[k] in pairs for k = 0 to 23 (50)
 
-The pin placer may also use M6 on the west and east edges, and in run C it used M4 only.
+The pin placer may also use M6 on the west and east edges, and in the closing run it used M4 only.
+The spans used are the pin centres in the final DEF.
 Every input is registered and every output comes from a flop or from the reset gating behind one (pdcch_tx interface, Ports).
 
 Supply pins
@@ -123,7 +121,9 @@ M7 stripes of the processor
 The block leaves four of every twelve M7 tracks free for the processor's own wires.
 In block coordinates the free stripes run from x = 0.768 k to 0.768 k + 0.224 um (k = 0 to 250), over the full height of the die.
 Each stripe holds the four M7 tracks at x = 0.016, 0.080, 0.144 and 0.208 um past its start.
-The block has no signal wire above M7 (run C), and in run C's final DEF no M7 wire or via of the block lies in a stripe.
+Sign-off's routing check found no signal net above M7 in the closing run.
+We also scanned its final DEF once for wires in the stripes: none of its 1,609 M7 signal segments, 2,774 M6 to M7 signal vias and 1,764 M7 vias of the grid lies in a stripe.
+That scan is not part of ``make signoff``, whose views check only finds the stripes open in the abstract.
 
 Clocks
 ------
@@ -133,7 +133,7 @@ The SRAM clock pins hang on buffers of their own, each fed from the net that dri
 The insertion delay below is taken at the port registers, which capture from a port or launch to one (scan and reset ports included).
 It is the midpoint of the early and late arrival, counted from the clock edge at the input of the driving cell that the SDC puts on the clock port.
 
-.. list-table:: Insertion delay at the port registers (ps, run C measured, extracted parasitics)
+.. list-table:: Insertion delay at the port registers (ps, closing run, extracted parasitics)
    :header-rows: 1
 
    * - Clock
@@ -144,29 +144,29 @@ It is the midpoint of the early and late arrival, counted from the clock edge at
      - Fast (min / mean / max)
    * - clk
      - 0.909 ns
-     - 99
-     - 201.4 / 205.1 / 210.8
-     - 147.1 / 150.8 / 156.4
-     - 116.8 / 120.6 / 127.2
+     - 113
+     - 194.1 / 200.1 / 209.9
+     - 143.0 / 147.7 / 156.9
+     - 114.0 / 118.4 / 127.6
    * - rd_clk
      - 2.034 ns
-     - 79
-     - 95.8 / 100.3 / 113.0
-     - 67.8 / 71.6 / 84.3
-     - 52.7 / 56.3 / 69.1
+     - 80
+     - 93.9 / 95.5 / 98.2
+     - 66.8 / 68.2 / 72.5
+     - 51.9 / 53.2 / 59.1
    * - pclk
      - 10.0 ns
-     - 83
-     - 101.4 / 102.4 / 103.3
-     - 75.1 / 76.2 / 77.1
-     - 60.4 / 61.6 / 62.4
+     - 81
+     - 98.3 / 99.3 / 100.0
+     - 73.4 / 74.5 / 75.1
+     - 59.3 / 60.6 / 61.2
 
-The skew among the port registers is at most 9.3 ps on clk, 17.2 ps on rd_clk and 2.1 ps on pclk, at any corner.
-With the 5% derates of the SDC, the earliest arrival at the slow corner is 183.6 ps (clk), 87.6 ps (rd_clk) and 92.3 ps (pclk), and the latest is 228.8, 123.3 and 112.7 ps.
-The largest clock slew at a register is 37.8 ps at the typical corner (run C).
+The skew among the port registers is at most 15.8 ps on clk, 7.2 ps on rd_clk and 1.9 ps on pclk, at any corner.
+With the 5% derates of the SDC, the earliest arrival at the slow corner is 176.8 ps (clk), 85.6 ps (rd_clk) and 89.6 ps (pclk), and the latest is 228.1, 106.9 and 109.1 ps.
+The largest clock slew at a register is 38.5 ps at the typical corner, against the limit of 60 ps (sign-off, closing run).
 
 The port budgets of the block's SDC count from the mean clock arrival at all registers of the clock.
-Sign-off put that mean within 2 ps of the port-register mean above at every corner (206.6 ps for clk at the slow corner, run C).
+Sign-off put that mean within 2.5 ps of the port-register mean above at every corner (202.5 ps for clk at the slow corner).
 The processor's clock should therefore reach the block's clock port that much earlier than it reaches the neighbour's registers.
 Shift mode uses the same trees, so the same insertion delays hold there.
 
@@ -176,7 +176,7 @@ Port paths
 The longest path inside the block for each port group, without the outside delay and the clock tree, is listed below.
 Each of the longest outputs starts at the reset synchronizer of its domain, whose output gates the handshake and data outputs (pdcch_tx interface, Resets).
 
-.. list-table:: Longest path inside the block (ps, run C measured)
+.. list-table:: Longest path inside the block (ps, closing run)
    :header-rows: 1
 
    * - Group
@@ -189,45 +189,45 @@ Each of the longest outputs starts at the reset synchronizer of its domain, whos
    * - ``dci_``
      - in
      - 360
-     - 196.1
-     - 133.0
-     - 96.5
-     - 217.3
+     - 191.0
+     - 128.6
+     - 90.8
+     - 219.0
    * - ``dci_``
      - out
      - 360
-     - 354.2
-     - 242.4
-     - 181.5
-     - 149.9
+     - 271.7
+     - 182.6
+     - 136.1
+     - 231.6
    * - ``map_``
      - in
      - 1,000
-     - 126.3
-     - 78.6
-     - 56.2
-     - 809.6
+     - 105.7
+     - 70.8
+     - 50.5
+     - 806.4
    * - ``map_``
      - out
      - 900
-     - 305.0
-     - 206.5
-     - 151.2
-     - 761.7
+     - 352.8
+     - 236.2
+     - 173.2
+     - 714.7
    * - ``apb_``
      - in
      - 4,000
-     - 107.7
-     - 72.1
-     - 51.9
-     - 5,531.1
+     - 106.4
+     - 68.8
+     - 49.0
+     - 5,533.4
    * - ``apb_``
      - out
      - 4,000
-     - 348.7
-     - 228.5
-     - 160.9
-     - 5,346.3
+     - 381.9
+     - 250.5
+     - 176.6
+     - 5,313.3
 
 Resets
 ------
@@ -300,9 +300,10 @@ The limits are:
 * no chain ends on the first stage of a synchronizer, and the synchronizer flops are not in the chains;
 * in shift, 3 ns of outside delay on each scan port against its chain's clock.
 
-Chains are being reordered along the clock leaves after the tree, and the closing run gives their lengths.
-Run C had shift setup slack of 5.42 ns at the slow corner and hold slack of 9.0 ps at the fast corner.
-In func mode the scan outputs of run C are unknown after reset, because each chain ends on a data flop without reset (see what stays open).
+The chains are stitched again along the clock leaves after the tree.
+In the closing run chains 0 to 21 hold 522 or 523 flops, chain 22 holds 213 and chain 23 holds 165, and the scan shift simulation of the routed netlist passes a pattern through each of them in exactly that many cycles.
+Each chain ends on a flop that reset clears, so every ``scan_out`` is known after the resets in func mode (four-state reset simulation, 13,418 checks passed).
+Shift mode had setup slack of 5.43 ns at the slow corner and hold slack of 5.6 ps at the fast corner.
 
 IR drop
 -------
@@ -310,22 +311,21 @@ IR drop
 The processor's budget is a static drop of 2% of the supply on each rail, and drops add across the levels.
 The processor's own drop to the block's M9 pins and the block's drop from those pins to its cells must together stay within 2%.
 
-.. list-table:: Static drop of the block from its M9 pins (run C, 0.70 V, 82.8 mW on the workload test)
+.. list-table:: Static drop of the block from its M9 pins (closing run, 0.70 V, 82.7 mW on the workload test)
    :header-rows: 1
 
    * - Rail
      - Drop
      - Worst at
    * - VDD
-     - 2.58% (18 mV)
-     - the table macro
+     - 1.40% (9.8 mV)
+     - bank 2, (158.694, 86.688)
    * - VSS
-     - 2.72% (19 mV)
-     - the table macro
+     - 1.33% (9.3 mV)
+     - bank 5, (150.334, 33.408)
 
-The analysis assigned 7.4 mW to each bank and 5.1 mW to the table, where the requirements give 3 mW and 2 mW for IR analysis.
-With run C's figures the block alone uses more than the whole budget, which is open.
-The table's path to the M8 mesh is being improved, and the closing run gives the figures that the processor can plan with.
+The analysis assigned 7.4 mW to each bank and 5.1 mW to the table, their Liberty power at the workload's activity plus the 3 mW and 2 mW that the specification gives for IR analysis, so these figures lean to the high side.
+The block therefore leaves at least 0.60% of the supply on VDD and 0.67% on VSS for the processor's own grid up to the block's M9 pins.
 
 Cell list
 ---------
@@ -343,7 +343,7 @@ The yield-approved cell list is generated from the installed ASAP7 Liberty and L
 It prints each master outside the list with its count and reason, and exits with 1 if there is any.
 A hierarchical netlist of the processor can be checked the same way, since the modules it defines count by their contents.
 Within the project, ``make check-cells CHECK_NETLIST=NETLIST.v`` runs the same check.
-Run C's routed netlist had 0 of 65,300 cells outside the list.
+The closing run's routed netlist had 0 of 59,458 cells outside the list.
 
 Views
 -----
@@ -389,14 +389,17 @@ Views
 
 The SRAM macros have a typical view only (0.70 V, 25 C), which the constraints derate by 10% at every corner.
 
-The kit has one set of extraction rules, so the three SPEF files come from the same extraction, and sign-off read the same wire capacitance at every corner (50.8 pF, run C).
+The kit has one set of extraction rules, so the three SPEF files come from the same extraction, and sign-off read the same wire capacitance at every corner (50.9 pF in the closing run).
 The SRAM macros are kit stand-ins without a layout, so their cells in the GDS are empty, and timing, power and drop that involve them are estimates.
 
 What stays open
 ---------------
 
-* Static IR drop of 2.58% on VDD and 2.72% on VSS in the block alone, against 2% for the processor.
-* The scan outputs are unknown after reset in func mode, until each chain ends on a flop that reset clears.
-* The chain order along the clock leaves, which changes the chain lengths and the hold buffers.
-* The views are being built and have not been checked at the processor level.
+The block is signed off (SIGNOFF PASS in the closing run and in the release run).
+What follows was not done or is not covered by that:
+
+* The views have not been read at the processor level. Their own check compares the timing models with flat timing of the routed block within 2 ps, and reads the abstract back.
+* The timing models are for func mode only, so shift-mode timing at the top needs the netlist, the parasitics and the shift SDC.
+* With ideal input transitions (no driving cell), flat timing of the routed block at the fast corner gives -1.2 ps of hold slack at apb_paddr[10] against the SDC's input delay. With the driving cell of the block's SDC, sign-off passes it. A top that drives an input with a sharper edge than that cell must check hold there at its own level.
 * Capture mode has no constraints, so it was not timed.
+* The SRAM macros are stand-ins with typical-only views and no layout, so every figure that involves them is an estimate.

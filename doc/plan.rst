@@ -358,7 +358,7 @@ The east pin span faces the channel between the two rows.
 Columns pair up around a pin channel: the first column from the west is MY (pins east) and the second R0 (pins west), and the third and fourth repeat that.
 The two inner columns stand back to back, and the east column touches the core edge.
 
-.. list-table:: Macro placement of run C
+.. list-table:: Macro placement (closing run)
    :header-rows: 1
 
    * - Instance
@@ -481,7 +481,7 @@ The halo below the table is 1.20 um instead of 1.08 um, so that the core straps 
 
 The static drop limit is 2% of the supply on each rail, for the processor as a whole.
 Drops add across levels, so the block's drop from its own M9 pins uses part of that budget and the rest is left for the processor's grid.
-The drop figures of the block are those of the closing run.
+The block's own drop in the closing run (signoff-2, run C) is 1.40% on VDD and 1.33% on VSS, both at banks, so 0.60% and 0.67% are left for the processor's grid.
 
 Clock trees
 ~~~~~~~~~~~
@@ -496,7 +496,7 @@ Clock wires are routed on M5 to M7 and estimated with M5 and M6 values while the
 * After the tree the scan chains are stitched again leaf by leaf, so that a hop joins two flops of one leaf wherever it can. Such a hop has about 14 ps of hold slack at the fast corner, so the hold margin of the repair is 8 ps and those hops get no buffer.
 * The constraints are then read again, so that the port budgets count from the mean clock arrival at the registers, and timing is repaired at both corners.
 
-Run C built trees for 11,494 clk sinks, 219 rd_clk sinks and 171 pclk sinks, with 17 SRAM clock pins on their own buffers.
+The closing run (signoff-2, run C) built trees for 11,494 clk sinks, 219 rd_clk sinks and 171 pclk sinks, with 17 SRAM clock pins on their own buffers.
 
 Verification
 ------------
