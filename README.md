@@ -4,30 +4,56 @@ pdcch_tx is the PDCCH transmit assembly of a 5G downlink processor, one instance
 It takes DCI descriptors from the L1 controller, CRC-attaches, polar-encodes, rate-matches and scrambles each one, and writes its REGs with DMRS and power index into a double-buffered grid of eight two-clock SRAM banks, which the resource-element mapper reads on its own clock.
 It is written in SystemVerilog and implemented in ASAP7 on the yield-approved cell list at 1.1 GHz.
 
-![Routed pdcch_tx](runs/signoff-1.png)
+![Routed pdcch_tx](runs/signoff-2.png)
+
+This is release 1.0 of pdcch_tx.
+Its layout was built by `make signoff` from a clean checkout of commit cd4dd50, which ended SIGNOFF PASS with every own check passing (runs/signoff-2.rst, run C).
+`signoff run --release` on the same result passed as well (runs/release-1.0.rst).
 
 ## Targets and results
 
-Figures come from the full sign-off run C of runs/signoff-1.rst, made at commit bccdbaf (RTL from commit 000608b), unless a row names another run.
-Slacks are at sign-off with extracted parasitics, setup at the slow corner and hold at the fast one.
+Figures come from the release run and the `make signoff` run under it, both at commit cd4dd50 (RTL from commit 000608b), unless a row names another run.
+Slacks are at sign-off with extracted parasitics and 5% OCV, setup at the slow corner and hold at the fast one.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| clk period | 0.909 ns | setup +72.0 ps, hold +9.0 ps, both modes, all corners | signoff-1 C |
-| Cells | about 50,000 | 52,799 synthesized, 65,300 after the tree, hold and repair buffers | signoff-1 C |
+| clk period | 0.909 ns | setup +131.9 ps, hold +5.6 ps, both modes, all corners | release-1.0 |
+| rd_clk and pclk | 2.034 ns, 10 ns, asynchronous | met in both modes (within the slacks above) | release-1.0 |
+| Cells | about 50,000 | 52,799 synthesized, 59,458 placed after the tree, hold and repair buffers (2,939 hold buffers) | release-1.0, signoff-2 C |
 | SRAM macros | ten planned with two lanes | nine, one lane (plan, Sizing) | synth-1 |
-| Cells outside the approved list | 0 | 0 of 65,300 in the routed netlist | `make signoff`, run C |
-| SLVT share | at most 35% | 0.1% (78 cells) | `make signoff`, run C |
-| Outline, starting utilization | 1.6:1, 48% | 205.9 x 128.5 um (1.602:1), 48.0% at the floorplan | place-1 |
-| Scan chains | at most 800 flops, one domain each | 22 clk chains of 522 or 523, rd_clk 213, pclk 165 | `make signoff`, run C |
-| Static IR drop | 2% per rail | 2.58% on VDD, 2.72% on VSS (open) | signoff-1 C |
+| Cells outside the approved list | 0 | 0 of 59,458 in the routed netlist | `make signoff`, signoff-2 C |
+| SLVT share | at most 35% | 0.4% (247 cells) | `make signoff`, signoff-2 C |
+| Outline | 1.6:1, starting utilization 48% | 192.672 x 120.150 um (1.604:1, 23,149.5 um2), 48.0% at the floorplan, 50.8% after routing | plan (Outline), signoff-2 C |
+| Pin sides | descriptor and APB west, read port east | as required, scan on the south edge | `make signoff`, signoff-2 C |
+| Routing layers | M1 to M7 for signals, a third of M7 left free, M8 and M9 for power | no signal net above M7, 1,004 of 3,011 M7 tracks reserved (33.3%) | release-1.0, signoff-2 C |
+| Scan chains | at most 800 flops, one domain each | 22 clk chains of 522 or 523, rd_clk 213, pclk 165 | `make signoff`, signoff-2 C |
+| Reset | no control output unknown after reset | 13,418 checks passed, 0 failed on the routed netlist | `make signoff`, signoff-2 C |
+| Static IR drop | 2% per rail | 1.40% on VDD, 1.33% on VSS (estimate) | release-1.0 |
+| Power | no target | 82.7 mW on the workload at the typical corner (estimate) | release-1.0 |
 | Slot in the grid | 3,850 cycles | 3,304 cycles | bench `+test=workload` |
 | DCI interval per lane | 96 cycles | 96 cycles | bench `+test=workload` |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | sign-off coverage |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, only ir open | signoff-1 C |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | release-1.0 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | release-1.0 |
 
-The block is not signed off.
 Figures that involve the SRAMs rest on their typical-only timing views and on the stated macro power, so they are estimates.
+The IR analysis gave each bank 7.4 mW and the table 5.1 mW, their Liberty power plus the 3 mW and 2 mW of the specification.
+
+## Deliverables
+
+`make signoff` builds the hand-off views into `build/views/` (`make views` builds them from an existing layout), and none of them is committed.
+
+| Deliverable | Where |
+|---|---|
+| GDS, LEF abstract with the M7 stripes open | `build/views/pdcch_tx.gds`, `pdcch_tx.lef` |
+| Netlists, without and with physical-only cells | `build/views/pdcch_tx.v`, `pdcch_tx_physical.v` |
+| Timing models at the slow, typical and fast corners | `build/views/pdcch_tx_{slow,typ,fast}.lib` |
+| Parasitics | `build/views/pdcch_tx_{slow,typ,fast}.spef` |
+| Stand-alone constraints for func and shift | `build/views/pdcch_tx_{func,shift}.sdc` |
+| Cell-list script | `scripts/approved_cells.py` (`generate` writes the list from the installed libraries, `check` checks any netlist) |
+| Pin order | `flow/pin_order.cfg` |
+| Integration notes | `doc/integration.rst` |
+
+`build/views/NOTES.rst` states the sign-off verdict of the layout that the views come from and which figures are estimates.
 
 ## Status
 
@@ -36,16 +62,18 @@ A later RTL change needs a reason from a report, a review or a failing test, and
 
 Closed:
 
-- Specification (doc/interface.rst), plan with budgets and sizing (doc/plan.rst), review table with both reviews (doc/design_review.rst).
+- Specification (doc/interface.rst), plan with budgets, sizing and floorplan (doc/plan.rst), review table with both reviews (doc/design_review.rst), integration notes (doc/integration.rst).
 - Reference model with its self-test, RTL at one lane, unit benches, and the top-level testbench with eleven runs, all passing in the simulator and in sign-off's bench, gate-level simulation, mutants and coverage.
-- Approved cell list, constraints for both modes, synthesis, equivalence, floorplan, power grid, scan, clock trees, routing, GDS, and a full sign-off at SIGNOFF OPEN.
+- Approved cell list, constraints for both modes, synthesis, equivalence, floorplan, power grid, scan, clock trees, routing, GDS, hand-off views with their check, and sign-off at SIGNOFF PASS with the release bars.
+- signoff/pending is empty.
 
-Open (each is a row of signoff/pending):
+Open:
 
-- Static IR drop of 2.58% and 2.72% at the table, against 2%. The banks' grid reaches the M8 mesh directly now, and the table's does not yet.
-- The four-state reset simulation of the routed netlist finds every `scan_out` unknown after reset in func mode, because each chain ends on a data flop without reset.
-- Two locked limits misstate the requirements: the planned size of 100,000 cells, and port budgets stated only for func.
-- The layout adds about 12,500 cells to the 52,799 synthesized ones. In route-1 most of them were hold buffers before scan inputs, which ordering each chain along its clock leaves could remove.
+- Mutants 26, 27, 100 and 103 survive with an argument only, neither a test nor a proof (runs/mutants-2.rst). Sign-off's default draw lists 26, 100 and 109 as survivors within its bars, and 109 has an induction proof.
+- Seven branches and thirteen lines of the RTL are not covered by any run.
+- The timing models are for func mode only, and the views have not been read at the processor level.
+- Capture mode (`scan_en` 0 with `scan_mode` 1) has no constraints and was not timed.
+- The SRAM macros are the kit's stand-ins with typical-only views and no layout.
 
 ## Use
 
@@ -53,15 +81,18 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the function checks of sign-off (lock, design, bench, mutants, coverage), the cell-list checks, synthesis, placement with its floorplan, scan and SLVT checks, the early sign-off on the placed design, the unit benches, the four-state reset and scan shift simulations, and the equivalence of the placed netlist, and ends with a count of passed and failed steps.
+It runs the function checks of sign-off (lock, design, bench, mutants, coverage), the cell-list checks, synthesis, placement with its floorplan, scan and SLVT checks, the early sign-off on the placed design, the unit benches, the four-state reset and scan shift simulations, the induction proofs of two mutants, and the equivalence of the placed netlist, and ends with a count of passed and failed steps.
 
-`make signoff` rebuilds the layout to GDS from a clean checkout, runs the sign-off command at every check and then the project's own checks on the routed netlist (cell list, SLVT share, scan shift, four-state reset, floorplan and routing-layer targets).
-Other targets: `make synth`, `make place`, `make layout`, `make unit`, `make equiv-place`, `make scan-sim`, `make reset-sim`.
+`make signoff` rebuilds the layout to GDS from a clean checkout, runs the sign-off command at every check and then the project's own checks on the routed netlist (cell list, SLVT share, scan shift, four-state reset, floorplan and routing-layer targets, hold-buffer count).
+It ends with the measurements for chip integration and the hand-off views with their check, and each of these own checks is also run once on a damaged input, where it must fail.
+On 8 threads it takes about 20 minutes.
+For the release, `signoff run signoff/pdcch_tx.toml --release` then runs on the same result.
+Other targets: `make synth`, `make place`, `make layout`, `make unit`, `make equiv-place`, `make scan-sim`, `make reset-sim`, `make mutant-proofs`, `make measure`, `make views`, `make views-check`.
 
 ## Tools
 
 The sign-off command `signoff` must be installed; only its SIGNOFF PASS signs the block off.
-The flow also needs OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Yosys, Verilator and KLayout.
+The flow also needs OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Yosys, SBY with the Yices solver, Verilator and KLayout.
 The team's synthesis, layout, simulation and equivalence tools, their versions and which step each runs are listed in tools/README.rst.
 
 ## Layout of the repository
@@ -72,11 +103,11 @@ The team's synthesis, layout, simulation and equivalence tools, their versions a
 | models/ | behavioural models of the SRAM macros and the clock-gate cell |
 | model/ | reference model |
 | tb/ | top-level testbench |
-| tests/ | unit benches, model self-test, test cases |
+| tests/ | unit benches, model self-test, test cases, mutant proofs, reset and scan simulations |
 | constraints/ | SDC by mode |
-| flow/ | floorplan, power grid, scan, placement and routing scripts |
-| scripts/ | cell list, floorplan checks, CI steps |
+| flow/ | floorplan, power grid, scan, placement, routing, measurement and view scripts, pin order |
+| scripts/ | cell list, SLVT share, floorplan, hold-buffer and view checks, measurement report, CI steps |
 | signoff/ | sign-off configuration, locked limits, pending list |
-| doc/ | specification, plan, review |
+| doc/ | specification, plan, review, integration notes |
 | runs/ | run table and records |
 | tools/ | the team's tools: make include, synthesis and equivalence scripts |
