@@ -401,5 +401,6 @@ What follows was not done or is not covered by that:
 * The views have not been read at the processor level. Their own check compares the timing models with flat timing of the routed block within 2 ps, and reads the abstract back.
 * The timing models are for func mode only, so shift-mode timing at the top needs the netlist, the parasitics and the shift SDC.
 * With ideal input transitions (no driving cell), flat timing of the routed block at the fast corner gives -1.2 ps of hold slack at apb_paddr[10] against the SDC's input delay. With the driving cell of the block's SDC, sign-off passes it. A top that drives an input with a sharper edge than that cell must check hold there at its own level.
+* The worst hold slack inside the block is 5.6 ps at the fast corner, into a bank's write mask, whose 50 ps hold time comes from the SRAM's typical-only view. Flat timing of the processor with the block's netlist can read a few picoseconds less than the block alone, so a top that times the block flat should check these paths.
 * Capture mode has no constraints, so it was not timed.
 * The SRAM macros are stand-ins with typical-only views and no layout, so every figure that involves them is an estimate.
