@@ -66,4 +66,6 @@ Not run or not checked
 
 - Antennas (the kit has no rules), levels and faults (nothing listed), frozen and rebuilt (nothing listed) are not applicable.
 - The drc check ran on 52 of the die's 260 windows, and 19,436 markers in 14 rules that stock blocks break too are not judged.
+  Two more draws of windows on the same layout (``signoff run --only drc --seed 2`` and ``--seed 3``) passed as well, with 19,951 and 19,529 markers in such rules.
+  We did not work out how many of the 260 windows the three draws covered together.
 - Figures that involve the SRAMs rest on their typical-only views and the stated macro power, so they are estimates.
