@@ -59,7 +59,7 @@ Figures against the README
      - SIGNOFF PASS
      - SIGNOFF PASS, 29 checks
 
-The cell-list, SLVT, scan, reset, floorplan, hold-buffer, measurement and view checks of the README come from the ``make signoff`` run under this release (runs/signoff-2.rst, run C), since the sign-off command does not make them.
+The cell-list, SLVT, scan, reset, floorplan, hold-buffer, measurement and view checks of the README come from the ``make signoff`` run under this release (signoff-2, run C), since the sign-off command does not make them.
 
 Not run or not checked
 ----------------------

@@ -4,7 +4,7 @@ signoff-2: closure to SIGNOFF PASS
 Run C of signoff-1 (commit bccdbaf) ended SIGNOFF OPEN with the static IR drop open, and the project's four-state reset simulation failed on the routed netlist.
 Its layout also carried 9,014 hold buffers, most of them in front of scan inputs.
 We closed each class at its cause and ran ``make signoff`` three times from clean checkouts.
-Run C of this record, at commit cd4dd50, ended SIGNOFF PASS with every own check passing, and ``signoff run --release`` on its result passed too (runs/release-1.0.rst).
+Run C of this record, at commit cd4dd50, ended SIGNOFF PASS with every own check passing, and ``signoff run --release`` on its result passed too (release-1.0).
 
 .. image:: signoff-2.png
    :alt: Routed pdcch_tx of run C, with the table at the north edge and the eight banks on the east edge
@@ -39,7 +39,7 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The table's current reached the M8 mesh only sideways over the core M6 straps.
-Its M5 straps now stack up to M8 with an offset that puts each of them in an M7 gap, and the halo under the table is 1.20 um so that no core strap ends in a partial stack (runs/ir-2.rst has the drop maps, the cause and the two router markers that the first try left).
+Its M5 straps now stack up to M8 with an offset that puts each of them in an M7 gap, and the halo under the table is 1.20 um so that no core strap ends in a partial stack (the record of ir-2 has the drop maps, the cause and the two router markers that the first try left).
 Run A still had the old grid, and run B was the first full sign-off with the new one.
 Run C printed::
 
@@ -75,7 +75,7 @@ The count of 59,467 includes the nine macros.
 Mutants
 ~~~~~~~
 
-The seed-2 survivors 0, 30, 95 and 102 are caught by longer errors and config runs, and mutants 92 and 109 are proved by induction beside the unchanged input interleaver (runs/mutants-2.rst).
+The seed-2 survivors 0, 30, 95 and 102 are caught by longer errors and config runs, and mutants 92 and 109 are proved by induction beside the unchanged input interleaver (mutants-2).
 Mutants 26, 27, 100 and 103 have neither a test nor a proof and remain survivors.
 Sign-off's default draw passes its bars and still lists 26, 100 and 109, since it does not read our proofs::
 
@@ -278,7 +278,7 @@ Own checks of run C
    * - Hold buffers
      - counted as above
    * - Measurements and views
-     - pass, with their must-fail cases (doc/integration.rst)
+     - pass, with their must-fail cases (pdcch_tx integration notes)
 
 Not run or not checked
 ----------------------

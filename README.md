@@ -7,8 +7,8 @@ It is written in SystemVerilog and implemented in ASAP7 on the yield-approved ce
 ![Routed pdcch_tx](runs/signoff-2.png)
 
 This is release 1.0 of pdcch_tx.
-Its layout was built by `make signoff` from a clean checkout of commit cd4dd50, which ended SIGNOFF PASS with every own check passing (runs/signoff-2.rst, run C).
-`signoff run --release` on the same result passed as well (runs/release-1.0.rst).
+Its layout was built by `make signoff` from a clean checkout of commit cd4dd50, which ended SIGNOFF PASS with every own check passing (run record signoff-2, run C).
+`signoff run --release` on the same result passed as well (run record release-1.0).
 
 ## Targets and results
 
@@ -62,14 +62,14 @@ A later RTL change needs a reason from a report, a review or a failing test, and
 
 Closed:
 
-- Specification (doc/interface.rst), plan with budgets, sizing and floorplan (doc/plan.rst), review table with both reviews (doc/design_review.rst), integration notes (doc/integration.rst).
+- Specification (pdcch_tx interface), plan with budgets, sizing and floorplan, review table with both reviews, and integration notes, all in doc/.
 - Reference model with its self-test, RTL at one lane, unit benches, and the top-level testbench with eleven runs, all passing in the simulator and in sign-off's bench, gate-level simulation, mutants and coverage.
 - Approved cell list, constraints for both modes, synthesis, equivalence, floorplan, power grid, scan, clock trees, routing, GDS, hand-off views with their check, and sign-off at SIGNOFF PASS with the release bars.
 - signoff/pending is empty.
 
 Open:
 
-- Mutants 26, 27, 100 and 103 survive with an argument only, neither a test nor a proof (runs/mutants-2.rst). Sign-off's default draw lists 26, 100 and 109 as survivors within its bars, and 109 has an induction proof.
+- Mutants 26, 27, 100 and 103 survive with an argument only, neither a test nor a proof (run record mutants-2). Sign-off's default draw lists 26, 100 and 109 as survivors within its bars, and 109 has an induction proof.
 - Seven branches and thirteen lines of the RTL are not covered by any run.
 - The timing models are for func mode only, and the views have not been read at the processor level.
 - Capture mode (`scan_en` 0 with `scan_mode` 1) has no constraints and was not timed.
