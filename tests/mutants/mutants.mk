@@ -1,28 +1,51 @@
 # MUTANT PROOFS
-# Each patch changes one line of the input interleaver. The miter runs the copy beside the unchanged
-# module and the solver proves by induction that no output differs after reset.
+# Each patch changes one line of one unit. A miter runs the patched copy beside the unchanged unit,
+# with the units that drive it where the proof needs them, and the solver proves by induction that
+# no output differs. Each miter also has a changed copy that must end with a counterexample.
 MUTANT_DIR := $(BUILD)/mutants/formal
-MUTANT_PROVED := pick_valid rank_valid
-MUTANT_REJECTED := pick_stuck_low
+MUTANT_PROVED := pick_valid rank_valid rate_match-bit124
+MUTANT_REJECTED := pick_stuck_low rate_match-bit106
 MUTANT_TIMEOUT ?= 1200
 
+# PATCHED COPIES
+# $(call mutant_copy,RTL file,module,copy name)
+define mutant_copy
+	rm -rf $(MUTANT_DIR)/$(3)
+	mkdir -p $(MUTANT_DIR)/$(3)
+	cp --parents $(1) $(MUTANT_DIR)/$(3)/
+	patch -s -d $(MUTANT_DIR)/$(3) -p1 < $<
+	sed 's/^module $(2) (/module $(2)_mutant (/' $(MUTANT_DIR)/$(3)/$(1) > $@
+	grep -q '^module $(2)_mutant (' $@
+endef
+
 $(MUTANT_DIR)/input_il_%.sv: tests/mutants/input_il_%.patch rtl/lane_input_il.sv
-	rm -rf $(MUTANT_DIR)/$*
-	mkdir -p $(MUTANT_DIR)/$*
-	cp --parents rtl/lane_input_il.sv $(MUTANT_DIR)/$*/
-	patch -s -d $(MUTANT_DIR)/$* -p1 < $<
-	sed 's/^module lane_input_il (/module lane_input_il_mutant (/' $(MUTANT_DIR)/$*/rtl/lane_input_il.sv > $@
+	$(call mutant_copy,rtl/lane_input_il.sv,lane_input_il,$*)
+
+$(MUTANT_DIR)/rate_match_%.sv: tests/mutants/rate_match_%.patch rtl/lane_rate_match.sv
+	$(call mutant_copy,rtl/lane_rate_match.sv,lane_rate_match,rate_match_$*)
 
 mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROVED)) $(addprefix mutant-reject-,$(MUTANT_REJECTED))
 
+# RUNS
+# $(call mutant_run,sby file,task)
+define mutant_run
+timeout $(MUTANT_TIMEOUT) sby -f -d $(MUTANT_DIR)/sby_$(2) tests/mutants/$(1).sby $(2) > $(MUTANT_DIR)/$(2).log 2>&1
+endef
+
 mutant-proof-%: $(MUTANT_DIR)/input_il_%.sv
-	timeout $(MUTANT_TIMEOUT) sby -f -d $(MUTANT_DIR)/sby_$* tests/mutants/input_il.sby $* > $(MUTANT_DIR)/$*.log 2>&1 \
-	  || { tail -5 $(MUTANT_DIR)/$*.log; exit 1; }
+	$(call mutant_run,input_il,$*) || { tail -5 $(MUTANT_DIR)/$*.log; exit 1; }
 	grep -E "DONE" $(MUTANT_DIR)/$*.log
 
-# A mutant that changes the output must end with a counterexample (sby exit 2), not with an error.
+mutant-proof-rate_match-%: $(MUTANT_DIR)/rate_match_%.sv
+	$(call mutant_run,rate_match,$*) || { tail -5 $(MUTANT_DIR)/$*.log; exit 1; }
+	grep -E "DONE" $(MUTANT_DIR)/$*.log
+
+# A mutant that changes the output must end with a counterexample (sby exit 2), not with an error
+# or a time-out.
 mutant-reject-%: $(MUTANT_DIR)/input_il_%.sv
-	status=0; timeout $(MUTANT_TIMEOUT) sby -f -d $(MUTANT_DIR)/sby_$* tests/mutants/input_il.sby $* \
-	  > $(MUTANT_DIR)/$*.log 2>&1 || status=$$?; grep -E "DONE" $(MUTANT_DIR)/$*.log; [ $$status -eq 2 ]
+	status=0; $(call mutant_run,input_il,$*) || status=$$?; grep -E "DONE" $(MUTANT_DIR)/$*.log; [ $$status -eq 2 ]
+
+mutant-reject-rate_match-%: $(MUTANT_DIR)/rate_match_%.sv
+	status=0; $(call mutant_run,rate_match,$*) || status=$$?; grep -E "DONE" $(MUTANT_DIR)/$*.log; [ $$status -eq 2 ]
 
 .PHONY: mutant-proofs
