@@ -3,8 +3,8 @@
 # with the units that drive it where the proof needs them, and the solver proves by induction that
 # no output differs. Each miter also has a changed copy that must end with a counterexample.
 MUTANT_DIR := $(BUILD)/mutants/formal
-MUTANT_PROVED := pick_valid rank_valid rate_match-bit124
-MUTANT_REJECTED := pick_stuck_low rate_match-bit106
+MUTANT_PROVED := pick_valid rank_valid rate_match-bit124 dmrs_start-abort_zero
+MUTANT_REJECTED := pick_stuck_low rate_match-bit106 dmrs_start-pending_low
 MUTANT_TIMEOUT ?= 1200
 
 # PATCHED COPIES
@@ -14,8 +14,8 @@ define mutant_copy
 	mkdir -p $(MUTANT_DIR)/$(3)
 	cp --parents $(1) $(MUTANT_DIR)/$(3)/
 	patch -s -d $(MUTANT_DIR)/$(3) -p1 < $<
-	sed 's/^module $(2) (/module $(2)_mutant (/' $(MUTANT_DIR)/$(3)/$(1) > $@
-	grep -q '^module $(2)_mutant (' $@
+	sed 's/^module $(2) \([(#]\)/module $(2)_mutant \1/' $(MUTANT_DIR)/$(3)/$(1) > $@
+	grep -q '^module $(2)_mutant [(#]' $@
 endef
 
 $(MUTANT_DIR)/input_il_%.sv: tests/mutants/input_il_%.patch rtl/lane_input_il.sv
@@ -23,6 +23,9 @@ $(MUTANT_DIR)/input_il_%.sv: tests/mutants/input_il_%.patch rtl/lane_input_il.sv
 
 $(MUTANT_DIR)/rate_match_%.sv: tests/mutants/rate_match_%.patch rtl/lane_rate_match.sv
 	$(call mutant_copy,rtl/lane_rate_match.sv,lane_rate_match,rate_match_$*)
+
+$(MUTANT_DIR)/dmrs_%.sv: tests/mutants/dmrs_%.patch rtl/dmrs_gen.sv
+	$(call mutant_copy,rtl/dmrs_gen.sv,dmrs_gen,dmrs_$*)
 
 mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROVED)) $(addprefix mutant-reject-,$(MUTANT_REJECTED))
 
@@ -40,6 +43,10 @@ mutant-proof-rate_match-%: $(MUTANT_DIR)/rate_match_%.sv
 	$(call mutant_run,rate_match,$*) || { tail -5 $(MUTANT_DIR)/$*.log; exit 1; }
 	grep -E "DONE" $(MUTANT_DIR)/$*.log
 
+mutant-proof-dmrs_start-%: $(MUTANT_DIR)/dmrs_%.sv
+	$(call mutant_run,dmrs_start,$*) || { tail -5 $(MUTANT_DIR)/$*.log; exit 1; }
+	grep -E "DONE" $(MUTANT_DIR)/$*.log
+
 # A mutant that changes the output must end with a counterexample (sby exit 2), not with an error
 # or a time-out.
 mutant-reject-%: $(MUTANT_DIR)/input_il_%.sv
@@ -47,5 +54,8 @@ mutant-reject-%: $(MUTANT_DIR)/input_il_%.sv
 
 mutant-reject-rate_match-%: $(MUTANT_DIR)/rate_match_%.sv
 	status=0; $(call mutant_run,rate_match,$*) || status=$$?; grep -E "DONE" $(MUTANT_DIR)/$*.log; [ $$status -eq 2 ]
+
+mutant-reject-dmrs_start-%: $(MUTANT_DIR)/dmrs_%.sv
+	status=0; $(call mutant_run,dmrs_start,$*) || status=$$?; grep -E "DONE" $(MUTANT_DIR)/$*.log; [ $$status -eq 2 ]
 
 .PHONY: mutant-proofs
