@@ -3,8 +3,8 @@
 # with the units that drive it where the proof needs them, and the solver proves by induction that
 # no output differs. Each miter also has a changed copy that must end with a counterexample.
 MUTANT_DIR := $(BUILD)/mutants/formal
-MUTANT_PROVED := pick_valid rank_valid rate_match-bit124 dmrs_start-abort_zero
-MUTANT_REJECTED := pick_stuck_low rate_match-bit106 dmrs_start-pending_low
+MUTANT_PROVED := pick_valid rank_valid rate_match-bit124 dmrs_start-abort_zero reg_fmt-count_always
+MUTANT_REJECTED := pick_stuck_low rate_match-bit106 dmrs_start-pending_low reg_fmt-count_double
 MUTANT_TIMEOUT ?= 1200
 
 # PATCHED COPIES
@@ -14,8 +14,8 @@ define mutant_copy
 	mkdir -p $(MUTANT_DIR)/$(3)
 	cp --parents $(1) $(MUTANT_DIR)/$(3)/
 	patch -s -d $(MUTANT_DIR)/$(3) -p1 < $<
-	sed 's/^module $(2) \([(#]\)/module $(2)_mutant \1/' $(MUTANT_DIR)/$(3)/$(1) > $@
-	grep -q '^module $(2)_mutant [(#]' $@
+	sed 's/^module $(2)\b/module $(2)_mutant/' $(MUTANT_DIR)/$(3)/$(1) > $@
+	grep -q '^module $(2)_mutant\b' $@
 endef
 
 $(MUTANT_DIR)/input_il_%.sv: tests/mutants/input_il_%.patch rtl/lane_input_il.sv
@@ -26,6 +26,9 @@ $(MUTANT_DIR)/rate_match_%.sv: tests/mutants/rate_match_%.patch rtl/lane_rate_ma
 
 $(MUTANT_DIR)/dmrs_%.sv: tests/mutants/dmrs_%.patch rtl/dmrs_gen.sv
 	$(call mutant_copy,rtl/dmrs_gen.sv,dmrs_gen,dmrs_$*)
+
+$(MUTANT_DIR)/reg_fmt_%.sv: tests/mutants/reg_fmt_%.patch rtl/lane_reg_fmt.sv
+	$(call mutant_copy,rtl/lane_reg_fmt.sv,lane_reg_fmt,reg_fmt_$*)
 
 mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROVED)) $(addprefix mutant-reject-,$(MUTANT_REJECTED))
 
@@ -47,6 +50,14 @@ mutant-proof-dmrs_start-%: $(MUTANT_DIR)/dmrs_%.sv
 	$(call mutant_run,dmrs_start,$*) || { tail -5 $(MUTANT_DIR)/$*.log; exit 1; }
 	grep -E "DONE" $(MUTANT_DIR)/$*.log
 
+mutant-proof-dmrs_reset-%: $(MUTANT_DIR)/dmrs_%.sv
+	$(call mutant_run,dmrs_reset,$*) || { tail -5 $(MUTANT_DIR)/$*.log; exit 1; }
+	grep -E "DONE" $(MUTANT_DIR)/$*.log
+
+mutant-proof-reg_fmt-%: $(MUTANT_DIR)/reg_fmt_%.sv
+	$(call mutant_run,reg_fmt,$*) || { tail -5 $(MUTANT_DIR)/$*.log; exit 1; }
+	grep -E "DONE" $(MUTANT_DIR)/$*.log
+
 # A mutant that changes the output must end with a counterexample (sby exit 2), not with an error
 # or a time-out.
 mutant-reject-%: $(MUTANT_DIR)/input_il_%.sv
@@ -57,5 +68,11 @@ mutant-reject-rate_match-%: $(MUTANT_DIR)/rate_match_%.sv
 
 mutant-reject-dmrs_start-%: $(MUTANT_DIR)/dmrs_%.sv
 	status=0; $(call mutant_run,dmrs_start,$*) || status=$$?; grep -E "DONE" $(MUTANT_DIR)/$*.log; [ $$status -eq 2 ]
+
+mutant-reject-dmrs_reset-%: $(MUTANT_DIR)/dmrs_%.sv
+	status=0; $(call mutant_run,dmrs_reset,$*) || status=$$?; grep -E "DONE" $(MUTANT_DIR)/$*.log; [ $$status -eq 2 ]
+
+mutant-reject-reg_fmt-%: $(MUTANT_DIR)/reg_fmt_%.sv
+	status=0; $(call mutant_run,reg_fmt,$*) || status=$$?; grep -E "DONE" $(MUTANT_DIR)/$*.log; [ $$status -eq 2 ]
 
 .PHONY: mutant-proofs
