@@ -160,7 +160,8 @@ module dmrs_start_miter
   end
 
   // START SPACING
-  // The grid clear of 52 rows in every bank lies between two starts, and a DMRS run takes 22 cycles.
+  // The grid clear of 52 rows in every bank lies between two starts, and a DMRS run ends 23 cycles
+  // after its start.
   always_comb begin
     assert (!dmrs_start || quiet >= 6'(GAP));
   end

@@ -26,7 +26,7 @@ module rate_match_miter (
   logic [17:0] e_bits_mutant;
 
   // REG WALK
-  // One walk drives both buffers. Its control reads nothing of the buffer: e_bits reaches only the
+  // One walk drives both buffers. Its control reads nothing of them, since e_bits reaches only the
   // scrambler and the data field of the REG queue.
   lane_reg_fmt u_walk (
     .clk               (clk),

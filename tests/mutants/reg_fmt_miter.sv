@@ -126,7 +126,8 @@ module reg_fmt_miter (
   end
 
 `ifndef OUTPUTS_ONLY
-  // REG queue never fills with one lane: an entry leaves one cycle after its DMRS bits return
+  // REG QUEUE BOUND
+  // With one lane an entry leaves one cycle after its DMRS bits return, so the queue never fills.
   always_comb begin
     assert (u_design.write_ptr - u_design.dmrs_ptr == 5'($countones(u_design.in_flight)));
     assert (5'(u_design.dmrs_ptr - u_design.read_ptr) <= 5'd1);
@@ -134,7 +135,7 @@ module reg_fmt_miter (
     assert (!u_design.reg_valid || out_of_reset);
   end
 
-  // both copies hold the same state, the count only while a DCI runs
+  // copies alike, the count while a DCI runs
   always_comb begin
     assert (u_design.running == u_mutant.running && u_design.buffer == u_mutant.buffer);
     assert (u_design.coreset == u_mutant.coreset && u_design.power == u_mutant.power);
@@ -153,7 +154,7 @@ module reg_fmt_miter (
     assert (u_design.stage_power == u_mutant.stage_power);
   end
 
-  // live queue entries, from the read pointer up, since the memories start unknown
+  // Only live queue entries are compared, because the memories start unknown.
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       if (5'(4'(4'(i) - u_design.read_ptr[3:0])) < 5'(u_design.write_ptr - u_design.read_ptr)) begin
