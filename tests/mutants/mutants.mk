@@ -1,10 +1,12 @@
 # MUTANT PROOFS
 # Each patch changes one line of one unit. A miter runs the patched copy beside the unchanged unit,
-# with the units that drive it where the proof needs them, and the solver proves by induction that
-# no output differs. Each miter also has a changed copy that must end with a counterexample.
+# with the units that drive it where the proof needs them, and the solver proves that no output
+# differs, by k-induction or, for the long proof, by PDR. Each miter also has a changed copy that
+# must end with a counterexample.
 MUTANT_DIR := $(BUILD)/mutants/formal
 MUTANT_PROVED := pick_valid rank_valid rate_match-bit124 dmrs_start-abort_zero reg_fmt-count_always
-MUTANT_REJECTED := pick_stuck_low rate_match-bit106 dmrs_start-pending_low reg_fmt-count_double
+MUTANT_REJECTED := pick_stuck_low rate_match-bit106 dmrs_start-pending_low reg_fmt-count_double dmrs_reset-product_short
+MUTANT_LONG := dmrs_reset-pending_high
 MUTANT_TIMEOUT ?= 1200
 
 # PATCHED COPIES
@@ -31,6 +33,9 @@ $(MUTANT_DIR)/reg_fmt_%.sv: tests/mutants/reg_fmt_%.patch rtl/lane_reg_fmt.sv
 	$(call mutant_copy,rtl/lane_reg_fmt.sv,lane_reg_fmt,reg_fmt_$*)
 
 mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROVED)) $(addprefix mutant-reject-,$(MUTANT_REJECTED))
+
+# Proofs that take longer than CI allows for one step
+mutant-proofs-long: $(addprefix mutant-proof-,$(MUTANT_LONG))
 
 # RUNS
 # $(call mutant_run,sby file,task)
@@ -75,4 +80,4 @@ mutant-reject-dmrs_reset-%: $(MUTANT_DIR)/dmrs_%.sv
 mutant-reject-reg_fmt-%: $(MUTANT_DIR)/reg_fmt_%.sv
 	status=0; $(call mutant_run,reg_fmt,$*) || status=$$?; grep -E "DONE" $(MUTANT_DIR)/$*.log; [ $$status -eq 2 ]
 
-.PHONY: mutant-proofs
+.PHONY: mutant-proofs mutant-proofs-long
