@@ -52,16 +52,52 @@ With mutant 109's RTL as the reference against the synthesized netlist, the same
 On ``lane_input_il`` synthesized alone it gave no answer (exit 2) when its 430 s search share ran out.
 The induction proof takes two minutes for each mutant.
 
+The four survivors that we had only argued for (26, 100, 27 and 103) now have miters of their own.
+We looked first for a bench case within the interface document's rules and found none, since each change shows only in a state that one lane never reaches: a seventh shift after an N = 128 load, a slot start during a DMRS run, a running REG walk that does not issue, or a lane that reads a buffer's DMRS flag before its first slot.
+Each miter holds the smallest group of unchanged units that we could make the equality hold on, and each assumption on that group's inputs is written in the miter beside its reason.
+As before, both copies start from zeros and reset may come in any cycle.
+
+- For 103 the group is slot control, the grid writer and both DMRS generators, with every input of the group free and no assumption. The proof also shows that a DMRS start comes at least 48 cycles after the last start or reset, because the 52-row clear of the grid lies between two starts, so a start never meets a running generator and the abort branch is never taken.
+- For 27 the REG walk drives both circular buffers. The changed bit enters at position 124 and moves down 18 places with each shift, so it would reach the read window at the seventh shift. The walk shifts the buffer once for each REG, and we assume that the preparation's selects are one-hot and that N = 128 comes only with an AL 1 DCI, whose REGs per symbol times the duration are at most six (one CCE).
+- For 100 the REG walk runs beside its patched copy. The proof shows that the REG queue never holds more than 14 entries with one lane, so it never fills and a running walk issues in every cycle. We assume that ``reg_ready`` is the grid writer's one-lane ready, a flop that reset clears and that is high in every other cycle, and that the DMRS flag of the running DCI's buffer is high. That flag falls only when the buffer's next slot starts, after every DCI of this slot has been written, and the first DCI of a slot needs about 170 cycles to reach the back stage against the 23 of the DMRS run (pdcch_tx plan, Slot latency).
+- For 26 the group is both DMRS generators, with two assumptions. Starts come at least 48 cycles after the last start or reset, which the proof of 103 shows. A lane requests states, and reads a buffer's DMRS flag, only for its own DCI's buffer, whose slot has started since reset, and it requests only while that flag is high. The ready flag of a buffer is compared from its first start after reset on, because the lane does not read it before. k-induction did not converge here (below), so this proof runs by PDR.
+
+Each miter has a second patched copy that changes the outputs and must end with a counterexample on them, so that every miter is seen to fail once.
+The copies are bit 106 of the same shift, which shows after exactly six shifts, pending flags that reset to 2'b01, a REG count that steps by two, and a multiplication that stops one step early::
+
+  [sby_bit124] summary: successful proof by k-induction.
+  [sby_abort_zero] summary: successful proof by k-induction.
+  [sby_count_always] summary: successful proof by k-induction.
+  [sby_pending_high] summary: engine_0 (abc pdr) returned PASS
+  [sby_bit106] summary: engine_0 (smtbmc yices) returned FAIL for basecase
+  [sby_pending_low] summary: engine_0 (smtbmc yices) returned FAIL for basecase
+  [sby_count_double] summary: engine_0 (smtbmc yices) returned FAIL for basecase
+  [sby_product_short] summary: engine_0 (smtbmc yices) returned FAIL for basecase
+
+``make mutant-proofs`` now runs five proofs and five must-fail copies in 5 min 53 s.
+The proof of 103 runs on z3, that of 26 on PDR and every other run on yices, and none of them covers a 64-bit sum.
+
+Yices stalled on both DMRS miters.
+Every equality of the two jump pipelines passes through the 31 x 31 XOR matrices, and the 103 proof hung for 20 minutes in its induction step until we stated every register of both copies as equal and moved it to z3, which closes it in 15 s.
+The 26 miter needs its equalities under conditions, since the patched copy's run after reset leaves its data registers and the states of buffer 1 different until the first start.
+The control part alone (run flags, counters, pending and ready) passes k-induction at depth 2 in seconds.
+With the data path added, k-induction at depth 2 gave no answer within 5 minutes on yices and 8 minutes on z3, and a bounded check on yices stalled at step 35, where we stopped it.
+ABC's PDR proves the whole miter with all its invariants in 470 s (447 s in a first run), too long for a CI step, so it has its own target, ``make mutant-proofs-long``.
+PDR is not k-induction, but it ends only with an inductive invariant, so its pass is a proof for every depth.
+
 Mutants that stay unproved
 --------------------------
 
-Mutants 26, 100, 27 and 103 change a module's outputs, but only in states that the rest of the block never produces with one lane.
-We found no test for them and have no proof at the ports, so they remain survivors:
+No survivor of the two draws is left without a test or a proof.
+Three of the new proofs rest on assumptions that we argued from the RTL and the plan but did not prove:
 
-- 26 resets ``pending`` of ``dmrs_gen`` to 2'b10, so every core reset starts a DMRS run for buffer 1 from the all-zero active set. The run ends 23 cycles later with ``dmrs_ready[1]`` high. No slot can start that soon, because the first descriptor and the 52-cycle clear come first. The first slot on buffer 1 clears the flag and reloads every state of the buffer before any lane asks for them.
-- 100 decrements ``count_left`` in ``lane_reg_fmt`` in every cycle in which a running lane does not issue. With one lane the grid writer keeps ``reg_ready`` high, the REG queue only holds the 12-cycle DMRS round trip, below the 15 entries that stop issue, and a DCI reaches the REG walk well after its buffer's DMRS states are ready, so a running lane always issues.
-- 27 inverts the bit that the N = 128 shift brings from position 14 to position 124. An AL1 DCI reads six 18-bit words, after zero to five shifts, and the bit would reach the read window only after the seventh shift. The next load overwrites the whole buffer.
-- 103 compares the buffer of a DMRS abort with 0 instead of ``dmrs_buf``. An abort needs a slot start while the DMRS generator is busy, and two slot starts are at least 55 cycles apart against a 23-cycle run. No run of the bench reaches the abort branch (``dmrs_gen.sv:200``), which coverage lists as uncovered.
+- 27 takes N = 128 only with at most six REGs. This rests on the preparation (``lane_prep`` gives N = 128 for ``al_code`` 0 alone) and on the CORESET map giving one CCE of six REGs.
+- 100 takes the DMRS flag of a running DCI's buffer as high. This rests on the slot sequence and on the latency figures of the plan, and no committed check covers it.
+- 26 takes lanes to request and read only buffers whose slot has started since reset. This rests on the slot sequence in the ingress and slot control.
+
+We checked the two lane assumptions once in simulation.
+The eleven bench runs were built in Verilator with a probe bound into the REG walk, which we did not commit.
+Over 773 DCIs taken and 19,999 cycles in which the walk ran, it never ran without issuing, and at every take the DMRS flag of the DCI's buffer was high and had been high for at least 102 cycles.
 
 Results
 -------
@@ -107,23 +143,23 @@ Results
    * - 27
      - 2
      - ``lane_rate_match.sv:57``, bit 124 of the N = 128 shift inverted
-     - Open, argued
-     - read window of AL1 above
+     - Proved, with assumptions
+     - ``make mutant-proof-rate_match-bit124``, k-induction passes (22 s)
    * - 103
      - 2
      - ``dmrs_gen.sv:142``, abort compares ``current`` with 0
-     - Open, argued
-     - abort branch uncovered in every run
+     - Proved
+     - ``make mutant-proof-dmrs_start-abort_zero``, k-induction passes (15 s)
    * - 26
      - default
      - ``dmrs_gen.sv:151``, ``pending`` resets to 2'b10
-     - Open, argued
-     - timing of the first slot start above
+     - Proved, with assumptions
+     - ``make mutant-proofs-long``, PDR passes (470 s)
    * - 100
      - default
      - ``lane_reg_fmt.sv:164``, ``count_left`` decrements without ``issue``
-     - Open, argued
-     - one lane never stalls above
+     - Proved, with assumptions
+     - ``make mutant-proof-reg_fmt-count_always``, k-induction passes (21 s)
 
 Before and after, from our sign-off runs of the function groups (after: bench of commit abee3fb):
 
@@ -166,5 +202,7 @@ Not run or not checked
 ----------------------
 
 - Gate-level simulation was not run with the longer errors run, which adds about 41 us of simulated time to each of its eight netlist runs.
-- Mutants 26, 100, 27 and 103 have neither a test nor a proof. Each argument above rests on one lane.
-- The induction proofs cover the input interleaver alone, from a start of zeros and with reset pulses of at least four cycles.
+- We did not run the mutant check again. It still lists 26, 27, 100 and 103 as survivors, since it does not read our proofs, and we did not read its table of mutants. Each patch in ``tests/mutants/`` is the change as the check's one-line text describes it, and a different encoding of the same change would need its own run.
+- The assumptions of the 27, 100 and 26 proofs are argued above and not proved. The probe run above checked the lane assumptions once, and no committed bench check covers them.
+- All proofs start from zeros, as the check's own analysis does. The interleaver proofs also take reset pulses of at least four cycles.
+- The 26 proof runs only in ``make mutant-proofs-long``, outside CI. ``make mutant-proofs`` in CI runs the other five proofs and all five must-fail copies.
