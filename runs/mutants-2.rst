@@ -74,7 +74,7 @@ The copies are bit 106 of the same shift, which shows after exactly six shifts, 
   [sby_count_double] summary: engine_0 (smtbmc yices) returned FAIL for basecase
   [sby_product_short] summary: engine_0 (smtbmc yices) returned FAIL for basecase
 
-``make mutant-proofs`` now runs five proofs and five must-fail copies in 5 min 53 s.
+``make mutant-proofs`` now runs five proofs and five must-fail copies in 5 min 53 s to 7 min 31 s, in two runs beside the long proof or another run.
 The proof of 103 runs on z3, that of 26 on PDR and every other run on yices, and none of them covers a 64-bit sum.
 
 Yices stalled on both DMRS miters.
@@ -82,7 +82,7 @@ Every equality of the two jump pipelines passes through the 31 x 31 XOR matrices
 The 26 miter needs its equalities under conditions, since the patched copy's run after reset leaves its data registers and the states of buffer 1 different until the first start.
 The control part alone (run flags, counters, pending and ready) passes k-induction at depth 2 in seconds.
 With the data path added, k-induction at depth 2 gave no answer within 5 minutes on yices and 8 minutes on z3, and a bounded check on yices stalled at step 35, where we stopped it.
-ABC's PDR proves the whole miter with all its invariants in 470 s (447 s in a first run), too long for a CI step, so it has its own target, ``make mutant-proofs-long``.
+ABC's PDR proves the whole miter with all its invariants in 470 to 478 s (447 s in a first run), too long for a CI step, so it has its own target, ``make mutant-proofs-long``.
 PDR is not k-induction, but it ends only with an inductive invariant, so its pass is a proof for every depth.
 
 Mutants that stay unproved
