@@ -42,7 +42,7 @@ step "four-state reset simulation" make --no-print-directory reset-sim
 step "scan shift through every chain of the placed netlist" make --no-print-directory scan-sim
 
 # MUTANT PROOFS
-step "proofs of the mutants that the bench cannot see" make --no-print-directory mutant-proofs
+step "proofs of the mutants that the bench cannot see" make --no-print-directory -j4 mutant-proofs
 
 # EQUIVALENCE
 step "equivalence of the placed netlist with the RTL" make --no-print-directory equiv-place
