@@ -75,8 +75,9 @@ The count of 59,467 includes the nine macros.
 Mutants
 ~~~~~~~
 
-The seed-2 survivors 0, 30, 95 and 102 are caught by longer errors and config runs, and mutants 92 and 109 are proved by induction beside the unchanged input interleaver (mutants-2).
-Mutants 26, 27, 100 and 103 have neither a test nor a proof and remain survivors.
+The seed-2 survivors 0, 30, 95 and 102 are caught by longer errors and config runs (mutants-2).
+Mutants 92, 109 and 103 are proved equal to the design beside the unchanged units, and 27, 100 and 26 too under input assumptions that are argued from the RTL and not proved.
+Those proofs came after run C and change no file that the layout or sign-off reads.
 Sign-off's default draw passes its bars and still lists 26, 100 and 109, since it does not read our proofs::
 
   PASS  mutants      2 of 2 items passed, 993 s
@@ -287,4 +288,4 @@ Not run or not checked
 - Sign-off's drc ran on 52 of the die's 260 windows, and 19,436 markers in 14 rules that stock blocks break too are not judged.
 - Paths, power and drop that involve the SRAMs rest on their typical-only views and the stated macro power, so they are estimates.
 - Capture mode (``scan_en`` 0 with ``scan_mode`` 1) has no constraints and was not timed.
-- Mutants 26, 27, 100 and 103 remain survivors without a test or a proof.
+- The proofs of mutants 27, 100 and 26 rest on argued input assumptions, and sign-off still lists 26, 100 and 109 as survivors within its bars.

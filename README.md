@@ -69,7 +69,7 @@ Closed:
 
 Open:
 
-- Mutants 26, 27, 100 and 103 survive with an argument only, neither a test nor a proof (run record mutants-2). Sign-off's default draw lists 26, 100 and 109 as survivors within its bars, and 109 has an induction proof.
+- Every mutant that survived the bench has a test or a proof beside the unchanged units (run record mutants-2), but the proofs of 27, 100 and 26 rest on input assumptions that are argued and not proved. Sign-off's default draw still lists 26, 100 and 109 as survivors within its bars, since it does not read the proofs.
 - Seven branches and thirteen lines of the RTL are not covered by any run.
 - The timing models are for func mode only, and the views have not been read at the processor level.
 - Capture mode (`scan_en` 0 with `scan_mode` 1) has no constraints and was not timed.
@@ -81,13 +81,13 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the function checks of sign-off (lock, design, bench, mutants, coverage), the cell-list checks, synthesis, placement with its floorplan, scan and SLVT checks, the early sign-off on the placed design, the unit benches, the four-state reset and scan shift simulations, the induction proofs of two mutants, and the equivalence of the placed netlist, and ends with a count of passed and failed steps.
+It runs the function checks of sign-off (lock, design, bench, mutants, coverage), the cell-list checks, synthesis, placement with its floorplan, scan and SLVT checks, the early sign-off on the placed design, the unit benches, the four-state reset and scan shift simulations, the proofs of five mutants with a must-fail copy for each miter, and the equivalence of the placed netlist, and ends with a count of passed and failed steps.
 
 `make signoff` rebuilds the layout to GDS from a clean checkout, runs the sign-off command at every check and then the project's own checks on the routed netlist (cell list, SLVT share, scan shift, four-state reset, floorplan and routing-layer targets, hold-buffer count).
 It ends with the measurements for chip integration and the hand-off views with their check, and each of these own checks is also run once on a damaged input, where it must fail.
 On 8 threads it takes about 20 minutes.
 For the release, `signoff run signoff/pdcch_tx.toml --release` then runs on the same result.
-Other targets: `make synth`, `make place`, `make layout`, `make unit`, `make equiv-place`, `make scan-sim`, `make reset-sim`, `make mutant-proofs`, `make measure`, `make views`, `make views-check`.
+Other targets: `make synth`, `make place`, `make layout`, `make unit`, `make equiv-place`, `make scan-sim`, `make reset-sim`, `make mutant-proofs`, `make mutant-proofs-long` (the proof of mutant 26, about eight minutes), `make measure`, `make views`, `make views-check`.
 
 ## Tools
 
