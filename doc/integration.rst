@@ -4,9 +4,9 @@ pdcch_tx integration notes
 pdcch_tx is a hard block with nine SRAM macros, one instance per 100 MHz carrier, so the processor carries four of them.
 It is timed and signed off on its own, with each port group budgeted against its neighbour, and the processor sees it through the views listed below.
 
-Figures come from the closing run, ``make signoff`` from a clean checkout of commit cd4dd50 (signoff-2, run C).
+Figures come from the closing run, ``make signoff`` from a clean checkout of commit cd4dd50 (signoff-2, run C), which run D repeated at commit 5700f43 with the same layout.
 That run ended SIGNOFF PASS, and its measurements (``make measure``, report in ``measure/`` of the layout folder) and views come from the same layout.
-Release 1.0 is this layout.
+Release 1.0 (commit 5700f43) is this layout.
 Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
 Outline and orientation

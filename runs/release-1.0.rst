@@ -1,13 +1,14 @@
 release-1.0: pdcch_tx release run
 =================================
 
-Release 1.0 is the layout of run C of signoff-2, built by ``make signoff`` from a clean checkout of commit cd4dd50.
-That run ended SIGNOFF PASS with every own check passing, and ``make signoff`` exited with 0 after 19 min 44 s on 8 threads.
-We then ran the sign-off command with the release bars on the same result::
+Release 1.0 is commit 5700f43.
+``make signoff`` from a clean checkout of that commit (signoff-2, run D) ended SIGNOFF PASS with every own check passing and exited with 0 after 16 min 38 s on 8 threads.
+It rebuilt the layout of run C at commit cd4dd50, with the same routed netlist and final DEF, since the commits in between change no input of the layout.
+We ran the sign-off command with the release bars on the results of both runs::
 
   signoff run signoff/pdcch_tx.toml -j 8 --release --out build/signoff/release
 
-It ended::
+Both ended with the same lines::
 
   PASS  record       17 of 17 items passed, 0 s
   figures: bench_slot_cycles=3304 bench_dci_interval_cycles=96 synth_cells=52799 die_area_um2=23150 core_area_um2=21817 cell_area_um2=8468.5 wire_length_um=3.3347e+05 power_mw=82.743 period_ns=0.909 setup_slack_ns=0.13192 hold_slack_ns=0.005638 timed_endpoints=50105 exceptions=28 excepted_endpoints=3468 max_delays_ns=12.943
@@ -59,7 +60,7 @@ Figures against the README
      - SIGNOFF PASS
      - SIGNOFF PASS, 29 checks
 
-The cell-list, SLVT, scan, reset, floorplan, hold-buffer, measurement and view checks of the README come from the ``make signoff`` run under this release (signoff-2, run C), since the sign-off command does not make them.
+The cell-list, SLVT, scan, reset, floorplan, hold-buffer, measurement and view checks of the README come from the ``make signoff`` runs under this release (signoff-2, runs C and D, with the same results), since the sign-off command does not make them.
 
 Not run or not checked
 ----------------------

@@ -156,9 +156,19 @@ One row per run that decided something. Slacks are setup on clk at the slow corn
      - 0
      - 59,458 cells, 50.8%
      - signoff-2.rst
+   * - signoff-2 D
+     - 5700f43
+     - full sign-off, SIGNOFF PASS, the same layout as run C
+     - +131.9 (sign-off)
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 59,458 cells, 50.8%
+     - signoff-2.rst
    * - release-1.0
-     - cd4dd50
-     - sign-off with release bars on run C's layout
+     - 5700f43 (and cd4dd50)
+     - sign-off with release bars on the layouts of signoff-2 C and D
      - +131.9 (sign-off)
      - 0
      - +5.6

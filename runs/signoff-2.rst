@@ -4,7 +4,8 @@ signoff-2: closure to SIGNOFF PASS
 Run C of signoff-1 (commit bccdbaf) ended SIGNOFF OPEN with the static IR drop open, and the project's four-state reset simulation failed on the routed netlist.
 Its layout also carried 9,014 hold buffers, most of them in front of scan inputs.
 We closed each class at its cause and ran ``make signoff`` three times from clean checkouts.
-Run C of this record, at commit cd4dd50, ended SIGNOFF PASS with every own check passing, and ``signoff run --release`` on its result passed too (release-1.0).
+Run C of this record, at commit cd4dd50, ended SIGNOFF PASS with every own check passing.
+Run D repeated it at commit 5700f43, after the records and the mutant proofs had landed, and ``signoff run --release`` passed on the results of both (release-1.0).
 
 .. image:: signoff-2.png
    :alt: Routed pdcch_tx of run C, with the table at the north edge and the eight banks on the east edge
@@ -27,10 +28,14 @@ Runs
    * - C
      - cd4dd50
      - SIGNOFF PASS, 28 checks, every own check passing, ``make signoff`` exit 0 in 19 min 44 s on 8 threads
+   * - D
+     - 5700f43
+     - SIGNOFF PASS, 29 checks (record now compared with run C's figures), every own check passing, exit 0 in 16 min 38 s
 
 A first attempt at cd4dd50 was cut off when its machine was replaced, and run C repeated it on a new machine.
 Runs B and C gave the same figures to the last digit (setup 0.13192 ns, hold 0.005638 ns, 59,458 cells, 82.7429 mW), since nothing between the two commits changes the layout.
 The flow's synthesis reported 52,808 cells in run C, and sign-off's own synthesis count is 52,799 in both.
+Run D built the same routed netlist and the same final DEF as run C (apart from the DEF's header), and its figures matched run C's record exactly.
 
 Classes
 -------

@@ -6,28 +6,29 @@ It is written in SystemVerilog and implemented in ASAP7 on the yield-approved ce
 
 ![Routed pdcch_tx](runs/signoff-2.png)
 
-This is release 1.0 of pdcch_tx.
-Its layout was built by `make signoff` from a clean checkout of commit cd4dd50, which ended SIGNOFF PASS with every own check passing (run record signoff-2, run C).
-`signoff run --release` on the same result passed as well (run record release-1.0).
+This is release 1.0 of pdcch_tx, commit 5700f43.
+`make signoff` from a clean checkout of that commit ended SIGNOFF PASS with every own check passing (run record signoff-2, run D), and `signoff run --release` on its result passed as well (run record release-1.0).
+The layout is the same as that of the closing run at commit cd4dd50 (signoff-2, run C), which wrote the recorded figures.
 
 ## Targets and results
 
-Figures come from the release run and the `make signoff` run under it, both at commit cd4dd50 (RTL from commit 000608b), unless a row names another run.
+Figures come from the release run and the `make signoff` run under it, both at commit 5700f43 (RTL from commit 000608b), unless a row names another run.
+Runs C and D of signoff-2 gave the same figures.
 Slacks are at sign-off with extracted parasitics and 5% OCV, setup at the slow corner and hold at the fast one.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | clk period | 0.909 ns | setup +131.9 ps, hold +5.6 ps, both modes, all corners | release-1.0 |
 | rd_clk and pclk | 2.034 ns, 10 ns, asynchronous | met in both modes (within the slacks above) | release-1.0 |
-| Cells | about 50,000 | 52,799 synthesized, 59,458 placed after the tree, hold and repair buffers (2,939 hold buffers) | release-1.0, signoff-2 C |
+| Cells | about 50,000 | 52,799 synthesized, 59,458 placed after the tree, hold and repair buffers (2,939 hold buffers) | release-1.0, signoff-2 D |
 | SRAM macros | ten planned with two lanes | nine, one lane (plan, Sizing) | synth-1 |
-| Cells outside the approved list | 0 | 0 of 59,458 in the routed netlist | `make signoff`, signoff-2 C |
-| SLVT share | at most 35% | 0.4% (247 cells) | `make signoff`, signoff-2 C |
-| Outline | 1.6:1, starting utilization 48% | 192.672 x 120.150 um (1.604:1, 23,149.5 um2), 48.0% at the floorplan, 50.8% after routing | plan (Outline), signoff-2 C |
-| Pin sides | descriptor and APB west, read port east | as required, scan on the south edge | `make signoff`, signoff-2 C |
-| Routing layers | M1 to M7 for signals, a third of M7 left free, M8 and M9 for power | no signal net above M7, 1,004 of 3,011 M7 tracks reserved (33.3%) | release-1.0, signoff-2 C |
-| Scan chains | at most 800 flops, one domain each | 22 clk chains of 522 or 523, rd_clk 213, pclk 165 | `make signoff`, signoff-2 C |
-| Reset | no control output unknown after reset | 13,418 checks passed, 0 failed on the routed netlist | `make signoff`, signoff-2 C |
+| Cells outside the approved list | 0 | 0 of 59,458 in the routed netlist | `make signoff`, signoff-2 D |
+| SLVT share | at most 35% | 0.4% (247 cells) | `make signoff`, signoff-2 D |
+| Outline | 1.6:1, starting utilization 48% | 192.672 x 120.150 um (1.604:1, 23,149.5 um2), 48.0% at the floorplan, 50.8% after routing | plan (Outline), signoff-2 D |
+| Pin sides | descriptor and APB west, read port east | as required, scan on the south edge | `make signoff`, signoff-2 D |
+| Routing layers | M1 to M7 for signals, a third of M7 left free, M8 and M9 for power | no signal net above M7, 1,004 of 3,011 M7 tracks reserved (33.3%) | release-1.0, signoff-2 D |
+| Scan chains | at most 800 flops, one domain each | 22 clk chains of 522 or 523, rd_clk 213, pclk 165 | `make signoff`, signoff-2 D |
+| Reset | no control output unknown after reset | 13,418 checks passed, 0 failed on the routed netlist | `make signoff`, signoff-2 D |
 | Static IR drop | 2% per rail | 1.40% on VDD, 1.33% on VSS (estimate) | release-1.0 |
 | Power | no target | 82.7 mW on the workload at the typical corner (estimate) | release-1.0 |
 | Slot in the grid | 3,850 cycles | 3,304 cycles | bench `+test=workload` |
