@@ -12,7 +12,7 @@ read_spef $::env(VIEWS_SPEF)
 
 # RESOLVED CONSTRAINTS
 # The written file names each budget's reference register, so it needs none of the
-# sign-off helper's procedures.
+# procedures that the sign-off command provides.
 set ::clock_tree_built 1
 source $::env(VIEWS_SDC_SOURCE)
 set_propagated_clock [all_clocks]
