@@ -13,7 +13,7 @@ if [ ${#missing[@]} -gt 0 ]; then
 fi
 
 status=0
-for command in signoff verilator openroad yosys klayout sby; do
+for command in signoff verilator openroad yosys klayout sby yosys-abc yices-smt2 z3; do
   if ! command -v "$command" >/dev/null; then
     echo "missing tool: $command"
     status=1
