@@ -93,7 +93,7 @@ Other targets: `make synth`, `make place`, `make layout`, `make unit`, `make equ
 ## Tools
 
 The sign-off command `signoff` must be installed; only its SIGNOFF PASS signs the block off.
-The flow also needs OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Yosys, SBY with the Yices solver, Verilator and KLayout.
+The flow also needs OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Yosys, SBY with the Yices and Z3 solvers and ABC, Verilator and KLayout.
 The team's synthesis, layout, simulation and equivalence tools, their versions and which step each runs are listed in tools/README.rst.
 
 ## Layout of the repository
