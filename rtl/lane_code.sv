@@ -204,12 +204,13 @@ module lane_code
   assign ram_addr = tbl_access ? tbl_addr : scan_rd_addr;
 
   table_ram u_table (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (ram_we),
-    .addr  (ram_addr),
-    .wdata (tbl_wdata),
-    .rdata (ram_rdata)
+    .scan_en (scan_en),
+    .clk     (clk),
+    .ce      (ram_ce),
+    .we      (ram_we),
+    .addr    (ram_addr),
+    .wdata   (tbl_wdata),
+    .rdata   (ram_rdata)
   );
 
   // The macro output is registered before any logic, because its clock-to-output leaves too little of the cycle.

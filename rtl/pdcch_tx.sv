@@ -279,15 +279,16 @@ module pdcch_tx
 
   for (genvar k = 0; k < GRID_BANKS; k++) begin : g_bank
     grid_bank u_bank (
-      .wclk  (clk),
-      .wen   (bank_wen[k]),
-      .waddr (bank_waddr[k]),
-      .wdata (bank_wdata[k]),
-      .whalf (bank_whalf[k]),
-      .rclk  (rd_clk),
-      .ren   (bank_ren[k]),
-      .raddr (bank_raddr[k]),
-      .rdata (bank_rdata[k])
+      .scan_en (scan_en),
+      .wclk    (clk),
+      .wen     (bank_wen[k]),
+      .waddr   (bank_waddr[k]),
+      .wdata   (bank_wdata[k]),
+      .whalf   (bank_whalf[k]),
+      .rclk    (rd_clk),
+      .ren     (bank_ren[k]),
+      .raddr   (bank_raddr[k]),
+      .rdata   (bank_rdata[k])
     );
   end
 

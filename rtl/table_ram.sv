@@ -1,5 +1,7 @@
 // Reliability table of one lane, a single 128x64 SRAM macro.
+// The macro clock pulses only in cycles with an access; the gate opens in scan shift.
 module table_ram (
+  input  logic        scan_en,
   input  logic        clk,
   input  logic        ce,
   input  logic        we,
@@ -8,8 +10,17 @@ module table_ram (
   output logic [63:0] rdata
 );
 
-  fakeram7_128x64 u_macro (
+  logic clk_gated;
+
+  clock_gate u_gate (
     .clk     (clk),
+    .en      (ce),
+    .test_en (scan_en),
+    .gclk    (clk_gated)
+  );
+
+  fakeram7_128x64 u_macro (
+    .clk     (clk_gated),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
