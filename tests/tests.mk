@@ -1,5 +1,6 @@
 # TESTS AND SIGN-OFF RUNS
 SIGNOFF_CONFIG := signoff/pdcch_tx.toml
+WHOLE_RUN_CONFIG := signoff/pdcch_tx.whole_run.toml
 SIGNOFF_CORES ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
@@ -162,6 +163,7 @@ CTS_LOG := $(LAYOUT_DIR)/logs/asap7/$(TOP)/base/4_1_cts.log
 signoff: final $(ROUTE_NETLIST)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory power-whole-run || status=1; \
 	$(MAKE) --no-print-directory check-cells CHECK_NETLIST=$(ROUTE_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory slvt-share SLVT_NETLIST=$(ROUTE_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ROUTE_NETLIST) SCAN_REPORT=$(CTS_LOG) || status=1; \
@@ -173,4 +175,9 @@ signoff: final $(ROUTE_NETLIST)
 	$(MAKE) --no-print-directory views views-check views-check-bad || status=1; \
 	exit $$status
 
-.PHONY: slvt-share slvt-share-bad signoff
+# The signed-off power is averaged over DCI traffic; this gives the figure over the whole
+# workload run, table loading included, on the same layout.
+power-whole-run: final
+	signoff run $(WHOLE_RUN_CONFIG) -j $(SIGNOFF_CORES) --only power --out $(BUILD)/signoff/whole_run
+
+.PHONY: slvt-share slvt-share-bad signoff power-whole-run
