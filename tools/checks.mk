@@ -14,6 +14,11 @@ BENCH_TIMEOUT ?= 300
 BENCH_SIM = timeout $(BENCH_TIMEOUT) $(SIM_EXE) sim --timescale 1ns/1ps --threads 1 --build-threads 1 \
   -f $(1) --top $(2) $(3) > $(4) 2>&1
 
+# The same with a dump of every signal and memory of the design, for the activity report.
+# $(call DUMP_SIM,FILE_LIST,TOP,PLUSARGS,VCD,LOG)
+DUMP_SIM = timeout $(BENCH_TIMEOUT) $(SIM_EXE) sim --timescale 1ns/1ps --threads 1 --build-threads 2 \
+  -f $(1) --top $(2) $(3) -vcd $(4) +vcd_arrays > $(5) 2>&1
+
 # Netlists and the RTL against them run without delays, in four states from X.
 # $(call CHECK_SIM,FILE_LIST,TOP,LOG)
 CHECK_SIM = timeout $(CHECK_TIMEOUT) $(SIM_EXE) sim --timescale 1ps/1ps -nospecify --threads $(THREADS) \
