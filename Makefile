@@ -8,9 +8,10 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/measure.mk
 -include tests/tests.mk
+-include flow/activity.mk
 -include flow/views.mk
 
 help:
-	@echo "targets: test synth floorplan place layout signoff measure views views-check"
+	@echo "targets: test synth floorplan place layout signoff measure activity views views-check"
 
 .PHONY: help
