@@ -270,7 +270,7 @@ def build_groups(flops, netlist, entries):
             found = ", ".join(gates) or "no gate"
             raise ActivityError(f"{flop['instance']}: the record gives {flop['gate'] or 'no gate'}, the netlist {found}")
         flop["clock"] = port
-        flop["traced_gate"] = gates[-1] if gates else None
+        flop["traced_gate"] = gates[0] if gates else None
         group = groups.setdefault(flop["group"], {"name": flop["group"], "flops": []})
         group["flops"].append(flop)
 

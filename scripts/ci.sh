@@ -41,6 +41,10 @@ step "unit benches and model self-test" make --no-print-directory unit
 step "four-state reset simulation" make --no-print-directory reset-sim
 step "scan shift through every chain of the placed netlist" make --no-print-directory scan-sim
 
+# SWITCHING ACTIVITY
+step "activity of the macro ports and register groups in the workload run" make --no-print-directory activity
+step "activity report rejects a register missing from the dump and two windows that do not fit the run" make --no-print-directory activity-bad
+
 # MUTANT PROOFS
 step "proofs of the mutants that the bench cannot see" make --no-print-directory -j4 mutant-proofs
 
