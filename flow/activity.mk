@@ -30,11 +30,11 @@ ACTIVITY_REPORT = python3 scripts/activity.py --vcd $(ACTIVITY_VCD) --bench-log 
   --from-ns $(ACTIVITY_FROM_NS) --to-ns $(ACTIVITY_TO_NS) --scope pdcch_tx_tb.dut --clocks clk rd_clk pclk \
   --ports $(ACTIVITY_PORTS) --entries $(ACTIVITY_ENTRIES) --beat dci_valid dci_ready --out $(3)
 
-$(ACTIVITY_DIR)/activity.txt: $(ACTIVITY_VCD) $(SYNTH_NETLIST) $(ACTIVITY_CONFIG) scripts/activity.py
+# The report is written on every call, since the window may come from the command line.
+activity: $(ACTIVITY_VCD) $(SYNTH_NETLIST)
+	rm -f $(ACTIVITY_DIR)/activity.txt $(ACTIVITY_DIR)/activity.tsv
 	$(call ACTIVITY_REPORT,$(SYNTH_DIR)/registers.tsv,$(ACTIVITY_CONFIG),$(ACTIVITY_DIR)/activity)
-
-activity: $(ACTIVITY_DIR)/activity.txt
-	sed '/^  20 /q' $<
+	sed '/^  20 /q' $(ACTIVITY_DIR)/activity.txt
 
 # BAD INPUTS
 # A record with a register that the dump does not hold, and two windows that do not fit the run:
