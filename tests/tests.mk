@@ -17,6 +17,7 @@ signoff-early: $(BUILD)/layout/place.def
 
 -include tests/mutants/mutants.mk
 -include tests/assumptions/assumptions.mk
+-include tests/gating/gating.mk
 
 # UNIT BENCHES
 # Benches with a LANES parameter run at one and at two lanes.
