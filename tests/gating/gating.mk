@@ -1,10 +1,10 @@
 # CLOCK GATING CHECKS
 # The checks sample the ungated clocks and are bound into the RTL by the bind files beside them, in
 # every bench run. The sign-off bench stays without them, since sign-off bars a bench that reaches
-# into the design.
+# into the design. port_trace.sv is bound only by the trace comparison.
 GATING_DIR := $(BUILD)/gating
 GATING_SOURCES := tests/gating/gating_checks.sv \
-  $(filter-out tests/gating/gating_checks.sv,$(sort $(wildcard tests/gating/*.sv)))
+  $(filter-out tests/gating/gating_checks.sv tests/gating/port_trace.sv,$(sort $(wildcard tests/gating/*.sv)))
 GATING_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
 GATING_TESTS := $(patsubst +test=%,%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null))
 GATING_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
@@ -76,4 +76,83 @@ gating-sim-bad:
 	python3 scripts/gating_report.py --dir $(GATING_BAD_DIR) --prefix $(GATING_PREFIX) \
 	  --patched $(foreach entry,$(GATING_BAD),'$(entry)')
 
-.PHONY: gating-files gating-sim gating-sim-bad
+# PORT TRACES
+# Gating must move no value at the ports. Every bench run is traced at the ports on release 1.0's
+# RTL and on the working RTL, in the simulator and in Verilator, and the four traces of a run must
+# agree line for line.
+GATING_RELEASE := 5700f43
+GATING_TRACE_DIR := $(GATING_DIR)/trace
+GATING_TRACE_VERSIONS := release work
+GATING_TRACE_PAIRS := release/simulator:work/simulator release/verilator:work/verilator \
+  release/simulator:release/verilator work/simulator:work/verilator
+GATING_RELEASE_FILES = $(shell git show $(GATING_RELEASE):design.json 2>/dev/null \
+  | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))' 2>/dev/null)
+
+# $(call gating_trace_files,FOLDER,RTL_FOLDER,RTL_FILES)
+gating_trace_files = printf '%s\n' $(MACRO_MODELS) $(addprefix $(2),$(3)) $(GATING_BENCH) tests/gating/port_trace.sv \
+  > $(1)/files.f
+
+# A missing commit fails here, and nothing is traced.
+# $(call gating_release_rtl,FOLDER)
+gating_release_rtl = mkdir -p $(1)/release && \
+  git archive -o $(1)/release/rtl.tar $(GATING_RELEASE) rtl && \
+  tar -x -f $(1)/release/rtl.tar -C $(1)/release && \
+  test -n "$(GATING_RELEASE_FILES)" && \
+  $(call gating_trace_files,$(1)/release,$(1)/release/,$(filter-out models/%,$(GATING_RELEASE_FILES)))
+
+# $(call gating_trace_sim,FOLDER,RUN)
+gating_trace_sim = mkdir -p $(1)/simulator && status=0; \
+  $(call BENCH_SIM,$(1)/files.f,pdcch_tx_tb,+test=$(2) +period_ns=$(GATING_PERIOD) +port_trace=$(1)/simulator/$(2).trace,$(1)/simulator/$(2).log) \
+  || status=$$?; echo $$status > $(1)/simulator/$(2).status
+
+# $(call gating_trace_verilator,FOLDER,RUN)
+gating_trace_verilator = status=0; \
+  $(call BENCH_VERILATOR,$(1)/verilator/obj/bench,+test=$(2) +period_ns=$(GATING_PERIOD) +port_trace=$(1)/verilator/$(2).trace,$(1)/verilator/$(2).log) \
+  || status=$$?; echo $$status > $(1)/verilator/$(2).status
+
+gating-trace-rtl:
+	rm -rf $(GATING_TRACE_DIR)
+	$(call gating_release_rtl,$(GATING_TRACE_DIR))
+	mkdir -p $(GATING_TRACE_DIR)/work
+	$(call gating_trace_files,$(GATING_TRACE_DIR)/work,,$(RTL_FILES))
+
+# One Verilator build for each RTL version
+gating-trace-build-%:
+	mkdir -p $(GATING_TRACE_DIR)/$*/verilator
+	$(call BENCH_VERILATOR_BUILD,$(GATING_TRACE_DIR)/$*/files.f,pdcch_tx_tb,$(GATING_TRACE_DIR)/$*/verilator/obj,$(GATING_TRACE_DIR)/$*/verilator/build.log) \
+	  || { tail -20 $(GATING_TRACE_DIR)/$*/verilator/build.log; exit 1; }
+
+# Runs as gating-trace-SIMULATOR-VERSION-RUN
+gating_trace_version = $(firstword $(subst -, ,$(1)))
+gating_trace_test = $(patsubst $(call gating_trace_version,$(1))-%,%,$(1))
+
+gating-trace-simulator-%:
+	$(call gating_trace_sim,$(GATING_TRACE_DIR)/$(call gating_trace_version,$*),$(call gating_trace_test,$*))
+
+gating-trace-verilator-%:
+	$(call gating_trace_verilator,$(GATING_TRACE_DIR)/$(call gating_trace_version,$*),$(call gating_trace_test,$*))
+
+# The two Verilator builds take two threads each, and then the runs go two at a time.
+gating-trace: gating-trace-rtl
+	$(MAKE) --no-print-directory -j2 $(addprefix gating-trace-build-,$(GATING_TRACE_VERSIONS))
+	$(MAKE) --no-print-directory -j2 \
+	  $(foreach simulator,simulator verilator,$(foreach version,$(GATING_TRACE_VERSIONS),$(foreach test,$(GATING_TESTS),gating-trace-$(simulator)-$(version)-$(test))))
+	python3 scripts/port_trace_compare.py --dir $(GATING_TRACE_DIR) --runs $(GATING_TESTS) --compare $(GATING_TRACE_PAIRS)
+
+# The table gate held closed must show at the ports of the basic run, so this target passes only
+# when the comparison fails.
+GATING_TRACE_BAD_DIR := $(GATING_DIR)/trace_bad
+
+gating-trace-bad: tests/gating/table_gate_closed.patch
+	rm -rf $(GATING_TRACE_BAD_DIR)
+	$(call gating_release_rtl,$(GATING_TRACE_BAD_DIR))
+	mkdir -p $(GATING_TRACE_BAD_DIR)/patched
+	cp --parents $(RTL_FILES) $(GATING_TRACE_BAD_DIR)/patched/
+	patch -s -d $(GATING_TRACE_BAD_DIR)/patched -p1 < $<
+	$(call gating_trace_files,$(GATING_TRACE_BAD_DIR)/patched,$(GATING_TRACE_BAD_DIR)/patched/,$(RTL_FILES))
+	$(call gating_trace_sim,$(GATING_TRACE_BAD_DIR)/release,basic)
+	$(call gating_trace_sim,$(GATING_TRACE_BAD_DIR)/patched,basic)
+	python3 scripts/port_trace_compare.py --dir $(GATING_TRACE_BAD_DIR) --runs basic \
+	  --compare release/simulator:patched/simulator --verdict patched/simulator:fail --differ
+
+.PHONY: gating-files gating-sim gating-sim-bad gating-trace-rtl gating-trace gating-trace-bad
