@@ -52,6 +52,12 @@ step "proofs of the mutants that the bench cannot see" make --no-print-directory
 step "input assumptions of the mutant proofs in the eleven bench runs" make --no-print-directory -j2 assumption-sim
 step "assumption check rejects each of eight patched copies of the RTL" make --no-print-directory assumption-sim-bad
 
+# CLOCK GATING
+step "gating checks in the eleven bench runs" make --no-print-directory gating-sim
+step "gating checks reject each patched copy of the RTL" make --no-print-directory gating-sim-bad
+step "port traces of release 1.0 and the working RTL in both simulators" make --no-print-directory gating-trace
+step "port trace comparison rejects a closed table gate" make --no-print-directory gating-trace-bad
+
 # EQUIVALENCE
 step "equivalence of the placed netlist with the RTL" make --no-print-directory equiv-place
 

@@ -87,6 +87,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the function checks of sign-off (lock, design, bench, mutants, coverage), the cell-list checks, synthesis, placement with its floorplan, scan and SLVT checks, the early sign-off on the placed design, the unit benches, the four-state reset and scan shift simulations, the proofs of five mutants with a must-fail copy for each miter, and the equivalence of the placed netlist, and ends with a count of passed and failed steps.
 It also runs the eleven bench runs with a checker bound into the RTL, which checks in every cycle the input assumptions of the three mutant proofs that have them, and eight patched copies of the RTL, each of which must fail exactly the assumptions that its change breaks.
+The clock gating checks run the same way: in the eleven bench runs every closed gate must see no macro access and no change of its register group, and patched copies with a gate held closed must fail exactly their checks.
+The ports of every bench run are traced on release 1.0's RTL and on the working RTL, in the simulator and in Verilator, and the traces must agree line for line.
 It also runs the activity report (`make activity`), which dumps the workload run on the working RTL and gives, over the power window and the whole run, how often each SRAM port is enabled and each register group of synthesis changes, with `make activity-bad`, where the report must reject a register record that names a group missing from the dump and two windows that do not fit the run.
 
 `make signoff` rebuilds the layout to GDS from a clean checkout, runs the sign-off command at every check and then the project's own checks on the routed netlist (cell list, SLVT share, scan shift, four-state reset, floorplan and routing-layer targets, hold-buffer count).
