@@ -19,19 +19,6 @@ BENCH_SIM = timeout $(BENCH_TIMEOUT) $(SIM_EXE) sim --timescale 1ns/1ps --thread
 DUMP_SIM = timeout $(BENCH_TIMEOUT) $(SIM_EXE) sim --timescale 1ns/1ps --threads 1 --build-threads 2 \
   -f $(1) --top $(2) $(3) -vcd $(4) +vcd_arrays > $(5) 2>&1
 
-# The same bench in Verilator, built with the options of sign-off's bench build, in two states
-# with unique random initial values. The build takes two threads. It is optimized at -O1 as sign-off's
-# is: at -O0 it builds in 72 s instead of about 190 s, but the errors run then takes 87 s instead of 5 s.
-# $(call BENCH_VERILATOR_BUILD,FILE_LIST,TOP,OBJ_DIR,LOG)
-BENCH_VERILATOR_BUILD = timeout $(CHECK_TIMEOUT) $(VERILATOR_EXE) --binary --timing --timescale 1ns/1ps \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
-  --top-module $(2) --Mdir $(3) -o bench -j 2 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=" \
-  -f $(1) > $(4) 2>&1
-
-# $(call BENCH_VERILATOR,BINARY,PLUSARGS,LOG)
-BENCH_VERILATOR = timeout $(BENCH_TIMEOUT) $(1) +verilator+seed+1 $(2) > $(3) 2>&1
-
 # Netlists and the RTL against them run without delays, in four states from X.
 # $(call CHECK_SIM,FILE_LIST,TOP,LOG)
 CHECK_SIM = timeout $(CHECK_TIMEOUT) $(SIM_EXE) sim --timescale 1ps/1ps -nospecify --threads $(THREADS) \

@@ -4,7 +4,6 @@ PNR_EXE ?= laypnr
 SIM_EXE ?= poppy
 EQUIV_EXE ?= eqcheck
 PICTURE_EXE ?= openroad
-VERILATOR_EXE ?= verilator
 THREADS ?= 4
 
 include scripts/cells.mk
