@@ -1,0 +1,288 @@
+// REG WALK AND OUTPUT QUEUE
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.dci"), .WIDTH(349)) u_check_dci (
+  .clk        (clk),
+  .en         (dci_en),
+  .test_en    (scan_en),
+  .value      ({buffer, coreset, power, duration, reg_count, dci_map, first_rb_left, first_group_base, first_groups_left}),
+  .next_value ({buffer_next, coreset_next, power_next, duration_next, reg_count_next, dci_map_next, first_rb_left_next, first_group_base_next, first_groups_left_next})
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.walk"), .WIDTH(54)) u_check_walk (
+  .clk        (clk),
+  .en         (walk_en),
+  .test_en    (scan_en),
+  .value      ({group_base, groups_left}),
+  .next_value ({group_base_next, groups_left_next})
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.request"), .WIDTH(40)) u_check_request (
+  .clk        (clk),
+  .en         (request_en),
+  .test_en    (scan_en),
+  .value      ({dreq_buf, dreq_coreset, dreq_symbol, dreq_rb, stage_bits, stage_last, stage_power}),
+  .next_value ({dreq_buf_next, dreq_coreset_next, dreq_symbol_next, dreq_rb_next, stage_bits_next, stage_last_next, stage_power_next})
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.output"), .WIDTH(45)) u_check_output (
+  .clk        (clk),
+  .en         (output_en),
+  .test_en    (scan_en),
+  .value      ({reg_buf, reg_symbol, reg_rb, reg_data, reg_last}),
+  .next_value ({reg_buf_next, reg_symbol_next, reg_rb_next, reg_data_next, reg_last_next})
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue[0]"), .WIDTH(38)) u_check_queue_0 (
+  .clk        (clk),
+  .en         (g_entry[0].entry_en),
+  .test_en    (scan_en),
+  .value      (g_entry[0].entry),
+  .next_value (g_entry[0].entry_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue[1]"), .WIDTH(38)) u_check_queue_1 (
+  .clk        (clk),
+  .en         (g_entry[1].entry_en),
+  .test_en    (scan_en),
+  .value      (g_entry[1].entry),
+  .next_value (g_entry[1].entry_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue[2]"), .WIDTH(38)) u_check_queue_2 (
+  .clk        (clk),
+  .en         (g_entry[2].entry_en),
+  .test_en    (scan_en),
+  .value      (g_entry[2].entry),
+  .next_value (g_entry[2].entry_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue[3]"), .WIDTH(38)) u_check_queue_3 (
+  .clk        (clk),
+  .en         (g_entry[3].entry_en),
+  .test_en    (scan_en),
+  .value      (g_entry[3].entry),
+  .next_value (g_entry[3].entry_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue[4]"), .WIDTH(38)) u_check_queue_4 (
+  .clk        (clk),
+  .en         (g_entry[4].entry_en),
+  .test_en    (scan_en),
+  .value      (g_entry[4].entry),
+  .next_value (g_entry[4].entry_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue[5]"), .WIDTH(38)) u_check_queue_5 (
+  .clk        (clk),
+  .en         (g_entry[5].entry_en),
+  .test_en    (scan_en),
+  .value      (g_entry[5].entry),
+  .next_value (g_entry[5].entry_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue[6]"), .WIDTH(38)) u_check_queue_6 (
+  .clk        (clk),
+  .en         (g_entry[6].entry_en),
+  .test_en    (scan_en),
+  .value      (g_entry[6].entry),
+  .next_value (g_entry[6].entry_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue[7]"), .WIDTH(38)) u_check_queue_7 (
+  .clk        (clk),
+  .en         (g_entry[7].entry_en),
+  .test_en    (scan_en),
+  .value      (g_entry[7].entry),
+  .next_value (g_entry[7].entry_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue[8]"), .WIDTH(38)) u_check_queue_8 (
+  .clk        (clk),
+  .en         (g_entry[8].entry_en),
+  .test_en    (scan_en),
+  .value      (g_entry[8].entry),
+  .next_value (g_entry[8].entry_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue[9]"), .WIDTH(38)) u_check_queue_9 (
+  .clk        (clk),
+  .en         (g_entry[9].entry_en),
+  .test_en    (scan_en),
+  .value      (g_entry[9].entry),
+  .next_value (g_entry[9].entry_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue[10]"), .WIDTH(38)) u_check_queue_10 (
+  .clk        (clk),
+  .en         (g_entry[10].entry_en),
+  .test_en    (scan_en),
+  .value      (g_entry[10].entry),
+  .next_value (g_entry[10].entry_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue[11]"), .WIDTH(38)) u_check_queue_11 (
+  .clk        (clk),
+  .en         (g_entry[11].entry_en),
+  .test_en    (scan_en),
+  .value      (g_entry[11].entry),
+  .next_value (g_entry[11].entry_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue[12]"), .WIDTH(38)) u_check_queue_12 (
+  .clk        (clk),
+  .en         (g_entry[12].entry_en),
+  .test_en    (scan_en),
+  .value      (g_entry[12].entry),
+  .next_value (g_entry[12].entry_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue[13]"), .WIDTH(38)) u_check_queue_13 (
+  .clk        (clk),
+  .en         (g_entry[13].entry_en),
+  .test_en    (scan_en),
+  .value      (g_entry[13].entry),
+  .next_value (g_entry[13].entry_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue[14]"), .WIDTH(38)) u_check_queue_14 (
+  .clk        (clk),
+  .en         (g_entry[14].entry_en),
+  .test_en    (scan_en),
+  .value      (g_entry[14].entry),
+  .next_value (g_entry[14].entry_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue[15]"), .WIDTH(38)) u_check_queue_15 (
+  .clk        (clk),
+  .en         (g_entry[15].entry_en),
+  .test_en    (scan_en),
+  .value      (g_entry[15].entry),
+  .next_value (g_entry[15].entry_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue_dmrs[0]"), .WIDTH(6)) u_check_queue_dmrs_0 (
+  .clk        (clk),
+  .en         (g_entry[0].entry_dmrs_en),
+  .test_en    (scan_en),
+  .value      (g_entry[0].entry_dmrs),
+  .next_value (g_entry[0].entry_dmrs_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue_dmrs[1]"), .WIDTH(6)) u_check_queue_dmrs_1 (
+  .clk        (clk),
+  .en         (g_entry[1].entry_dmrs_en),
+  .test_en    (scan_en),
+  .value      (g_entry[1].entry_dmrs),
+  .next_value (g_entry[1].entry_dmrs_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue_dmrs[2]"), .WIDTH(6)) u_check_queue_dmrs_2 (
+  .clk        (clk),
+  .en         (g_entry[2].entry_dmrs_en),
+  .test_en    (scan_en),
+  .value      (g_entry[2].entry_dmrs),
+  .next_value (g_entry[2].entry_dmrs_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue_dmrs[3]"), .WIDTH(6)) u_check_queue_dmrs_3 (
+  .clk        (clk),
+  .en         (g_entry[3].entry_dmrs_en),
+  .test_en    (scan_en),
+  .value      (g_entry[3].entry_dmrs),
+  .next_value (g_entry[3].entry_dmrs_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue_dmrs[4]"), .WIDTH(6)) u_check_queue_dmrs_4 (
+  .clk        (clk),
+  .en         (g_entry[4].entry_dmrs_en),
+  .test_en    (scan_en),
+  .value      (g_entry[4].entry_dmrs),
+  .next_value (g_entry[4].entry_dmrs_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue_dmrs[5]"), .WIDTH(6)) u_check_queue_dmrs_5 (
+  .clk        (clk),
+  .en         (g_entry[5].entry_dmrs_en),
+  .test_en    (scan_en),
+  .value      (g_entry[5].entry_dmrs),
+  .next_value (g_entry[5].entry_dmrs_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue_dmrs[6]"), .WIDTH(6)) u_check_queue_dmrs_6 (
+  .clk        (clk),
+  .en         (g_entry[6].entry_dmrs_en),
+  .test_en    (scan_en),
+  .value      (g_entry[6].entry_dmrs),
+  .next_value (g_entry[6].entry_dmrs_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue_dmrs[7]"), .WIDTH(6)) u_check_queue_dmrs_7 (
+  .clk        (clk),
+  .en         (g_entry[7].entry_dmrs_en),
+  .test_en    (scan_en),
+  .value      (g_entry[7].entry_dmrs),
+  .next_value (g_entry[7].entry_dmrs_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue_dmrs[8]"), .WIDTH(6)) u_check_queue_dmrs_8 (
+  .clk        (clk),
+  .en         (g_entry[8].entry_dmrs_en),
+  .test_en    (scan_en),
+  .value      (g_entry[8].entry_dmrs),
+  .next_value (g_entry[8].entry_dmrs_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue_dmrs[9]"), .WIDTH(6)) u_check_queue_dmrs_9 (
+  .clk        (clk),
+  .en         (g_entry[9].entry_dmrs_en),
+  .test_en    (scan_en),
+  .value      (g_entry[9].entry_dmrs),
+  .next_value (g_entry[9].entry_dmrs_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue_dmrs[10]"), .WIDTH(6)) u_check_queue_dmrs_10 (
+  .clk        (clk),
+  .en         (g_entry[10].entry_dmrs_en),
+  .test_en    (scan_en),
+  .value      (g_entry[10].entry_dmrs),
+  .next_value (g_entry[10].entry_dmrs_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue_dmrs[11]"), .WIDTH(6)) u_check_queue_dmrs_11 (
+  .clk        (clk),
+  .en         (g_entry[11].entry_dmrs_en),
+  .test_en    (scan_en),
+  .value      (g_entry[11].entry_dmrs),
+  .next_value (g_entry[11].entry_dmrs_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue_dmrs[12]"), .WIDTH(6)) u_check_queue_dmrs_12 (
+  .clk        (clk),
+  .en         (g_entry[12].entry_dmrs_en),
+  .test_en    (scan_en),
+  .value      (g_entry[12].entry_dmrs),
+  .next_value (g_entry[12].entry_dmrs_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue_dmrs[13]"), .WIDTH(6)) u_check_queue_dmrs_13 (
+  .clk        (clk),
+  .en         (g_entry[13].entry_dmrs_en),
+  .test_en    (scan_en),
+  .value      (g_entry[13].entry_dmrs),
+  .next_value (g_entry[13].entry_dmrs_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue_dmrs[14]"), .WIDTH(6)) u_check_queue_dmrs_14 (
+  .clk        (clk),
+  .en         (g_entry[14].entry_dmrs_en),
+  .test_en    (scan_en),
+  .value      (g_entry[14].entry_dmrs),
+  .next_value (g_entry[14].entry_dmrs_next)
+);
+
+bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue_dmrs[15]"), .WIDTH(6)) u_check_queue_dmrs_15 (
+  .clk        (clk),
+  .en         (g_entry[15].entry_dmrs_en),
+  .test_en    (scan_en),
+  .value      (g_entry[15].entry_dmrs),
+  .next_value (g_entry[15].entry_dmrs_next)
+);
