@@ -84,7 +84,6 @@ module coreset_map
   logic signed [11:0]        shift_minus_total;
 
   // MAPS
-  logic         gclk;
   logic         put_valid;
   logic [44:0]  put_first_group;
   logic [44:0]  put_second_group;
@@ -191,42 +190,99 @@ module coreset_map
   end
 
   // CAPTURE
-  always_ff @(posedge clk) begin
+  logic [1:0] duration_next;
+  logic       interleaved_next;
+  logic       bundle6_next;
+  logic [1:0] interleaver_next;
+  logic [8:0] shift_next;
+  logic [7:0] n_cce_next;
+  logic [7:0] cce0_next;
+  logic [2:0] al_next;
+  logic       request_en;
+  logic       request_clk;
+
+  always_comb begin
+    duration_next = duration;
+    interleaved_next = interleaved;
+    bundle6_next = bundle6;
+    interleaver_next = interleaver;
+    shift_next = shift;
+    n_cce_next = n_cce;
+    cce0_next = cce0;
+    al_next = al;
     if (state == IDLE && start) begin
-      duration <= cfg.duration;
-      interleaved <= cfg.interleaved;
-      bundle6 <= cfg.bundle6;
-      interleaver <= cfg.interleaver;
-      shift <= cfg.shift;
-      n_cce <= cfg.n_cce;
-      cce0 <= first_cce;
-      al <= al_code;
+      duration_next = cfg.duration;
+      interleaved_next = cfg.interleaved;
+      bundle6_next = cfg.bundle6;
+      interleaver_next = cfg.interleaver;
+      shift_next = cfg.shift;
+      n_cce_next = cfg.n_cce;
+      cce0_next = first_cce;
+      al_next = al_code;
     end
+  end
+
+  assign request_en = (state == IDLE && start) || !rst_n;
+
+  clock_gate u_request_gate (
+    .clk     (clk),
+    .en      (request_en),
+    .test_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    duration <= duration_next;
+    interleaved <= interleaved_next;
+    bundle6 <= bundle6_next;
+    interleaver <= interleaver_next;
+    shift <= shift_next;
+    n_cce <= n_cce_next;
+    cce0 <= cce0_next;
+    al <= al_next;
   end
 
   // SIZES
   // L is 6 when not interleaved or with bundle6, else 2 for one symbol and duration for two or three.
-  always_ff @(posedge clk) begin
+  logic [3:0] span_next;
+  logic [2:0] rows_next;
+  logic [9:0] shift_used_next;
+  logic [9:0] bundles_total_next;
+  logic [9:0] total_bits_next;
+  logic [5:0] bundles_dci_next;
+  logic [9:0] x_first_next;
+  logic [9:0] shift_rem_next;
+  logic [9:0] columns_next;
+  logic [3:0] columns_rem_next;
+  logic [8:0] c_first_next;
+  logic [3:0] r_first_next;
+  logic       divide_en;
+  logic       divide_clk;
+
+  always_comb begin
+    span_next = span;
+    rows_next = rows;
+    shift_used_next = shift_used;
     if (state == DERIVE) begin
       if (!interleaved || bundle6) begin
-        span <= duration == 2'd1 ? 4'b1000 : (duration == 2'd2 ? 4'b0100 : 4'b0010);
+        span_next = duration == 2'd1 ? 4'b1000 : (duration == 2'd2 ? 4'b0100 : 4'b0010);
       end else if (duration == 2'd1) begin
-        span <= 4'b0010;
+        span_next = 4'b0010;
       end else begin
-        span <= 4'b0001;
+        span_next = 4'b0001;
       end
       if (!interleaved) begin
-        rows <= 3'd1;
+        rows_next = 3'd1;
       end else if (interleaver == 2'd0) begin
-        rows <= 3'd2;
+        rows_next = 3'd2;
       end else if (interleaver == 2'd1) begin
-        rows <= 3'd3;
+        rows_next = 3'd3;
       end else begin
-        rows <= 3'd6;
+        rows_next = 3'd6;
       end
-      shift_used <= interleaved ? 10'(shift) : 10'd0;
+      shift_used_next = interleaved ? 10'(shift) : 10'd0;
     end else if (state == DIVIDE) begin
-      shift_used <= shift_used << 1;
+      shift_used_next = shift_used << 1;
     end
   end
 
@@ -234,15 +290,19 @@ module coreset_map
 
   assign cce_factor = (!interleaved || bundle6) ? 2'd1 : (duration == 2'd3 ? 2'd2 : 2'd3);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    bundles_total_next = bundles_total;
+    total_bits_next = total_bits;
+    bundles_dci_next = bundles_dci;
+    x_first_next = x_first;
     if (state == DERIVE) begin
-      bundles_total <= 10'(n_cce) * 10'(cce_factor);
-      total_bits <= 10'(n_cce) * 10'(cce_factor);
-      bundles_dci <= 6'(6'd1 << al) * 6'(cce_factor);
-      x_first <= 10'(cce0) * 10'(cce_factor);
+      bundles_total_next = 10'(n_cce) * 10'(cce_factor);
+      total_bits_next = 10'(n_cce) * 10'(cce_factor);
+      bundles_dci_next = 6'(6'd1 << al) * 6'(cce_factor);
+      x_first_next = 10'(cce0) * 10'(cce_factor);
     end else if (state == DIVIDE) begin
-      total_bits <= total_bits << 1;
-      x_first <= x_first << 1;
+      total_bits_next = total_bits << 1;
+      x_first_next = x_first << 1;
     end
   end
 
@@ -258,39 +318,90 @@ module coreset_map
   assign columns_trial = {columns_rem, total_bits[9]};
   assign x_trial = {r_first, x_first[9]};
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    shift_rem_next = shift_rem;
+    columns_next = columns;
+    columns_rem_next = columns_rem;
+    c_first_next = c_first;
+    r_first_next = r_first;
     if (state == DERIVE) begin
-      shift_rem <= '0;
-      columns_rem <= '0;
-      r_first <= '0;
+      shift_rem_next = '0;
+      columns_rem_next = '0;
+      r_first_next = '0;
     end else if (state == DIVIDE) begin
       if (!shift_less[10]) begin
-        shift_rem <= shift_less[9:0];
+        shift_rem_next = shift_less[9:0];
       end else begin
-        shift_rem <= shift_trial[9:0];
+        shift_rem_next = shift_trial[9:0];
       end
       if (columns_trial >= 5'(rows)) begin
-        columns_rem <= 4'(columns_trial - 5'(rows));
-        columns <= {columns[8:0], 1'b1};
+        columns_rem_next = 4'(columns_trial - 5'(rows));
+        columns_next = {columns[8:0], 1'b1};
       end else begin
-        columns_rem <= columns_trial[3:0];
-        columns <= {columns[8:0], 1'b0};
+        columns_rem_next = columns_trial[3:0];
+        columns_next = {columns[8:0], 1'b0};
       end
       if (x_trial >= 5'(rows)) begin
-        r_first <= 4'(x_trial - 5'(rows));
-        c_first <= {c_first[7:0], 1'b1};
+        r_first_next = 4'(x_trial - 5'(rows));
+        c_first_next = {c_first[7:0], 1'b1};
       end else begin
-        r_first <= x_trial[3:0];
-        c_first <= {c_first[7:0], 1'b0};
+        r_first_next = x_trial[3:0];
+        c_first_next = {c_first[7:0], 1'b0};
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign divide_en = state == DERIVE || state == DIVIDE || !rst_n;
+
+  clock_gate u_divide_gate (
+    .clk     (clk),
+    .en      (divide_en),
+    .test_en (scan_en),
+    .gclk    (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk) begin
+    span <= span_next;
+    rows <= rows_next;
+    shift_used <= shift_used_next;
+    bundles_total <= bundles_total_next;
+    total_bits <= total_bits_next;
+    bundles_dci <= bundles_dci_next;
+    x_first <= x_first_next;
+    shift_rem <= shift_rem_next;
+    columns <= columns_next;
+    columns_rem <= columns_rem_next;
+    c_first <= c_first_next;
+    r_first <= r_first_next;
+  end
+
+  // LOOKUP AND INDEX PIPELINE
+  // These registers load on every cycle in which the map works on a DCI. Between DCIs their
+  // inputs hold, so they would only load their own values, and they share the bundle map's gate.
+  logic [5:0][9:0]    multiple_next;
+  logic signed [11:0] shift_minus_total_next;
+  logic               busy_en;
+  logic               busy_clk;
+
+  assign busy_en = state != IDLE || start || !rst_n;
+
+  clock_gate u_busy_gate (
+    .clk     (clk),
+    .en      (busy_en),
+    .test_en (scan_en),
+    .gclk    (busy_clk)
+  );
+
+  always_comb begin
     for (int r = 0; r < 6; r++) begin
-      multiple[r] <= 10'(r) * columns;
+      multiple_next[r] = 10'(r) * columns;
     end
-    shift_minus_total <= $signed({2'b00, shift_rem}) - $signed({2'b00, bundles_total});
+    shift_minus_total_next = $signed({2'b00, shift_rem}) - $signed({2'b00, bundles_total});
+  end
+
+  always_ff @(posedge busy_clk) begin
+    multiple <= multiple_next;
+    shift_minus_total <= shift_minus_total_next;
   end
 
   // BUNDLE INDICES
@@ -299,28 +410,62 @@ module coreset_map
   logic [2:0]      r_start;
   logic [5:0][2:0] r_after;                    // r of the next step, by r of this one
   logic [5:0][2:0] q_after;                    // carry into c one step later, by r of this one
+  logic [5:0][2:0] r_after_next;
+  logic [5:0][2:0] q_after_next;
 
   assign r_start = x_trial >= 5'(rows) ? 3'(x_trial - 5'(rows)) : 3'(x_trial);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int r = 0; r < 6; r++) begin
-      r_after[r] <= small_remainder(4'(r + PER_CYCLE), rows);
-      q_after[r] <= small_quotient(4'(small_remainder(4'(r + PER_CYCLE), rows)) + 4'(PER_CYCLE), rows);
+      r_after_next[r] = small_remainder(4'(r + PER_CYCLE), rows);
+      q_after_next[r] = small_quotient(4'(small_remainder(4'(r + PER_CYCLE), rows)) + 4'(PER_CYCLE), rows);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge busy_clk) begin
+    r_after <= r_after_next;
+    q_after <= q_after_next;
+  end
+
+  logic [9:0] c_now_next;
+  logic [2:0] r_now_next;
+  logic [2:0] c_step_next;
+  logic [5:0] gen_left_next;
+  logic       index_en;
+  logic       index_clk;
+
+  always_comb begin
+    c_now_next = c_now;
+    r_now_next = r_now;
+    c_step_next = c_step;
+    gen_left_next = gen_left;
     if (state == DIVIDE && step == 4'd9) begin
-      c_now <= {c_first, x_trial >= 5'(rows)};
-      r_now <= r_start;
-      c_step <= small_quotient(4'(r_start) + 4'(PER_CYCLE), rows);
-      gen_left <= bundles_dci;
+      c_now_next = {c_first, x_trial >= 5'(rows)};
+      r_now_next = r_start;
+      c_step_next = small_quotient(4'(r_start) + 4'(PER_CYCLE), rows);
+      gen_left_next = bundles_dci;
     end else if (state == GEN) begin
-      c_now <= c_now + 10'(c_step);
-      r_now <= r_after[r_now];
-      c_step <= q_after[r_now];
-      gen_left <= gen_last ? 6'd0 : gen_left - 6'(PER_CYCLE);
+      c_now_next = c_now + 10'(c_step);
+      r_now_next = r_after[r_now];
+      c_step_next = q_after[r_now];
+      gen_left_next = gen_last ? 6'd0 : gen_left - 6'(PER_CYCLE);
     end
+  end
+
+  assign index_en = (state == DIVIDE && step == 4'd9) || state == GEN || !rst_n;
+
+  clock_gate u_index_gate (
+    .clk     (clk),
+    .en      (index_en),
+    .test_en (scan_en),
+    .gclk    (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    c_now <= c_now_next;
+    r_now <= r_now_next;
+    c_step <= c_step_next;
+    gen_left <= gen_left_next;
   end
 
   always_ff @(posedge clk) begin
@@ -342,21 +487,45 @@ module coreset_map
   end
 
   // One add per stage: c + q beside the r C lookup, then their sum, then + shift with and without the wrap.
-  always_ff @(posedge clk) begin
+  logic [9:0]                g0_c_next;
+  logic [PER_CYCLE-1:0][2:0] g0_q_next;
+  logic [PER_CYCLE-1:0][2:0] g0_r_next;
+  logic [PER_CYCLE-1:0][9:0] g1_m_next;
+  logic [PER_CYCLE-1:0][9:0] g1_cq_next;
+  logic [PER_CYCLE-1:0][9:0] g2_rc_next;
+  logic [PER_CYCLE-1:0][9:0] g3_plain_next;
+  logic [PER_CYCLE-1:0][9:0] g3_wrapped_next;
+  logic [PER_CYCLE-1:0]      g3_wrap_next;
+  logic [PER_CYCLE-1:0][9:0] g4_f_next;
+
+  always_comb begin
     for (int k = 0; k < PER_CYCLE; k++) begin
       logic signed [12:0] wrapped;
-      g0_q[k] <= small_quotient(4'(r_now) + 4'(k), rows);
-      g0_r[k] <= small_remainder(4'(r_now) + 4'(k), rows);
-      g1_m[k] <= multiple[g0_r[k]];
-      g1_cq[k] <= g0_c + 10'(g0_q[k]);
-      g2_rc[k] <= g1_m[k] + g1_cq[k];
+      g0_q_next[k] = small_quotient(4'(r_now) + 4'(k), rows);
+      g0_r_next[k] = small_remainder(4'(r_now) + 4'(k), rows);
+      g1_m_next[k] = multiple[g0_r[k]];
+      g1_cq_next[k] = g0_c + 10'(g0_q[k]);
+      g2_rc_next[k] = g1_m[k] + g1_cq[k];
       wrapped = $signed({3'b000, g2_rc[k]}) + 13'(shift_minus_total);
-      g3_plain[k] <= g2_rc[k] + shift_rem;
-      g3_wrapped[k] <= 10'(wrapped);
-      g3_wrap[k] <= wrapped >= 0;
-      g4_f[k] <= g3_wrap[k] ? g3_wrapped[k] : g3_plain[k];
+      g3_plain_next[k] = g2_rc[k] + shift_rem;
+      g3_wrapped_next[k] = 10'(wrapped);
+      g3_wrap_next[k] = wrapped >= 0;
+      g4_f_next[k] = g3_wrap[k] ? g3_wrapped[k] : g3_plain[k];
     end
-    g0_c <= c_now;
+    g0_c_next = c_now;
+  end
+
+  always_ff @(posedge busy_clk) begin
+    g0_c <= g0_c_next;
+    g0_q <= g0_q_next;
+    g0_r <= g0_r_next;
+    g1_m <= g1_m_next;
+    g1_cq <= g1_cq_next;
+    g2_rc <= g2_rc_next;
+    g3_plain <= g3_plain_next;
+    g3_wrapped <= g3_wrapped_next;
+    g3_wrap <= g3_wrap_next;
+    g4_f <= g4_f_next;
   end
 
   // GROUP WALK
@@ -416,44 +585,47 @@ module coreset_map
     end
   end
 
-  clock_gate u_gate (
+  logic [269:0] bundle_map_next;
+
+  always_comb begin
+    bundle_map_next = bundle_map;
+    if (state == IDLE && start) begin
+      bundle_map_next = '0;
+    end else if (state == WALK) begin
+      bundle_map_next = bundles_rest;
+    end else if (state != IDLE) begin
+      bundle_map_next = bundle_map | bundle_hits;
+    end
+  end
+
+  always_ff @(posedge busy_clk) begin
+    bundle_map <= bundle_map_next;
+  end
+
+  logic [44:0] groups_left_next;
+  logic        groups_left_en;
+  logic        groups_left_clk;
+
+  always_comb begin
+    groups_left_next = groups_left;
+    if (state == IDLE && start) begin
+      groups_left_next = cfg.freq_map;
+    end else if (state == WALK) begin
+      groups_left_next = groups_rest;
+    end
+  end
+
+  assign groups_left_en = (state == IDLE && start) || state == WALK || !rst_n;
+
+  clock_gate u_groups_left_gate (
     .clk     (clk),
-    .en      (state != IDLE || start),
+    .en      (groups_left_en),
     .test_en (scan_en),
-    .gclk    (gclk)
+    .gclk    (groups_left_clk)
   );
 
-  always_ff @(posedge gclk) begin
-    if (state == IDLE) begin
-      bundle_map <= '0;
-    end else if (state == WALK) begin
-      bundle_map <= bundles_rest;
-    end else begin
-      bundle_map <= bundle_map | bundle_hits;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (state == IDLE) begin
-      rb_map <= '0;
-    end else if (put_valid) begin
-      for (int g = 0; g < 45; g++) begin
-        if (put_first_group[g]) begin
-          rb_map[6 * g +: 6] <= put_first_mask;
-        end
-        if (put_second_group[g]) begin
-          rb_map[6 * g +: 6] <= put_second_mask;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (state == IDLE && start) begin
-      groups_left <= cfg.freq_map;
-    end else if (state == WALK) begin
-      groups_left <= groups_rest;
-    end
+  always_ff @(posedge groups_left_clk) begin
+    groups_left <= groups_left_next;
   end
 
   // MAP WRITE STAGE
@@ -466,39 +638,114 @@ module coreset_map
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [44:0] put_first_group_next;
+  logic [44:0] put_second_group_next;
+  logic [5:0]  put_first_mask_next;
+  logic [5:0]  put_second_mask_next;
+  logic        put_en;
+  logic        put_clk;
+
+  always_comb begin
+    put_first_group_next = put_first_group;
+    put_second_group_next = put_second_group;
+    put_first_mask_next = put_first_mask;
+    put_second_mask_next = put_second_mask;
     if (state == WALK) begin
-      put_first_group <= first_group;
-      put_second_group <= second_exists ? second_group : '0;
-      put_first_mask <= first_mask;
-      put_second_mask <= second_exists ? second_mask : '0;
+      put_first_group_next = first_group;
+      put_second_group_next = second_exists ? second_group : '0;
+      put_first_mask_next = first_mask;
+      put_second_mask_next = second_exists ? second_mask : '0;
     end
   end
 
-  // WALK START FOR THE BACK STAGE
-  logic        found;
-  logic [44:0] first_hot;
+  assign put_en = state == WALK || !rst_n;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_put_gate (
+    .clk     (clk),
+    .en      (put_en),
+    .test_en (scan_en),
+    .gclk    (put_clk)
+  );
+
+  always_ff @(posedge put_clk) begin
+    put_first_group <= put_first_group_next;
+    put_second_group <= put_second_group_next;
+    put_first_mask <= put_first_mask_next;
+    put_second_mask <= put_second_mask_next;
+  end
+
+  // RESULT
+  // The RB map and the walk start for the back stage, cleared at a new DCI and written by the put stage.
+  logic         found;
+  logic [44:0]  first_hot;
+  logic [269:0] rb_map_next;
+  logic         found_next;
+  logic [44:0]  later_groups_next;
+  logic [6:0]   reg_count_next;
+  logic [5:0]   first_rbs_next;
+  logic [44:0]  first_hot_next;
+  logic         result_en;
+  logic         result_clk;
+
+  always_comb begin
+    rb_map_next = rb_map;
     if (state == IDLE && start) begin
-      found <= 1'b0;
-      later_groups <= '0;
-      reg_count <= '0;
+      rb_map_next = '0;
     end else if (put_valid) begin
-      reg_count <= reg_count + 7'(count_ones(put_first_mask)) + 7'(count_ones(put_second_mask));
-      if (!found && put_first_mask != '0) begin
-        first_rbs <= put_first_mask;
-        first_hot <= put_first_group;
-        later_groups <= later_groups | (put_second_mask != '0 ? put_second_group : '0);
-        found <= 1'b1;
-      end else if (!found && put_second_mask != '0) begin
-        first_rbs <= put_second_mask;
-        first_hot <= put_second_group;
-        found <= 1'b1;
-      end else begin
-        later_groups <= later_groups | (put_first_mask != '0 ? put_first_group : '0) | (put_second_mask != '0 ? put_second_group : '0);
+      for (int g = 0; g < 45; g++) begin
+        if (put_first_group[g]) begin
+          rb_map_next[6 * g +: 6] = put_first_mask;
+        end
+        if (put_second_group[g]) begin
+          rb_map_next[6 * g +: 6] = put_second_mask;
+        end
       end
     end
+  end
+
+  always_comb begin
+    found_next = found;
+    later_groups_next = later_groups;
+    reg_count_next = reg_count;
+    first_rbs_next = first_rbs;
+    first_hot_next = first_hot;
+    if (state == IDLE && start) begin
+      found_next = 1'b0;
+      later_groups_next = '0;
+      reg_count_next = '0;
+    end else if (put_valid) begin
+      reg_count_next = reg_count + 7'(count_ones(put_first_mask)) + 7'(count_ones(put_second_mask));
+      if (!found && put_first_mask != '0) begin
+        first_rbs_next = put_first_mask;
+        first_hot_next = put_first_group;
+        later_groups_next = later_groups | (put_second_mask != '0 ? put_second_group : '0);
+        found_next = 1'b1;
+      end else if (!found && put_second_mask != '0) begin
+        first_rbs_next = put_second_mask;
+        first_hot_next = put_second_group;
+        found_next = 1'b1;
+      end else begin
+        later_groups_next = later_groups | (put_first_mask != '0 ? put_first_group : '0) | (put_second_mask != '0 ? put_second_group : '0);
+      end
+    end
+  end
+
+  assign result_en = (state == IDLE && start) || put_valid || !rst_n;
+
+  clock_gate u_result_gate (
+    .clk     (clk),
+    .en      (result_en),
+    .test_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    rb_map <= rb_map_next;
+    found <= found_next;
+    later_groups <= later_groups_next;
+    reg_count <= reg_count_next;
+    first_rbs <= first_rbs_next;
+    first_hot <= first_hot_next;
   end
 
   always_comb begin

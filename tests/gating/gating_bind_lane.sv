@@ -286,3 +286,60 @@ bind lane_reg_fmt gating_hold_check #(.NAME("reg_fmt.queue_dmrs[15]"), .WIDTH(6)
   .value      (g_entry[15].entry_dmrs),
   .next_value (g_entry[15].entry_dmrs_next)
 );
+
+// CORESET MAP
+bind coreset_map gating_hold_check #(.NAME("map.request"), .WIDTH(34)) u_check_request (
+  .clk        (clk),
+  .en         (request_en),
+  .test_en    (scan_en),
+  .value      ({duration, interleaved, bundle6, interleaver, shift, n_cce, cce0, al}),
+  .next_value ({duration_next, interleaved_next, bundle6_next, interleaver_next, shift_next, n_cce_next, cce0_next, al_next})
+);
+
+bind coreset_map gating_hold_check #(.NAME("map.divide"), .WIDTH(90)) u_check_divide (
+  .clk        (clk),
+  .en         (divide_en),
+  .test_en    (scan_en),
+  .value      ({span, rows, shift_used, bundles_total, total_bits, bundles_dci, x_first, shift_rem, columns, columns_rem, c_first, r_first}),
+  .next_value ({span_next, rows_next, shift_used_next, bundles_total_next, total_bits_next, bundles_dci_next, x_first_next, shift_rem_next, columns_next, columns_rem_next, c_first_next, r_first_next})
+);
+
+bind coreset_map gating_hold_check #(.NAME("map.busy"), .WIDTH(656)) u_check_busy (
+  .clk        (clk),
+  .en         (busy_en),
+  .test_en    (scan_en),
+  .value      ({multiple, shift_minus_total, r_after, q_after, g0_c, g0_q, g0_r, g1_m, g1_cq, g2_rc, g3_plain, g3_wrapped, g3_wrap, g4_f, bundle_map}),
+  .next_value ({multiple_next, shift_minus_total_next, r_after_next, q_after_next, g0_c_next, g0_q_next, g0_r_next, g1_m_next, g1_cq_next, g2_rc_next, g3_plain_next, g3_wrapped_next, g3_wrap_next, g4_f_next, bundle_map_next})
+);
+
+bind coreset_map gating_hold_check #(.NAME("map.index"), .WIDTH(22)) u_check_index (
+  .clk        (clk),
+  .en         (index_en),
+  .test_en    (scan_en),
+  .value      ({c_now, r_now, c_step, gen_left}),
+  .next_value ({c_now_next, r_now_next, c_step_next, gen_left_next})
+);
+
+bind coreset_map gating_hold_check #(.NAME("map.groups_left"), .WIDTH(45)) u_check_groups_left (
+  .clk        (clk),
+  .en         (groups_left_en),
+  .test_en    (scan_en),
+  .value      (groups_left),
+  .next_value (groups_left_next)
+);
+
+bind coreset_map gating_hold_check #(.NAME("map.put"), .WIDTH(102)) u_check_put (
+  .clk        (clk),
+  .en         (put_en),
+  .test_en    (scan_en),
+  .value      ({put_first_group, put_second_group, put_first_mask, put_second_mask}),
+  .next_value ({put_first_group_next, put_second_group_next, put_first_mask_next, put_second_mask_next})
+);
+
+bind coreset_map gating_hold_check #(.NAME("map.result"), .WIDTH(374)) u_check_result (
+  .clk        (clk),
+  .en         (result_en),
+  .test_en    (scan_en),
+  .value      ({rb_map, found, later_groups, reg_count, first_rbs, first_hot}),
+  .next_value ({rb_map_next, found_next, later_groups_next, reg_count_next, first_rbs_next, first_hot_next})
+);
