@@ -123,6 +123,8 @@ module enc_lane
 
   lane_scramble u_scramble (
     .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .load    (take),
     .load_x2 (prep_x2),
     .advance (advance),

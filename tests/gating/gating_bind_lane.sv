@@ -343,3 +343,20 @@ bind coreset_map gating_hold_check #(.NAME("map.result"), .WIDTH(374)) u_check_r
   .value      ({rb_map, found, later_groups, reg_count, first_rbs, first_hot}),
   .next_value ({rb_map_next, found_next, later_groups_next, reg_count_next, first_rbs_next, first_hot_next})
 );
+
+// PREPARATION AND SCRAMBLER
+bind lane_prep gating_hold_check #(.NAME("prep.header"), .WIDTH(50)) u_check_header (
+  .clk        (clk),
+  .en         (header_en),
+  .test_en    (scan_en),
+  .value      ({prep_buffer, prep_coreset, prep_cb_length, prep_cb_mode, prep_power, prep_duration, c_init}),
+  .next_value ({prep_buffer_next, prep_coreset_next, prep_cb_length_next, prep_cb_mode_next, prep_power_next, prep_duration_next, c_init_next})
+);
+
+bind lane_scramble gating_hold_check #(.NAME("scramble.gold"), .WIDTH(62)) u_check_gold (
+  .clk        (clk),
+  .en         (gold_en),
+  .test_en    (scan_en),
+  .value      ({x1, x2}),
+  .next_value ({x1_next, x2_next})
+);
