@@ -34,6 +34,9 @@ module lane_code
   logic [255:0]    desc;
   /* verilator lint_on UNUSEDSIGNAL */
   logic            buffer;
+  logic [255:0]    desc_next;
+  logic            buffer_next;
+  logic            desc_en;
   logic            desc_clk;
   logic [7:0]      k;
 
@@ -74,6 +77,9 @@ module lane_code
   logic [63:0]     ram_rdata;
   logic            read_pending;
   logic [63:0]     word;
+  logic [63:0]     word_next;
+  logic            word_en;
+  logic            word_clk;
 
   // INTAKE
   assign in_ready = !slot_busy && !tbl_req;
@@ -112,16 +118,28 @@ module lane_code
     end
   end
 
+  // DESCRIPTOR
+  always_comb begin
+    desc_next = desc;
+    buffer_next = buffer;
+    if (take) begin
+      desc_next = in_desc;
+      buffer_next = in_buffer;
+    end
+  end
+
+  assign desc_en = take || !rst_n;
+
   clock_gate u_desc_gate (
     .clk     (clk),
-    .en      (take),
+    .en      (desc_en),
     .test_en (scan_en),
     .gclk    (desc_clk)
   );
 
   always_ff @(posedge desc_clk) begin
-    desc <= in_desc;
-    buffer <= in_buffer;
+    desc <= desc_next;
+    buffer <= buffer_next;
   end
 
   assign k = desc[F_LENGTH +: 8] + 8'd24;
@@ -130,6 +148,7 @@ module lane_code
   lane_crc u_crc (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .start    (take_q),
     .length   (desc[F_LENGTH +: 8]),
     .crc_rnti (desc[F_CRC_RNTI +: 16]),
@@ -214,10 +233,24 @@ module lane_code
   );
 
   // The macro output is registered before any logic, because its clock-to-output leaves too little of the cycle.
-  always_ff @(posedge clk) begin
+  always_comb begin
+    word_next = word;
     if (read_pending) begin
-      word <= ram_rdata;
+      word_next = ram_rdata;
     end
+  end
+
+  assign word_en = read_pending || !rst_n;
+
+  clock_gate u_word_gate (
+    .clk     (clk),
+    .en      (word_en),
+    .test_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= word_next;
   end
 
   assign tbl_rdata = word;

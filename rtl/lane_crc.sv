@@ -4,6 +4,7 @@ module lane_crc
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic [7:0]   length,
   input  logic [15:0]  crc_rnti,
@@ -42,9 +43,15 @@ module lane_crc
   logic [2:0]       load_step;             // chunk being masked, one-hot
   logic [2:0]       crc_step;              // chunk being added, one-hot
   logic [63:0]      chunk;
+  logic [63:0]      message_chunk;
   logic [63:0]      chunk_next;
+  logic             chunk_en;
+  logic             chunk_clk;
   logic [23:0]      state;
+  logic [23:0]      state_update;
   logic [23:0]      state_next;
+  logic             state_en;
+  logic             state_clk;
 
   // MESSAGE BITS
   // Descriptor bit p carries the message from bit 64 on: zero below 232 - A,
@@ -63,16 +70,16 @@ module lane_crc
   end
 
   always_comb begin
-    chunk_next = '0;
+    message_chunk = '0;
     for (int t = 0; t < 3; t++) begin
-      chunk_next = chunk_next | (message[t] & {64{load_step[t]}});
+      message_chunk = message_chunk | (message[t] & {64{load_step[t]}});
     end
   end
 
   // CRC UPDATE
   always_comb begin
     for (int r = 0; r < 24; r++) begin
-      state_next[r] = ^(MATRIX[r] & {chunk, state});
+      state_update[r] = ^(MATRIX[r] & {chunk, state});
     end
   end
 
@@ -89,16 +96,48 @@ module lane_crc
     end
   end
 
-  always_ff @(posedge clk) begin
+  // CHUNK AND STATE REGISTERS
+  always_comb begin
+    chunk_next = chunk;
     if (|load_step) begin
-      chunk <= chunk_next;
+      chunk_next = message_chunk;
     end
+  end
+
+  assign chunk_en = (|load_step) || !rst_n;
+
+  clock_gate u_chunk_gate (
+    .clk     (clk),
+    .en      (chunk_en),
+    .test_en (scan_en),
+    .gclk    (chunk_clk)
+  );
+
+  always_ff @(posedge chunk_clk) begin
+    chunk <= chunk_next;
+  end
+
+  always_comb begin
+    state_next = state;
     if (start) begin
-      state <= '0;
+      state_next = '0;
     end
     else if (|crc_step) begin
-      state <= state_next;
+      state_next = state_update;
     end
+  end
+
+  assign state_en = start || (|crc_step) || !rst_n;
+
+  clock_gate u_state_gate (
+    .clk     (clk),
+    .en      (state_en),
+    .test_en (scan_en),
+    .gclk    (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    state <= state_next;
   end
 
   // RNTI MASK

@@ -29,9 +29,18 @@ module lane_fill (
   logic [15:0]      group_bits;
   logic [15:0][3:0] group_rank;            // information bits below, within the group
   logic [4:0]       group_count;
-  logic [163:0]     cprime_next;
+  logic [163:0]     cprime_shifted;
   logic [15:0]      window;                // the c' bits one group can take
-  logic             shift_clk;
+  logic             split_en;
+  logic             split_clk;
+  logic             group_en;
+  logic             group_clk;
+  logic [511:0]     info_shift_next;
+  logic             info_shift_en;
+  logic             info_shift_clk;
+  logic [163:0]     cprime_shift_next;
+  logic             cprime_shift_en;
+  logic             cprime_shift_clk;
 
   assign prepare = groups_left != 6'd0;
 
@@ -79,10 +88,34 @@ module lane_fill (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // STAGE REGISTERS
+  // The split stage is read only while split_valid is high and the group stage only while
+  // group_valid is high, so each loads only in the cycle that fills it.
+  assign split_en = prepare || !rst_n;
+
+  clock_gate u_split_gate (
+    .clk     (clk),
+    .en      (split_en),
+    .test_en (scan_en),
+    .gclk    (split_clk)
+  );
+
+  always_ff @(posedge split_clk) begin
     split_bits <= info_shift[15:0];
     split_rank <= local_rank;
     split_count <= local_count;
+  end
+
+  assign group_en = split_valid || !rst_n;
+
+  clock_gate u_group_gate (
+    .clk     (clk),
+    .en      (group_en),
+    .test_en (scan_en),
+    .gclk    (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
     group_bits <= split_bits;
     group_rank <= next_rank;
     group_count <= next_count;
@@ -99,25 +132,53 @@ module lane_fill (
 
   assign out_valid = group_valid;
 
-  assign cprime_next = cprime_shift >> group_count;
+  assign cprime_shifted = cprime_shift >> group_count;
 
   // SHIFT REGISTERS
-  clock_gate u_shift_gate (
+  always_comb begin
+    info_shift_next = info_shift;
+    if (start) begin
+      info_shift_next = info;
+    end
+    else if (prepare || split_valid || group_valid) begin
+      info_shift_next = info_shift >> 16;
+    end
+  end
+
+  assign info_shift_en = start || prepare || split_valid || group_valid || !rst_n;
+
+  clock_gate u_info_shift_gate (
     .clk     (clk),
-    .en      (start || prepare || split_valid || group_valid),
+    .en      (info_shift_en),
     .test_en (scan_en),
-    .gclk    (shift_clk)
+    .gclk    (info_shift_clk)
   );
 
-  always_ff @(posedge shift_clk) begin
+  always_ff @(posedge info_shift_clk) begin
+    info_shift <= info_shift_next;
+  end
+
+  always_comb begin
+    cprime_shift_next = cprime_shift;
     if (start) begin
-      info_shift <= info;
-      cprime_shift <= cprime;
+      cprime_shift_next = cprime;
     end
-    else begin
-      info_shift <= info_shift >> 16;
-      cprime_shift <= group_valid ? cprime_next : cprime_shift;
+    else if (group_valid) begin
+      cprime_shift_next = cprime_shifted;
     end
+  end
+
+  assign cprime_shift_en = start || group_valid || !rst_n;
+
+  clock_gate u_cprime_shift_gate (
+    .clk     (clk),
+    .en      (cprime_shift_en),
+    .test_en (scan_en),
+    .gclk    (cprime_shift_clk)
+  );
+
+  always_ff @(posedge cprime_shift_clk) begin
+    cprime_shift <= cprime_shift_next;
   end
 
 endmodule

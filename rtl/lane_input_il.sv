@@ -51,9 +51,14 @@ module lane_input_il (
   logic [7:0]       place_count;           // thermometer, bit j set when more than j bits
   logic [8:0]       place_shift;           // one-hot bit count
   logic [164:0]     pointer;               // one-hot write position in cprime
+  logic [164:0]     pointer_advanced;
   logic [164:0]     pointer_next;
+  logic             pointer_en;
+  logic             pointer_clk;
   logic [163:0]     write_enable;
   logic [163:0]     write_data;
+  logic [163:0]     cprime_next;
+  logic             cprime_en;
   logic             cprime_clk;
 
   // Payload bits sit at their c_ext positions already, so no shifter is needed.
@@ -141,9 +146,9 @@ module lane_input_il (
   end
 
   always_comb begin
-    pointer_next = '0;
+    pointer_advanced = '0;
     for (int s = 0; s <= 8; s++) begin
-      pointer_next = pointer_next | ((pointer << s) & {165{place_shift[s]}});
+      pointer_advanced = pointer_advanced | ((pointer << s) & {165{place_shift[s]}});
     end
   end
 
@@ -191,28 +196,55 @@ module lane_input_il (
     rank_count <= count_next;
     place_data <= packed_next;
     place_count <= rank_count;
+  end
+
+  // WRITE POINTER
+  always_comb begin
+    pointer_next = pointer;
     if (start) begin
-      pointer <= 165'(1);
+      pointer_next = 165'(1);
     end
     else if (place_valid) begin
-      pointer <= pointer_next;
+      pointer_next = pointer_advanced;
     end
   end
 
+  assign pointer_en = start || place_valid || !rst_n;
+
+  clock_gate u_pointer_gate (
+    .clk     (clk),
+    .en      (pointer_en),
+    .test_en (scan_en),
+    .gclk    (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
+    pointer <= pointer_next;
+  end
+
   // C' REGISTER
+  always_comb begin
+    cprime_next = cprime;
+    if (place_valid) begin
+      for (int k = 0; k < 164; k++) begin
+        if (write_enable[k]) begin
+          cprime_next[k] = write_data[k];
+        end
+      end
+    end
+  end
+
+  assign cprime_en = place_valid || !rst_n;
+
   clock_gate u_cprime_gate (
     .clk     (clk),
-    .en      (place_valid),
+    .en      (cprime_en),
     .test_en (scan_en),
     .gclk    (cprime_clk)
   );
 
   always_ff @(posedge cprime_clk) begin
-    for (int k = 0; k < 164; k++) begin
-      if (write_enable[k]) begin
-        cprime[k] <= write_data[k];
-      end
-    end
+    cprime <= cprime_next;
   end
 
 endmodule

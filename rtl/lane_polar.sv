@@ -14,6 +14,8 @@ module lane_polar (
   logic [511:0] levels_low;
   logic [511:0] levels_middle;
   logic [511:0] levels_high;
+  logic [511:0] d_next;
+  logic         d_en;
   logic         d_clk;
 
   // Three butterfly levels, so every bit is at most three XORs deep.
@@ -44,26 +46,33 @@ module lane_polar (
   end
 
   // U AND D REGISTER
+  always_comb begin
+    d_next = d;
+    if (shift_valid) begin
+      d_next = {shift_bits, d[511:16]};
+    end
+    else if (step[0]) begin
+      d_next = levels_low;
+    end
+    else if (step[1]) begin
+      d_next = levels_middle;
+    end
+    else if (step[2]) begin
+      d_next = levels_high;
+    end
+  end
+
+  assign d_en = shift_valid || (|step) || !rst_n;
+
   clock_gate u_d_gate (
     .clk     (clk),
-    .en      (shift_valid || (|step)),
+    .en      (d_en),
     .test_en (scan_en),
     .gclk    (d_clk)
   );
 
   always_ff @(posedge d_clk) begin
-    if (shift_valid) begin
-      d <= {shift_bits, d[511:16]};
-    end
-    else if (step[0]) begin
-      d <= levels_low;
-    end
-    else if (step[1]) begin
-      d <= levels_middle;
-    end
-    else if (step[2]) begin
-      d <= levels_high;
-    end
+    d <= d_next;
   end
 
 endmodule

@@ -11,9 +11,11 @@ module lane_rate_match (
   output logic [17:0]  e_bits
 );
 
-  logic         gclk;
   logic [511:0] cb;
+  logic [511:0] cb_update;
   logic [511:0] cb_next;
+  logic         cb_en;
+  logic         cb_clk;
   logic         load_plain;
   logic         load_p128;
   logic         load_p256;
@@ -55,18 +57,27 @@ module lane_rate_match (
 
     assign load_bit = (load_y[k] & load_plain) | (load_y[P128] & load_p128) | (load_y[P256] & load_p256) | (load_y[P512] & load_p512);
     assign shift_bit = (cb[S128] & n128) | (cb[S256] & n256) | (cb[S512] & n512);
-    assign cb_next[k] = load ? load_bit : shift_bit;
+    assign cb_update[k] = load ? load_bit : shift_bit;
   end
 
   // BUFFER REGISTER
-  clock_gate u_gate (
+  always_comb begin
+    cb_next = cb;
+    if (load || advance) begin
+      cb_next = cb_update;
+    end
+  end
+
+  assign cb_en = load || advance || !rst_n;
+
+  clock_gate u_cb_gate (
     .clk     (clk),
-    .en      (load | advance),
+    .en      (cb_en),
     .test_en (scan_en),
-    .gclk    (gclk)
+    .gclk    (cb_clk)
   );
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge cb_clk) begin
     cb <= cb_next;
   end
 

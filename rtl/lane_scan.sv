@@ -45,6 +45,8 @@ module lane_scan (
   logic [6:0][7:0] mark_middle;          // one-hot entry bits 5:3
   logic [6:0][7:0] mark_low;             // one-hot entry bits 2:0
   logic [511:0]    hit;
+  logic [511:0]    info_next;
+  logic            info_en;
   logic            info_clk;
 
   // WORD FETCH
@@ -115,8 +117,26 @@ module lane_scan (
     end
   end
 
+  // The entry registers of the look, pick and mark stages are read only in their stage's
+  // valid cycles, so each loads with its stage alone and holds a stale entry otherwise. The
+  // candidate and keep flags stay on the free clock, which keeps them zero between scans.
+  logic look_entry_en;
+  logic look_entry_clk;
+
   always_ff @(posedge clk) begin
     look_candidate <= candidate;
+  end
+
+  assign look_entry_en = word_valid || !rst_n;
+
+  clock_gate u_look_entry_gate (
+    .clk     (clk),
+    .en      (look_entry_en),
+    .test_en (scan_en),
+    .gclk    (look_entry_clk)
+  );
+
+  always_ff @(posedge look_entry_clk) begin
     look_entry <= entry;
   end
 
@@ -133,10 +153,25 @@ module lane_scan (
     candidate_count = ahead;
   end
 
+  logic pick_entry_en;
+  logic pick_entry_clk;
+
   always_ff @(posedge clk) begin
     pick_candidate <= look_candidate;
     pick_rank <= rank;
     pick_count <= candidate_count;
+  end
+
+  assign pick_entry_en = look_valid || !rst_n;
+
+  clock_gate u_pick_entry_gate (
+    .clk     (clk),
+    .en      (pick_entry_en),
+    .test_en (scan_en),
+    .gclk    (pick_entry_clk)
+  );
+
+  always_ff @(posedge pick_entry_clk) begin
     pick_entry <= look_entry;
   end
 
@@ -169,9 +204,26 @@ module lane_scan (
     end
   end
 
+  logic position_en;
+  logic position_clk;
+
   always_ff @(posedge clk) begin
     for (int j = 0; j < 7; j++) begin
       mark_high[j] <= keep[j] ? 8'(1) << pick_entry[j][8:6] : 8'd0;
+    end
+  end
+
+  assign position_en = pick_valid || !rst_n;
+
+  clock_gate u_position_gate (
+    .clk     (clk),
+    .en      (position_en),
+    .test_en (scan_en),
+    .gclk    (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
+    for (int j = 0; j < 7; j++) begin
       mark_middle[j] <= 8'(1) << pick_entry[j][5:3];
       mark_low[j] <= 8'(1) << pick_entry[j][2:0];
     end
@@ -187,20 +239,27 @@ module lane_scan (
     end
   end
 
+  always_comb begin
+    info_next = info;
+    if (start) begin
+      info_next = '0;
+    end
+    else if (mark_valid) begin
+      info_next = info | hit;
+    end
+  end
+
+  assign info_en = start || mark_valid || !rst_n;
+
   clock_gate u_info_gate (
     .clk     (clk),
-    .en      (start || mark_valid),
+    .en      (info_en),
     .test_en (scan_en),
     .gclk    (info_clk)
   );
 
   always_ff @(posedge info_clk) begin
-    if (start) begin
-      info <= '0;
-    end
-    else begin
-      info <= info | hit;
-    end
+    info <= info_next;
   end
 
 endmodule

@@ -360,3 +360,101 @@ bind lane_scramble gating_hold_check #(.NAME("scramble.gold"), .WIDTH(62)) u_che
   .value      ({x1, x2}),
   .next_value ({x1_next, x2_next})
 );
+
+// CODING CHAIN
+bind lane_code gating_hold_check #(.NAME("code.desc"), .WIDTH(257)) u_check_desc (
+  .clk        (clk),
+  .en         (desc_en),
+  .test_en    (scan_en),
+  .value      ({desc, buffer}),
+  .next_value ({desc_next, buffer_next})
+);
+
+bind lane_code gating_hold_check #(.NAME("code.word"), .WIDTH(64)) u_check_word (
+  .clk        (clk),
+  .en         (word_en),
+  .test_en    (scan_en),
+  .value      (word),
+  .next_value (word_next)
+);
+
+bind lane_crc gating_hold_check #(.NAME("crc.chunk"), .WIDTH(64)) u_check_chunk (
+  .clk        (clk),
+  .en         (chunk_en),
+  .test_en    (scan_en),
+  .value      (chunk),
+  .next_value (chunk_next)
+);
+
+bind lane_crc gating_hold_check #(.NAME("crc.state"), .WIDTH(24)) u_check_state (
+  .clk        (clk),
+  .en         (state_en),
+  .test_en    (scan_en),
+  .value      (state),
+  .next_value (state_next)
+);
+
+bind lane_input_il gating_hold_check #(.NAME("input_il.pointer"), .WIDTH(165)) u_check_pointer (
+  .clk        (clk),
+  .en         (pointer_en),
+  .test_en    (scan_en),
+  .value      (pointer),
+  .next_value (pointer_next)
+);
+
+bind lane_input_il gating_hold_check #(.NAME("input_il.cprime"), .WIDTH(164)) u_check_cprime (
+  .clk        (clk),
+  .en         (cprime_en),
+  .test_en    (scan_en),
+  .value      (cprime),
+  .next_value (cprime_next)
+);
+
+bind lane_scan gating_hold_check #(.NAME("scan.info"), .WIDTH(512)) u_check_info (
+  .clk        (clk),
+  .en         (info_en),
+  .test_en    (scan_en),
+  .value      (info),
+  .next_value (info_next)
+);
+
+bind lane_fill gating_hold_check #(.NAME("fill.info_shift"), .WIDTH(512)) u_check_info_shift (
+  .clk        (clk),
+  .en         (info_shift_en),
+  .test_en    (scan_en),
+  .value      (info_shift),
+  .next_value (info_shift_next)
+);
+
+bind lane_fill gating_hold_check #(.NAME("fill.cprime_shift"), .WIDTH(164)) u_check_cprime_shift (
+  .clk        (clk),
+  .en         (cprime_shift_en),
+  .test_en    (scan_en),
+  .value      (cprime_shift),
+  .next_value (cprime_shift_next)
+);
+
+bind lane_polar gating_hold_check #(.NAME("polar.d"), .WIDTH(512)) u_check_d (
+  .clk        (clk),
+  .en         (d_en),
+  .test_en    (scan_en),
+  .value      (d),
+  .next_value (d_next)
+);
+
+bind lane_rate_match gating_hold_check #(.NAME("rate_match.cb"), .WIDTH(512)) u_check_cb (
+  .clk        (clk),
+  .en         (cb_en),
+  .test_en    (scan_en),
+  .value      (cb),
+  .next_value (cb_next)
+);
+
+// GROUPS WITHOUT A HOLD CHECK
+// These stage registers loaded on every cycle in release 1.0. They now load only when their stage fills and
+// keep a stale value otherwise, which no stage reads, so they have no hold check.
+// scan.look_entry: loads on word_valid, read by the pick stage while look_valid is high.
+// scan.pick_entry: loads on look_valid, read by the mark stage while pick_valid is high.
+// scan.position (mark_middle, mark_low): loads on pick_valid. Outside mark_valid every mark_high bit is zero.
+// fill.split (split_bits, split_rank, split_count): loads on prepare, read while split_valid is high.
+// fill.group (group_bits, group_rank, group_count): loads on split_valid, read while group_valid is high.
