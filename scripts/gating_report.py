@@ -4,8 +4,8 @@ import os
 import re
 import sys
 
-COUNT_LINE = re.compile(r"^GATING ([\w.]+) in (\S+): (\d+) closed cycles, (\d+) failed$")
-FAIL_LINE = re.compile(r"^GATING FAIL at [\d.]+ ns: ([\w.]+) in (\S+) "
+COUNT_LINE = re.compile(r"^GATING ([\w.\[\]]+) in (\S+): (\d+) closed cycles, (\d+) failed$")
+FAIL_LINE = re.compile(r"^GATING FAIL at [\d.]+ ns: ([\w.\[\]]+) in (\S+) "
                        r"(?:loads \S+ over \S+|is accessed) with its gate closed$")
 VERDICT_LINE = re.compile(r"^BENCH (PASS|FAIL: \d+ errors)$")
 

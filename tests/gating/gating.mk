@@ -13,6 +13,11 @@ GATING_PREFIX := pdcch_tx_tb.dut.
 # Register groups that stay ungated, or gated without a hold check, one "GROUP: reason" a line.
 # The report prints them.
 define GATING_EXEMPT
+scan.look_entry: loads on word_valid and is read by the pick stage only while look_valid is high
+scan.pick_entry: loads on look_valid and is read by the mark stage only while pick_valid is high
+scan.position: mark_middle and mark_low load on pick_valid, and outside mark_valid every mark_high bit is zero
+fill.split: split_bits, split_rank and split_count load on prepare and are read only while split_valid is high
+fill.group: group_bits, group_rank and group_count load on split_valid and are read only while group_valid is high
 endef
 
 # Check instances whose gate no bench run closes, one "PATH: reason" a line, with the path below
