@@ -8,7 +8,11 @@ export CTS_ARGS     = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export TIMING_SDC   = $(LAYOUT_SDC)
-export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+
+# An SRAM clock gate drives the macro's 25 fF clock pin beside it. The wrapper's ICGx1
+# takes about 140 ps there at the slow corner, with a 290 ps slew, so the layout gives it
+# the drive of a BUFx4 (52 ps and 77 ps with ICGx4).
+export MACRO_CLOCK_GATE = ICGx4_ASAP7_75t_L
 
 # REPAIR
 # A scan hop between two flops of one leaf has about 14 ps of hold slack at the fast

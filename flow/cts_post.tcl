@@ -1,9 +1,7 @@
-set block [ord::get_db_block]
-
 # REGISTER TREE LEAVES
 # A leaf is a net of the tree that drives register clock pins, reached from the clock port
 # through buffers and an even number of inverters. Clock gates end the search, so an SRAM
-# joins the ungated tree that its pin was on.
+# gate joins the ungated tree of its root.
 proc clock_leaves {net inverted} {
   set leaves {}
   set registers 0
@@ -44,16 +42,20 @@ proc driver_location {net} {
   }
 }
 
-# SRAM CLOCK PINS
-# Each pin gets a buffer of its own beside it, driven from the net that feeds the nearest
-# leaf buffer. The pin then sees the leaf's latency without loading a register leaf
-# with its 25 fF.
-set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
-set index 0
-foreach entry $::macro_clock_pins {
-  lassign $entry inst pin root
-  set iterm [$inst findITerm $pin]
-  lassign [lrange [$iterm getAvgXY] 1 2] x y
+# SRAM CLOCK GATES
+# Each gate is fed from the net that drives the nearest leaf buffer and is placed beside
+# its SRAM pin, in the place of a leaf buffer. The pin then sees the latency of a leaf,
+# late by what the gate takes over a leaf buffer, and loads no register leaf with its 25 fF.
+set gate_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE)]
+foreach entry $::macro_clock_gates {
+  lassign $entry gate root
+  set output [[$gate findITerm GCLK] getNet]
+  foreach iterm [$output getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set pin $iterm
+    }
+  }
+  lassign [lrange [$pin getAvgXY] 1 2] x y
   set best ""
   foreach leaf [clock_leaves $root 0] {
     lassign [driver_location $leaf] leaf_x leaf_y
@@ -64,35 +66,24 @@ foreach entry $::macro_clock_pins {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 951 "No register tree leaf found on [$root getName] for [$inst getName]/$pin."
+    utl::error FLW 951 "No register tree leaf found on [$root getName] for [$gate getName]."
   }
 
-  set feed ""
+  set feed $best
   foreach leaf_iterm [$best getITerms] {
     if {[$leaf_iterm isOutputSignal]} {
       set feed [[[$leaf_iterm getInst] findITerm A] getNet]
     }
   }
-  if {$feed eq ""} {
-    $iterm connect $best
-    puts "[$inst getName]/$pin on [$best getName]"
-    continue
-  }
-
-  # The net needs a name of its own, because a netlist reader rejects a cell and a net of one name.
-  set name "clkbuf_macro_$index"
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  set net [odb::dbNet_create $block "clknet_macro_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts "[$inst getName]/$pin on $name, fed from [$feed getName]"
-  incr index
+  [$gate findITerm CLK] connect $feed
+  $gate swapMaster $gate_master
+  $output setSigType CLOCK
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts "[$gate getName] beside [[$pin getInst] getName]/[[$pin getMTerm] getName], fed from [$feed getName]"
 }
-global_connect
+detailed_placement
+check_placement -verbose
 
 # SCAN ORDER ALONG THE TREE
 # Chains are stitched again now that each flop has its clock leaf, so that most hops join
