@@ -111,3 +111,5 @@ source [file join [file dirname [info script]] timing_summary.tcl]
 report_stage_timing 4_cts_timing.rpt
 source [file join [file dirname [info script]] path_classes.tcl]
 report_path_classes 4_cts_classes.rpt
+source [file join [file dirname [info script]] clock_gates.tcl]
+report_clock_gates 4_cts_gates.rpt
