@@ -6,6 +6,7 @@ module dci_ingress
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // descriptor stream
   input  logic                  dci_valid,
@@ -53,6 +54,9 @@ module dci_ingress
   logic        ready_prev;           // dci_ready during the sampled edge
   logic        last_q;
   logic [63:0] data_q;
+  logic [63:0] data_q_next;
+  logic        data_q_en;
+  logic        data_q_clk;
   logic        ready_q;
   logic        ready_next;
 
@@ -68,7 +72,22 @@ module dci_ingress
 
   always_ff @(posedge clk) begin
     last_q <= dci_last;
-    data_q <= dci_data;
+  end
+
+  // The data register loads only when a beat can be taken at this edge. Its
+  // value is used only on a taken beat, so it has no hold value.
+  assign data_q_next = dci_data;
+  assign data_q_en   = (dci_valid && ready_q) || !rst_n;
+
+  clock_gate u_data_q_gate (
+    .clk     (clk),
+    .en      (data_q_en),
+    .test_en (scan_en),
+    .gclk    (data_q_clk)
+  );
+
+  always_ff @(posedge data_q_clk) begin
+    data_q <= data_q_next;
   end
 
   // BEAT ASSEMBLY
@@ -80,9 +99,19 @@ module dci_ingress
   logic        discard_next;
   logic        complete;
   logic        framing_loss;
+  logic        beat_store;
   logic [63:0] beat0;
+  logic [63:0] beat0_next;
+  logic        beat0_en;
+  logic        beat0_clk;
   logic [63:0] beat1;
+  logic [63:0] beat1_next;
+  logic        beat1_en;
+  logic        beat1_clk;
   logic [63:0] beat2;
+  logic [63:0] beat2_next;
+  logic        beat2_en;
+  logic        beat2_clk;
 
   assign beat         = valid_q & ready_prev;
   assign complete     = beat & ~discard & (beat_count == 2'd3) & last_q;
@@ -115,15 +144,69 @@ module dci_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat && !discard && !last_q) begin
-      case (beat_count)
-        2'd0: beat0 <= data_q;
-        2'd1: beat1 <= data_q;
-        2'd2: beat2 <= data_q;
-        default: ;
-      endcase
+  assign beat_store = beat && !discard && !last_q;
+
+  // beat 0
+  always_comb begin
+    beat0_next = beat0;
+    if (beat_store && beat_count == 2'd0) begin
+      beat0_next = data_q;
     end
+  end
+
+  assign beat0_en = (beat_store && beat_count == 2'd0) || !rst_n;
+
+  clock_gate u_beat0_gate (
+    .clk     (clk),
+    .en      (beat0_en),
+    .test_en (scan_en),
+    .gclk    (beat0_clk)
+  );
+
+  always_ff @(posedge beat0_clk) begin
+    beat0 <= beat0_next;
+  end
+
+  // beat 1
+  always_comb begin
+    beat1_next = beat1;
+    if (beat_store && beat_count == 2'd1) begin
+      beat1_next = data_q;
+    end
+  end
+
+  assign beat1_en = (beat_store && beat_count == 2'd1) || !rst_n;
+
+  clock_gate u_beat1_gate (
+    .clk     (clk),
+    .en      (beat1_en),
+    .test_en (scan_en),
+    .gclk    (beat1_clk)
+  );
+
+  always_ff @(posedge beat1_clk) begin
+    beat1 <= beat1_next;
+  end
+
+  // beat 2
+  always_comb begin
+    beat2_next = beat2;
+    if (beat_store && beat_count == 2'd2) begin
+      beat2_next = data_q;
+    end
+  end
+
+  assign beat2_en = (beat_store && beat_count == 2'd2) || !rst_n;
+
+  clock_gate u_beat2_gate (
+    .clk     (clk),
+    .en      (beat2_en),
+    .test_en (scan_en),
+    .gclk    (beat2_clk)
+  );
+
+  always_ff @(posedge beat2_clk) begin
+    beat2 <= beat2_next;
   end
 
   // CHECK STAGE
@@ -138,6 +221,9 @@ module dci_ingress
   check_state_t          check_state;
   check_state_t          check_state_next;
   logic [DESC_BITS-1:0]  desc;
+  logic [DESC_BITS-1:0]  desc_next;
+  logic                  desc_en;
+  logic                  desc_clk;
 
   logic [4:0]  d_slot;
   logic        d_marker;
@@ -155,10 +241,24 @@ module dci_ingress
   assign d_first_cce = desc[F_FIRST_CCE +: 8];
   assign d_length    = desc[F_LENGTH +: 8];
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    desc_next = desc;
     if (complete) begin
-      desc <= {data_q, beat2, beat1, beat0};
+      desc_next = {data_q, beat2, beat1, beat0};
     end
+  end
+
+  assign desc_en = complete || !rst_n;
+
+  clock_gate u_desc_gate (
+    .clk     (clk),
+    .en      (desc_en),
+    .test_en (scan_en),
+    .gclk    (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk) begin
+    desc <= desc_next;
   end
 
   // slot check
@@ -315,10 +415,36 @@ module dci_ingress
   logic                                  pop;
   logic [QUEUE_DEPTH:0]                  queue_count_next;
 
+  // one gate per entry
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic [DESC_BITS-1:0] queue_desc_next;
+    logic                 queue_desc_en;
+    logic                 queue_desc_clk;
+
+    always_comb begin
+      queue_desc_next = queue_desc[i];
+      if (push && write_ptr == PTR_BITS'(i)) begin
+        queue_desc_next = desc;
+      end
+    end
+
+    assign queue_desc_en = (push && write_ptr == PTR_BITS'(i)) || !rst_n;
+
+    clock_gate u_queue_desc_gate (
+      .clk     (clk),
+      .en      (queue_desc_en),
+      .test_en (scan_en),
+      .gclk    (queue_desc_clk)
+    );
+
+    always_ff @(posedge queue_desc_clk) begin
+      queue_desc[i] <= queue_desc_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (push) begin
-      queue_desc[write_ptr] <= desc;
-      queue_buf[write_ptr]  <= buffer;
+      queue_buf[write_ptr] <= buffer;
     end
   end
 

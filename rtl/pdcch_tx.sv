@@ -110,6 +110,7 @@ module pdcch_tx
   dci_ingress #(.LANES(LANES)) u_ingress (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .dci_valid     (dci_valid),
     .dci_last      (dci_last),
     .dci_data      (dci_data),
