@@ -140,6 +140,7 @@ module pdcch_tx
   slot_ctrl #(.LANES(LANES)) u_slot_ctrl (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .start_req     (start_req),
     .start_slot    (start_slot),
     .start_done    (start_done),

@@ -6,6 +6,7 @@ module slot_ctrl
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // ingress
   input  logic                  start_req,
@@ -104,40 +105,116 @@ module slot_ctrl
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     logic [8:0] written_sum;
     logic       status_taken;
+    logic       enqueued;
+    logic       finished;
+    logic       reopened;
 
     assign written_sum  = {1'b0, written[b]} + {7'd0, done_count[b]};
     assign status_taken = status_req && status_done && status_buf == 1'(b);
+    assign enqueued     = enq && enq_buf == 1'(b);
+    assign finished     = done_count[b] != 2'd0;
+    assign reopened     = opening && start_buf == 1'(b);
 
+    // DCIs in flight, changed only by an enqueue or a completion
+    logic [7:0] in_flight_next;
+    logic       in_flight_en;
+    logic       in_flight_clk;
+
+    always_comb begin
+      if (!rst_n) begin
+        in_flight_next = '0;
+      end else begin
+        in_flight_next = in_flight[b] + 8'(enqueued) - 8'(done_count[b]);
+      end
+    end
+
+    assign in_flight_en = enqueued || finished || !rst_n;
+
+    clock_gate u_in_flight_gate (
+      .clk     (clk),
+      .en      (in_flight_en),
+      .test_en (scan_en),
+      .gclk    (in_flight_clk)
+    );
+
+    always_ff @(posedge in_flight_clk) begin
+      in_flight[b] <= in_flight_next;
+    end
+
+    // DCIs written, changed only by a completion or a slot start
+    logic [7:0] written_next;
+    logic       written_en;
+    logic       written_clk;
+
+    always_comb begin
+      if (!rst_n) begin
+        written_next = '0;
+      end else if (reopened) begin
+        written_next = '0;
+      end else if (written_sum[8]) begin
+        written_next = 8'hFF;
+      end else begin
+        written_next = written_sum[7:0];
+      end
+    end
+
+    assign written_en = reopened || finished || !rst_n;
+
+    clock_gate u_written_gate (
+      .clk     (clk),
+      .en      (written_en),
+      .test_en (scan_en),
+      .gclk    (written_clk)
+    );
+
+    always_ff @(posedge written_clk) begin
+      written[b] <= written_next;
+    end
+
+    // DCIs dropped
+    logic [7:0] dropped_next;
+    logic       dropped_en;
+    logic       dropped_clk;
+    logic       counted;
+
+    assign counted = drop && drop_buf == 1'(b) && dropped[b] != 8'hFF;
+
+    always_comb begin
+      dropped_next = dropped[b];
+      if (!rst_n) begin
+        dropped_next = '0;
+      end else if (reopened) begin
+        dropped_next = '0;
+      end else if (counted) begin
+        dropped_next = dropped[b] + 8'd1;
+      end
+    end
+
+    assign dropped_en = reopened || counted || !rst_n;
+
+    clock_gate u_dropped_gate (
+      .clk     (clk),
+      .en      (dropped_en),
+      .test_en (scan_en),
+      .gclk    (dropped_clk)
+    );
+
+    always_ff @(posedge dropped_clk) begin
+      dropped[b] <= dropped_next;
+    end
+
+    // buffer state
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        in_flight[b]    <= '0;
         ready_age[b]    <= '0;
-        written[b]      <= '0;
-        dropped[b]      <= '0;
         by_last[b]      <= 1'b0;
         buffer_state[b] <= B_FREE;
         slot_ready[b]   <= 1'b0;
       end else begin
-        in_flight[b] <= in_flight[b] + 8'(enq && enq_buf == 1'(b)) - 8'(done_count[b]);
-
         if (status_taken) begin
           ready_age[b] <= '0;
         end else if (ready_age[b] != 3'd7) begin
           ready_age[b] <= ready_age[b] + 3'd1;
-        end
-
-        if (opening && start_buf == 1'(b)) begin
-          written[b] <= '0;
-        end else if (written_sum[8]) begin
-          written[b] <= 8'hFF;
-        end else begin
-          written[b] <= written_sum[7:0];
-        end
-
-        if (opening && start_buf == 1'(b)) begin
-          dropped[b] <= '0;
-        end else if (drop && drop_buf == 1'(b) && dropped[b] != 8'hFF) begin
-          dropped[b] <= dropped[b] + 8'd1;
         end
 
         case (buffer_state[b])
@@ -165,7 +242,7 @@ module slot_ctrl
         if (start_state == S_WAIT && start_buf == 1'(b) && reusable[b]) begin
           slot_ready[b] <= 1'b0;
         end
-        if (opening && start_buf == 1'(b)) begin
+        if (reopened) begin
           by_last[b]      <= 1'b0;
           buffer_state[b] <= B_OPEN;
         end
@@ -186,24 +263,49 @@ module slot_ctrl
 
   // STATUS WRITE
 
-  logic status_pick;
+  logic        status_pick;
+  logic        status_load;
+  logic [31:0] status_word_next;
+  logic        status_word_en;
+  logic        status_word_clk;
 
   assign status_pick = (buffer_state[0] == B_STATUS) ? 1'b0 : 1'b1;
+  assign status_load = !status_req && (buffer_state[0] == B_STATUS || buffer_state[1] == B_STATUS);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      status_req  <= 1'b0;
-      status_buf  <= 1'b0;
-      status_word <= '0;
+      status_req <= 1'b0;
+      status_buf <= 1'b0;
     end else if (status_req) begin
       if (status_done) begin
         status_req <= 1'b0;
       end
-    end else if (buffer_state[0] == B_STATUS || buffer_state[1] == B_STATUS) begin
-      status_req  <= 1'b1;
-      status_buf  <= status_pick;
-      status_word <= {1'b1, 6'd0, by_last[status_pick], dropped[status_pick], written[status_pick], 3'd0, active_slot[status_pick]};
+    end else if (status_load) begin
+      status_req <= 1'b1;
+      status_buf <= status_pick;
     end
+  end
+
+  always_comb begin
+    status_word_next = status_word;
+    if (!rst_n) begin
+      status_word_next = '0;
+    end else if (status_load) begin
+      status_word_next = {1'b1, 6'd0, by_last[status_pick], dropped[status_pick], written[status_pick], 3'd0, active_slot[status_pick]};
+    end
+  end
+
+  assign status_word_en = status_load || !rst_n;
+
+  clock_gate u_status_word_gate (
+    .clk     (clk),
+    .en      (status_word_en),
+    .test_en (scan_en),
+    .gclk    (status_word_clk)
+  );
+
+  always_ff @(posedge status_word_clk) begin
+    status_word <= status_word_next;
   end
 
   // SLOT START
@@ -220,7 +322,6 @@ module slot_ctrl
       clear_buf   <= 1'b0;
       dmrs_start  <= 1'b0;
       dmrs_buf    <= 1'b0;
-      active      <= '0;
       active_slot <= '0;
     end else begin
       start_done <= 1'b0;
@@ -246,11 +347,6 @@ module slot_ctrl
           if (clear_done) begin
             clear_req   <= 1'b0;
             start_state <= S_COUNT;
-            if (commit) begin
-              active[start_buf] <= shadow;
-            end else begin
-              active[start_buf] <= active[~start_buf];
-            end
           end
         end
 
@@ -263,15 +359,6 @@ module slot_ctrl
         end
 
         S_SCALE: begin
-          for (int c = 0; c < 3; c++) begin
-            case (active[start_buf].cs[c].duration)
-              2'd1: active[start_buf].cs[c].n_cce <= {2'd0, group_count[c]};
-              2'd2: active[start_buf].cs[c].n_cce <= {1'b0, group_count[c], 1'b0};
-              2'd3: active[start_buf].cs[c].n_cce <= {2'd0, group_count[c]} + {1'b0, group_count[c], 1'b0};
-              default: active[start_buf].cs[c].n_cce <= '0;
-            endcase
-            active[start_buf].cs[c].lowest_rb <= {1'b0, group_low[c], 2'b00} + {2'b00, group_low[c], 1'b0};
-          end
           start_state <= S_DONE;
         end
 
@@ -314,15 +401,128 @@ module slot_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [2:0][2:0][3:0] group_part_next;
+  logic                 group_part_en;
+  logic                 group_part_clk;
+
+  always_comb begin
+    group_part_next = group_part;
     if (start_state == S_COUNT) begin
-      group_part <= part_sum;
-      group_low  <= low_index;
+      group_part_next = part_sum;
     end
+  end
+
+  assign group_part_en = (start_state == S_COUNT) || !rst_n;
+
+  clock_gate u_group_part_gate (
+    .clk     (clk),
+    .en      (group_part_en),
+    .test_en (scan_en),
+    .gclk    (group_part_clk)
+  );
+
+  always_ff @(posedge group_part_clk) begin
+    group_part <= group_part_next;
+  end
+
+  logic [2:0][5:0] group_low_next;
+  logic            group_low_en;
+  logic            group_low_clk;
+
+  always_comb begin
+    group_low_next = group_low;
+    if (start_state == S_COUNT) begin
+      group_low_next = low_index;
+    end
+  end
+
+  assign group_low_en = (start_state == S_COUNT) || !rst_n;
+
+  clock_gate u_group_low_gate (
+    .clk     (clk),
+    .en      (group_low_en),
+    .test_en (scan_en),
+    .gclk    (group_low_clk)
+  );
+
+  always_ff @(posedge group_low_clk) begin
+    group_low <= group_low_next;
+  end
+
+  logic [2:0][5:0] group_count_next;
+  logic            group_count_en;
+  logic            group_count_clk;
+
+  always_comb begin
+    group_count_next = group_count;
     if (start_state == S_SUM) begin
       for (int c = 0; c < 3; c++) begin
-        group_count[c] <= {2'd0, group_part[c][0]} + {2'd0, group_part[c][1]} + {2'd0, group_part[c][2]};
+        group_count_next[c] = {2'd0, group_part[c][0]} + {2'd0, group_part[c][1]} + {2'd0, group_part[c][2]};
       end
+    end
+  end
+
+  assign group_count_en = (start_state == S_SUM) || !rst_n;
+
+  clock_gate u_group_count_gate (
+    .clk     (clk),
+    .en      (group_count_en),
+    .test_en (scan_en),
+    .gclk    (group_count_clk)
+  );
+
+  always_ff @(posedge group_count_clk) begin
+    group_count <= group_count_next;
+  end
+
+  // ACTIVE SETS
+
+  // A buffer's set loads twice in a start: the copy when the clear is done,
+  // then the derived fields in S_SCALE.
+  for (genvar b = 0; b < 2; b++) begin : g_active
+    cfg_set_t active_next;
+    logic     active_en;
+    logic     active_clk;
+    logic     copy;
+    logic     scale;
+
+    assign copy  = start_state == S_CLEAR && clear_done && start_buf == 1'(b);
+    assign scale = start_state == S_SCALE && start_buf == 1'(b);
+
+    always_comb begin
+      active_next = active[b];
+      if (!rst_n) begin
+        active_next = '0;
+      end else if (copy) begin
+        if (commit) begin
+          active_next = shadow;
+        end else begin
+          active_next = active[1 - b];
+        end
+      end else if (scale) begin
+        for (int c = 0; c < 3; c++) begin
+          case (active[b].cs[c].duration)
+            2'd1: active_next.cs[c].n_cce = {2'd0, group_count[c]};
+            2'd2: active_next.cs[c].n_cce = {1'b0, group_count[c], 1'b0};
+            2'd3: active_next.cs[c].n_cce = {2'd0, group_count[c]} + {1'b0, group_count[c], 1'b0};
+            default: active_next.cs[c].n_cce = '0;
+          endcase
+          active_next.cs[c].lowest_rb = {1'b0, group_low[c], 2'b00} + {2'b00, group_low[c], 1'b0};
+        end
+      end
+    end
+
+    assign active_en = copy || scale || !rst_n;
+
+    clock_gate u_active_gate (
+      .clk     (clk),
+      .en      (active_en),
+      .test_en (scan_en),
+      .gclk    (active_clk)
+    );
+
+    always_ff @(posedge active_clk) begin
+      active[b] <= active_next;
     end
   end
 

@@ -48,3 +48,74 @@ module ingress_entry_checks;
 endmodule
 
 bind dci_ingress ingress_entry_checks u_entry_checks ();
+
+// SLOT CONTROL
+bind slot_ctrl gating_hold_check #(.NAME("slot_ctrl.status_word"), .WIDTH(32)) u_check_status_word (
+  .clk        (clk),
+  .en         (status_word_en),
+  .test_en    (scan_en),
+  .value      (status_word),
+  .next_value (status_word_next)
+);
+
+bind slot_ctrl gating_hold_check #(.NAME("slot_ctrl.group_part"), .WIDTH(36)) u_check_group_part (
+  .clk        (clk),
+  .en         (group_part_en),
+  .test_en    (scan_en),
+  .value      (group_part),
+  .next_value (group_part_next)
+);
+
+bind slot_ctrl gating_hold_check #(.NAME("slot_ctrl.group_low"), .WIDTH(18)) u_check_group_low (
+  .clk        (clk),
+  .en         (group_low_en),
+  .test_en    (scan_en),
+  .value      (group_low),
+  .next_value (group_low_next)
+);
+
+bind slot_ctrl gating_hold_check #(.NAME("slot_ctrl.group_count"), .WIDTH(18)) u_check_group_count (
+  .clk        (clk),
+  .en         (group_count_en),
+  .test_en    (scan_en),
+  .value      (group_count),
+  .next_value (group_count_next)
+);
+
+module slot_ctrl_buffer_checks;
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    gating_hold_check #(.NAME("slot_ctrl.active"), .WIDTH($bits(pdcch_pkg::cfg_set_t))) u_check_active (
+      .clk        (slot_ctrl.clk),
+      .en         (slot_ctrl.g_active[b].active_en),
+      .test_en    (slot_ctrl.scan_en),
+      .value      (slot_ctrl.active[b]),
+      .next_value (slot_ctrl.g_active[b].active_next)
+    );
+
+    gating_hold_check #(.NAME("slot_ctrl.in_flight"), .WIDTH(8)) u_check_in_flight (
+      .clk        (slot_ctrl.clk),
+      .en         (slot_ctrl.g_buffer[b].in_flight_en),
+      .test_en    (slot_ctrl.scan_en),
+      .value      (slot_ctrl.in_flight[b]),
+      .next_value (slot_ctrl.g_buffer[b].in_flight_next)
+    );
+
+    gating_hold_check #(.NAME("slot_ctrl.written"), .WIDTH(8)) u_check_written (
+      .clk        (slot_ctrl.clk),
+      .en         (slot_ctrl.g_buffer[b].written_en),
+      .test_en    (slot_ctrl.scan_en),
+      .value      (slot_ctrl.written[b]),
+      .next_value (slot_ctrl.g_buffer[b].written_next)
+    );
+
+    gating_hold_check #(.NAME("slot_ctrl.dropped"), .WIDTH(8)) u_check_dropped (
+      .clk        (slot_ctrl.clk),
+      .en         (slot_ctrl.g_buffer[b].dropped_en),
+      .test_en    (slot_ctrl.scan_en),
+      .value      (slot_ctrl.dropped[b]),
+      .next_value (slot_ctrl.g_buffer[b].dropped_next)
+    );
+  end
+endmodule
+
+bind slot_ctrl slot_ctrl_buffer_checks u_buffer_checks ();
