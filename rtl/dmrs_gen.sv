@@ -4,6 +4,7 @@ module dmrs_gen #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  pdcch_pkg::cfg_set_t [1:0]  active,
   input  logic [1:0][4:0]            active_slot,
   input  logic                       dmrs_start,
@@ -212,22 +213,88 @@ module dmrs_gen #(
   always_ff @(posedge clk) begin
     if (capture) begin
       slot <= active_slot[current];
+    end
+  end
+
+  // identities of the run
+  logic [2:0][15:0] id_next;
+  logic             id_en;
+  logic             id_clk;
+
+  always_comb begin
+    id_next = id;
+    if (capture) begin
       for (int c = 0; c < 3; c++) begin
-        id[c] <= active[current].cs[c].dmrs_id;
+        id_next[c] = active[current].cs[c].dmrs_id;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign id_en = capture || !rst_n;
+
+  clock_gate u_id_gate (
+    .clk     (clk),
+    .en      (id_en),
+    .test_en (scan_en),
+    .gclk    (id_clk)
+  );
+
+  always_ff @(posedge id_clk) begin
+    id <= id_next;
+  end
+
+  // shift and add
+  logic [8:0]       symbol_base_next;
+  logic             symbol_base_en;
+  logic             symbol_base_clk;
+  logic [2:0][13:0] product_next;
+  logic             product_en;
+  logic             product_clk;
+
+  always_comb begin
+    symbol_base_next = symbol_base;
     if (preparing) begin
-      symbol_base <= {slot, 4'd0} - {3'd0, slot, 1'd0} + 9'd1;
-      product     <= '0;
+      symbol_base_next = {slot, 4'd0} - {3'd0, slot, 1'd0} + 9'd1;
     end else if (multiplying) begin
-      symbol_base <= {symbol_base[7:0], 1'b0};
+      symbol_base_next = {symbol_base[7:0], 1'b0};
+    end
+  end
+
+  assign symbol_base_en = preparing || multiplying || !rst_n;
+
+  clock_gate u_symbol_base_gate (
+    .clk     (clk),
+    .en      (symbol_base_en),
+    .test_en (scan_en),
+    .gclk    (symbol_base_clk)
+  );
+
+  always_ff @(posedge symbol_base_clk) begin
+    symbol_base <= symbol_base_next;
+  end
+
+  always_comb begin
+    product_next = product;
+    if (preparing) begin
+      product_next = '0;
+    end else if (multiplying) begin
       for (int c = 0; c < 3; c++) begin
-        product[c] <= {product[c][12:0], 1'b0} + (symbol_base[8] ? {id[c][12:0], 1'b1} : 14'd0);
+        product_next[c] = {product[c][12:0], 1'b0} + (symbol_base[8] ? {id[c][12:0], 1'b1} : 14'd0);
       end
     end
+  end
+
+  assign product_en = preparing || multiplying || !rst_n;
+
+  clock_gate u_product_gate (
+    .clk     (clk),
+    .en      (product_en),
+    .test_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product <= product_next;
   end
 
   // The next symbol adds 2 N + 1 in a register of its own, so no adder
@@ -241,16 +308,34 @@ module dmrs_gen #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [13:0] symbol_product_next;
+  logic        symbol_product_en;
+  logic        symbol_product_clk;
+
+  always_comb begin
+    symbol_product_next = symbol_product;
     if (product_done) begin
-      symbol_product <= product[0];
+      symbol_product_next = product[0];
     end else if (load_step[2]) begin
-      symbol_product <= product[1];
+      symbol_product_next = product[1];
     end else if (load_step[5]) begin
-      symbol_product <= product[2];
+      symbol_product_next = product[2];
     end else if (load_step != '0) begin
-      symbol_product <= symbol_product + {load_id[12:0], 1'b1};
+      symbol_product_next = symbol_product + {load_id[12:0], 1'b1};
     end
+  end
+
+  assign symbol_product_en = product_done || load_step != '0 || !rst_n;
+
+  clock_gate u_symbol_product_gate (
+    .clk     (clk),
+    .en      (symbol_product_en),
+    .test_en (scan_en),
+    .gclk    (symbol_product_clk)
+  );
+
+  always_ff @(posedge symbol_product_clk) begin
+    symbol_product <= symbol_product_next;
   end
 
   // One 1600-step matrix serves the nine states in turn.
@@ -258,13 +343,34 @@ module dmrs_gen #(
 
   assign load_state = apply(X2_START, {symbol_product, load_id, 1'b0});
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 3; c++) begin
-      for (int l = 0; l < 3; l++) begin
-        if (load_step[3*c + l]) begin
-          x2_state[current][c][l] <= load_state;
-        end
+  // one gate per state, entry 9 b + 3 c + l
+  for (genvar e = 0; e < 18; e++) begin : g_state
+    localparam int B = e / 9;
+    localparam int C = (e / 3) % 3;
+    localparam int L = e % 3;
+
+    row_t x2_state_next;
+    logic x2_state_en;
+    logic x2_state_clk;
+
+    always_comb begin
+      x2_state_next = x2_state[B][C][L];
+      if (load_step[3*C + L] && current == 1'(B)) begin
+        x2_state_next = load_state;
       end
+    end
+
+    assign x2_state_en = (load_step[3*C + L] && current == 1'(B)) || !rst_n;
+
+    clock_gate u_x2_state_gate (
+      .clk     (clk),
+      .en      (x2_state_en),
+      .test_en (scan_en),
+      .gclk    (x2_state_clk)
+    );
+
+    always_ff @(posedge x2_state_clk) begin
+      x2_state[B][C][L] <= x2_state_next;
     end
   end
 
@@ -310,21 +416,52 @@ module dmrs_gen #(
       end
     end
 
+    // The request register and each stage load only when a valid request
+    // enters them. They have no hold value, because dmrs_bits is zero without
+    // valid and nothing else reads them.
+
     // request, decoded so that the selections are one AND-OR level
-    always_ff @(posedge clk) begin
-      req_rb <= dreq_rb[n];
+    logic [8:0]           req_rb_next;
+    logic [1:0][2:0]      pick_offset_next;
+    logic [1:0][2:0][2:0] pick_state_next;
+    logic                 request_en;
+    logic                 request_clk;
+
+    always_comb begin
+      req_rb_next = dreq_rb[n];
       for (int b = 0; b < 2; b++) begin
         for (int c = 0; c < 3; c++) begin
-          pick_offset[b][c] <= dreq_buf[n] == 1'(b) && dreq_coreset[n] == 2'(c);
+          pick_offset_next[b][c] = dreq_buf[n] == 1'(b) && dreq_coreset[n] == 2'(c);
           for (int l = 0; l < 3; l++) begin
-            pick_state[b][c][l] <= dreq_buf[n] == 1'(b) && dreq_coreset[n] == 2'(c) && dreq_symbol[n] == 2'(l);
+            pick_state_next[b][c][l] = dreq_buf[n] == 1'(b) && dreq_coreset[n] == 2'(c) && dreq_symbol[n] == 2'(l);
           end
         end
       end
     end
 
+    assign request_en = dreq_valid[n] || !rst_n;
+
+    clock_gate u_request_gate (
+      .clk     (clk),
+      .en      (request_en),
+      .test_en (scan_en),
+      .gclk    (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      req_rb      <= req_rb_next;
+      pick_offset <= pick_offset_next;
+      pick_state  <= pick_state_next;
+    end
+
     // state selection and m
-    always_ff @(posedge clk) begin
+    row_t                 x2_select_next;
+    logic [M_BITS-1:3]    upper_select_next;
+    logic [7:0]           low_pick_next;
+    logic                 select_en;
+    logic                 select_clk;
+
+    always_comb begin
       row_t              state_pick;
       logic [M_BITS-1:0] offset_pick;
       logic [M_BITS-1:0] m;
@@ -341,26 +478,55 @@ module dmrs_gen #(
       end
       m = M_BITS'(req_rb) + offset_pick;
 
-      x2[0]    <= state_pick;
-      upper[0] <= m[M_BITS-1:3];
+      x2_select_next    = state_pick;
+      upper_select_next = m[M_BITS-1:3];
       for (int k = 0; k < 8; k++) begin
-        low_pick[k] <= m[2:0] == 3'(k);
+        low_pick_next[k] = m[2:0] == 3'(k);
       end
     end
 
-    // first stage, 6 m[2:0] steps, up to 42
-    always_ff @(posedge clk) begin
-      row_t x1_low;
-      row_t x2_low;
+    assign select_en = req_valid || !rst_n;
 
-      x1_low = '0;
-      x2_low = '0;
+    clock_gate u_select_gate (
+      .clk     (clk),
+      .en      (select_en),
+      .test_en (scan_en),
+      .gclk    (select_clk)
+    );
+
+    always_ff @(posedge select_clk) begin
+      x2[0]    <= x2_select_next;
+      upper[0] <= upper_select_next;
+      low_pick <= low_pick_next;
+    end
+
+    // first stage, 6 m[2:0] steps, up to 42
+    row_t              x1_first_next;
+    row_t              x2_first_next;
+    logic              first_en;
+    logic              first_clk;
+
+    always_comb begin
+      x1_first_next = '0;
+      x2_first_next = '0;
       for (int k = 0; k < 8; k++) begin
-        x1_low = x1_low | (low_pick[k] ? X1_LOW[k] : '0);
-        x2_low = x2_low | (low_pick[k] ? apply(X2_LOW[k], x2[0]) : '0);
+        x1_first_next = x1_first_next | (low_pick[k] ? X1_LOW[k] : '0);
+        x2_first_next = x2_first_next | (low_pick[k] ? apply(X2_LOW[k], x2[0]) : '0);
       end
-      x1[1]    <= x1_low;
-      x2[1]    <= x2_low;
+    end
+
+    assign first_en = valid[0] || !rst_n;
+
+    clock_gate u_first_gate (
+      .clk     (clk),
+      .en      (first_en),
+      .test_en (scan_en),
+      .gclk    (first_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      x1[1]    <= x1_first_next;
+      x2[1]    <= x2_first_next;
       upper[1] <= upper[0];
     end
 
@@ -369,15 +535,34 @@ module dmrs_gen #(
       localparam matrix_t X1_JUMP = jump(X1_TAPS, 6 << (s + 1));
       localparam matrix_t X2_JUMP = jump(X2_TAPS, 6 << (s + 1));
 
-      always_ff @(posedge clk) begin
-        upper[s] <= upper[s-1];
+      row_t x1_next;
+      row_t x2_next;
+      logic stage_en;
+      logic stage_clk;
+
+      always_comb begin
         if (upper[s-1][s+1]) begin
-          x1[s] <= apply(X1_JUMP, x1[s-1]);
-          x2[s] <= apply(X2_JUMP, x2[s-1]);
+          x1_next = apply(X1_JUMP, x1[s-1]);
+          x2_next = apply(X2_JUMP, x2[s-1]);
         end else begin
-          x1[s] <= x1[s-1];
-          x2[s] <= x2[s-1];
+          x1_next = x1[s-1];
+          x2_next = x2[s-1];
         end
+      end
+
+      assign stage_en = valid[s-1] || !rst_n;
+
+      clock_gate u_stage_gate (
+        .clk     (clk),
+        .en      (stage_en),
+        .test_en (scan_en),
+        .gclk    (stage_clk)
+      );
+
+      always_ff @(posedge stage_clk) begin
+        upper[s] <= upper[s-1];
+        x1[s]    <= x1_next;
+        x2[s]    <= x2_next;
       end
     end
 

@@ -231,6 +231,7 @@ module pdcch_tx
   dmrs_gen #(.LANES(LANES)) u_dmrs (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .active       (active),
     .active_slot  (active_slot),
     .dmrs_start   (dmrs_start),

@@ -1,6 +1,8 @@
 // EXEMPT GROUPS
 // These load only when their contents will be used and have no hold value, so they get no hold check:
 // ingress.data_q loads when a beat can be taken (dci_valid and ready_q), and is read only on a taken beat.
+// dmrs.request (req_rb, pick_offset, pick_state) loads with dreq_valid, and is read only with req_valid.
+// dmrs.select (x2[0], upper[0], low_pick) loads with req_valid, dmrs.first (x1[1], x2[1], upper[1]) with valid[0], and each stage s with valid[s - 1], because dmrs_bits is zero without valid.
 
 // INGRESS
 bind dci_ingress gating_hold_check #(.NAME("ingress.beat0"), .WIDTH(64)) u_check_beat0 (
@@ -119,3 +121,54 @@ module slot_ctrl_buffer_checks;
 endmodule
 
 bind slot_ctrl slot_ctrl_buffer_checks u_buffer_checks ();
+
+// DMRS
+bind dmrs_gen gating_hold_check #(.NAME("dmrs.id"), .WIDTH(48)) u_check_id (
+  .clk        (clk),
+  .en         (id_en),
+  .test_en    (scan_en),
+  .value      (id),
+  .next_value (id_next)
+);
+
+bind dmrs_gen gating_hold_check #(.NAME("dmrs.symbol_base"), .WIDTH(9)) u_check_symbol_base (
+  .clk        (clk),
+  .en         (symbol_base_en),
+  .test_en    (scan_en),
+  .value      (symbol_base),
+  .next_value (symbol_base_next)
+);
+
+bind dmrs_gen gating_hold_check #(.NAME("dmrs.product"), .WIDTH(42)) u_check_product (
+  .clk        (clk),
+  .en         (product_en),
+  .test_en    (scan_en),
+  .value      (product),
+  .next_value (product_next)
+);
+
+bind dmrs_gen gating_hold_check #(.NAME("dmrs.symbol_product"), .WIDTH(14)) u_check_symbol_product (
+  .clk        (clk),
+  .en         (symbol_product_en),
+  .test_en    (scan_en),
+  .value      (symbol_product),
+  .next_value (symbol_product_next)
+);
+
+module dmrs_state_checks;
+  for (genvar e = 0; e < 18; e++) begin : g_state
+    localparam int B = e / 9;
+    localparam int C = (e / 3) % 3;
+    localparam int L = e % 3;
+
+    gating_hold_check #(.NAME("dmrs.x2_state"), .WIDTH(31)) u_check_x2_state (
+      .clk        (dmrs_gen.clk),
+      .en         (dmrs_gen.g_state[e].x2_state_en),
+      .test_en    (dmrs_gen.scan_en),
+      .value      (dmrs_gen.x2_state[B][C][L]),
+      .next_value (dmrs_gen.g_state[e].x2_state_next)
+    );
+  end
+endmodule
+
+bind dmrs_gen dmrs_state_checks u_state_checks ();
