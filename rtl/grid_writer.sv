@@ -4,6 +4,7 @@ module grid_writer #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic [LANES-1:0]       reg_valid,
   input  logic [LANES-1:0]       reg_buf,
   input  logic [LANES-1:0][1:0]  reg_symbol,
@@ -87,13 +88,32 @@ module grid_writer #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      incoming[n].bank   <= word[2:0];
-      incoming[n].row    <= {reg_buf[n], word[8:3]};
-      incoming[n].odd    <= reg_rb[n][0];
-      incoming[n].data   <= reg_data[n];
-      incoming[n].last   <= reg_last[n];
-      incoming[n].buffer <= reg_buf[n];
+    // The input register loads only with a REG taken. Its contents are used
+    // only with incoming_valid, so it has no hold value.
+    grid_reg_t incoming_next;
+    logic      incoming_en;
+    logic      incoming_clk;
+
+    always_comb begin
+      incoming_next.bank   = word[2:0];
+      incoming_next.row    = {reg_buf[n], word[8:3]};
+      incoming_next.odd    = reg_rb[n][0];
+      incoming_next.data   = reg_data[n];
+      incoming_next.last   = reg_last[n];
+      incoming_next.buffer = reg_buf[n];
+    end
+
+    assign incoming_en = (reg_valid[n] && reg_ready[n]) || !rst_n;
+
+    clock_gate u_incoming_gate (
+      .clk     (clk),
+      .en      (incoming_en),
+      .test_en (scan_en),
+      .gclk    (incoming_clk)
+    );
+
+    always_ff @(posedge incoming_clk) begin
+      incoming[n] <= incoming_next;
     end
   end
 
@@ -152,10 +172,28 @@ module grid_writer #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    grid_reg_t held_next;
+    logic      held_en;
+    logic      held_clk;
+
+    always_comb begin
+      held_next = held[n];
       if (hold_incoming) begin
-        held[n] <= incoming[n];
+        held_next = incoming[n];
       end
+    end
+
+    assign held_en = hold_incoming || !rst_n;
+
+    clock_gate u_held_gate (
+      .clk     (clk),
+      .en      (held_en),
+      .test_en (scan_en),
+      .gclk    (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held[n] <= held_next;
     end
 
     // DCI completion
@@ -269,8 +307,27 @@ module grid_writer #(
     end
 
     always_ff @(posedge clk) begin
-      stage_bank  <= push_bank[0];
-      stage_write <= push_write[0];
+      stage_bank <= push_bank[0];
+    end
+
+    // The stage write loads only with a push, since it is used only with
+    // stage_valid, so it has no hold value.
+    bank_write_t stage_write_next;
+    logic        stage_write_en;
+    logic        stage_write_clk;
+
+    assign stage_write_next = push_write[0];
+    assign stage_write_en   = push[0] || !rst_n;
+
+    clock_gate u_stage_write_gate (
+      .clk     (clk),
+      .en      (stage_write_en),
+      .test_en (scan_en),
+      .gclk    (stage_write_clk)
+    );
+
+    always_ff @(posedge stage_write_clk) begin
+      stage_write <= stage_write_next;
     end
 
     always_comb begin
@@ -358,30 +415,52 @@ module grid_writer #(
 
   // WRITE PORTS
   for (genvar k = 0; k < 8; k++) begin : g_port
+    logic write;
+
+    assign write = pop[k] || clear_issue[k] || (k == 7 && status_issue);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         bank_wen[k] <= 1'b0;
       end else begin
-        bank_wen[k] <= pop[k] || clear_issue[k] || (k == 7 && status_issue);
+        bank_wen[k] <= write;
       end
     end
 
-    // Address and data load in every cycle, since the bank ignores them
-    // without bank_wen, which saves a hold path on 73 bits a bank.
-    always_ff @(posedge clk) begin
+    // Address and data load only with a write, since the bank ignores them
+    // without bank_wen. Their next value has no hold term, which saves a
+    // multiplexer on 73 bits a bank.
+    bank_write_t port_next;
+    logic        port_en;
+    logic        port_clk;
+
+    always_comb begin
       if (!pop[k] && clear_issue[k]) begin
-        bank_waddr[k] <= {clear_buf, clear_row[k]};
-        bank_wdata[k] <= '0;
-        bank_whalf[k] <= 2'b11;
+        port_next.row  = {clear_buf, clear_row[k]};
+        port_next.data = '0;
+        port_next.half = 2'b11;
       end else if (!pop[k] && k == 7 && status_issue) begin
-        bank_waddr[k] <= {status_buf, STATUS_ROW};
-        bank_wdata[k] <= {32'd0, status_word};
-        bank_whalf[k] <= 2'b11;
+        port_next.row  = {status_buf, STATUS_ROW};
+        port_next.data = {32'd0, status_word};
+        port_next.half = 2'b11;
       end else begin
-        bank_waddr[k] <= head_entry[k].row;
-        bank_wdata[k] <= head_entry[k].data;
-        bank_whalf[k] <= head_entry[k].half;
+        port_next = head_entry[k];
       end
+    end
+
+    assign port_en = write || !rst_n;
+
+    clock_gate u_port_gate (
+      .clk     (clk),
+      .en      (port_en),
+      .test_en (scan_en),
+      .gclk    (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      bank_waddr[k] <= port_next.row;
+      bank_wdata[k] <= port_next.data;
+      bank_whalf[k] <= port_next.half;
     end
   end
 

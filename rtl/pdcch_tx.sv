@@ -258,6 +258,7 @@ module pdcch_tx
   grid_writer #(.LANES(LANES)) u_writer (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .reg_valid   (reg_valid),
     .reg_buf     (reg_buf),
     .reg_symbol  (reg_symbol),

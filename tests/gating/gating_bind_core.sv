@@ -1,6 +1,9 @@
 // EXEMPT GROUPS
 // These load only when their contents will be used and have no hold value, so they get no hold check:
 // ingress.data_q loads when a beat can be taken (dci_valid and ready_q), and is read only on a taken beat.
+// writer.incoming loads with a REG taken (reg_valid and reg_ready), and is read only with incoming_valid.
+// writer.stage_write loads with a push, and is read only with stage_valid.
+// writer.port (bank_waddr, bank_wdata, bank_whalf of each bank) loads with the bank's next write, and the bank ignores it without bank_wen.
 // dmrs.request (req_rb, pick_offset, pick_state) loads with dreq_valid, and is read only with req_valid.
 // dmrs.select (x2[0], upper[0], low_pick) loads with req_valid, dmrs.first (x1[1], x2[1], upper[1]) with valid[0], and each stage s with valid[s - 1], because dmrs_bits is zero without valid.
 
@@ -172,3 +175,12 @@ module dmrs_state_checks;
 endmodule
 
 bind dmrs_gen dmrs_state_checks u_state_checks ();
+
+// GRID WRITER
+bind grid_writer gating_hold_check #(.NAME("writer.held"), .WIDTH(45)) u_check_held (
+  .clk        (clk),
+  .en         (g_merge[0].held_en),
+  .test_en    (scan_en),
+  .value      (held[0]),
+  .next_value (g_merge[0].held_next)
+);
