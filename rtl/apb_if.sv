@@ -15,6 +15,7 @@ module apb_if (
   // register side
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        creq,
   output logic        cwrite,
   output logic [11:0] caddr,
@@ -274,21 +275,95 @@ module apb_if (
   end
 
   // capture the held request
+  logic        capture;
+  logic [11:0] caddr_next;
+  logic        caddr_en;
+  logic        caddr_clk;
+  logic [31:0] cwdata_next;
+  logic        cwdata_en;
+  logic        cwdata_clk;
+
+  assign capture = clk_state == C_IDLE && req_sync;
+
   always_ff @(posedge clk) begin
-    if (clk_state == C_IDLE && req_sync) begin
+    if (capture) begin
       cwrite <= hold_write;
-      caddr  <= hold_addr;
-      cwdata <= hold_wdata;
     end
+  end
+
+  always_comb begin
+    caddr_next = caddr;
+    if (capture) begin
+      caddr_next = hold_addr;
+    end
+  end
+
+  assign caddr_en = capture || !rst_n;
+
+  clock_gate u_caddr_gate (
+    .clk     (clk),
+    .en      (caddr_en),
+    .test_en (scan_en),
+    .gclk    (caddr_clk)
+  );
+
+  always_ff @(posedge caddr_clk) begin
+    caddr <= caddr_next;
+  end
+
+  always_comb begin
+    cwdata_next = cwdata;
+    if (capture) begin
+      cwdata_next = hold_wdata;
+    end
+  end
+
+  assign cwdata_en = capture || !rst_n;
+
+  clock_gate u_cwdata_gate (
+    .clk     (clk),
+    .en      (cwdata_en),
+    .test_en (scan_en),
+    .gclk    (cwdata_clk)
+  );
+
+  always_ff @(posedge cwdata_clk) begin
+    cwdata <= cwdata_next;
   end
 
   // Response holds are not reset, so an acknowledge seen on pclk always
   // comes with its data.
+  logic        answer;
+  logic [31:0] rdata_hold_next;
+  logic        rdata_hold_en;
+  logic        rdata_hold_clk;
+
+  assign answer = clk_state == C_BUSY && cack;
+
   always_ff @(posedge clk) begin
-    if (clk_state == C_BUSY && cack) begin
-      rdata_hold <= crdata;
-      err_hold   <= cerr;
+    if (answer) begin
+      err_hold <= cerr;
     end
+  end
+
+  always_comb begin
+    rdata_hold_next = rdata_hold;
+    if (answer) begin
+      rdata_hold_next = crdata;
+    end
+  end
+
+  assign rdata_hold_en = answer || !rst_n;
+
+  clock_gate u_rdata_hold_gate (
+    .clk     (clk),
+    .en      (rdata_hold_en),
+    .test_en (scan_en),
+    .gclk    (rdata_hold_clk)
+  );
+
+  always_ff @(posedge rdata_hold_clk) begin
+    rdata_hold <= rdata_hold_next;
   end
 
   assign creq = creq_q;

@@ -6,6 +6,7 @@ module cfg_regs
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   creq,
   input  logic                   cwrite,
   input  logic [11:0]            caddr,
@@ -179,20 +180,69 @@ module cfg_regs
       end
     end
 
+    logic table_access;
+    logic low_write;
+
+    assign table_access = creq && table_hit && lane == 2'(n);
+    assign low_write    = creq && cwrite && table_hit && lane == 2'(n) && !caddr[2];
+
     always_ff @(posedge clk) begin
-      if (creq && table_hit && lane == 2'(n)) begin
-        tbl_we[n]    <= cwrite;
-        tbl_addr[n]  <= caddr[9:3];
-        tbl_wdata[n] <= {cwdata, stage_low[n]};
+      if (table_access) begin
+        tbl_we[n]   <= cwrite;
+        tbl_addr[n] <= caddr[9:3];
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        stage_low[n] <= '0;
-      end else if (creq && cwrite && table_hit && lane == 2'(n) && !caddr[2]) begin
-        stage_low[n] <= cwdata;
+    // table write data
+    logic [63:0] tbl_wdata_next;
+    logic        tbl_wdata_en;
+    logic        tbl_wdata_clk;
+
+    always_comb begin
+      tbl_wdata_next = tbl_wdata[n];
+      if (table_access) begin
+        tbl_wdata_next = {cwdata, stage_low[n]};
       end
+    end
+
+    assign tbl_wdata_en = table_access || !rst_n;
+
+    clock_gate u_tbl_wdata_gate (
+      .clk     (clk),
+      .en      (tbl_wdata_en),
+      .test_en (scan_en),
+      .gclk    (tbl_wdata_clk)
+    );
+
+    always_ff @(posedge tbl_wdata_clk) begin
+      tbl_wdata[n] <= tbl_wdata_next;
+    end
+
+    // low half of a table write
+    logic [31:0] stage_low_next;
+    logic        stage_low_en;
+    logic        stage_low_clk;
+
+    always_comb begin
+      stage_low_next = stage_low[n];
+      if (!rst_n) begin
+        stage_low_next = '0;
+      end else if (low_write) begin
+        stage_low_next = cwdata;
+      end
+    end
+
+    assign stage_low_en = low_write || !rst_n;
+
+    clock_gate u_stage_low_gate (
+      .clk     (clk),
+      .en      (stage_low_en),
+      .test_en (scan_en),
+      .gclk    (stage_low_clk)
+    );
+
+    always_ff @(posedge stage_low_clk) begin
+      stage_low[n] <= stage_low_next;
     end
   end
 
@@ -200,36 +250,21 @@ module cfg_regs
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      freq_map    <= '0;
       enable      <= '0;
       duration    <= '0;
       interleaved <= '0;
       bundle6     <= '0;
       interleaver <= '0;
-      shift       <= '0;
       dmrs_ref    <= '0;
-      dmrs_id     <= '0;
-      carrier_rb  <= '0;
       commit_q    <= 1'b0;
     end else if (reg_write) begin
-      if (cs_hit) begin
-        case (word[1:0])
-          2'd0: freq_map[cs_index][31:0] <= cwdata;
-          2'd1: freq_map[cs_index][44:32] <= cwdata[12:0];
-          2'd2: begin
-            duration[cs_index]    <= cwdata[1:0];
-            interleaved[cs_index] <= cwdata[4];
-            bundle6[cs_index]     <= cwdata[5];
-            interleaver[cs_index] <= cwdata[9:8];
-            shift[cs_index]       <= cwdata[24:16];
-            dmrs_ref[cs_index]    <= cwdata[28];
-            enable[cs_index]      <= cwdata[31];
-          end
-          default: dmrs_id[cs_index] <= cwdata[15:0];
-        endcase
-      end
-      if (carrier_hit) begin
-        carrier_rb <= cwdata[11:0];
+      if (cs_hit && word[1:0] == 2'd2) begin
+        duration[cs_index]    <= cwdata[1:0];
+        interleaved[cs_index] <= cwdata[4];
+        bundle6[cs_index]     <= cwdata[5];
+        interleaver[cs_index] <= cwdata[9:8];
+        dmrs_ref[cs_index]    <= cwdata[28];
+        enable[cs_index]      <= cwdata[31];
       end
       if (commit_hit) begin
         commit_q <= cwdata[0];
@@ -237,19 +272,159 @@ module cfg_regs
     end
   end
 
+  // one gate per CORESET and register
+  for (genvar c = 0; c < 3; c++) begin : g_coreset
+    logic cs_write;
+
+    assign cs_write = reg_write && cs_hit && cs_index == 2'(c);
+
+    // frequency map, two words
+    logic [44:0] freq_map_next;
+    logic        freq_map_en;
+    logic        freq_map_clk;
+
+    always_comb begin
+      freq_map_next = freq_map[c];
+      if (!rst_n) begin
+        freq_map_next = '0;
+      end else if (cs_write && word[1:0] == 2'd0) begin
+        freq_map_next[31:0] = cwdata;
+      end else if (cs_write && word[1:0] == 2'd1) begin
+        freq_map_next[44:32] = cwdata[12:0];
+      end
+    end
+
+    assign freq_map_en = (cs_write && (word[1:0] == 2'd0 || word[1:0] == 2'd1)) || !rst_n;
+
+    clock_gate u_freq_map_gate (
+      .clk     (clk),
+      .en      (freq_map_en),
+      .test_en (scan_en),
+      .gclk    (freq_map_clk)
+    );
+
+    always_ff @(posedge freq_map_clk) begin
+      freq_map[c] <= freq_map_next;
+    end
+
+    // interleaver shift
+    logic [8:0] shift_next;
+    logic       shift_en;
+    logic       shift_clk;
+
+    always_comb begin
+      shift_next = shift[c];
+      if (!rst_n) begin
+        shift_next = '0;
+      end else if (cs_write && word[1:0] == 2'd2) begin
+        shift_next = cwdata[24:16];
+      end
+    end
+
+    assign shift_en = (cs_write && word[1:0] == 2'd2) || !rst_n;
+
+    clock_gate u_shift_gate (
+      .clk     (clk),
+      .en      (shift_en),
+      .test_en (scan_en),
+      .gclk    (shift_clk)
+    );
+
+    always_ff @(posedge shift_clk) begin
+      shift[c] <= shift_next;
+    end
+
+    // DMRS identity
+    logic [15:0] dmrs_id_next;
+    logic        dmrs_id_en;
+    logic        dmrs_id_clk;
+
+    always_comb begin
+      dmrs_id_next = dmrs_id[c];
+      if (!rst_n) begin
+        dmrs_id_next = '0;
+      end else if (cs_write && word[1:0] == 2'd3) begin
+        dmrs_id_next = cwdata[15:0];
+      end
+    end
+
+    assign dmrs_id_en = (cs_write && word[1:0] == 2'd3) || !rst_n;
+
+    clock_gate u_dmrs_id_gate (
+      .clk     (clk),
+      .en      (dmrs_id_en),
+      .test_en (scan_en),
+      .gclk    (dmrs_id_clk)
+    );
+
+    always_ff @(posedge dmrs_id_clk) begin
+      dmrs_id[c] <= dmrs_id_next;
+    end
+  end
+
+  // carrier offset
+  logic [11:0] carrier_rb_next;
+  logic        carrier_rb_en;
+  logic        carrier_rb_clk;
+
+  always_comb begin
+    carrier_rb_next = carrier_rb;
+    if (!rst_n) begin
+      carrier_rb_next = '0;
+    end else if (reg_write && carrier_hit) begin
+      carrier_rb_next = cwdata[11:0];
+    end
+  end
+
+  assign carrier_rb_en = (reg_write && carrier_hit) || !rst_n;
+
+  clock_gate u_carrier_rb_gate (
+    .clk     (clk),
+    .en      (carrier_rb_en),
+    .test_en (scan_en),
+    .gclk    (carrier_rb_clk)
+  );
+
+  always_ff @(posedge carrier_rb_clk) begin
+    carrier_rb <= carrier_rb_next;
+  end
+
   // DROP COUNTERS
 
   // A write in the same cycle as a drop event clears the counter and the event
   // is not counted.
   for (genvar i = 0; i < DROP_CAUSES; i++) begin : g_drop
-    always_ff @(posedge clk) begin
+    logic        cleared;
+    logic        counted;
+    logic [15:0] drop_count_next;
+    logic        drop_count_en;
+    logic        drop_count_clk;
+
+    assign cleared = reg_write && drop_hit && drop_index == 3'(i);
+    assign counted = drop_pulse[i] && drop_count[i] != 16'hFFFF;
+
+    always_comb begin
+      drop_count_next = drop_count[i];
       if (!rst_n) begin
-        drop_count[i] <= '0;
-      end else if (reg_write && drop_hit && drop_index == 3'(i)) begin
-        drop_count[i] <= '0;
-      end else if (drop_pulse[i] && drop_count[i] != 16'hFFFF) begin
-        drop_count[i] <= drop_count[i] + 16'd1;
+        drop_count_next = '0;
+      end else if (cleared) begin
+        drop_count_next = '0;
+      end else if (counted) begin
+        drop_count_next = drop_count[i] + 16'd1;
       end
+    end
+
+    assign drop_count_en = cleared || counted || !rst_n;
+
+    clock_gate u_drop_count_gate (
+      .clk     (clk),
+      .en      (drop_count_en),
+      .test_en (scan_en),
+      .gclk    (drop_count_clk)
+    );
+
+    always_ff @(posedge drop_count_clk) begin
+      drop_count[i] <= drop_count_next;
     end
   end
 

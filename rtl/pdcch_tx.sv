@@ -333,6 +333,7 @@ module pdcch_tx
     .apb_pslverr (apb_pslverr),
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .creq        (creq),
     .cwrite      (cwrite),
     .caddr       (caddr),
@@ -347,6 +348,7 @@ module pdcch_tx
   cfg_regs #(.LANES(LANES)) u_cfg (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .creq       (creq),
     .cwrite     (cwrite),
     .caddr      (caddr),

@@ -184,3 +184,93 @@ bind grid_writer gating_hold_check #(.NAME("writer.held"), .WIDTH(45)) u_check_h
   .value      (held[0]),
   .next_value (g_merge[0].held_next)
 );
+
+// CONFIGURATION
+bind cfg_regs gating_hold_check #(.NAME("cfg.carrier_rb"), .WIDTH(12)) u_check_carrier_rb (
+  .clk        (clk),
+  .en         (carrier_rb_en),
+  .test_en    (scan_en),
+  .value      (carrier_rb),
+  .next_value (carrier_rb_next)
+);
+
+bind cfg_regs gating_hold_check #(.NAME("cfg.tbl_wdata"), .WIDTH(64)) u_check_tbl_wdata (
+  .clk        (clk),
+  .en         (g_table[0].tbl_wdata_en),
+  .test_en    (scan_en),
+  .value      (tbl_wdata[0]),
+  .next_value (g_table[0].tbl_wdata_next)
+);
+
+bind cfg_regs gating_hold_check #(.NAME("cfg.stage_low"), .WIDTH(32)) u_check_stage_low (
+  .clk        (clk),
+  .en         (g_table[0].stage_low_en),
+  .test_en    (scan_en),
+  .value      (stage_low[0]),
+  .next_value (g_table[0].stage_low_next)
+);
+
+module cfg_entry_checks;
+  for (genvar c = 0; c < 3; c++) begin : g_coreset
+    gating_hold_check #(.NAME("cfg.freq_map"), .WIDTH(45)) u_check_freq_map (
+      .clk        (cfg_regs.clk),
+      .en         (cfg_regs.g_coreset[c].freq_map_en),
+      .test_en    (cfg_regs.scan_en),
+      .value      (cfg_regs.freq_map[c]),
+      .next_value (cfg_regs.g_coreset[c].freq_map_next)
+    );
+
+    gating_hold_check #(.NAME("cfg.shift"), .WIDTH(9)) u_check_shift (
+      .clk        (cfg_regs.clk),
+      .en         (cfg_regs.g_coreset[c].shift_en),
+      .test_en    (cfg_regs.scan_en),
+      .value      (cfg_regs.shift[c]),
+      .next_value (cfg_regs.g_coreset[c].shift_next)
+    );
+
+    gating_hold_check #(.NAME("cfg.dmrs_id"), .WIDTH(16)) u_check_dmrs_id (
+      .clk        (cfg_regs.clk),
+      .en         (cfg_regs.g_coreset[c].dmrs_id_en),
+      .test_en    (cfg_regs.scan_en),
+      .value      (cfg_regs.dmrs_id[c]),
+      .next_value (cfg_regs.g_coreset[c].dmrs_id_next)
+    );
+  end
+
+  for (genvar i = 0; i < 6; i++) begin : g_drop
+    gating_hold_check #(.NAME("cfg.drop_count"), .WIDTH(16)) u_check_drop_count (
+      .clk        (cfg_regs.clk),
+      .en         (cfg_regs.g_drop[i].drop_count_en),
+      .test_en    (cfg_regs.scan_en),
+      .value      (cfg_regs.drop_count[i]),
+      .next_value (cfg_regs.g_drop[i].drop_count_next)
+    );
+  end
+endmodule
+
+bind cfg_regs cfg_entry_checks u_entry_checks ();
+
+// APB CROSSING
+bind apb_if gating_hold_check #(.NAME("apb.caddr"), .WIDTH(12)) u_check_caddr (
+  .clk        (clk),
+  .en         (caddr_en),
+  .test_en    (scan_en),
+  .value      (caddr),
+  .next_value (caddr_next)
+);
+
+bind apb_if gating_hold_check #(.NAME("apb.cwdata"), .WIDTH(32)) u_check_cwdata (
+  .clk        (clk),
+  .en         (cwdata_en),
+  .test_en    (scan_en),
+  .value      (cwdata),
+  .next_value (cwdata_next)
+);
+
+bind apb_if gating_hold_check #(.NAME("apb.rdata_hold"), .WIDTH(32)) u_check_rdata_hold (
+  .clk        (clk),
+  .en         (rdata_hold_en),
+  .test_en    (scan_en),
+  .value      (rdata_hold),
+  .next_value (rdata_hold_next)
+);
