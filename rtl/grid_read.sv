@@ -2,6 +2,7 @@
 module grid_read (
   input  logic            rd_clk,
   input  logic            rd_rst_n,
+  input  logic            scan_en,
   input  logic            map_rd_en,
   input  logic [9:0]      map_rd_addr,
   output logic [63:0]     map_rd_data,
@@ -57,11 +58,33 @@ module grid_read (
   always_ff @(posedge rd_clk) begin
     read_bank <= request_addr[2:0];
     data_bank <= read_bank;
+  end
+
+  // One gate serves the eight read addresses, which load only with a request.
+  logic [7:0][6:0] bank_raddr_next;
+  logic            bank_raddr_en;
+  logic            bank_raddr_clk;
+
+  always_comb begin
+    bank_raddr_next = bank_raddr;
     for (int k = 0; k < 8; k++) begin
       if (request_en && request_addr[2:0] == 3'(k)) begin
-        bank_raddr[k] <= {request_addr[9], request_addr[8:3]};
+        bank_raddr_next[k] = {request_addr[9], request_addr[8:3]};
       end
     end
+  end
+
+  assign bank_raddr_en = request_en || !rd_rst_n;
+
+  clock_gate u_bank_raddr_gate (
+    .clk     (rd_clk),
+    .en      (bank_raddr_en),
+    .test_en (scan_en),
+    .gclk    (bank_raddr_clk)
+  );
+
+  always_ff @(posedge bank_raddr_clk) begin
+    bank_raddr <= bank_raddr_next;
   end
 
   // DATA

@@ -299,6 +299,7 @@ module pdcch_tx
   grid_read u_read (
     .rd_clk         (rd_clk),
     .rd_rst_n       (read_rst_n),
+    .scan_en        (scan_en),
     .map_rd_en      (map_rd_en),
     .map_rd_addr    (map_rd_addr),
     .map_rd_data    (map_rd_data),

@@ -274,3 +274,12 @@ bind apb_if gating_hold_check #(.NAME("apb.rdata_hold"), .WIDTH(32)) u_check_rda
   .value      (rdata_hold),
   .next_value (rdata_hold_next)
 );
+
+// GRID READ
+bind grid_read gating_hold_check #(.NAME("read.bank_raddr"), .WIDTH(56)) u_check_bank_raddr (
+  .clk        (rd_clk),
+  .en         (bank_raddr_en),
+  .test_en    (scan_en),
+  .value      (bank_raddr),
+  .next_value (bank_raddr_next)
+);
