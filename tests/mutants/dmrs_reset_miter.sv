@@ -22,6 +22,7 @@ module dmrs_reset_miter
   dmrs_gen #(.LANES(1)) u_design (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .active       (active),
     .active_slot  (active_slot),
     .dmrs_start   (dmrs_start),
@@ -38,6 +39,7 @@ module dmrs_reset_miter
   dmrs_gen_mutant #(.LANES(1)) u_mutant (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .active       (active),
     .active_slot  (active_slot),
     .dmrs_start   (dmrs_start),

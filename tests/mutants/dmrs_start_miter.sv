@@ -47,6 +47,7 @@ module dmrs_start_miter
   slot_ctrl #(.LANES(1)) u_slot_ctrl (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .start_req     (start_req),
     .start_slot    (start_slot),
     .start_done    (),
@@ -80,6 +81,7 @@ module dmrs_start_miter
   grid_writer #(.LANES(1)) u_writer (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .reg_valid   (reg_valid),
     .reg_buf     (reg_buf),
     .reg_symbol  (reg_symbol),
@@ -111,6 +113,7 @@ module dmrs_start_miter
   dmrs_gen #(.LANES(1)) u_design (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .active       (active),
     .active_slot  (active_slot),
     .dmrs_start   (dmrs_start),
@@ -127,6 +130,7 @@ module dmrs_start_miter
   dmrs_gen_mutant #(.LANES(1)) u_mutant (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .active       (active),
     .active_slot  (active_slot),
     .dmrs_start   (dmrs_start),

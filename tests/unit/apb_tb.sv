@@ -58,12 +58,12 @@ module apb_tb;
     .pclk(pclk), .prst_n(apb_rst_n),
     .apb_psel(psel), .apb_penable(penable), .apb_pwrite(pwrite), .apb_paddr(paddr), .apb_pwdata(pwdata),
     .apb_prdata(prdata), .apb_pready(pready), .apb_pslverr(pslverr),
-    .clk(clk), .rst_n(core_rst_n),
+    .clk(clk), .rst_n(core_rst_n), .scan_en(1'b0),
     .creq(creq), .cwrite(cwrite), .caddr(caddr), .cwdata(cwdata), .cack(cack), .crdata(crdata), .cerr(cerr)
   );
 
   cfg_regs #(.LANES(LANES)) u_cfg (
-    .clk(clk), .rst_n(core_rst_n),
+    .clk(clk), .rst_n(core_rst_n), .scan_en(1'b0),
     .creq(creq), .cwrite(cwrite), .caddr(caddr), .cwdata(cwdata), .cack(cack), .crdata(crdata), .cerr(cerr),
     .shadow(shadow), .commit(commit), .drop_pulse(drop_pulse), .status_in(status_in),
     .tbl_req(tbl_req), .tbl_we(tbl_we), .tbl_addr(tbl_addr), .tbl_wdata(tbl_wdata), .tbl_ack(tbl_ack), .tbl_rdata(tbl_rdata)

@@ -75,7 +75,7 @@ module control_tb;
   logic [1:0]            slot_ready;
 
   dci_ingress #(.LANES(LANES)) u_ingress (
-    .clk(clk), .rst_n(core_rst_n),
+    .clk(clk), .rst_n(core_rst_n), .scan_en(1'b0),
     .dci_valid(dci_valid), .dci_last(dci_last), .dci_data(dci_data), .dci_ready(dci_ready),
     .cs_enabled(cs_enabled), .cs_n_cce(cs_n_cce),
     .start_req(start_req), .start_slot(start_slot), .start_done(start_done),
@@ -86,7 +86,7 @@ module control_tb;
   );
 
   slot_ctrl #(.LANES(LANES)) u_slot (
-    .clk(clk), .rst_n(core_rst_n),
+    .clk(clk), .rst_n(core_rst_n), .scan_en(1'b0),
     .start_req(start_req), .start_slot(start_slot), .start_done(start_done),
     .enq(enq), .enq_buf(enq_buf), .drop(drop), .drop_buf(drop_buf),
     .close(close), .close_buf(close_buf), .close_by_last(close_by_last),

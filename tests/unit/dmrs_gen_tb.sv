@@ -32,6 +32,7 @@ module dmrs_gen_tb #(
   dmrs_gen #(.LANES(LANES)) dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .active       (active),
     .active_slot  (active_slot),
     .dmrs_start   (dmrs_start),

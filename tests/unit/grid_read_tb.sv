@@ -35,6 +35,7 @@ module grid_read_tb;
   grid_read dut (
     .rd_clk         (rd_clk),
     .rd_rst_n       (rd_rst_n),
+    .scan_en        (1'b0),
     .map_rd_en      (map_rd_en),
     .map_rd_addr    (map_rd_addr),
     .map_rd_data    (map_rd_data),
@@ -47,6 +48,7 @@ module grid_read_tb;
 
   for (genvar k = 0; k < 8; k++) begin : g_bank
     grid_bank u_bank (
+      .scan_en (1'b0),
       .wclk  (clk),
       .wen   (bank_wen[k]),
       .waddr (bank_waddr[k]),

@@ -43,6 +43,7 @@ module grid_writer_tb #(
   grid_writer #(.LANES(LANES)) dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .reg_valid   (reg_valid),
     .reg_buf     (reg_buf),
     .reg_symbol  (reg_symbol),
@@ -67,6 +68,7 @@ module grid_writer_tb #(
 
   for (genvar k = 0; k < 8; k++) begin : g_bank
     grid_bank u_bank (
+      .scan_en (1'b0),
       .wclk  (clk),
       .wen   (bank_wen[k]),
       .waddr (bank_waddr[k]),
