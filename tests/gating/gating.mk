@@ -18,6 +18,12 @@ scan.pick_entry: loads on look_valid and is read by the mark stage only while pi
 scan.position: mark_middle and mark_low load on pick_valid, and outside mark_valid every mark_high bit is zero
 fill.split: split_bits, split_rank and split_count load on prepare and are read only while split_valid is high
 fill.group: group_bits, group_rank and group_count load on split_valid and are read only while group_valid is high
+ingress.data_q: loads when a beat can be taken (dci_valid and ready_q) and is read only on a taken beat
+writer.incoming: loads with a REG taken (reg_valid and reg_ready) and is read only with incoming_valid
+writer.stage_write: loads with a push and is read only with stage_valid
+writer.port: each bank's bank_waddr, bank_wdata and bank_whalf load with the bank's next write, and the bank ignores them without bank_wen
+dmrs.request: req_rb, pick_offset and pick_state load with dreq_valid and are read only with req_valid
+dmrs.stages: the selection and each jump stage load with the valid of the stage before, and dmrs_bits is zero without valid
 endef
 
 # Check instances whose gate no bench run closes, one "PATH: reason" a line, with the path below
