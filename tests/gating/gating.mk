@@ -59,12 +59,11 @@ gating-sim: gating-files
 # PATCHED COPIES
 # Each patch breaks one gate in a copy of the RTL, and the checks must report exactly the checks
 # listed for it (by name, or by instance path for one instance), with the bench verdict beside them.
-# A copy whose register gate enable lacks its reset term (register_gate_no_reset) joins the list
-# with the register gates.
 # patch:bench run:bench verdict:checks that must fail
 GATING_BAD := \
   bank_write_gate_closed:basic:fail:g_bank[0].u_bank.u_check_write \
-  table_gate_closed:basic:fail:table
+  table_gate_closed:basic:fail:table \
+  register_gate_no_reset:reset_sweep:pass:slot_ctrl.active
 
 GATING_BAD_DIR := $(GATING_DIR)/bad
 GATING_BAD_PATCHES := $(foreach entry,$(GATING_BAD),$(firstword $(subst :, ,$(entry))))
