@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before the RTL, by reading concrete cases through it.
+The plan was reviewed twice against the requirements before the RTL, by reading concrete cases through it, and its clock-gating change for release 1.1 once more.
 Each row gives the failing case, its severity, the change to the plan (or why there is none) and the testbench run or layout run that covers it.
 Runs are named by the bench's plusargs (``+test=NAME``) and by the run records in runs/.
 
@@ -120,3 +120,45 @@ Second review
      - serious
      - The held address, write data and write flag are not reset and load only when a new request starts.
      - reset_side (presetn in each cycle of a register write while DCIs flow); the APB unit bench (presetn during a table access that waits)
+
+Clock-gating review (release 1.1)
+---------------------------------
+
+The plan for gating the SRAM clocks and the register groups was read against the requirements, the wrappers, the clock-tree scripts and the macros' Liberty power before the RTL changed.
+These rows are findings 14 to 18 of the architecture review's section on the release 1.1 plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - A gate inside a macro wrapper takes the macro clock pin off the clock port's net, where the clock-tree scripts look for it. The pin then gets no buffer at leaf latency, the table clock comes a gate delay late into its read path at SS, and the bank and table inputs lose that delay from their hold at FF.
+     - serious
+     - The scripts find the macro gates by query, take them off the tree, and feed each from the net above the nearest register leaf, beside its pin, in the place of the old buffer. A macro clock pin left on a port net stops the clock-tree step. The plan states the table read and macro hold budgets with the gate's delay.
+     - Sign-off slack at SS and FF in the closing run, with the worst hold into a macro pin at FF against release 1.0's +5.6 ps (power-1)
+   * - 20
+     - The flops reset synchronously through their clock, so a register gate enabled by the load condition alone stays shut through reset. The CORESET sets keep their old values through a core reset, and netlist and four-state runs keep unknown values.
+     - serious
+     - Every register gate's enable is the group's load condition or the unit's reset.
+     - reset_sweep, the four-state reset simulation, and the gating checks' patched copy with the active sets' gates lacking the reset term (``make gating-sim-bad``)
+   * - 21
+     - A checker that asserts that nothing loads while its gate is closed holds by construction, because a stopped clock loads nothing. A bank write gate held shut loses every write and the checker stays silent.
+     - serious
+     - The checks sample the ungated clock. With a gate closed, the macro's enable on that clock must be low and each gated group's next value must equal its present value. Groups without a hold value are listed with their reasons.
+     - ``make gating-sim`` (138 checks in the eleven bench runs), and ``make gating-sim-bad`` with bank 0's write gate held shut
+   * - 22
+     - The workload run spends over half its time loading the table over APB while the logic idles. Once the macros are gated that phase costs little, so a power goal on the whole run is met without showing the power under traffic, and the IR check runs at the lower figure.
+     - serious
+     - Sign-off averages power from the first descriptor beat of the first slot (11,481 ns) to the end of the run, with the goal of 50 mW on that window. The whole-run figure is reported beside it.
+     - Sign-off's power and IR checks on the window, and the before and after figures on both bases (power-1)
+   * - 23
+     - The release bars count the locked testbench alone. A survivor in new enable logic that only a unit bench catches still counts against the bars at the release, where release 1.0 passed by 3 of 30 and 4 of 20.
+     - serious
+     - The mutant check ran on the gated RTL (default draw and seed 2) before the enable logic was settled, and enables reuse the load conditions, so a stuck-low enable loses loads that the bench sees and a stuck-high one is proved output-neutral. Each survivor gets a unit test and a proof of its mutated RTL.
+     - Sign-off mutants, default draw and seed 2, and the release run (mutants-3, release-1.1)
+
