@@ -88,7 +88,62 @@ There are two modes.
 In ``func``, ``scan_en`` and ``scan_mode`` are 0.
 In ``shift`` both are 1, and every clock port carries a 10 ns test clock under its functional name.
 A chain holds at most 800 flops, never mixes domains and never ends on a synchronizer's first stage.
-Wide registers that load once per DCI sit behind the ``clock_gate`` wrapper, whose test enable is ``scan_en``.
+Every clock gate is a ``clock_gate`` wrapper, whose test enable is ``scan_en``, so each gate is open in shift and the chains shift through it.
+
+Clock gating
+~~~~~~~~~~~~
+
+The SRAM stand-ins draw 1.345 pJ on each edge of each of their 17 clock pins, whether the macro is accessed or not, and in release 1.0 most flops took every clk edge.
+Over DCI traffic that made 38.4 mW of macro clock-pin power and 19.4 mW of registers and clock tree, out of 86.2 mW (power window below).
+The activity report (``make activity``) measured on release 1.0's RTL how often each macro port is enabled and each register group of 8 flops or more changes in the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port or group
+     - Share of the clock's edges in the window
+   * - bank write port (``wen_in``, clk), each of 8
+     - 4.8 to 5.1%
+   * - bank read port (``ren_in``, rd_clk), each of 8
+     - 3.5 to 3.6%
+   * - table (``ce_in``, clk)
+     - 73.1%
+   * - descriptor queue entries, active sets, stored DMRS states, CORESET registers
+     - under 1%
+   * - lane stages, walk and map registers
+     - 1 to 52%, most under 35%
+
+A gate costs about as much as one flop on the free clock (its clock pin and latch, 0.8 uW on average over the window against 1.5 uW for a flop clocked on every edge, in the closing run of power-1) and one OR of its enable, so it pays for a group of 8 flops or more that loads on fewer than about half of the cycles.
+We therefore gate:
+
+* each bank's write clock on ``wen``, its read clock on ``ren`` and the table's clock on ``ce``, with the gates in the wrappers ``grid_bank`` and ``table_ram``, so the macro sees an edge exactly in the cycles that access it (clears and status writes are writes like any other);
+* every register group of 8 flops or more whose load condition is already a signal of its unit and that loads on fewer than about half of the window's cycles, with one gate for each entry of an array written through a pointer (descriptor queue, active sets, stored DMRS states, REG queue).
+
+A register gate's enable is the group's load condition or the unit's reset, because the flops reset synchronously and a gate closed through reset would keep stale values.
+The group's next value is written out beside it (``NAME_next``, holding by default), so that the gating checks can compare it with the present value on the ungated clock.
+Groups that loaded don't-care values in every cycle (stage registers read only with their valid, the banks' write-port registers) load only on their use condition and have no hold value.
+They are listed with their reasons in tests/gating/gating.mk.
+Groups left on the free clock load on most cycles (``bank_wen``, the DMRS valid chain, the scan's ``mark_high`` and ranks), have no load condition of their own (``dmrs_gen`` ``offset`` follows the active sets a cycle later), reload zero on every idle cycle (``clear_row``, ``crdata``), or are on pclk, where all 171 flops together cost under 0.1 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Flops
+     - Behind a gate, release 1.0
+     - Behind a gate, release 1.1
+   * - clk
+     - 11,494
+     - 3,426 (29.8%)
+     - 10,736 (93.4%)
+   * - rd_clk
+     - 219
+     - 0
+     - 56 (25.6%)
+   * - pclk
+     - 171
+     - 0
+     - 0
 
 Units
 -----
@@ -309,6 +364,48 @@ Power grid
 The static drop limit is 2% of the supply on each rail.
 The macros add 8 x 3 mW for the banks and 2 mW for the table (one lane), 26 mW in all, on top of the cells.
 
+Power is signed off at the typical corner over DCI traffic: from the first descriptor beat of the workload run's first slot (11,481 ns) to the end of the run (20,327 ns), with a goal of at most 50 mW.
+Before that window the bench loads the table and the CORESETs over APB while the lane and the grid idle, so an average over the whole run would understate the power under traffic, and the IR check runs at the window's figure.
+The window's bounds are fixed times, which hold because gating moves no cycle at the ports.
+
+.. list-table:: Power over DCI traffic at the typical corner (mW, sign-off power check)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.0
+     - Budget
+     - Release 1.1
+   * - macros, specified (8 x 3 + 2)
+     - 26.0
+     - 26.0
+     - 26.0
+   * - macros, Liberty of the stand-ins
+     - 38.4
+     - 6
+     - 4.9
+   * - registers and clock gates
+     - 14.4
+     - 9
+     - 5.9
+   * - clock tree
+     - 5.0
+     - 4
+     - 2.9
+   * - logic
+     - 2.5
+     - 3
+     - 2.1
+   * - total (leakage included)
+     - 86.2
+     - 48
+     - 41.8
+
+The budget follows from the measured activity.
+With gated clocks the banks' Liberty power falls with their 5% write and 3.6% read activity to about 0.3 mW each, and the table's with its 73% to about 2.3 mW.
+Leakage (1.2 mW) is inside the groups.
+Registers, gates and tree must then stay under about 13 mW together, two thirds of release 1.0's 19.4 mW, which the register gates above give with margin (8.8 mW).
+The release 1.0 column comes from its layout with the window set (power check at d55ea02), the release 1.1 column from the closing run (power-1).
+
 Floorplan
 ---------
 
@@ -481,7 +578,8 @@ The halo below the table is 1.20 um instead of 1.08 um, so that the core straps 
 
 The static drop limit is 2% of the supply on each rail, for the processor as a whole.
 Drops add across levels, so the block's drop from its own M9 pins uses part of that budget and the rest is left for the processor's grid.
-The block's own drop in the closing run (signoff-2, run C) is 1.40% on VDD and 1.33% on VSS, both at banks, so 0.60% and 0.67% are left for the processor's grid.
+The block's own drop in release 1.1's closing run (power-1), at the power over DCI traffic, is 0.63% on VDD (at bank 2) and 0.66% on VSS (at the table), so 1.37% and 1.34% are left for the processor's grid.
+Release 1.0 had 1.40% and 1.33% (signoff-2, run C), with every macro clock pin drawing its energy on each edge.
 
 Clock trees
 ~~~~~~~~~~~
@@ -492,11 +590,16 @@ Clock wires are routed on M5 to M7 and estimated with M5 and M6 values while the
 
 * The skew bound of 30 ps is 3.3% of the clk period, below the 5% of the period by which sign-off lets a port register differ from the mean arrival.
 * The slew aim of 55 ps at the slow corner keeps the clock pins under the 60 ps limit at the typical corner.
-* The SRAM clock pins are taken off their nets while the tree is built, so that the tree is balanced for the registers. Each pin then gets its own BUFx4 beside it, fed from the net that drives the nearest register leaf buffer. The pin sees the latency of a leaf without loading a leaf with its 25 fF.
+* Every SRAM clock pin is behind a gate in its wrapper, 17 in all. The clock-tree step finds these gates by query, as the gates whose output reaches an SRAM clock pin, and takes each off its clock net before the tree is built, so that the tree is balanced for the registers and the register gates. An SRAM clock pin found on a clock port's net, or an SRAM gate on no clock net, stops the step.
+* After the tree each SRAM gate is fed from the net that drives the nearest register leaf buffer and is placed beside its pin, where release 1.0 had a BUFx4. The layout gives it the ICGx4 cell, because the wrapper's ICGx1 drives the pin's 25 fF in about 140 ps with a 290 ps slew at SS. From its clock input to the pin the ICGx4 takes 63 to 70 ps at SS and 31 to 35 ps at FF, against 63 to 77 ps and 33 to 41 ps for the old buffer. In the closing run the clk pins arrive 28 to 45 ps after the mean register arrival at SS (11 to 23 ps at FF), and the rd_clk pins 27 to 60 ps (13 to 30 ps), because the register leaves now sit lower under their own gates (``6_final_gates.rpt``).
+* The table read path has about 540 ps at SS for logic and wire after the gated clock (which comes about 45 ps after the register mean in the closing run) and the macro's derated 240 ps clock to output. The word register takes the data behind one AO32.
+* At the SRAM inputs the capture clock comes up to about 25 ps after the launching registers at FF, on top of the typical-only view's 50 ps hold time and 10 ps of uncertainty. Hold repair covers it with buffers in the bank channels, and the worst hold into a macro pin must not fall below release 1.0's +5.6 ps.
+* A gate's enable is timed against the gate's own clock, one leaf buffer ahead of the registers that launch it, as the path class above allows.
+* Register gates stay on the tree. The tree builder places each within about 2 um of its flops' centroid and balances the gated branches against the free ones. The report of the gates after the tree and at the final step (``4_cts_gates.rpt``, ``6_final_gates.rpt``) gives each gate's flops, distance and arrival.
 * After the tree the scan chains are stitched again leaf by leaf, so that a hop joins two flops of one leaf wherever it can. Such a hop has about 14 ps of hold slack at the fast corner, so the hold margin of the repair is 8 ps and those hops get no buffer.
 * The constraints are then read again, so that the port budgets count from the mean clock arrival at the registers, and timing is repaired at both corners.
 
-The closing run (signoff-2, run C) built trees for 11,494 clk sinks, 219 rd_clk sinks and 171 pclk sinks, with 17 SRAM clock pins on their own buffers.
+The closing run of release 1.1 (power-1) built trees for 11,494 clk sinks, 219 rd_clk sinks and 171 pclk sinks, with 17 SRAM gates off the tree and 148 register gates on it.
 
 Verification
 ------------
