@@ -216,3 +216,23 @@ One row per run that decided something. Slacks are setup on clk at the slow corn
      - 0
      - 59,458 cells, 50.8%
      - signoff-3.rst
+   * - power-1, window on release 1.0
+     - d55ea02
+     - sign-off power and IR checks on release 1.0's layout over DCI traffic: 86.2 mW, IR 1.40%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 59,458 cells
+     - power-1.rst
+   * - power-1, closing run
+     - 0d891ea
+     - full sign-off with --record, gated SRAM clocks and register groups, SIGNOFF PASS, 41.8 mW over DCI traffic (35.3 mW whole run)
+     - +119.6 (sign-off)
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 64,149 cells, 53.1%
+     - power-1.rst
