@@ -3,10 +3,11 @@ pdcch_tx integration notes
 
 pdcch_tx is a hard block with nine SRAM macros, one instance per 100 MHz carrier, so the processor carries four of them.
 It is timed and signed off on its own, with each port group budgeted against its neighbour, and the processor sees it through the views listed below.
+Release 1.1 gates the clocks of the SRAM macros and of most register groups, which brings the block's power over DCI traffic down from 86.2 mW to 41.8 mW.
 
-Figures come from the closing run, ``make signoff`` from a clean checkout of commit cd4dd50 (signoff-2, run C), which run D repeated at commit 5700f43 with the same layout.
-That run ended SIGNOFF PASS, and its measurements (``make measure``, report in ``measure/`` of the layout folder) and views come from the same layout.
-Release 1.0 (commit 5700f43) is this layout.
+Figures come from the closing run of release 1.1, ``make signoff`` from a clean checkout of commit 0d891ea (power-1).
+That run ended SIGNOFF PASS with all of the project's own checks passing, and its measurements (``make measure``, report in ``measure/`` of the layout folder) and views come from the same layout.
+Release 1.0 (commit 5700f43) remains rebuildable from its commit.
 Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
 Outline and orientation
@@ -24,9 +25,9 @@ The block is a rectangle with its origin at the lower left corner.
    * - Core
      - (2.160, 2.160) to (190.512, 117.990) um
    * - Cells
-     - 59,458 standard cells, 9 macros
+     - 64,140 standard cells, 9 macros
    * - Utilization
-     - 50.8% without physical-only cells, 97.1% with taps and fillers (macros counted in both)
+     - 53.1% without physical-only cells, 97.1% with taps and fillers (macros counted in both)
    * - Signal layers
      - M2 to M7 for wires (M1 inside the cells), with a third of the M7 tracks left to the processor
    * - Supply layers
@@ -71,7 +72,7 @@ The positions inside a span come from the pin placer, and the LEF of the closing
    * - south
      - M5
      - x 11.56 to 181.11
-     - x 93.23 to 97.93
+     - x 94.76 to 99.47
      - scan_en, scan_mode, scan_in[k] and scan_out[k] in pairs for k = 0 to 23 (50)
 
 The pin placer may also use M6 on the west and east edges, and in the closing run it used M4 only.
@@ -95,7 +96,7 @@ VDD and VSS have pins on the M9 and M8 straps of the block's grid, 1.6 um wide.
      - M9, vertical
      - 18
      - x = 4.16 + 10.8 k
-     - y 2.15 to 118.36
+     - y 2.15 to 118.00
    * - VDD
      - M9, vertical
      - 17
@@ -122,14 +123,18 @@ The block leaves four of every twelve M7 tracks free for the processor's own wir
 In block coordinates the free stripes run from x = 0.768 k to 0.768 k + 0.224 um (k = 0 to 250), over the full height of the die.
 Each stripe holds the four M7 tracks at x = 0.016, 0.080, 0.144 and 0.208 um past its start.
 Sign-off's routing check found no signal net above M7 in the closing run.
-We also scanned its final DEF once for wires in the stripes: none of its 1,609 M7 signal segments, 2,774 M6 to M7 signal vias and 1,764 M7 vias of the grid lies in a stripe.
+We also scanned its final DEF once for wires in the stripes: none of its 2,389 M7 signal segments, 4,079 M6 to M7 signal vias and 1,764 M7 vias of the grid lies in a stripe.
 That scan is not part of ``make signoff``, whose views check only finds the stripes open in the abstract.
 
 Clocks
 ------
 
 Each clock port drives its own tree, and the clocks are asynchronous to each other.
-The SRAM clock pins hang on buffers of their own, each fed from the net that drives the nearest register leaf buffer.
+Every SRAM clock pin is behind a clock gate in its macro wrapper, 17 in all, which opens only in the cycles that access the macro (write enable for a bank's write clock, read enable for its read clock, chip enable for the table).
+The macro clocks therefore pulse only on accesses.
+Each of these gates is an ICGx4 placed beside its pin and fed from the net that drives the nearest register leaf buffer, where release 1.0 had a buffer.
+A further 148 register gates sit on the trees, with 10,736 of the 11,494 clk flops and 56 of the 219 rd_clk flops behind them, and pclk has none.
+``scan_en`` opens every gate, so shift clocks every flop and macro pin.
 The insertion delay below is taken at the port registers, which capture from a port or launch to one (scan and reset ports included).
 It is the midpoint of the early and late arrival, counted from the clock edge at the input of the driving cell that the SDC puts on the clock port.
 
@@ -144,29 +149,29 @@ It is the midpoint of the early and late arrival, counted from the clock edge at
      - Fast (min / mean / max)
    * - clk
      - 0.909 ns
-     - 113
-     - 194.1 / 200.1 / 209.9
-     - 143.0 / 147.7 / 156.9
-     - 114.0 / 118.4 / 127.6
+     - 112
+     - 220.0 / 230.7 / 248.3
+     - 161.7 / 170.4 / 184.9
+     - 129.1 / 137.0 / 149.7
    * - rd_clk
      - 2.034 ns
-     - 80
-     - 93.9 / 95.5 / 98.2
-     - 66.8 / 68.2 / 72.5
-     - 51.9 / 53.2 / 59.1
+     - 81
+     - 151.3 / 166.3 / 188.3
+     - 107.7 / 118.0 / 132.6
+     - 83.8 / 91.0 / 101.6
    * - pclk
      - 10.0 ns
      - 81
-     - 98.3 / 99.3 / 100.0
-     - 73.4 / 74.5 / 75.1
-     - 59.3 / 60.6 / 61.2
+     - 93.9 / 94.8 / 95.3
+     - 70.8 / 71.5 / 72.0
+     - 57.9 / 58.5 / 59.1
 
-The skew among the port registers is at most 15.8 ps on clk, 7.2 ps on rd_clk and 1.9 ps on pclk, at any corner.
-With the 5% derates of the SDC, the earliest arrival at the slow corner is 176.8 ps (clk), 85.6 ps (rd_clk) and 89.6 ps (pclk), and the latest is 228.1, 106.9 and 109.1 ps.
-The largest clock slew at a register is 38.5 ps at the typical corner, against the limit of 60 ps (sign-off, closing run).
+The skew among the port registers is at most 28.3 ps on clk, 37.0 ps on rd_clk and 1.4 ps on pclk, at any corner.
+With the 5% derates of the SDC, the earliest arrival at the slow corner is 201.9 ps (clk), 138.0 ps (rd_clk) and 85.3 ps (pclk), and the latest is 268.8, 203.7 and 104.3 ps.
+The largest clock slew at a register is 39.3 ps at the typical corner, against the limit of 60 ps (sign-off, closing run).
 
 The port budgets of the block's SDC count from the mean clock arrival at all registers of the clock.
-Sign-off put that mean within 2.5 ps of the port-register mean above at every corner (202.5 ps for clk at the slow corner).
+Sign-off put that mean within 2.7 ps of the port-register mean above at every corner (231.0 ps for clk at the slow corner), and found no port register more than 25.3 ps from it (rd_clk at the slow corner).
 The processor's clock should therefore reach the block's clock port that much earlier than it reaches the neighbour's registers.
 Shift mode uses the same trees, so the same insertion delays hold there.
 
@@ -189,45 +194,45 @@ Each of the longest outputs starts at the reset synchronizer of its domain, whos
    * - ``dci_``
      - in
      - 360
-     - 191.0
-     - 128.6
-     - 90.8
-     - 219.0
+     - 206.3
+     - 135.2
+     - 94.4
+     - 231.5
    * - ``dci_``
      - out
      - 360
-     - 271.7
-     - 182.6
-     - 136.1
-     - 231.6
+     - 290.1
+     - 202.6
+     - 155.7
+     - 203.2
    * - ``map_``
      - in
      - 1,000
-     - 105.7
-     - 70.8
-     - 50.5
-     - 806.4
+     - 143.7
+     - 91.0
+     - 66.8
+     - 786.6
    * - ``map_``
      - out
      - 900
-     - 352.8
-     - 236.2
-     - 173.2
-     - 714.7
+     - 264.9
+     - 179.7
+     - 131.4
+     - 802.0
    * - ``apb_``
      - in
      - 4,000
-     - 106.4
-     - 68.8
-     - 49.0
-     - 5,533.4
+     - 103.7
+     - 69.1
+     - 50.0
+     - 5,518.6
    * - ``apb_``
      - out
      - 4,000
-     - 381.9
-     - 250.5
-     - 176.6
-     - 5,313.3
+     - 345.5
+     - 226.9
+     - 159.3
+     - 5,353.7
 
 Resets
 ------
@@ -301,10 +306,45 @@ The limits are:
 * in shift, 3 ns of outside delay on each scan port against its chain's clock.
 
 The chains are stitched again along the clock leaves after the tree.
-In the closing run chains 0 to 21 hold 522 or 523 flops, chain 22 holds 213 and chain 23 holds 165, and the scan shift simulation of the routed netlist passes a pattern through each of them in exactly that many cycles.
+In the closing run chains 0 to 21 hold 521 to 523 flops, chain 22 holds 213 and chain 23 holds 165, and the scan shift simulation of the routed netlist passes a pattern through each of them in exactly that many cycles.
 Each chain ends on a flop that reset clears, so every ``scan_out`` is known after the resets in func mode (four-state reset simulation, 13,418 checks passed).
-Shift mode had setup slack of 5.43 ns at the slow corner and hold slack of 5.6 ps at the fast corner.
+Shift mode had setup slack of 5.43 ns at the slow corner and hold slack of 6.7 ps at the fast corner.
 The shift timing models (Views) carry the arcs of the scan ports for a top that times its chains through the block.
+
+Power
+-----
+
+Power is signed off at the typical corner (TT, 0.70 V, 25 C) over the DCI traffic of the workload run, from its first descriptor beat (11,481 ns) to its end (20,327 ns).
+Before that window the testbench loads the table and the CORESETs over APB while the lane and the grid idle, so the average over the whole run is lower.
+
+.. list-table:: Power at the typical corner (mW, closing run)
+   :header-rows: 1
+
+   * - Group
+     - DCI traffic
+     - Whole run
+   * - SRAM macros
+     - 30.9
+     - 28.8
+   * - sequential (registers and clock gates)
+     - 5.9
+     - 3.3
+   * - clock tree
+     - 2.9
+     - 2.2
+   * - combinational
+     - 2.1
+     - 1.0
+   * - total
+     - 41.8
+     - 35.3
+   * - leakage, included above
+     - 1.2
+     - 1.2
+
+The macro figures are the stand-ins' Liberty power at the run's activity plus the 3 mW a bank and 2 mW for the table that the specification gives (26 mW in all), so they are estimates.
+The activity comes from a simulation without cell delays, which leaves glitch power out.
+Release 1.0 drew 82.7 mW over the whole run (signoff-2) and 86.2 mW over the same window (pdcch_tx plan, Clock gating), most of the difference being the macro clock pins, which then took every edge.
 
 IR drop
 -------
@@ -312,21 +352,23 @@ IR drop
 The processor's budget is a static drop of 2% of the supply on each rail, and drops add across the levels.
 The processor's own drop to the block's M9 pins and the block's drop from those pins to its cells must together stay within 2%.
 
-.. list-table:: Static drop of the block from its M9 pins (closing run, 0.70 V, 82.7 mW on the workload test)
+.. list-table:: Static drop of the block from its M9 pins (closing run, 0.70 V, 41.8 mW over DCI traffic)
    :header-rows: 1
 
    * - Rail
      - Drop
      - Worst at
    * - VDD
-     - 1.40% (9.8 mV)
+     - 0.63% (4.4 mV)
      - bank 2, (158.694, 86.688)
    * - VSS
-     - 1.33% (9.3 mV)
-     - bank 5, (150.334, 33.408)
+     - 0.66% (4.62 mV)
+     - table, (56.584, 106.752)
 
-The analysis assigned 7.4 mW to each bank and 5.1 mW to the table, their Liberty power at the workload's activity plus the 3 mW and 2 mW that the specification gives for IR analysis, so these figures lean to the high side.
-The block therefore leaves at least 0.60% of the supply on VDD and 0.67% on VSS for the processor's own grid up to the block's M9 pins.
+The drop was computed at the power of the DCI traffic window, the higher of the two figures above.
+The analysis assigned about 3.3 mW to each bank and 4.3 mW to the table, their Liberty power over the window plus the 3 mW and 2 mW that the specification gives for IR analysis, so these figures lean to the high side.
+The block therefore leaves at least 1.37% of the supply on VDD and 1.34% on VSS for the processor's own grid up to the block's M9 pins.
+Release 1.0 left 0.60% and 0.67% (signoff-2).
 
 Cell list
 ---------
@@ -344,7 +386,7 @@ The yield-approved cell list is generated from the installed ASAP7 Liberty and L
 It prints each master outside the list with its count and reason, and exits with 1 if there is any.
 A hierarchical netlist of the processor can be checked the same way, since the modules it defines count by their contents.
 Within the project, ``make check-cells CHECK_NETLIST=NETLIST.v`` runs the same check.
-The closing run's routed netlist had 0 of 59,458 cells outside the list.
+The closing run's routed netlist had 0 of 64,140 cells outside the list, and 260 of them (0.4%) were SLVT cells.
 
 Views
 -----
@@ -393,7 +435,7 @@ Views
 
 The SRAM macros have a typical view only (0.70 V, 25 C), which the constraints derate by 10% at every corner.
 
-The kit has one set of extraction rules, so the three SPEF files come from the same extraction, and sign-off read the same wire capacitance at every corner (50.9 pF in the closing run).
+The kit has one set of extraction rules, so the three SPEF files come from the same extraction, and sign-off read the same wire capacitance at every corner (56.7 pF in the closing run).
 The SRAM macros are kit stand-ins without a layout, so their cells in the GDS are empty, and timing, power and drop that involve them are estimates.
 
 Timing models
@@ -410,14 +452,14 @@ In the shift models:
 * the raw resets have combinational arcs to the outputs that they gate, from rst_n to dci_ready, from presetn to apb_pready and apb_pslverr, and from rd_rst_n to map_rd_data and map_slot_ready;
 * the descriptor, read and APB ports keep the budgets of the shift SDC, which are those of func.
 
-The scan ports' arcs have the same values as in the func models at every corner, because the paths into and out of the chains do not depend on scan_en.
-The shift models differ from the func ones in the reset arcs and gated outputs above, and by at most 0.24 ps at the clock pins and a few other inputs.
+The scan ports' arcs have the same values as in the func models at every corner, except the setup arcs of scan_in[5] and scan_in[6], which are up to 7.3 ps smaller in shift (slow corner).
+The shift models also differ from the func ones in the reset arcs and gated outputs above, by up to 5.6 ps in the minimum pulse width of clk, and by at most 0.2 ps at apb_psel, apb_penable and a few other inputs.
 
 ``make views-check`` times every port of each model in a wrapper, and the routed netlist with its SPEF, both under the SDC of the model's mode without its reference registers.
 The setup and hold slacks of each port must agree within 2 ps, and in shift every scan_in and scan_out must be timed on both sides.
-``make views-check-bad`` shows the check rejecting a slow shift model with scan_in[0] and scan_out[22] moved 30 ps later, and shift tables in which scan_in[3] is untimed.
+``make views-check-bad`` shows the check rejecting an abstract with dci_ready on M3 and the first M7 stripes closed, a slow func model with dci_ready moved 30 ps later, a slow shift model with scan_in[0] and scan_out[22] moved 30 ps later, and shift tables in which scan_in[3] is untimed.
 
-.. list-table:: Largest difference of the model from flat timing (ps, 278 ports, ``make views-check`` in run F of signoff-3)
+.. list-table:: Largest difference of the model from flat timing (ps, 278 ports, ``make views-check`` in the closing run)
    :header-rows: 1
 
    * - Mode
@@ -426,43 +468,44 @@ The setup and hold slacks of each port must agree within 2 ps, and in shift ever
      - Hold
    * - func
      - slow
-     - -0.79 at scan_out[10]
-     - -0.68 at scan_out[1]
+     - -0.77 at apb_pslverr
+     - -0.59 at scan_out[23]
    * - func
      - typical
-     - -0.40 at map_rd_data[40]
-     - -0.30 at scan_out[18]
+     - -0.46 at map_rd_data[36]
+     - -0.26 at apb_prdata[31]
    * - func
      - fast
-     - -0.39 at scan_out[10]
-     - -0.20 at scan_out[18]
+     - -0.43 at scan_out[7]
+     - -0.24 at apb_prdata[31]
    * - shift
      - slow
-     - -0.79 at scan_out[10]
-     - -0.68 at scan_out[1]
+     - -0.76 at scan_out[9]
+     - -0.59 at scan_out[23]
    * - shift
      - typical
-     - -0.30 at map_rd_data[60]
-     - -0.30 at scan_out[18]
+     - -0.30 at scan_out[12]
+     - -0.26 at apb_prdata[31]
    * - shift
      - fast
-     - -0.39 at scan_out[10]
-     - -0.20 at scan_out[18]
+     - -0.43 at scan_out[7]
+     - -0.24 at apb_prdata[31]
 
-We also read the shift models once in OpenSTA 3.1.0, outside make, in the same wrapper and with the same SDC.
-Every port got the slack of the check within 0.002 ps.
-Timed flat in OpenSTA with the shift SDC at the slow corner, the netlist showed no path from scan_in[0], scan_in[2], scan_in[3] and scan_in[5] to scan_in[9].
-Those chains start at registers behind clock gates, whose test enable is held at 1 in shift.
+We also read the shift models of the closing run once in OpenSTA 3.1.0, outside make, in the same wrapper and with the same SDC.
+Every port with arcs got the slack of the check within 0.001 ps.
+Timed flat in OpenSTA with the shift SDC at the slow corner, the netlist showed no path from 18 of the 24 scan_in ports (all but scan_in[5], scan_in[6], scan_in[8], scan_in[9], scan_in[13] and scan_in[23]), to scan_out[0] to scan_out[4], scan_out[7], scan_out[8] and scan_out[10] to scan_out[13], and from any dci_data port.
+Each of those chains starts or ends at a register behind a clock gate, whose test enable is held at 1 in shift, and dci_data is captured behind a gate too.
+With the func SDC, OpenSTA found a path at every port.
 A top that times the block flat in shift must therefore see that its timer clocks those registers, or take their arcs from the models.
 
 What stays open
 ---------------
 
-The block is signed off (SIGNOFF PASS in the closing run and in the release run).
+The block is signed off (SIGNOFF PASS in the closing run).
 What follows was not done or is not covered by that:
 
 * The views have not been read at the processor level. Their own check compares the timing models of both modes with flat timing of the routed block within 2 ps, and reads the abstract back.
-* With ideal input transitions (no driving cell), flat timing of the routed block at the fast corner gives -1.2 ps of hold slack at apb_paddr[10] against the SDC's input delay, in func and in shift. With the driving cell of the block's SDC, sign-off passes it. A top that drives an input with a sharper edge than that cell must check hold there at its own level.
-* The worst hold slack inside the block is 5.6 ps at the fast corner, into a bank's write mask, whose 50 ps hold time comes from the SRAM's typical-only view. Flat timing of the processor with the block's netlist can read a few picoseconds less than the block alone, so a top that times the block flat should check these paths.
+* With ideal input transitions (no driving cell), flat timing of the routed block gives -5.4 ps of hold slack at apb_pwdata[29] at the fast corner and -2.0 ps at apb_pwdata[12] at the typical corner, against the SDC's input delay, in func and in shift. With the driving cell of the block's SDC, sign-off passes them. A top that drives an input with a sharper edge than that cell must check hold there at its own level.
+* The worst hold slack inside the block is 9.6 ps at the fast corner, on a scan hop between two write data registers of the grid writer. Into the SRAM pins it is 16.6 ps, at bank 0's write enable, where the 50 ps hold time comes from the SRAM's typical-only view. Flat timing of the processor with the block's netlist can read a few picoseconds less than the block alone, so a top that times the block flat should check these paths.
 * Capture mode has no constraints and no timing model, so it was not timed.
 * The SRAM macros are stand-ins with typical-only views and no layout, so every figure that involves them is an estimate.
