@@ -16,6 +16,7 @@ signoff-early: $(BUILD)/layout/place.def
 .PHONY: test signoff-function signoff-early
 
 -include tests/mutants/mutants.mk
+-include tests/mutants/survivors_core.mk
 -include tests/assumptions/assumptions.mk
 -include tests/gating/gating.mk
 

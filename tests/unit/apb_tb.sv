@@ -124,6 +124,38 @@ module apb_tb;
     pready_last <= pready;
   end
 
+  // DROP COUNTER CLOCKS
+  // Each counter's gated clock must pulse in exactly the cycles with a count, a clear or reset. The
+  // loads are sampled at the rising edge of clk and the pulses counted up to the next falling edge.
+  localparam int CLOCK_REPORTS = 5;
+
+  bit drop_clocks_watched = 1'b0;
+  int drop_clock_errors = 0;
+
+  for (genvar i = 0; i < 6; i++) begin : g_drop_clock
+    int pulses = 0;
+    bit load = 1'b0;
+
+    always @(posedge u_cfg.g_drop[i].drop_count_clk) begin
+      pulses++;
+    end
+
+    always @(posedge clk) begin
+      load = !core_rst_n || (drop_pulse[i] && u_cfg.drop_count[i] != 16'hFFFF)
+             || (creq && cwrite && caddr[11:2] == 10'h010 + 10'(i));
+    end
+
+    always @(negedge clk) begin
+      if (drop_clocks_watched && pulses != int'(load)) begin
+        drop_clock_errors++;
+        if (drop_clock_errors <= CLOCK_REPORTS) begin
+          $display("drop counter %0d at %0t: %0d clock pulses, load %0d", i, $time, pulses, load);
+        end
+      end
+      pulses = 0;
+    end
+  end
+
   // APB MASTER
 
   bit abandon = 1'b0;
@@ -200,6 +232,7 @@ module apb_tb;
   logic [31:0] rdata;
   bit          error;
   bit          ended;
+  logic [31:0] counts [6];
 
   initial begin
     for (int n = 0; n < LANES; n++) begin
@@ -209,6 +242,7 @@ module apb_tb;
     end
 
     release_resets();
+    drop_clocks_watched = 1'b1;
 
     // register map
     for (int c = 0; c < 3; c++) begin
@@ -254,6 +288,18 @@ module apb_tb;
     repeat (4) @(posedge clk);
     #1 drop_pulse = '0;
     apb_read(12'h04C, 32'h0000_FFFF);
+
+    // every counter cleared from a count, with no drop in the cycle of the write
+    @(posedge clk);
+    #1 drop_pulse = '1;
+    repeat (2) @(posedge clk);
+    #1 drop_pulse = '0;
+    counts = '{32'd2, 32'd2, 32'd5, 32'h0000_FFFF, 32'd2, 32'd5};
+    for (int i = 0; i < 6; i++) begin
+      apb_read(12'h040 + 12'(4 * i), counts[i]);
+      apb_write(12'h040 + 12'(4 * i), 32'd0);
+      apb_read(12'h040 + 12'(4 * i), 32'd0);
+    end
 
     // unmapped addresses and a lane that is not built
     apb_read(12'h038, 32'd0, 1'b1);
@@ -421,6 +467,7 @@ module apb_tb;
     check(ended && !error && rdata == 32'h0000_4321, "access in the first cycle after presetn");
 
     check(protocol_errors == 0, "pready protocol");
+    check(drop_clock_errors == 0, $sformatf("drop counter clocks: %0d cycles with a pulse and no load or a load and no pulse", drop_clock_errors));
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

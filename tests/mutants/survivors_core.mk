@@ -1,0 +1,43 @@
+# SURVIVORS IN THE CONFIGURATION REGISTERS AND THE DMRS GENERATOR
+# The miters run the patched copy beside the unchanged unit behind the real clock gate cell, in
+# multiclock mode, because an open gate would hide the change. A mutant that can change the ports
+# must end with a counterexample, and its proof under the bench's traffic must pass. Each unit
+# bench passes on the RTL and must fail on its patched copy.
+CORE_SURVIVOR_PROVED := cfg_regs-clear_inverted_no_idle_clear
+CORE_SURVIVOR_REJECTED := cfg_regs-clear_inverted
+CORE_SURVIVOR_UNITS := cfg_regs-clear_inverted
+
+$(MUTANT_DIR)/cfg_regs_%.sv: tests/mutants/cfg_regs_%.patch rtl/cfg_regs.sv
+	$(call mutant_copy,rtl/cfg_regs.sv,cfg_regs,cfg_regs_$*)
+
+mutant-survivors-core: $(addprefix mutant-proof-,$(CORE_SURVIVOR_PROVED)) \
+  $(addprefix mutant-reject-,$(CORE_SURVIVOR_REJECTED)) $(addprefix mutant-unit-,$(CORE_SURVIVOR_UNITS))
+
+# PROOFS
+# The proof shares the patched copy of the must-fail run and adds the bench's DROP_CORESET clears.
+mutant-proof-cfg_regs-clear_inverted_no_idle_clear: $(MUTANT_DIR)/cfg_regs_clear_inverted.sv
+	$(call mutant_run,cfg_regs,clear_inverted_no_idle_clear) || { tail -5 $(MUTANT_DIR)/clear_inverted_no_idle_clear.log; exit 1; }
+	grep -E "DONE" $(MUTANT_DIR)/clear_inverted_no_idle_clear.log
+
+mutant-reject-cfg_regs-%: $(MUTANT_DIR)/cfg_regs_%.sv
+	status=0; $(call mutant_run,cfg_regs,$*) || status=$$?; grep -E "DONE" $(MUTANT_DIR)/$*.log; [ $$status -eq 2 ]
+
+# UNIT BENCHES ON THE PATCHED COPIES
+# A run passes here only when it ends with its summary, some checks failed and one of them matches
+# the check that was written for the mutant.
+# $(call mutant_unit,UNIT LIST,RTL FILE,COPY,LANES,FAILED CHECK)
+define mutant_unit
+	python3 scripts/flist.py $(1) | sed 's#^$(2)$$#$(MUTANT_DIR)/$(3)/$(2)#' > $(MUTANT_DIR)/unit_$(3)$(4).f
+	grep -qx '$(MUTANT_DIR)/$(3)/$(2)' $(MUTANT_DIR)/unit_$(3)$(4).f
+	status=0; $(call UNIT_SIM,$(MUTANT_DIR)/unit_$(3)$(4).f,$$(python3 scripts/flist.py --top $(1)),$(4),$(MUTANT_DIR)/unit_$(3)$(4).log) \
+	  || status=$$?; \
+	summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(MUTANT_DIR)/unit_$(3)$(4).log | tail -1); \
+	echo "$(3) $(if $(4),lanes $(4) ,)$${summary:-no summary} (exit $$status)"; \
+	[ $$status -eq 0 ] && [ -n "$$summary" ] && [ "$${summary##*, }" != "0 failed" ] \
+	  && grep -E '^FAIL .*($(5))' $(MUTANT_DIR)/unit_$(3)$(4).log | head -3 | grep .
+endef
+
+mutant-unit-cfg_regs-clear_inverted: $(MUTANT_DIR)/cfg_regs_clear_inverted.sv
+	$(call mutant_unit,tests/unit/apb_tb.f,rtl/cfg_regs.sv,cfg_regs_clear_inverted,,read 0x050 .* expected 0x00000000)
+
+.PHONY: mutant-survivors-core
