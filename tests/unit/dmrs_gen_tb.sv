@@ -191,6 +191,32 @@ module dmrs_gen_tb #(
     repeat (DMRS_LATENCY + 2) @(negedge clk);
   endtask
 
+  // Every lane requests each of the nine states of one buffer once, at random RBs.
+  task automatic request_states(int b);
+    for (int i = 0; i < 9; i++) begin
+      @(negedge clk);
+      for (int n = 0; n < LANES; n++) begin
+        request_t entry;
+
+        entry.valid   = 1'b1;
+        entry.coreset = i / 3;
+        entry.symbol  = i % 3;
+        entry.set     = active[b];
+        entry.slot    = int'(active_slot[b]);
+        entry.rb      = random_rb(entry.set, entry.coreset);
+        dreq_valid[n]   = 1'b1;
+        dreq_buf[n]     = 1'(b);
+        dreq_coreset[n] = 2'(entry.coreset);
+        dreq_symbol[n]  = 2'(entry.symbol);
+        dreq_rb[n]      = 9'(entry.rb);
+        log_ring[n][cycle % 16] = entry;
+      end
+    end
+    @(negedge clk);
+    dreq_valid = '0;
+    repeat (DMRS_LATENCY + 2) @(negedge clk);
+  endtask
+
   initial begin
     int slot;
 
@@ -267,6 +293,21 @@ module dmrs_gen_tb #(
     start_buffer(0, random_set(), 14);
     wait_ready(0, START_LIMIT, "restarted");
     request_burst(300, 2'b11);
+
+    // The states have no reset, and a reset in any cycle of one buffer's run leaves the states of
+    // the other buffer as they were.
+    for (int b = 0; b < 2; b++) begin
+      start_buffer(1 - b, random_set(), 2 + b);
+      wait_ready(1 - b, START_LIMIT, "before the reset sweep");
+      for (int offset = 0; offset < START_LIMIT; offset++) begin
+        start_buffer(b, random_set(), 10 + b);
+        repeat (offset) @(negedge clk);
+        rst_n = 1'b0;
+        repeat (2) @(negedge clk);
+        rst_n = 1'b1;
+        request_states(1 - b);
+      end
+    end
 
     // reset clears the ready flags
     @(negedge clk);
