@@ -1,15 +1,15 @@
 module cfg_regs_miter
   import pdcch_pkg::*;
 (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            creq,
-  input  logic            cwrite,
-  input  logic [11:0]     caddr,
-  input  logic [31:0]     cwdata,
-  input  logic [5:0]      drop_pulse,
-  input  logic [31:0]     status_in,
-  input  logic [1:0]      tbl_ack,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             creq,
+  input  logic             cwrite,
+  input  logic [11:0]      caddr,
+  input  logic [31:0]      cwdata,
+  input  logic [5:0]       drop_pulse,
+  input  logic [31:0]      status_in,
+  input  logic [1:0]       tbl_ack,
   input  logic [1:0][63:0] tbl_rdata
 );
 
@@ -76,8 +76,8 @@ module cfg_regs_miter
 
 `ifdef NO_IDLE_CLEAR
   // CLEARS OF DROP_CORESET
-  // The locked testbench never writes DROP_CORESET, so it is only cleared here while it is zero or
-  // in the cycle of a check-4 drop that it can still count.
+  // The testbench never writes DROP_CORESET, so here it is cleared only while it is zero or in the
+  // cycle of a check-4 drop that it still counts.
   always_comb begin
     if (rst_n && u_design.g_drop[4].cleared) begin
       assume (u_design.drop_count[4] == '0 || u_design.g_drop[4].counted);
