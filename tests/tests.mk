@@ -17,6 +17,7 @@ signoff-early: $(BUILD)/layout/place.def
 
 -include tests/mutants/mutants.mk
 -include tests/mutants/survivors_core.mk
+-include tests/mutants/survivors_lane.mk
 -include tests/assumptions/assumptions.mk
 -include tests/gating/gating.mk
 

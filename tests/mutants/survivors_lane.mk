@@ -1,0 +1,65 @@
+# GRID BANK, FILL AND CORESET MAP SURVIVORS
+# Patches, miter proofs and unit runs for the survivors of the gated RTL in the grid bank's read
+# gate, the fill stage and the CORESET map. Each proof must pass, each changed copy of the same
+# miter must end with a counterexample, and each unit bench that can see its mutant must fail on
+# the patched copy.
+LANE_SURVIVORS_PROVED := bank-read_open
+LANE_SURVIVORS_REJECTED := bank-read_shut
+LANE_SURVIVORS_UNIT := bank-read_open
+LANE_SURVIVORS_UNIT_DIR := $(BUILD)/mutants/unit
+
+mutant-survivors-lane: $(addprefix mutant-proof-,$(LANE_SURVIVORS_PROVED)) \
+  $(addprefix mutant-reject-,$(LANE_SURVIVORS_REJECTED)) $(addprefix mutant-unit-,$(LANE_SURVIVORS_UNIT))
+
+# PATCHED COPIES
+# The bank's patch changes the clock gate, and only the bank's read gate takes the changed copy.
+$(MUTANT_DIR)/bank_%.sv: tests/mutants/bank_%.patch rtl/clock_gate.sv rtl/grid_bank.sv
+	rm -rf $(MUTANT_DIR)/bank_$*
+	mkdir -p $(MUTANT_DIR)/bank_$*
+	cp --parents rtl/clock_gate.sv $(MUTANT_DIR)/bank_$*/
+	patch -s -d $(MUTANT_DIR)/bank_$* -p1 < $<
+	sed 's/^module clock_gate\b/module clock_gate_mutant/' $(MUTANT_DIR)/bank_$*/rtl/clock_gate.sv > $@.part
+	sed 's/^module grid_bank\b/module grid_bank_mutant/; s/^\( *\)clock_gate u_rgate\b/\1clock_gate_mutant u_rgate/' \
+	  rtl/grid_bank.sv >> $@.part
+	grep -q '^module grid_bank_mutant\b' $@.part
+	[ $$(grep -c '^ *clock_gate_mutant u_' $@.part) -eq 1 ]
+	mv $@.part $@
+
+# PROOFS
+mutant-proof-bank-%: $(MUTANT_DIR)/bank_%.sv
+	$(call mutant_run,bank,$*) || { tail -5 $(MUTANT_DIR)/$*.log; exit 1; }
+	grep -E "DONE" $(MUTANT_DIR)/$*.log
+
+mutant-reject-bank-%: $(MUTANT_DIR)/bank_%.sv
+	status=0; $(call mutant_run,bank,$*) || status=$$?; grep -E "DONE" $(MUTANT_DIR)/$*.log; [ $$status -eq 2 ]
+
+# UNIT BENCHES ON THE PATCHED COPIES
+# A run counts as caught only when the bench ends with its summary, reports failures, and names
+# the failure that the mutant must cause. A crash or a missing summary is an error.
+# $(call unit_on_copy,UNIT LIST,COPY FOLDER,FAILURE TEXT)
+define unit_on_copy
+	python3 scripts/flist.py $(1) > $(2)/unit.f
+	top=$$(python3 scripts/flist.py --top $(1)) || exit 1; \
+	sed -f $(2)/replace.sed $(2)/unit.f > $(2)/files.f; \
+	! cmp -s $(2)/unit.f $(2)/files.f || { echo "$(2): no file of the unit list replaced"; exit 1; }; \
+	status=0; $(call UNIT_SIM,$(2)/files.f,$$top,,$(2)/sim.log) || status=$$?; \
+	summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(2)/sim.log | tail -1); \
+	grep -m 3 '^FAIL' $(2)/sim.log; \
+	echo "$(2): $${summary:-no summary} (exit $$status)"; \
+	[ -n "$$summary" ] && [ "$${summary##*, }" != "0 failed" ] && grep -q '^FAIL.*$(3)' $(2)/sim.log
+endef
+
+mutant-unit-bank-%: tests/mutants/bank_%.patch tests/unit/grid_bank.f
+	rm -rf $(LANE_SURVIVORS_UNIT_DIR)/bank_$*
+	mkdir -p $(LANE_SURVIVORS_UNIT_DIR)/bank_$*
+	cp --parents rtl/clock_gate.sv $(LANE_SURVIVORS_UNIT_DIR)/bank_$*/
+	patch -s -d $(LANE_SURVIVORS_UNIT_DIR)/bank_$* -p1 < $<
+	sed -i 's/^module clock_gate\b/module clock_gate_mutant/' $(LANE_SURVIVORS_UNIT_DIR)/bank_$*/rtl/clock_gate.sv
+	sed 's/^\( *\)clock_gate u_rgate\b/\1clock_gate_mutant u_rgate/' rtl/grid_bank.sv \
+	  > $(LANE_SURVIVORS_UNIT_DIR)/bank_$*/rtl/grid_bank.sv
+	grep -q '^ *clock_gate_mutant u_rgate\b' $(LANE_SURVIVORS_UNIT_DIR)/bank_$*/rtl/grid_bank.sv
+	printf '%s\n' 's|^rtl/grid_bank.sv$$|$(LANE_SURVIVORS_UNIT_DIR)/bank_$*/rtl/clock_gate.sv\n$(LANE_SURVIVORS_UNIT_DIR)/bank_$*/rtl/grid_bank.sv|' \
+	  > $(LANE_SURVIVORS_UNIT_DIR)/bank_$*/replace.sed
+	$(call unit_on_copy,tests/unit/grid_bank.f,$(LANE_SURVIVORS_UNIT_DIR)/bank_$*,read clock pin pulsed)
+
+.PHONY: mutant-survivors-lane
