@@ -2,9 +2,10 @@
 # Patches, miter proofs and unit runs for the survivors of the gated RTL in the grid bank's read
 # gate, the fill stage and the CORESET map. Each proof must pass, each changed copy of the same
 # miter must end with a counterexample, and each unit bench that can see its mutant must fail on
-# the patched copy.
-LANE_SURVIVORS_PROVED := bank-read_open
-LANE_SURVIVORS_REJECTED := bank-read_shut
+# the patched copy. The fill stage's mutant changes no register in any state that reset reaches,
+# so no bench can see it and the proof stands alone.
+LANE_SURVIVORS_PROVED := bank-read_open fill-group_low
+LANE_SURVIVORS_REJECTED := bank-read_shut fill-prepare_low
 LANE_SURVIVORS_UNIT := bank-read_open
 LANE_SURVIVORS_UNIT_DIR := $(BUILD)/mutants/unit
 
@@ -25,13 +26,23 @@ $(MUTANT_DIR)/bank_%.sv: tests/mutants/bank_%.patch rtl/clock_gate.sv rtl/grid_b
 	[ $$(grep -c '^ *clock_gate_mutant u_' $@.part) -eq 1 ]
 	mv $@.part $@
 
+$(MUTANT_DIR)/fill_%.sv: tests/mutants/fill_%.patch rtl/lane_fill.sv
+	$(call mutant_copy,rtl/lane_fill.sv,lane_fill,fill_$*)
+
 # PROOFS
 mutant-proof-bank-%: $(MUTANT_DIR)/bank_%.sv
 	$(call mutant_run,bank,$*) || { tail -5 $(MUTANT_DIR)/$*.log; exit 1; }
 	grep -E "DONE" $(MUTANT_DIR)/$*.log
 
+mutant-proof-fill-%: $(MUTANT_DIR)/fill_%.sv
+	$(call mutant_run,fill,$*) || { tail -5 $(MUTANT_DIR)/$*.log; exit 1; }
+	grep -E "DONE" $(MUTANT_DIR)/$*.log
+
 mutant-reject-bank-%: $(MUTANT_DIR)/bank_%.sv
 	status=0; $(call mutant_run,bank,$*) || status=$$?; grep -E "DONE" $(MUTANT_DIR)/$*.log; [ $$status -eq 2 ]
+
+mutant-reject-fill-%: $(MUTANT_DIR)/fill_%.sv
+	status=0; $(call mutant_run,fill,$*) || status=$$?; grep -E "DONE" $(MUTANT_DIR)/$*.log; [ $$status -eq 2 ]
 
 # UNIT BENCHES ON THE PATCHED COPIES
 # A run counts as caught only when the bench ends with its summary, reports failures, and names
