@@ -4,9 +4,9 @@
 # miter must end with a counterexample, and each unit bench that can see its mutant must fail on
 # the patched copy. The fill stage's mutant changes no register in any state that reset reaches,
 # so no bench can see it and the proof stands alone.
-LANE_SURVIVORS_PROVED := bank-read_open fill-group_low
-LANE_SURVIVORS_REJECTED := bank-read_shut fill-prepare_low
-LANE_SURVIVORS_UNIT := bank-read_open
+LANE_SURVIVORS_PROVED := bank-read_open fill-group_low map-total_inverted
+LANE_SURVIVORS_REJECTED := bank-read_shut fill-prepare_low map-derive_inverted
+LANE_SURVIVORS_UNIT := bank-read_open map-total_inverted
 LANE_SURVIVORS_UNIT_DIR := $(BUILD)/mutants/unit
 
 mutant-survivors-lane: $(addprefix mutant-proof-,$(LANE_SURVIVORS_PROVED)) \
@@ -29,6 +29,9 @@ $(MUTANT_DIR)/bank_%.sv: tests/mutants/bank_%.patch rtl/clock_gate.sv rtl/grid_b
 $(MUTANT_DIR)/fill_%.sv: tests/mutants/fill_%.patch rtl/lane_fill.sv
 	$(call mutant_copy,rtl/lane_fill.sv,lane_fill,fill_$*)
 
+$(MUTANT_DIR)/map_%.sv: tests/mutants/map_%.patch rtl/coreset_map.sv
+	$(call mutant_copy,rtl/coreset_map.sv,coreset_map,map_$*)
+
 # PROOFS
 mutant-proof-bank-%: $(MUTANT_DIR)/bank_%.sv
 	$(call mutant_run,bank,$*) || { tail -5 $(MUTANT_DIR)/$*.log; exit 1; }
@@ -38,11 +41,18 @@ mutant-proof-fill-%: $(MUTANT_DIR)/fill_%.sv
 	$(call mutant_run,fill,$*) || { tail -5 $(MUTANT_DIR)/$*.log; exit 1; }
 	grep -E "DONE" $(MUTANT_DIR)/$*.log
 
+mutant-proof-map-%: $(MUTANT_DIR)/map_%.sv
+	$(call mutant_run,map,$*) || { tail -5 $(MUTANT_DIR)/$*.log; exit 1; }
+	grep -E "DONE" $(MUTANT_DIR)/$*.log
+
 mutant-reject-bank-%: $(MUTANT_DIR)/bank_%.sv
 	status=0; $(call mutant_run,bank,$*) || status=$$?; grep -E "DONE" $(MUTANT_DIR)/$*.log; [ $$status -eq 2 ]
 
 mutant-reject-fill-%: $(MUTANT_DIR)/fill_%.sv
 	status=0; $(call mutant_run,fill,$*) || status=$$?; grep -E "DONE" $(MUTANT_DIR)/$*.log; [ $$status -eq 2 ]
+
+mutant-reject-map-%: $(MUTANT_DIR)/map_%.sv
+	status=0; $(call mutant_run,map,$*) || status=$$?; grep -E "DONE" $(MUTANT_DIR)/$*.log; [ $$status -eq 2 ]
 
 # UNIT BENCHES ON THE PATCHED COPIES
 # A run counts as caught only when the bench ends with its summary, reports failures, and names
@@ -72,5 +82,14 @@ mutant-unit-bank-%: tests/mutants/bank_%.patch tests/unit/grid_bank.f
 	printf '%s\n' 's|^rtl/grid_bank.sv$$|$(LANE_SURVIVORS_UNIT_DIR)/bank_$*/rtl/clock_gate.sv\n$(LANE_SURVIVORS_UNIT_DIR)/bank_$*/rtl/grid_bank.sv|' \
 	  > $(LANE_SURVIVORS_UNIT_DIR)/bank_$*/replace.sed
 	$(call unit_on_copy,tests/unit/grid_bank.f,$(LANE_SURVIVORS_UNIT_DIR)/bank_$*,read clock pin pulsed)
+
+mutant-unit-map-%: tests/mutants/map_%.patch tests/unit/coreset_map.f
+	rm -rf $(LANE_SURVIVORS_UNIT_DIR)/map_$*
+	mkdir -p $(LANE_SURVIVORS_UNIT_DIR)/map_$*
+	cp --parents rtl/coreset_map.sv $(LANE_SURVIVORS_UNIT_DIR)/map_$*/
+	patch -s -d $(LANE_SURVIVORS_UNIT_DIR)/map_$* -p1 < $<
+	printf '%s\n' 's|^rtl/coreset_map.sv$$|$(LANE_SURVIVORS_UNIT_DIR)/map_$*/rtl/coreset_map.sv|' \
+	  > $(LANE_SURVIVORS_UNIT_DIR)/map_$*/replace.sed
+	$(call unit_on_copy,tests/unit/coreset_map.f,$(LANE_SURVIVORS_UNIT_DIR)/map_$*,N_REG / L)
 
 .PHONY: mutant-survivors-lane
