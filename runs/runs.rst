@@ -236,3 +236,13 @@ One row per run that decided something. Slacks are setup on clk at the slow corn
      - 0
      - 64,149 cells, 53.1%
      - power-1.rst
+   * - mutants-3
+     - 0d891ea
+     - sign-off mutant check on the gated RTL, default draw and seed 2, both within the bars; survivors proved or caught by unit benches
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants-3.rst
