@@ -607,3 +607,8 @@ Verification
 The reference model (``model/pdcch_model_pkg.sv``) is written from the interface document and computes, for a descriptor, the table and the active set, the REG writes of the DCI, and for a slot the expected grid and status words.
 The self-checking testbench (``tb/``) drives only the ports, compares every word of each completed buffer with the model, and has at most twelve runs under 40 s together.
 Tests load a reliability order that the project generates itself, because the lanes work with any permutation of 0 to 511.
+
+The clock gates are checked on the ungated clocks in every cycle of the eleven bench runs (``make gating-sim``).
+With a gate closed, the macro's enable on that clock must be low, and a gated register group's next value must equal its present value, so a gate that misses a load fails even though its stopped clock loads nothing.
+Patched copies with bank 0's write gate held shut, the table gate held shut, and the active sets' gates without their reset term must each fail exactly their own checks.
+The ports of every bench run are also traced at each edge of their clock on release 1.0's RTL and on the gated RTL, in the simulator and in Verilator, and the four traces must agree (``make gating-trace``).

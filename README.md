@@ -4,43 +4,41 @@ pdcch_tx is the PDCCH transmit assembly of a 5G downlink processor, one instance
 It takes DCI descriptors from the L1 controller, CRC-attaches, polar-encodes, rate-matches and scrambles each one, and writes its REGs with DMRS and power index into a double-buffered grid of eight two-clock SRAM banks, which the resource-element mapper reads on its own clock.
 It is written in SystemVerilog and implemented in ASAP7 on the yield-approved cell list at 1.1 GHz.
 
-![Routed pdcch_tx](runs/signoff-2.png)
+![Routed pdcch_tx](runs/power-1.png)
 
-This is release 1.0 of pdcch_tx, commit 5700f43.
-`make signoff` from a clean checkout of that commit ended SIGNOFF PASS with every own check passing (run record signoff-2, run D), and `signoff run --release` on its result passed as well (run record release-1.0).
-The layout is the same as that of the closing run at commit cd4dd50 (signoff-2, run C), which wrote the recorded figures.
-Later commits add shift-mode timing models to the views, a check of the mutant proofs' input assumptions, and a testbench that sends the same traffic in every simulator.
-`make signoff` from a clean checkout at commit e89edfe rebuilt the same layout and ended SIGNOFF PASS with every own check passing (run record signoff-3, run F), and it recorded the sign-off figures again.
-The release bars passed on that result as well.
+Release 1.1 gates the clocks of the SRAM macros and of most register groups, which brings the block's power over DCI traffic from 86.2 mW to 41.8 mW, against a goal of 50 mW (run record power-1).
+`make signoff` from a clean checkout of commit 0d891ea ended SIGNOFF PASS with every own check passing, and recorded the sign-off figures (power-1, closing run).
+Release 1.0 is commit 5700f43 (run records signoff-2 and release-1.0), and `git checkout 5700f43 && make signoff` rebuilds it.
 
 ## Targets and results
 
-Figures come from the release run and the `make signoff` run under it, both at commit 5700f43 (RTL from commit 000608b), unless a row names another run.
-Runs C and D of signoff-2 gave the same figures.
+Figures come from the closing run of power-1, `make signoff` from a clean checkout of commit 0d891ea, unless a row names another run.
 Slacks are at sign-off with extracted parasitics and 5% OCV, setup at the slow corner and hold at the fast one.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| clk period | 0.909 ns | setup +131.9 ps, hold +5.6 ps, both modes, all corners | release-1.0 |
-| rd_clk and pclk | 2.034 ns, 10 ns, asynchronous | met in both modes (within the slacks above) | release-1.0 |
-| Cells | about 50,000 | 52,799 synthesized, 59,458 placed after the tree, hold and repair buffers (2,939 hold buffers) | release-1.0, signoff-2 D |
+| clk period | 0.909 ns | setup +119.6 ps, hold +6.7 ps, both modes, all corners | power-1 |
+| rd_clk and pclk | 2.034 ns, 10 ns, asynchronous | met in both modes (within the slacks above) | power-1 |
+| Hold into the SRAM pins | not below release 1.0's +5.6 ps | at least +6.7 ps (the block's worst hold) | power-1 |
+| Power over DCI traffic | at most 50 mW (project goal) | 41.8 mW at the typical corner, 35.3 mW over the whole workload run (estimates) | power-1 |
+| Cells | about 50,000 | 55,406 synthesized, 64,149 placed after the tree, hold and repair buffers (4,613 hold buffers) | power-1 |
 | SRAM macros | ten planned with two lanes | nine, one lane (plan, Sizing) | synth-1 |
-| Cells outside the approved list | 0 | 0 of 59,458 in the routed netlist | `make signoff`, signoff-2 D |
-| SLVT share | at most 35% | 0.4% (247 cells) | `make signoff`, signoff-2 D |
-| Outline | 1.6:1, starting utilization 48% | 192.672 x 120.150 um (1.604:1, 23,149.5 um2), 48.0% at the floorplan, 50.8% after routing | plan (Outline), signoff-2 D |
-| Pin sides | descriptor and APB west, read port east | as required, scan on the south edge | `make signoff`, signoff-2 D |
-| Routing layers | M1 to M7 for signals, a third of M7 left free, M8 and M9 for power | no signal net above M7, 1,004 of 3,011 M7 tracks reserved (33.3%) | release-1.0, signoff-2 D |
-| Scan chains | at most 800 flops, one domain each | 22 clk chains of 522 or 523, rd_clk 213, pclk 165 | `make signoff`, signoff-2 D |
-| Reset | no control output unknown after reset | 13,418 checks passed, 0 failed on the routed netlist | `make signoff`, signoff-2 D |
-| Static IR drop | 2% per rail | 1.40% on VDD, 1.33% on VSS (estimate) | release-1.0 |
-| Power | no target | 82.7 mW on the workload at the typical corner (estimate) | release-1.0 |
-| Slot in the grid | 3,850 cycles | 3,301 cycles (3,304 before the testbench fix) | bench `+test=workload`, signoff-3 F |
-| DCI interval per lane | 96 cycles | 96 cycles | bench `+test=workload`, signoff-3 F |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | release-1.0 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | release-1.0 |
+| Cells outside the approved list | 0 | 0 of 64,149 in the routed netlist | power-1 |
+| SLVT share | at most 35% | 0.4% (260 cells) | power-1 |
+| Outline | 1.6:1, starting utilization 48% | 192.672 x 120.150 um (1.604:1, 23,149.5 um2), 49.2% at the floorplan, 53.1% after routing | plan (Outline), power-1 |
+| Pin sides | descriptor and APB west, read port east | as required, scan on the south edge | power-1 |
+| Routing layers | M1 to M7 for signals, a third of M7 left free, M8 and M9 for power | no signal net above M7, 1,004 of 3,011 M7 tracks reserved (33.3%) | power-1 |
+| Scan chains | at most 800 flops, one domain each | 22 clk chains of 521 to 523, rd_clk 213, pclk 165, every clock gate open in shift | power-1 |
+| Reset | no control output unknown after reset | 13,418 checks passed, 0 failed on the routed netlist | power-1 |
+| Static IR drop | 2% per rail | 0.63% on VDD, 0.66% on VSS at the power over DCI traffic (estimate) | power-1 |
+| Slot in the grid | 3,850 cycles | 3,301 cycles | bench `+test=workload`, power-1 |
+| DCI interval per lane | 96 cycles | 96 cycles | bench `+test=workload`, power-1 |
+| Coverage | 90% of lines and branches | 99.4% of lines (1,991 of 2,004), 99.1% of branches (645 of 651) | power-1 |
+| Mutants | 26 of 30, 14 of 20 in control logic | default draw 27 of 30 and 19 of 20, seed 2 29 of 30 and 15 of 20 | power-1, mutants-3 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | power-1 |
 
 Figures that involve the SRAMs rest on their typical-only timing views and on the stated macro power, so they are estimates.
-The IR analysis gave each bank 7.4 mW and the table 5.1 mW, their Liberty power plus the 3 mW and 2 mW of the specification.
+The power and IR analyses give each macro its Liberty power over the window plus the 3 mW (bank) or 2 mW (table) of the specification, 3.3 mW a bank and 4.3 mW for the table.
 
 ## Deliverables
 
@@ -61,23 +59,26 @@ The IR analysis gave each bank 7.4 mW and the table 5.1 mW, their Liberty power 
 
 ## Status
 
-The RTL is frozen at commit 000608b.
+The RTL of release 1.0 was frozen at commit 000608b.
+Release 1.1 changed it for power, with release 1.0's sign-off power report as the reason (commits 0fe12a2 to c26316b), and it is frozen again at c26316b.
 A later RTL change needs a reason from a report, a review or a failing test, and its commit says which.
 
 Closed:
 
-- Specification (pdcch_tx interface), plan with budgets, sizing and floorplan, review table with both reviews, and integration notes, all in doc/.
+- Specification (pdcch_tx interface), plan with budgets, sizing, floorplan, clock gating and power budget, review table with all three reviews, and integration notes, all in doc/.
 - Reference model with its self-test, RTL at one lane, unit benches, and the top-level testbench with eleven runs, all passing in the simulator and in sign-off's bench, gate-level simulation, mutants and coverage.
-- Approved cell list, constraints for both modes, synthesis, equivalence, floorplan, power grid, scan, clock trees, routing, GDS, hand-off views with their check, and sign-off at SIGNOFF PASS with the release bars.
+- Approved cell list, constraints for both modes, synthesis, equivalence, floorplan, power grid, scan, clock trees, routing, GDS, hand-off views with their check, and sign-off at SIGNOFF PASS.
+- Clock gating of the nine SRAM macros and of 148 register groups, with checks on the ungated clocks in every bench run, port traces that agree with release 1.0 in both simulators, and power over DCI traffic of 41.8 mW against the goal of 50 mW (power-1).
 - signoff/pending is empty.
 
 Open:
 
-- Every mutant that survived the bench has a test or a proof beside the unchanged units (run record mutants-2), but the proofs of 27, 100 and 26 rest on input assumptions that are not proved. A checker bound into the RTL finds them true in every cycle of the eleven bench runs (run record assumptions-1). Sign-off's default draw still lists 26, 100 and 109 as survivors within its bars, since it does not read the proofs.
-- Seven branches and thirteen lines of the RTL are not covered by any run.
-- The views have not been read at the processor level.
+- Sign-off's default draw lists 15, 18, 27 and 108 as survivors, and the seed-2 draw 28, 92, 96, 98, 108 and 111, all within the bars (mutants-3). Each has a proof of its patched unit, and the new ones also a unit test where one can see them, but 92 and 108 of seed 2 change the ports in cases that the locked bench does not make, and the proofs of 27 and 108 of the default draw rest on input assumptions that a checker finds true in every bench run but that are not proved (assumptions-1).
+- The SRAM clock pins arrive 28 to 45 ps after the mean register arrival on clk at the slow corner, and 27 to 60 ps on rd_clk, and the hold buffers rose from 2,939 to 4,613 (power-1). Timing is met, but neither was worked down.
+- Six branches and thirteen lines of the RTL are not covered by any run.
+- The views have not been read at the processor level. In flat shift-mode timing OpenSTA leaves the chains that start or end behind a clock gate untimed, which sign-off times (integration notes).
 - Capture mode (`scan_en` 0 with `scan_mode` 1) has no constraints and was not timed.
-- The SRAM macros are the kit's stand-ins with typical-only views and no layout.
+- The SRAM macros are the kit's stand-ins with typical-only views and no layout, so power, IR drop and the timing that involves them are estimates.
 
 ## Use
 
@@ -89,13 +90,15 @@ It runs the function checks of sign-off (lock, design, bench, mutants, coverage)
 It also runs the eleven bench runs with a checker bound into the RTL, which checks in every cycle the input assumptions of the three mutant proofs that have them, and eight patched copies of the RTL, each of which must fail exactly the assumptions that its change breaks.
 The clock gating checks run the same way: in the eleven bench runs every closed gate must see no macro access and no change of its register group, and patched copies with a gate held closed must fail exactly their checks.
 The ports of every bench run are traced on release 1.0's RTL and on the working RTL, in the simulator and in Verilator, and the traces must agree line for line.
+It also runs the proofs of the survivors of the gated RTL and the unit benches that must fail on their patched copies (`make mutant-survivors-lane mutant-survivors-core`).
 It also runs the activity report (`make activity`), which dumps the workload run on the working RTL and gives, over the power window and the whole run, how often each SRAM port is enabled and each register group of synthesis changes, with `make activity-bad`, where the report must reject a register record that names a group missing from the dump and two windows that do not fit the run.
 
 `make signoff` rebuilds the layout to GDS from a clean checkout, runs the sign-off command at every check and then the project's own checks on the routed netlist (cell list, SLVT share, scan shift, four-state reset, floorplan and routing-layer targets, hold-buffer count).
 It ends with the measurements for chip integration and the hand-off views with their check, and each of these own checks is also run once on a damaged input, where it must fail.
-On 8 threads it takes about 20 minutes.
+It also runs the power check alone on a second configuration (`make power-whole-run`), for the power over the whole workload run beside the signed-off figure over DCI traffic.
+On 8 threads it takes about 31 minutes.
 For the release, `signoff run signoff/pdcch_tx.toml --release` then runs on the same result.
-Other targets: `make synth`, `make place`, `make layout`, `make unit`, `make activity`, `make equiv-place`, `make scan-sim`, `make reset-sim`, `make mutant-proofs`, `make mutant-proofs-long` (the proof of mutant 26, about eight minutes), `make measure`, `make views`, `make views-check`.
+Other targets: `make synth`, `make place`, `make layout`, `make unit`, `make activity`, `make equiv-place`, `make scan-sim`, `make reset-sim`, `make mutant-proofs`, `make mutant-proofs-long` (the proof of the DMRS `pending` mutant, about eight minutes), `make gating-sim`, `make gating-trace`, `make power-whole-run`, `make measure`, `make views`, `make views-check`.
 
 ## Tools
 
