@@ -234,6 +234,8 @@ Each of the longest outputs starts at the reset synchronizer of its domain, whos
      - 159.3
      - 5,353.7
 
+The table counts paths to register data pins. ``dci_valid`` also reaches the enable of the input data register's clock gate through one AO21, the only input that meets logic before a register (pdcch_tx interface, Ports). That path has +206.8 ps of setup slack at the slow corner (OpenSTA on the closing run's database and parasitics with the block's SDC, not a project script), and sign-off gives it +302.9 ps at the typical corner and +352.3 ps at the fast one, where it is the block's worst setup path.
+
 Resets
 ------
 

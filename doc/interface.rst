@@ -11,6 +11,7 @@ Ports
 -----
 
 Every input is registered before any logic and every output comes from a flop, apart from the reset gating described under Resets.
+The one exception is ``dci_valid``, which also opens the clock gate of the input data register (``dci_valid`` with ``dci_ready`` high) through one AND-OR cell, so that the 64 data flops are clocked only at edges that can take a beat.
 
 .. list-table::
    :header-rows: 1

@@ -123,6 +123,7 @@ A register gate's enable is the group's load condition or the unit's reset, beca
 The group's next value is written out beside it (``NAME_next``, holding by default), so that the gating checks can compare it with the present value on the ungated clock.
 Groups that loaded don't-care values in every cycle (stage registers read only with their valid, the banks' write-port registers) load only on their use condition and have no hold value.
 They are listed with their reasons in tests/gating/gating.mk.
+The ingress's input data register is the one group whose enable comes from a port: ``dci_valid`` with ``dci_ready`` opens its gate through one AND-OR cell, the only exception to registering every input before any logic (pdcch_tx interface, Ports). Sign-off times that path within the descriptor stream's 360 ps outside budget.
 Groups left on the free clock load on most cycles (``bank_wen``, the DMRS valid chain, the scan's ``mark_high`` and ranks), have no load condition of their own (``dmrs_gen`` ``offset`` follows the active sets a cycle later), reload zero on every idle cycle (``clear_row``, ``crdata``), or are on pclk, where all 171 flops together cost under 0.1 mW.
 
 .. list-table::

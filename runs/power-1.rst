@@ -291,6 +291,7 @@ Findings
 - The cells rose by 2,600 at synthesis, mostly hold multiplexers in front of the groups that release 1.0 gated without one (``info``, ``info_shift``, ``cb``, ``desc``, ``bundle_map``, c'), because each gated group now holds its next value explicitly for the gating checks. They change no port and cost about 2% of cell area.
 - The hold buffers rose from 2,939 to 4,613. The SRAM pins now arrive 28 to 45 ps after the mean register arrival on clk at SS (27 to 60 ps on rd_clk), because the register leaves sit under their own gates while each SRAM gate is fed one level above a free leaf, and the repair pads the paths into the banks.
 - The rd_clk tree is deeper (mean arrival at the port registers 166 ps at SS, against 96 ps in release 1.0) and its port registers spread over 37 ps. Sign-off's clocks check passes, and the integration notes give the new figures.
+- The gate of the ingress's input data register takes ``dci_valid`` from its port through one AO21, the one input that now meets logic before a register. It has +206.8 ps of setup slack at SS (our own OpenSTA reading of the closing run) and is the worst setup path at TT (+302.9 ps) and FF (+352.3 ps) in sign-off. Leaving those 64 flops on the free clock would cost about 0.1 mW.
 - The read gates' clock pins hang on the rd_clk root net, and bank 0's measured 59.96 ps of slew at TT in a layout trial before the register gates, against 54 ps for the old BUFx4 input. Sign-off's clocks check judges register clock pins only (worst 38 ps).
 
 Not done

@@ -75,6 +75,7 @@ Open:
 
 - Sign-off's default draw lists 15, 18, 27 and 108 as survivors, and the seed-2 draw 28, 92, 96, 98, 108 and 111, all within the bars (mutants-3). Each has a proof of its patched unit, and the new ones also a unit test where one can see them, but 92 and 108 of seed 2 change the ports in cases that the locked bench does not make, and the proofs of 27 and 108 of the default draw rest on input assumptions that a checker finds true in every bench run but that are not proved (assumptions-1).
 - The SRAM clock pins arrive 28 to 45 ps after the mean register arrival on clk at the slow corner, and 27 to 60 ps on rd_clk, and the hold buffers rose from 2,939 to 4,613 (power-1). Timing is met, but neither was worked down.
+- `dci_valid` opens the clock gate of the input data register through one AO21, an exception to registering every input before any logic that the interface document now states. It is timed within the port budget (+206.8 ps at the slow corner).
 - Six branches and thirteen lines of the RTL are not covered by any run.
 - The views have not been read at the processor level. In flat shift-mode timing OpenSTA leaves the chains that start or end behind a clock gate untimed, which sign-off times (integration notes).
 - Capture mode (`scan_en` 0 with `scan_mode` 1) has no constraints and was not timed.
