@@ -262,7 +262,7 @@ Layout and sign-off
      - 55,406
    * - cells placed and routed
      - 59,458
-     - 64,149
+     - 64,140
    * - hold buffers
      - 2,939
      - 4,613

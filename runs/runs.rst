@@ -234,7 +234,7 @@ One row per run that decided something. Slacks are setup on clk at the slow corn
      - +6.7
      - 0
      - 0
-     - 64,149 cells, 53.1%
+     - 64,140 cells, 53.1%
      - power-1.rst
    * - mutants-3
      - 0d891ea
@@ -246,3 +246,13 @@ One row per run that decided something. Slacks are setup on clk at the slow corn
      - -
      - -
      - mutants-3.rst
+   * - release-1.1
+     - b38d329
+     - make signoff from a clean checkout and the release bars on its result, SIGNOFF PASS, the layout of the power-1 closing run
+     - +119.6 (sign-off)
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 64,140 cells, 53.1%
+     - release-1.1.rst

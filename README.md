@@ -6,13 +6,17 @@ It is written in SystemVerilog and implemented in ASAP7 on the yield-approved ce
 
 ![Routed pdcch_tx](runs/power-1.png)
 
-Release 1.1 gates the clocks of the SRAM macros and of most register groups, which brings the block's power over DCI traffic from 86.2 mW to 41.8 mW, against a goal of 50 mW (run record power-1).
-`make signoff` from a clean checkout of commit 0d891ea ended SIGNOFF PASS with every own check passing, and recorded the sign-off figures (power-1, closing run).
+This is release 1.1 of pdcch_tx, commit b38d329.
+It gates the clocks of the SRAM macros and of most register groups, which brings the block's power over DCI traffic from 86.2 mW to 41.8 mW, against a goal of 50 mW (run record power-1).
+`make signoff` from a clean checkout of that commit ended SIGNOFF PASS with every own check passing, and `signoff run --release` on its result passed as well (run record release-1.1).
+The layout is the same as that of the closing run at commit 0d891ea (power-1), which wrote the recorded figures.
 Release 1.0 is commit 5700f43 (run records signoff-2 and release-1.0), and `git checkout 5700f43 && make signoff` rebuilds it.
+Later commits change only run records and this README.
 
 ## Targets and results
 
 Figures come from the closing run of power-1, `make signoff` from a clean checkout of commit 0d891ea, unless a row names another run.
+The release run at b38d329 (release-1.1) gave the same figures.
 Slacks are at sign-off with extracted parasitics and 5% OCV, setup at the slow corner and hold at the fast one.
 
 | Target | Required | Measured | Source |
@@ -21,9 +25,9 @@ Slacks are at sign-off with extracted parasitics and 5% OCV, setup at the slow c
 | rd_clk and pclk | 2.034 ns, 10 ns, asynchronous | met in both modes (within the slacks above) | power-1 |
 | Hold into the SRAM pins | not below release 1.0's +5.6 ps | at least +6.7 ps (the block's worst hold) | power-1 |
 | Power over DCI traffic | at most 50 mW (project goal) | 41.8 mW at the typical corner, 35.3 mW over the whole workload run (estimates) | power-1 |
-| Cells | about 50,000 | 55,406 synthesized, 64,149 placed after the tree, hold and repair buffers (4,613 hold buffers) | power-1 |
+| Cells | about 50,000 | 55,406 synthesized, 64,140 placed after the tree, hold and repair buffers (4,613 hold buffers) | power-1 |
 | SRAM macros | ten planned with two lanes | nine, one lane (plan, Sizing) | synth-1 |
-| Cells outside the approved list | 0 | 0 of 64,149 in the routed netlist | power-1 |
+| Cells outside the approved list | 0 | 0 of 64,140 in the routed netlist | power-1 |
 | SLVT share | at most 35% | 0.4% (260 cells) | power-1 |
 | Outline | 1.6:1, starting utilization 48% | 192.672 x 120.150 um (1.604:1, 23,149.5 um2), 49.2% at the floorplan, 53.1% after routing | plan (Outline), power-1 |
 | Pin sides | descriptor and APB west, read port east | as required, scan on the south edge | power-1 |
