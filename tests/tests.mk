@@ -15,6 +15,15 @@ signoff-early: $(BUILD)/layout/place.def
 
 .PHONY: test signoff-function signoff-early
 
+# PATCHED COPIES OF THE RTL
+# $(call patched_rtl,FOLDER,PATCH) copies every RTL file into FOLDER and applies the patch there.
+define patched_rtl
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp --parents $(RTL_FILES) $(1)/
+	patch -s -d $(1) -p1 < $(2)
+endef
+
 -include tests/mutants/mutants.mk
 -include tests/mutants/survivors_core.mk
 -include tests/mutants/survivors_lane.mk

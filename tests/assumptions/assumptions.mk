@@ -63,10 +63,7 @@ ASSUMPTION_BAD_PATCHES := $(foreach entry,$(ASSUMPTION_BAD),$(firstword $(subst 
 assumption_bad_run = $(word 2,$(subst :, ,$(filter $(1):%,$(ASSUMPTION_BAD))))
 
 assumption-bad-%: tests/assumptions/%.patch
-	rm -rf $(ASSUMPTION_BAD_DIR)/$*
-	mkdir -p $(ASSUMPTION_BAD_DIR)/$*
-	cp --parents $(RTL_FILES) $(ASSUMPTION_BAD_DIR)/$*/
-	patch -s -d $(ASSUMPTION_BAD_DIR)/$* -p1 < $<
+	$(call patched_rtl,$(ASSUMPTION_BAD_DIR)/$*,$<)
 	$(call assumption_files,$(ASSUMPTION_BAD_DIR)/$*/,$(ASSUMPTION_BAD_DIR)/$*/files.f)
 	test -n "$(call assumption_bad_run,$*)"
 	status=0; $(call BENCH_SIM,$(ASSUMPTION_BAD_DIR)/$*/files.f,pdcch_tx_tb,+test=$(call assumption_bad_run,$*),$(ASSUMPTION_BAD_DIR)/$*/$(call assumption_bad_run,$*).log) \

@@ -72,10 +72,7 @@ GATING_BAD_PATCHES := $(foreach entry,$(GATING_BAD),$(firstword $(subst :, ,$(en
 gating_bad_run = $(word 2,$(subst :, ,$(filter $(1):%,$(GATING_BAD))))
 
 gating-bad-%: tests/gating/%.patch
-	rm -rf $(GATING_BAD_DIR)/$*
-	mkdir -p $(GATING_BAD_DIR)/$*
-	cp --parents $(RTL_FILES) $(GATING_BAD_DIR)/$*/
-	patch -s -d $(GATING_BAD_DIR)/$* -p1 < $<
+	$(call patched_rtl,$(GATING_BAD_DIR)/$*,$<)
 	$(call gating_files,$(GATING_BAD_DIR)/$*/,$(GATING_BAD_DIR)/$*/files.f)
 	test -n "$(call gating_bad_run,$*)"
 	$(call gating_run,$(GATING_BAD_DIR)/$*,$(call gating_bad_run,$*))
@@ -171,9 +168,7 @@ GATING_TRACE_BAD_DIR := $(GATING_DIR)/trace_bad
 gating-trace-bad: tests/gating/table_gate_closed.patch
 	rm -rf $(GATING_TRACE_BAD_DIR)
 	$(call gating_release_rtl,$(GATING_TRACE_BAD_DIR))
-	mkdir -p $(GATING_TRACE_BAD_DIR)/patched
-	cp --parents $(RTL_FILES) $(GATING_TRACE_BAD_DIR)/patched/
-	patch -s -d $(GATING_TRACE_BAD_DIR)/patched -p1 < $<
+	$(call patched_rtl,$(GATING_TRACE_BAD_DIR)/patched,$<)
 	$(call gating_trace_files,$(GATING_TRACE_BAD_DIR)/patched,$(GATING_TRACE_BAD_DIR)/patched/,$(RTL_FILES))
 	$(call gating_trace_sim,$(GATING_TRACE_BAD_DIR)/release,basic)
 	$(call gating_trace_sim,$(GATING_TRACE_BAD_DIR)/patched,basic)
