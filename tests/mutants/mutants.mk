@@ -20,6 +20,22 @@ define mutant_copy
 	grep -q '^module $(2)_mutant\b' $@
 endef
 
+# UNIT BENCHES ON THE PATCHED COPIES
+# The unit list takes the patched copy of one RTL file in place of that file.
+# A run passes here only when it ends with its summary, some checks failed and one of them matches
+# the check that was written for the mutant. A bench with a LANES parameter must fail at both counts.
+# $(call mutant_unit,UNIT LIST,RTL FILE,COPY,LANES,FAILED CHECK)
+define mutant_unit
+	python3 scripts/flist.py $(1) | sed 's#^$(2)$$#$(MUTANT_DIR)/$(3)/$(2)#' > $(MUTANT_DIR)/unit_$(3)$(4).f
+	grep -qx '$(MUTANT_DIR)/$(3)/$(2)' $(MUTANT_DIR)/unit_$(3)$(4).f
+	status=0; $(call UNIT_SIM,$(MUTANT_DIR)/unit_$(3)$(4).f,$$(python3 scripts/flist.py --top $(1)),$(4),$(MUTANT_DIR)/unit_$(3)$(4).log) \
+	  || status=$$?; \
+	summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(MUTANT_DIR)/unit_$(3)$(4).log | tail -1); \
+	echo "$(3) $(if $(4),lanes $(4) ,)$${summary:-no summary} (exit $$status)"; \
+	[ $$status -eq 0 ] && [ -n "$$summary" ] && [ "$${summary##*, }" != "0 failed" ] \
+	  && grep -E '^FAIL .*($(5))' $(MUTANT_DIR)/unit_$(3)$(4).log | head -3 | grep .
+endef
+
 $(MUTANT_DIR)/input_il_%.sv: tests/mutants/input_il_%.patch rtl/lane_input_il.sv
 	$(call mutant_copy,rtl/lane_input_il.sv,lane_input_il,$*)
 

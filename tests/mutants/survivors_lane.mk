@@ -7,13 +7,14 @@
 LANE_SURVIVORS_PROVED := bank-read_open fill-group_low map-total_inverted
 LANE_SURVIVORS_REJECTED := bank-read_shut fill-prepare_low map-derive_inverted
 LANE_SURVIVORS_UNIT := bank-read_open map-total_inverted
-LANE_SURVIVORS_UNIT_DIR := $(BUILD)/mutants/unit
 
 mutant-survivors-lane: $(addprefix mutant-proof-,$(LANE_SURVIVORS_PROVED)) \
   $(addprefix mutant-reject-,$(LANE_SURVIVORS_REJECTED)) $(addprefix mutant-unit-,$(LANE_SURVIVORS_UNIT))
 
 # PATCHED COPIES
 # The bank's patch changes the clock gate, and only the bank's read gate takes the changed copy.
+# The miter reads the renamed bank beside the real one, and the unit bench reads the copy of
+# grid_bank.sv in the copy's folder, which carries the changed gate with it.
 $(MUTANT_DIR)/bank_%.sv: tests/mutants/bank_%.patch rtl/clock_gate.sv rtl/grid_bank.sv
 	rm -rf $(MUTANT_DIR)/bank_$*
 	mkdir -p $(MUTANT_DIR)/bank_$*
@@ -24,6 +25,8 @@ $(MUTANT_DIR)/bank_%.sv: tests/mutants/bank_%.patch rtl/clock_gate.sv rtl/grid_b
 	  rtl/grid_bank.sv >> $@.part
 	grep -q '^module grid_bank_mutant\b' $@.part
 	[ $$(grep -c '^ *clock_gate_mutant u_' $@.part) -eq 1 ]
+	sed -n '/^module clock_gate_mutant\b/,/^endmodule/p' $@.part > $(MUTANT_DIR)/bank_$*/rtl/grid_bank.sv
+	sed 's/^\( *\)clock_gate u_rgate\b/\1clock_gate_mutant u_rgate/' rtl/grid_bank.sv >> $(MUTANT_DIR)/bank_$*/rtl/grid_bank.sv
 	mv $@.part $@
 
 $(MUTANT_DIR)/fill_%.sv: tests/mutants/fill_%.patch rtl/lane_fill.sv
@@ -55,41 +58,10 @@ mutant-reject-map-%: $(MUTANT_DIR)/map_%.sv
 	status=0; $(call mutant_run,map,$*) || status=$$?; grep -E "DONE" $(MUTANT_DIR)/$*.log; [ $$status -eq 2 ]
 
 # UNIT BENCHES ON THE PATCHED COPIES
-# A run counts as caught only when the bench ends with its summary, reports failures, and names
-# the failure that the mutant must cause. A crash or a missing summary is an error.
-# $(call unit_on_copy,UNIT LIST,COPY FOLDER,FAILURE TEXT)
-define unit_on_copy
-	python3 scripts/flist.py $(1) > $(2)/unit.f
-	top=$$(python3 scripts/flist.py --top $(1)) || exit 1; \
-	sed -f $(2)/replace.sed $(2)/unit.f > $(2)/files.f; \
-	! cmp -s $(2)/unit.f $(2)/files.f || { echo "$(2): no file of the unit list replaced"; exit 1; }; \
-	status=0; $(call UNIT_SIM,$(2)/files.f,$$top,,$(2)/sim.log) || status=$$?; \
-	summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(2)/sim.log | tail -1); \
-	grep -m 3 '^FAIL' $(2)/sim.log; \
-	echo "$(2): $${summary:-no summary} (exit $$status)"; \
-	[ -n "$$summary" ] && [ "$${summary##*, }" != "0 failed" ] && grep -q '^FAIL.*$(3)' $(2)/sim.log
-endef
+mutant-unit-bank-%: $(MUTANT_DIR)/bank_%.sv
+	$(call mutant_unit,tests/unit/grid_bank.f,rtl/grid_bank.sv,bank_$*,,read clock pin pulsed)
 
-mutant-unit-bank-%: tests/mutants/bank_%.patch tests/unit/grid_bank.f
-	rm -rf $(LANE_SURVIVORS_UNIT_DIR)/bank_$*
-	mkdir -p $(LANE_SURVIVORS_UNIT_DIR)/bank_$*
-	cp --parents rtl/clock_gate.sv $(LANE_SURVIVORS_UNIT_DIR)/bank_$*/
-	patch -s -d $(LANE_SURVIVORS_UNIT_DIR)/bank_$* -p1 < $<
-	sed -i 's/^module clock_gate\b/module clock_gate_mutant/' $(LANE_SURVIVORS_UNIT_DIR)/bank_$*/rtl/clock_gate.sv
-	sed 's/^\( *\)clock_gate u_rgate\b/\1clock_gate_mutant u_rgate/' rtl/grid_bank.sv \
-	  > $(LANE_SURVIVORS_UNIT_DIR)/bank_$*/rtl/grid_bank.sv
-	grep -q '^ *clock_gate_mutant u_rgate\b' $(LANE_SURVIVORS_UNIT_DIR)/bank_$*/rtl/grid_bank.sv
-	printf '%s\n' 's|^rtl/grid_bank.sv$$|$(LANE_SURVIVORS_UNIT_DIR)/bank_$*/rtl/clock_gate.sv\n$(LANE_SURVIVORS_UNIT_DIR)/bank_$*/rtl/grid_bank.sv|' \
-	  > $(LANE_SURVIVORS_UNIT_DIR)/bank_$*/replace.sed
-	$(call unit_on_copy,tests/unit/grid_bank.f,$(LANE_SURVIVORS_UNIT_DIR)/bank_$*,read clock pin pulsed)
-
-mutant-unit-map-%: tests/mutants/map_%.patch tests/unit/coreset_map.f
-	rm -rf $(LANE_SURVIVORS_UNIT_DIR)/map_$*
-	mkdir -p $(LANE_SURVIVORS_UNIT_DIR)/map_$*
-	cp --parents rtl/coreset_map.sv $(LANE_SURVIVORS_UNIT_DIR)/map_$*/
-	patch -s -d $(LANE_SURVIVORS_UNIT_DIR)/map_$* -p1 < $<
-	printf '%s\n' 's|^rtl/coreset_map.sv$$|$(LANE_SURVIVORS_UNIT_DIR)/map_$*/rtl/coreset_map.sv|' \
-	  > $(LANE_SURVIVORS_UNIT_DIR)/map_$*/replace.sed
-	$(call unit_on_copy,tests/unit/coreset_map.f,$(LANE_SURVIVORS_UNIT_DIR)/map_$*,N_REG / L)
+mutant-unit-map-%: $(MUTANT_DIR)/map_%.sv
+	$(call mutant_unit,tests/unit/coreset_map.f,rtl/coreset_map.sv,map_$*,,N_REG / L)
 
 .PHONY: mutant-survivors-lane
