@@ -120,27 +120,4 @@ module port_trace (
 
 endmodule
 
-bind pdcch_tx port_trace u_port_trace (
-  .clk            (clk),
-  .rst_n          (rst_n),
-  .dci_valid      (dci_valid),
-  .dci_last       (dci_last),
-  .dci_data       (dci_data),
-  .dci_ready      (dci_ready),
-  .pclk           (pclk),
-  .presetn        (presetn),
-  .apb_psel       (apb_psel),
-  .apb_penable    (apb_penable),
-  .apb_pwrite     (apb_pwrite),
-  .apb_paddr      (apb_paddr),
-  .apb_pwdata     (apb_pwdata),
-  .apb_prdata     (apb_prdata),
-  .apb_pready     (apb_pready),
-  .apb_pslverr    (apb_pslverr),
-  .rd_clk         (rd_clk),
-  .rd_rst_n       (rd_rst_n),
-  .map_rd_en      (map_rd_en),
-  .map_rd_addr    (map_rd_addr),
-  .map_rd_data    (map_rd_data),
-  .map_slot_ready (map_slot_ready)
-);
+bind pdcch_tx port_trace u_port_trace (.*);
