@@ -11,7 +11,7 @@ It gates the clocks of the SRAM macros and of most register groups, which brings
 `make signoff` from a clean checkout of that commit ended SIGNOFF PASS with every own check passing, and `signoff run --release` on its result passed as well (run record release-1.1).
 The layout is the same as that of the closing run at commit 0d891ea (power-1), which wrote the recorded figures.
 Release 1.0 is commit 5700f43 (run records signoff-2 and release-1.0), and `git checkout 5700f43 && make signoff` rebuilds it.
-Later commits change only run records and this README.
+Later commits change only run records, this README and the make files of the project's own tests.
 
 ## Targets and results
 
