@@ -285,6 +285,14 @@ The 24 chains shift at their stitched length (at most 523 flops), the four-state
 
 .. image:: power-1.png
 
+Layout trials
+-------------
+
+Two layouts were built on the RTL with the macro gates alone (0fe12a2), before the register gates.
+With the wrapper's ICGx1 in front of each SRAM clock pin, the gate took about 144 ps to drive the pin's 25 fF, with 291 to 308 ps of slew at SS, so the clock-tree scripts now give those gates the ICGx4 cell.
+With ICGx4, sign-off's slack, electrical and clocks checks passed (setup +102.5 ps at SS, hold +7.7 ps at FF, worst SRAM pin hold +15.1 ps by our own reading).
+Those layouts were not carried further.
+
 Findings
 --------
 

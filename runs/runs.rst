@@ -216,6 +216,26 @@ One row per run that decided something. Slacks are setup on clk at the slow corn
      - 0
      - 59,458 cells, 50.8%
      - signoff-3.rst
+   * - power-1, trial with ICGx1 at the SRAM pins
+     - 0fe12a2
+     - layout with the macro gates alone, ICGx1 driving the SRAM clock pins in 144 ps with 291 to 308 ps of slew at SS, so the gates became ICGx4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - power-1.rst
+   * - power-1, trial with ICGx4 at the SRAM pins
+     - 0fe12a2
+     - layout with the macro gates alone, sign-off slack, electrical and clocks passed
+     - +102.5 (sign-off)
+     - 0
+     - +7.7
+     - -
+     - -
+     - -
+     - power-1.rst
    * - power-1, window on release 1.0
      - d55ea02
      - sign-off power and IR checks on release 1.0's layout over DCI traffic: 86.2 mW, IR 1.40%
