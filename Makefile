@@ -7,6 +7,7 @@ BUILD := build
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/measure.mk
+-include flow/breakdown.mk
 -include tests/tests.mk
 -include flow/activity.mk
 -include flow/views.mk

@@ -118,6 +118,19 @@ def swap_links(netlist, links):
     return netlist.replace(edits)
 
 
+def first_hold_buffer(netlist):
+    for index, (_, name, _, _) in enumerate(netlist.instances):
+        if name.startswith("hold"):
+            return index
+    sys.exit("no hold buffer found")
+
+
+def drop_hold_buffer(netlist):
+    index = first_hold_buffer(netlist)
+    print(f"{netlist.instances[index][1]}: removed")
+    return netlist.replace([(index, "")])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -125,6 +138,7 @@ def main():
     parser.add_argument("--gate-behind", metavar="PORT", help="swap the function of one gate in front of PORT")
     parser.add_argument("--swap-si", nargs=2, metavar="CHAIN:POSITION",
                         help="exchange the scan inputs of two flops, numbered from scan_in")
+    parser.add_argument("--drop-hold", action="store_true", help="remove the first hold buffer")
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist)
@@ -132,6 +146,8 @@ def main():
         text = change_gate(netlist, args.gate_behind)
     elif args.swap_si:
         text = swap_links(netlist, args.swap_si)
+    elif args.drop_hold:
+        text = drop_hold_buffer(netlist)
     else:
         sys.exit("nothing to change")
     open(args.output, "w").write(text)

@@ -33,6 +33,8 @@ def read_lefs(folder):
             if words[0] == "MACRO":
                 name = words[1]
                 macros[name] = {"size": (0.0, 0.0), "pins": {}}
+            elif name and words[0] == "CLASS":
+                macros[name].setdefault("class", " ".join(words[1:]).rstrip(" ;"))
             elif name and words[0] == "SIZE":
                 macros[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "PIN":
