@@ -37,4 +37,54 @@ area-report-bad: $(BREAKDOWN_ROUTED)
 	$(call MUST_FAIL,$(BREAKDOWN_BAD)/area.log,is not sign-off.s cell_area_um2,\
 	  $(call AREA_REPORT,$(BREAKDOWN_BAD)/without_hold.v,$(BREAKDOWN_BAD)/area.txt))
 
-.PHONY: area-report area-report-bad
+# HOLD BUFFERS BY CLASS
+# The loads past the hold buffers are timed at the fast corner alone, and the count
+# script's total must match the classes.
+# $(call HOLD_ENDPOINTS,ROUTED_NETLIST,OUT)
+HOLD_ENDPOINTS = python3 scripts/hold_classes.py endpoints $(1) --lef $(BREAKDOWN_LEF) --out $(2)
+
+# $(call HOLD_SKEW,ENDPOINTS,LOG_STEM,OUT)
+HOLD_SKEW = $(BREAKDOWN_FLOW) RUN_SCRIPT=$(abspath flow/hold_skew.tcl) RUN_LOG_NAME_STEM=$(2) \
+  MEASURE_DB=$(abspath $(BREAKDOWN_RESULTS)/6_final.odb) MEASURE_SPEF=$(abspath $(BREAKDOWN_RESULTS)/6_final.spef) \
+  HOLD_ENDPOINTS=$(abspath $(1)) MEASURE_OUT=$(abspath $(3))
+
+# $(call HOLD_REPORT,TIMING,OUT)
+HOLD_REPORT = python3 scripts/hold_classes.py report $(BREAKDOWN_ROUTED) --lef $(BREAKDOWN_LEF) \
+  --timing $(1) --count $(BREAKDOWN_DIR)/hold_count.txt --out $(2)
+
+$(BREAKDOWN_DIR)/hold_endpoints.txt: $(BREAKDOWN_ROUTED) scripts/hold_classes.py scripts/netlist.py
+	mkdir -p $(@D)
+	$(call HOLD_ENDPOINTS,$<,$@.tmp)
+	mv $@.tmp $@
+
+$(BREAKDOWN_DIR)/hold_timing.txt: $(BREAKDOWN_DIR)/hold_endpoints.txt $(BREAKDOWN_RESULTS)/6_final.odb \
+                                  $(BREAKDOWN_RESULTS)/6_final.spef $(LAYOUT_SDC) flow/hold_skew.tcl
+	$(call HOLD_SKEW,$<,hold_skew,$@.tmp) > $(BREAKDOWN_DIR)/hold_skew.log 2>&1 || { tail -5 $(BREAKDOWN_DIR)/hold_skew.log; exit 1; }
+	mv $@.tmp $@
+
+$(BREAKDOWN_DIR)/hold_count.txt: $(BREAKDOWN_ROUTED) scripts/hold_buffers.py
+	mkdir -p $(@D)
+	python3 scripts/hold_buffers.py $< > $@.tmp
+	mv $@.tmp $@
+
+$(BREAKDOWN_DIR)/hold.txt: $(BREAKDOWN_DIR)/hold_timing.txt $(BREAKDOWN_DIR)/hold_count.txt
+	$(call HOLD_REPORT,$<,$@.tmp)
+	mv $@.tmp $@
+
+hold-report: $(BREAKDOWN_DIR)/hold.txt
+
+# Three inputs that must be refused: a hold buffer whose output is left open, a load name
+# that the database does not hold, and a timing file that lacks one load.
+hold-report-bad: $(BREAKDOWN_DIR)/hold_timing.txt $(BREAKDOWN_DIR)/hold_count.txt
+	mkdir -p $(BREAKDOWN_BAD)
+	python3 scripts/break_netlist.py $(BREAKDOWN_ROUTED) $(BREAKDOWN_BAD)/open_hold.v --cut-hold
+	$(call MUST_FAIL,$(BREAKDOWN_BAD)/hold_endpoints.log,has no class,\
+	  $(call HOLD_ENDPOINTS,$(BREAKDOWN_BAD)/open_hold.v,$(BREAKDOWN_BAD)/hold_endpoints.txt))
+	{ head -1 $(BREAKDOWN_DIR)/hold_endpoints.txt; echo "to no_such_flop/D"; } > $(BREAKDOWN_BAD)/unknown_endpoint.txt
+	$(call MUST_FAIL,$(BREAKDOWN_BAD)/hold_skew.log,FLW-0982,\
+	  $(call HOLD_SKEW,$(BREAKDOWN_BAD)/unknown_endpoint.txt,hold_skew_bad,$(BREAKDOWN_BAD)/hold_timing.txt))
+	sed '5d' $(BREAKDOWN_DIR)/hold_timing.txt > $(BREAKDOWN_BAD)/hold_timing.txt
+	$(call MUST_FAIL,$(BREAKDOWN_BAD)/hold.log,is not in,\
+	  $(call HOLD_REPORT,$(BREAKDOWN_BAD)/hold_timing.txt,$(BREAKDOWN_BAD)/hold.txt))
+
+.PHONY: area-report area-report-bad hold-report hold-report-bad

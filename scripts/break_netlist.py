@@ -131,6 +131,14 @@ def drop_hold_buffer(netlist):
     return netlist.replace([(index, "")])
 
 
+def cut_hold_buffer(netlist):
+    index = first_hold_buffer(netlist)
+    cell, name, pins, span = netlist.instances[index]
+    text = netlist.text[span[0]:span[1]]
+    print(f"{name}: output {pins['Y']} cut")
+    return netlist.replace([(index, re.sub(r"\.Y\([^()]*\)", ".Y()", text, count=1))])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -139,6 +147,7 @@ def main():
     parser.add_argument("--swap-si", nargs=2, metavar="CHAIN:POSITION",
                         help="exchange the scan inputs of two flops, numbered from scan_in")
     parser.add_argument("--drop-hold", action="store_true", help="remove the first hold buffer")
+    parser.add_argument("--cut-hold", action="store_true", help="leave the output of the first hold buffer open")
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist)
@@ -148,6 +157,8 @@ def main():
         text = swap_links(netlist, args.swap_si)
     elif args.drop_hold:
         text = drop_hold_buffer(netlist)
+    elif args.cut_hold:
+        text = cut_hold_buffer(netlist)
     else:
         sys.exit("nothing to change")
     open(args.output, "w").write(text)
