@@ -87,4 +87,33 @@ hold-report-bad: $(BREAKDOWN_DIR)/hold_timing.txt $(BREAKDOWN_DIR)/hold_count.tx
 	$(call MUST_FAIL,$(BREAKDOWN_BAD)/hold.log,is not in,\
 	  $(call HOLD_REPORT,$(BREAKDOWN_BAD)/hold_timing.txt,$(BREAKDOWN_BAD)/hold.txt))
 
-.PHONY: area-report area-report-bad hold-report hold-report-bad
+# SRAM CLOCK PINS
+# The clock gate report of the final stage, made again from the final database at both
+# corners: each SRAM clock pin against the mean of its clock's registers, and the means
+# at the port registers.
+# $(call GATE_REPORT,DATABASE,LOG_STEM,OUT_NAME)
+GATE_REPORT = $(BREAKDOWN_FLOW) RUN_SCRIPT=$(abspath flow/measure_gates.tcl) RUN_LOG_NAME_STEM=$(2) \
+  MEASURE_DB=$(abspath $(1)) MEASURE_SDC=$(abspath $(BREAKDOWN_RESULTS)/6_final.sdc) \
+  MEASURE_SPEF=$(abspath $(BREAKDOWN_RESULTS)/6_final.spef) REPORTS_DIR=$(abspath $(BREAKDOWN_DIR)) \
+  GATES_REPORT=$(3)
+
+$(BREAKDOWN_DIR)/gates.txt: $(BREAKDOWN_RESULTS)/6_final.odb $(BREAKDOWN_RESULTS)/6_final.sdc \
+                            $(BREAKDOWN_RESULTS)/6_final.spef flow/measure_gates.tcl flow/clock_gates.tcl
+	mkdir -p $(@D)
+	$(call GATE_REPORT,$<,measure_gates,gates.txt.tmp) > $(BREAKDOWN_DIR)/gates.log 2>&1 || { tail -5 $(BREAKDOWN_DIR)/gates.log; exit 1; }
+	mv $@.tmp $@
+	cat $@
+
+gate-report: $(BREAKDOWN_DIR)/gates.txt
+
+# The placed database has no clock tree to measure.
+gate-report-bad:
+	mkdir -p $(BREAKDOWN_BAD)
+	$(call MUST_FAIL,$(BREAKDOWN_BAD)/gates.log,FLW-0958,\
+	  $(call GATE_REPORT,$(BREAKDOWN_BUILD)/layout/place.odb,measure_gates_bad,bad/gates.txt))
+
+breakdown: area-report hold-report gate-report
+
+breakdown-bad: area-report-bad hold-report-bad gate-report-bad
+
+.PHONY: area-report area-report-bad hold-report hold-report-bad gate-report gate-report-bad breakdown breakdown-bad

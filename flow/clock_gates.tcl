@@ -24,13 +24,59 @@ proc clock_sinks {net gate} {
   return $sinks
 }
 
-# Late rising arrival at a pin, in ps.
-proc clock_arrival {pin corner} {
+# Early and late rising arrival at a pin, in ps.
+proc clock_arrivals {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 2 $pin}
   if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
     utl::error FLW 956 "No rising clock arrival could be read at [get_full_name $pin]: $text"
   }
-  return $late
+  return [list $early $late]
+}
+
+# Late rising arrival at a pin, in ps.
+proc clock_arrival {pin corner} {
+  return [lindex [clock_arrivals $pin $corner] 1]
+}
+
+# Registers that capture from a port or launch to one, by instance name, each with its
+# clock pin. Clock ports are left out, and so are clock gates and macros, which are no
+# sinks of the register tree. The scan controls are left out as well, because the flow
+# frees scan_en after the tree, and from there it reaches every flop.
+proc port_registers {} {
+  set skipped {scan_en 1 scan_mode 1}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set skipped [get_full_name $source] 1
+    }
+  }
+
+  set register_clock_pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    dict set register_clock_pins [get_full_name $cell] $pin
+  }
+
+  set found {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    if {[dict exists $skipped [get_full_name $port]]} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      set pins [get_fanout -from $port -endpoints_only]
+    } else {
+      set pins [get_fanin -to $port -startpoints_only]
+    }
+    foreach pin $pins {
+      set inst_name [get_full_name [$pin instance]]
+      if {[dict exists $register_clock_pins $inst_name]} {
+        dict set found $inst_name [dict get $register_clock_pins $inst_name]
+      }
+    }
+  }
+  return $found
 }
 
 proc mean {values} {
@@ -41,13 +87,17 @@ proc mean {values} {
 }
 
 # SRAM gates against the register leaves, register gates against their flops, and gated
-# against free registers, from late arrivals at both corners.
-proc report_clock_gates {file_name} {
+# against free registers, from late arrivals at both corners. An SRAM clock pin without a
+# gate is an error unless allow_ungated is set, which an older layout needs.
+proc report_clock_gates {file_name {allow_ungated 0}} {
   set block [ord::get_db_block]
   set microns [expr {double([$block getDbUnitsPerMicron])}]
   set corners {slow fast}
 
+  set port_registers [port_registers]
   set registers {}
+  set ports {}
+  set ports_midway {}
   set gated {}
   set free {}
   set register_gates {}
@@ -65,8 +115,12 @@ proc report_clock_gates {file_name} {
           continue
         }
         foreach corner $corners {
-          set arrival [clock_arrival $pin $corner]
+          lassign [clock_arrivals $pin $corner] early arrival
           dict lappend registers $clock_name,$corner $arrival
+          if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+            dict lappend ports $clock_name,$corner $arrival
+            dict lappend ports_midway $clock_name,$corner [expr {($early + $arrival) / 2.0}]
+          }
           if {$gate eq ""} {
             dict lappend free $clock_name,$corner $arrival
           } else {
@@ -83,23 +137,61 @@ proc report_clock_gates {file_name} {
 
   set path $::env(REPORTS_DIR)/$file_name
   set report [open $path w]
-  puts $report "SRAM clock gates, late arrival (ps) at the gate's clock pin, at the SRAM pin and the mean at the registers of its clock"
-  puts $report [format "%-48s %-5s %7s %7s %7s %7s %7s %7s %9s" gate clock slow_in slow_pin slow_reg fast_in fast_pin fast_reg pin_um]
+  puts $report "SRAM clock gates (or the SRAM pin where it has none), late arrival (ps) at the gate's clock pin, at the SRAM pin and the"
+  puts $report "mean at the registers of its clock, and the SRAM pin less that mean"
+  puts $report [format "%-48s %-5s %7s %7s %7s %7s %7s %7s %7s %7s %9s" gate clock slow_in slow_pin slow_reg slow_off \
+    fast_in fast_pin fast_reg fast_off pin_um]
   foreach entry $macro_pins {
     lassign $entry clock_name iterm gate
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {$gate eq ""} {
+    if {$gate eq "" && !$allow_ungated} {
       utl::error FLW 957 "[get_full_name $pin] has no clock gate."
     }
-    set row [list [$gate getName] $clock_name]
-    foreach corner $corners {
-      lappend row [clock_arrival [get_pins "[$gate getName]/CLK"] $corner] [clock_arrival $pin $corner] \
-        [mean [dict get $registers $clock_name,$corner]]
+    if {$gate eq ""} {
+      set row [list [get_full_name $pin] $clock_name]
+    } else {
+      set row [list [$gate getName] $clock_name]
     }
-    lassign [lrange [$iterm getAvgXY] 1 2] x y
-    lassign [$gate getLocation] gate_x gate_y
-    lappend row [expr {(abs($gate_x - $x) + abs($gate_y - $y)) / $microns}]
-    puts $report [format "%-48s %-5s %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f %9.1f" {*}$row]
+    foreach corner $corners {
+      set pin_arrival [clock_arrival $pin $corner]
+      set register_mean [mean [dict get $registers $clock_name,$corner]]
+      if {$gate eq ""} {
+        lappend row -
+      } else {
+        lappend row [format %.1f [clock_arrival [get_pins "[$gate getName]/CLK"] $corner]]
+      }
+      lappend row [format %.1f $pin_arrival] [format %.1f $register_mean] [format %+.1f [expr {$pin_arrival - $register_mean}]]
+    }
+    if {$gate eq ""} {
+      lappend row -
+    } else {
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      lassign [$gate getLocation] gate_x gate_y
+      lappend row [format %.1f [expr {(abs($gate_x - $x) + abs($gate_y - $y)) / $microns}]]
+    }
+    puts $report [format "%-48s %-5s %7s %7s %7s %7s %7s %7s %7s %7s %9s" {*}$row]
+  }
+
+  # The port registers of rd_clk are the read port's, and their mean midway between early
+  # and late is the insertion delay that the port budgets count.
+  puts $report "\nRegister means, late arrival (ps), and at the port registers (on rd_clk the read port's) also midway between early\nand late"
+  puts $report [format "%-7s %-5s %9s %8s %6s %8s %8s" clock corner registers mean ports mean midway]
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    foreach corner $corners {
+      if {![dict exists $registers $clock_name,$corner]} {
+        continue
+      }
+      set values [dict get $registers $clock_name,$corner]
+      if {[dict exists $ports $clock_name,$corner]} {
+        set port_values [dict get $ports $clock_name,$corner]
+        set port_columns [format "%6d %8.1f %8.1f" [llength $port_values] [mean $port_values] \
+          [mean [dict get $ports_midway $clock_name,$corner]]]
+      } else {
+        set port_columns [format "%6d %8s %8s" 0 - -]
+      }
+      puts $report [format "%-7s %-5s %9d %8.1f %s" $clock_name $corner [llength $values] [mean $values] $port_columns]
+    }
   }
 
   puts $report "\nRegister gates, late arrival (ps) at their flops, and the gate's distance from their centroid"

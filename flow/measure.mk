@@ -18,7 +18,7 @@ $(MEASURE_DIR)/utilization.txt: $(LAYOUT_DIR)/final.def flow/measure_utilization
 	  MEASURE_DB=$(abspath $(MEASURE_DB)) MEASURE_OUT=$(abspath $@.tmp)
 	mv $@.tmp $@
 
-$(MEASURE_DIR)/timing_%.txt: $(LAYOUT_DIR)/final.def $(LAYOUT_SDC) flow/measure_timing.tcl
+$(MEASURE_DIR)/timing_%.txt: $(LAYOUT_DIR)/final.def $(LAYOUT_SDC) flow/measure_timing.tcl flow/clock_gates.tcl
 	mkdir -p $(MEASURE_DIR)
 	$(MEASURE_FLOW) RUN_SCRIPT=$(abspath flow/measure_timing.tcl) RUN_LOG_NAME_STEM=measure_timing_$* \
 	  MEASURE_DB=$(abspath $(MEASURE_DB)) MEASURE_SPEF=$(abspath $(MEASURE_SPEF)) MEASURE_CORNER=$* \

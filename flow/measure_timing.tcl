@@ -46,8 +46,15 @@ puts $out "corner $corner"
 puts $out "parasitics $parasitics"
 
 # PORT REGISTERS
-# A port register captures from a port or launches to one. Clock ports are left out, and
-# so are clock gates and macros, which are no sinks of the register tree.
+source [file join [file dirname [info script]] clock_gates.tcl]
+set port_registers [port_registers]
+if {[dict size $port_registers] == 0} {
+  utl::error FLW 964 "No port register was found."
+}
+
+# CLOCK ARRIVALS
+# Each register's arrival is read as early and late, with the derates of the SDC. A
+# register that hangs on the clock port's own net has no tree above it.
 set clock_nets {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -56,40 +63,6 @@ foreach clock [all_clocks] {
   }
 }
 
-set register_clock_pins {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set cell [$pin instance]
-  if {[get_property $cell is_macro]} {
-    continue
-  }
-  dict set register_clock_pins [get_full_name $cell] $pin
-}
-
-set port_registers {}
-foreach port [concat [all_inputs] [all_outputs]] {
-  set port_name [get_full_name $port]
-  if {[dict exists $clock_nets $port_name]} {
-    continue
-  }
-  if {[get_property $port direction] eq "input"} {
-    set pins [get_fanout -from $port -endpoints_only]
-  } else {
-    set pins [get_fanin -to $port -startpoints_only]
-  }
-  foreach pin $pins {
-    set inst_name [get_full_name [$pin instance]]
-    if {[dict exists $register_clock_pins $inst_name]} {
-      dict set port_registers $inst_name [dict get $register_clock_pins $inst_name]
-    }
-  }
-}
-if {[dict size $port_registers] == 0} {
-  utl::error FLW 964 "No port register was found."
-}
-
-# CLOCK ARRIVALS
-# Each register's arrival is read as early and late, with the derates of the SDC. A
-# register that hangs on the clock port's own net has no tree above it.
 set found_clocks {}
 set arrivals {}
 set without_tree 0
