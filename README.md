@@ -104,6 +104,7 @@ It also runs the power check alone on a second configuration (`make power-whole-
 On 8 threads it takes about 31 minutes.
 For the release, `signoff run signoff/pdcch_tx.toml --release` then runs on the same result.
 Other targets: `make synth`, `make place`, `make layout`, `make unit`, `make activity`, `make equiv-place`, `make scan-sim`, `make reset-sim`, `make mutant-proofs`, `make mutant-proofs-long` (the proof of the DMRS `pending` mutant, about eight minutes), `make gating-sim`, `make gating-trace`, `make power-whole-run`, `make measure`, `make views`, `make views-check`.
+`make breakdown` reports a finished build's standard-cell area by kind, its hold buffers by class and its SRAM clock pins against the register means (`BREAKDOWN_BUILD=FOLDER` for another build folder), and `make breakdown-bad` runs each report once on a damaged input, where it must fail.
 
 ## Tools
 
@@ -122,7 +123,7 @@ The team's synthesis, layout, simulation and equivalence tools, their versions a
 | tests/ | unit benches, model self-test, test cases, mutant proofs, reset and scan simulations |
 | constraints/ | SDC by mode |
 | flow/ | floorplan, power grid, scan, placement, routing, measurement and view scripts, pin order |
-| scripts/ | cell list, SLVT share, floorplan, hold-buffer and view checks, measurement report, CI steps |
+| scripts/ | cell list, SLVT share, floorplan, hold-buffer and view checks, measurement, area and hold-buffer reports, CI steps |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | doc/ | specification, plan, review, integration notes |
 | runs/ | run table and records |
