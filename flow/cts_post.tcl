@@ -99,6 +99,217 @@ set_propagated_clock [all_clocks]
 # The shift paths of the chains get hold repair only while the scan enable is free.
 unset_case_analysis [get_ports scan_en]
 
+# SRAM GATE TAPS
+# Each SRAM gate moves to the tap of its clock's tree whose arrival at the slow corner, plus
+# the gate's own delay, puts the SRAM pin nearest to the mean arrival at that clock's
+# registers. A pin fed beside a leaf comes a gate delay later than its registers, and every
+# picosecond of that is a hold buffer on the SRAM inputs. The clock's own net, which is the
+# root of its tree, is never a tap.
+source [file join [file dirname [info script]] clock_gates.tcl]
+estimate_parasitics -placement
+
+proc tree_taps {net depth} {
+  set taps [list [list $net $depth]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]] && ![string match *_tap [$inst getName]]} {
+      lappend taps {*}[tree_taps [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+    }
+  }
+  return $taps
+}
+
+proc register_means {} {
+  set block [ord::get_db_block]
+  set means {}
+  foreach clock [all_clocks] {
+    set arrivals {}
+    foreach source [get_property $clock sources] {
+      set net [[$block findBTerm [get_full_name $source]] getNet]
+      foreach sink [clock_sinks $net ""] {
+        lassign $sink iterm gate
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} {
+          lappend arrivals [clock_arrival [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slow]
+        }
+      }
+    }
+    dict set means [get_name $clock] [mean $arrivals]
+  }
+  return $means
+}
+
+proc sram_pin {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+
+proc connect_clock {gate net} {
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  estimate_parasitics -placement
+}
+
+# The gate's delay and its feed wire are measured on the current tap, and the choice is
+# corrected by what each tried tap gives. The best tap tried stays.
+proc feed_gate {gate root target} {
+  set block [ord::get_db_block]
+  set microns [$block getDbUnitsPerMicron]
+  set pin [sram_pin $gate]
+  if {abs([clock_arrival $pin slow] - $target) <= $::tap_tolerance} {
+    return
+  }
+  set buffer [$block findInst "[$gate getName]_tap"]
+  if {$buffer ne "NULL" && [[$buffer findITerm Y] getNet] eq [[$gate findITerm CLK] getNet]} {
+    remove_tap_buffer $gate $buffer [[$buffer findITerm A] getNet]
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  set taps {}
+  foreach tap [tree_taps $root 0] {
+    lassign $tap net depth
+    set driver [net_driver $net]
+    if {$depth == 0 || $driver eq ""} {
+      continue
+    }
+    lassign [lrange [$driver getAvgXY] 1 2] x y
+    set arrival [clock_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slow]
+    lappend taps [list $net $arrival [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($microns)}]]
+  }
+
+  set current [[$gate findITerm CLK] getNet]
+  set offset [expr {[clock_arrival $pin slow] - [clock_arrival [get_pins "[$gate getName]/CLK"] slow]}]
+  set tried [dict create [$current getName] [list $current [expr {[clock_arrival $pin slow] - $target}]]]
+  for {set round 0} {$round < 4} {incr round} {
+    if {abs([lindex [dict get $tried [$current getName]] 1]) <= $::tap_tolerance} {
+      break
+    }
+    set best ""
+    foreach tap $taps {
+      lassign $tap net arrival distance
+      if {[dict exists $tried [$net getName]]} {
+        continue
+      }
+      set cost [expr {abs($arrival + $offset - $target) + 0.05 * $distance}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $tap
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best current arrival distance
+    connect_clock $gate $current
+    set pin_arrival [clock_arrival $pin slow]
+    dict set tried [$current getName] [list $current [expr {$pin_arrival - $target}]]
+    set offset [expr {$pin_arrival - $arrival}]
+  }
+
+  # A tree whose levels lie further apart than the tolerance gets a buffer of its own
+  # beside the gate, fed from the latest tap that comes early enough.
+  set error [lindex [dict get $tried [[[$gate findITerm CLK] getNet] getName]] 1]
+  if {abs($error) > $::tap_tolerance} {
+    set early {}
+    foreach tap $taps {
+      lassign $tap net arrival distance
+      set shortfall [expr {$target - $arrival - $offset}]
+      if {$shortfall > 10.0} {
+        lappend early [list $net $shortfall]
+      }
+    }
+    foreach tap [lrange [lsort -real -index 1 $early] 0 1] {
+      lassign $tap net shortfall
+      foreach master $::tap_buffers {
+        set buffer [tap_buffer $gate $net $master]
+        set pin_error [expr {[clock_arrival $pin slow] - $target}]
+        dict set tried "$master [$net getName]" [list [list $net $master] $pin_error]
+        remove_tap_buffer $gate $buffer $net
+      }
+    }
+  }
+
+  set best_error ""
+  dict for {name entry} $tried {
+    lassign $entry net error
+    if {$best_error eq "" || abs($error) < abs($best_error)} {
+      set best_net $net
+      set best_error $error
+    }
+  }
+  if {[llength $best_net] == 2} {
+    tap_buffer $gate {*}$best_net
+  } elseif {$best_net ne [[$gate findITerm CLK] getNet]} {
+    connect_clock $gate $best_net
+  }
+}
+
+# Each gate has at most one tap buffer, kept unconnected while other taps are tried,
+# since an instance destroyed and made again under its name loses its timing.
+proc tap_buffer {gate net master} {
+  set block [ord::get_db_block]
+  set name "[$gate getName]_tap"
+  set buffer [$block findInst $name]
+  if {$buffer eq "NULL"} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block "${name}_clk"]
+    $output setSigType CLOCK
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $output
+  } else {
+    [$buffer findITerm A] disconnect
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+  }
+  lassign [lrange [[net_driver $net] getAvgXY] 1 2] x y
+  $buffer setLocation $x $y
+  [$buffer findITerm A] connect $net
+  connect_clock $gate [[$buffer findITerm Y] getNet]
+  return $buffer
+}
+
+proc remove_tap_buffer {gate buffer net} {
+  connect_clock $gate $net
+  [$buffer findITerm A] disconnect
+  estimate_parasitics -placement
+}
+
+# Gates that share a tap load each other, so a second pass mends what the first moved.
+set ::tap_tolerance 3.0
+set ::tap_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+for {set pass 0} {$pass < 4} {incr pass} {
+  set register_means [register_means]
+  foreach entry $::macro_clock_gates {
+    lassign $entry gate root
+    set clock_name [[lindex [$root getBTerms] 0] getName]
+    feed_gate $gate $root [dict get $register_means $clock_name]
+  }
+}
+foreach entry $::macro_clock_gates {
+  set gate [lindex $entry 0]
+  set buffer [$block findInst "[$gate getName]_tap"]
+  if {$buffer ne "NULL" && [[$buffer findITerm A] getNet] eq "NULL"} {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+estimate_parasitics -placement
+
+set register_means [register_means]
+foreach entry $::macro_clock_gates {
+  lassign $entry gate root
+  set clock_name [[lindex [$root getBTerms] 0] getName]
+  puts [format "%s fed from %s: SRAM pin %.1f ps against a register mean of %.1f ps on %s" \
+    [$gate getName] [[[$gate findITerm CLK] getNet] getName] [clock_arrival [sram_pin $gate] slow] \
+    [dict get $register_means $clock_name] $clock_name]
+}
+
 # REPAIR AT BOTH CORNERS
 estimate_parasitics -placement
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
