@@ -20,6 +20,7 @@ export MACRO_CLOCK_GATE = ICGx4_ASAP7_75t_L
 # stays below that to leave those hops unbuffered.
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN  = 8
+export CTS_HOLD_SLACK_MARGIN = 8
 
 # GLOBAL ROUTE
 # M2 and M3 carry most of the pin access, so they keep the largest reserve. M7 is

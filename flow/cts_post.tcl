@@ -157,8 +157,54 @@ proc connect_clock {gate net} {
   estimate_parasitics -placement
 }
 
+# Tree nets above the registers that launch into an SRAM's inputs, the most shared first.
+# A tap among them shares its clock path with those registers, so the derates on that
+# common path cancel in the hold checks at the SRAM pins.
+proc launch_taps {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro [$iterm getInst]
+    }
+  }
+  set counts {}
+  set launches 0
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [net_driver [$iterm getNet]]
+    while {$driver ne "" && [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+      set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+    }
+    if {$driver eq "" || [[$driver getInst] findITerm CLK] eq "NULL"} {
+      continue
+    }
+    incr launches
+    set net [[[$driver getInst] findITerm CLK] getNet]
+    set seen {}
+    while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
+      dict set seen [$net getName] 1
+      dict incr counts [$net getName]
+      set up [net_driver $net]
+      if {$up eq ""} {
+        break
+      }
+      set input [expr {[string match ICG* [[[$up getInst] getMaster] getName]] ? "CLK" : "A"}]
+      set net [[[$up getInst] findITerm $input] getNet]
+    }
+  }
+  set shared {}
+  dict for {name count} $counts {
+    if {$count * 2 >= $launches} {
+      lappend shared $name
+    }
+  }
+  return $shared
+}
+
 # The gate's delay and its feed wire are measured on the current tap, and the choice is
-# corrected by what each tried tap gives. The best tap tried stays.
+# corrected by what each tried tap gives. Taps shared with the launching registers are tried
+# first, and the others only where none of those comes within the tolerance.
 proc feed_gate {gate root target} {
   set block [ord::get_db_block]
   set microns [$block getDbUnitsPerMicron]
@@ -170,8 +216,10 @@ proc feed_gate {gate root target} {
   if {$buffer ne "NULL" && [[$buffer findITerm Y] getNet] eq [[$gate findITerm CLK] getNet]} {
     remove_tap_buffer $gate $buffer [[$buffer findITerm A] getNet]
   }
+  set shared [launch_taps $gate]
   lassign [$gate getLocation] gate_x gate_y
-  set taps {}
+  set all_taps {}
+  set shared_taps {}
   foreach tap [tree_taps $root 0] {
     lassign $tap net depth
     set driver [net_driver $net]
@@ -180,74 +228,102 @@ proc feed_gate {gate root target} {
     }
     lassign [lrange [$driver getAvgXY] 1 2] x y
     set arrival [clock_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slow]
-    lappend taps [list $net $arrival [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($microns)}]]
+    set entry [list $net $arrival [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($microns)}]]
+    lappend all_taps $entry
+    if {[$net getName] in $shared} {
+      lappend shared_taps $entry
+    }
   }
 
   set current [[$gate findITerm CLK] getNet]
   set offset [expr {[clock_arrival $pin slow] - [clock_arrival [get_pins "[$gate getName]/CLK"] slow]}]
-  set tried [dict create [$current getName] [list $current [expr {[clock_arrival $pin slow] - $target}]]]
-  for {set round 0} {$round < 4} {incr round} {
-    if {abs([lindex [dict get $tried [$current getName]] 1]) <= $::tap_tolerance} {
+  set tried [dict create [$current getName] [list $current [expr {[clock_arrival $pin slow] - $target}] 0]]
+  foreach {taps kind} [list $shared_taps 1 $all_taps 0] {
+    for {set round 0} {$round < 4} {incr round} {
+      set best ""
+      foreach tap $taps {
+        lassign $tap net arrival distance
+        if {[dict exists $tried [$net getName]]} {
+          continue
+        }
+        set cost [expr {abs($arrival + $offset - $target) + 0.05 * $distance}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best $tap
+          set best_cost $cost
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      lassign $best net arrival distance
+      connect_clock $gate $net
+      set pin_arrival [clock_arrival $pin slow]
+      dict set tried [$net getName] [list $net [expr {$pin_arrival - $target}] $kind]
+      set offset [expr {$pin_arrival - $arrival}]
+      if {abs($pin_arrival - $target) <= $::tap_tolerance} {
+        break
+      }
+    }
+
+    # A tree whose levels lie further apart than the tolerance gets a buffer of its own
+    # at the latest tap that comes early enough.
+    if {[best_tap $tried $kind] eq ""} {
+      set early {}
+      foreach tap $taps {
+        lassign $tap net arrival distance
+        set shortfall [expr {$target - $arrival - $offset}]
+        if {$shortfall > 10.0} {
+          lappend early [list $net $shortfall]
+        }
+      }
+      foreach tap [lrange [lsort -real -index 1 $early] 0 1] {
+        lassign $tap net shortfall
+        foreach master $::tap_buffers {
+          set buffer [tap_buffer $gate $net $master]
+          dict set tried "$master [$net getName]" \
+            [list [list $net $master] [expr {[clock_arrival $pin slow] - $target}] $kind]
+          remove_tap_buffer $gate $buffer $net
+        }
+      }
+    }
+    if {[best_tap $tried $kind] ne ""} {
       break
     }
-    set best ""
-    foreach tap $taps {
-      lassign $tap net arrival distance
-      if {[dict exists $tried [$net getName]]} {
-        continue
-      }
-      set cost [expr {abs($arrival + $offset - $target) + 0.05 * $distance}]
-      if {$best eq "" || $cost < $best_cost} {
-        set best $tap
-        set best_cost $cost
-      }
-    }
-    if {$best eq ""} {
-      break
-    }
-    lassign $best current arrival distance
-    connect_clock $gate $current
-    set pin_arrival [clock_arrival $pin slow]
-    dict set tried [$current getName] [list $current [expr {$pin_arrival - $target}]]
-    set offset [expr {$pin_arrival - $arrival}]
   }
 
-  # A tree whose levels lie further apart than the tolerance gets a buffer of its own
-  # beside the gate, fed from the latest tap that comes early enough.
-  set error [lindex [dict get $tried [[[$gate findITerm CLK] getNet] getName]] 1]
-  if {abs($error) > $::tap_tolerance} {
-    set early {}
-    foreach tap $taps {
-      lassign $tap net arrival distance
-      set shortfall [expr {$target - $arrival - $offset}]
-      if {$shortfall > 10.0} {
-        lappend early [list $net $shortfall]
-      }
-    }
-    foreach tap [lrange [lsort -real -index 1 $early] 0 1] {
-      lassign $tap net shortfall
-      foreach master $::tap_buffers {
-        set buffer [tap_buffer $gate $net $master]
-        set pin_error [expr {[clock_arrival $pin slow] - $target}]
-        dict set tried "$master [$net getName]" [list [list $net $master] $pin_error]
-        remove_tap_buffer $gate $buffer $net
+  set choice [best_tap $tried 1]
+  if {$choice eq ""} {
+    set choice [best_tap $tried 0]
+  }
+  if {$choice eq ""} {
+    set best_error ""
+    dict for {name entry} $tried {
+      lassign $entry net error
+      if {$best_error eq "" || abs($error) < abs($best_error)} {
+        set choice $net
+        set best_error $error
       }
     }
   }
+  puts "[$gate getName]: [llength $shared] shared tree nets, tried [dict size $tried] taps"
+  if {[llength $choice] == 2} {
+    tap_buffer $gate {*}$choice
+  } elseif {$choice ne [[$gate findITerm CLK] getNet]} {
+    connect_clock $gate $choice
+  }
+}
 
-  set best_error ""
+# The tap of a kind with the smallest error within the tolerance, or none.
+proc best_tap {tried kind} {
+  set choice ""
   dict for {name entry} $tried {
-    lassign $entry net error
-    if {$best_error eq "" || abs($error) < abs($best_error)} {
-      set best_net $net
+    lassign $entry net error entry_kind
+    if {$entry_kind == $kind && abs($error) <= $::tap_tolerance && ($choice eq "" || abs($error) < abs($best_error))} {
+      set choice $net
       set best_error $error
     }
   }
-  if {[llength $best_net] == 2} {
-    tap_buffer $gate {*}$best_net
-  } elseif {$best_net ne [[$gate findITerm CLK] getNet]} {
-    connect_clock $gate $best_net
-  }
+  return $choice
 }
 
 # Each gate has at most one tap buffer, kept unconnected while other taps are tried,
@@ -312,7 +388,7 @@ foreach entry $::macro_clock_gates {
 
 # REPAIR AT BOTH CORNERS
 estimate_parasitics -placement
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(CTS_HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
