@@ -276,10 +276,8 @@ module apb_if (
 
   // capture the held request
   logic        capture;
-  logic [11:0] caddr_next;
   logic        caddr_en;
   logic        caddr_clk;
-  logic [31:0] cwdata_next;
   logic        cwdata_en;
   logic        cwdata_clk;
 
@@ -291,14 +289,7 @@ module apb_if (
     end
   end
 
-  always_comb begin
-    caddr_next = caddr;
-    if (capture) begin
-      caddr_next = hold_addr;
-    end
-  end
-
-  assign caddr_en = capture || !rst_n;
+  assign caddr_en = capture;
 
   clock_gate u_caddr_gate (
     .clk     (clk),
@@ -308,17 +299,10 @@ module apb_if (
   );
 
   always_ff @(posedge caddr_clk) begin
-    caddr <= caddr_next;
+    caddr <= hold_addr;
   end
 
-  always_comb begin
-    cwdata_next = cwdata;
-    if (capture) begin
-      cwdata_next = hold_wdata;
-    end
-  end
-
-  assign cwdata_en = capture || !rst_n;
+  assign cwdata_en = capture;
 
   clock_gate u_cwdata_gate (
     .clk     (clk),
@@ -328,13 +312,12 @@ module apb_if (
   );
 
   always_ff @(posedge cwdata_clk) begin
-    cwdata <= cwdata_next;
+    cwdata <= hold_wdata;
   end
 
   // Response holds are not reset, so an acknowledge seen on pclk always
   // comes with its data.
   logic        answer;
-  logic [31:0] rdata_hold_next;
   logic        rdata_hold_en;
   logic        rdata_hold_clk;
 
@@ -346,14 +329,7 @@ module apb_if (
     end
   end
 
-  always_comb begin
-    rdata_hold_next = rdata_hold;
-    if (answer) begin
-      rdata_hold_next = crdata;
-    end
-  end
-
-  assign rdata_hold_en = answer || !rst_n;
+  assign rdata_hold_en = answer;
 
   clock_gate u_rdata_hold_gate (
     .clk     (clk),
@@ -363,7 +339,7 @@ module apb_if (
   );
 
   always_ff @(posedge rdata_hold_clk) begin
-    rdata_hold <= rdata_hold_next;
+    rdata_hold <= crdata;
   end
 
   assign creq = creq_q;

@@ -194,18 +194,10 @@ module cfg_regs
     end
 
     // table write data
-    logic [63:0] tbl_wdata_next;
-    logic        tbl_wdata_en;
-    logic        tbl_wdata_clk;
+    logic tbl_wdata_en;
+    logic tbl_wdata_clk;
 
-    always_comb begin
-      tbl_wdata_next = tbl_wdata[n];
-      if (table_access) begin
-        tbl_wdata_next = {cwdata, stage_low[n]};
-      end
-    end
-
-    assign tbl_wdata_en = table_access || !rst_n;
+    assign tbl_wdata_en = table_access;
 
     clock_gate u_tbl_wdata_gate (
       .clk     (clk),
@@ -215,7 +207,7 @@ module cfg_regs
     );
 
     always_ff @(posedge tbl_wdata_clk) begin
-      tbl_wdata[n] <= tbl_wdata_next;
+      tbl_wdata[n] <= {cwdata, stage_low[n]};
     end
 
     // low half of a table write
@@ -223,14 +215,7 @@ module cfg_regs
     logic        stage_low_en;
     logic        stage_low_clk;
 
-    always_comb begin
-      stage_low_next = stage_low[n];
-      if (!rst_n) begin
-        stage_low_next = '0;
-      end else if (low_write) begin
-        stage_low_next = cwdata;
-      end
-    end
+    assign stage_low_next = !rst_n ? '0 : cwdata;
 
     assign stage_low_en = low_write || !rst_n;
 
@@ -312,14 +297,7 @@ module cfg_regs
     logic       shift_en;
     logic       shift_clk;
 
-    always_comb begin
-      shift_next = shift[c];
-      if (!rst_n) begin
-        shift_next = '0;
-      end else if (cs_write && word[1:0] == 2'd2) begin
-        shift_next = cwdata[24:16];
-      end
-    end
+    assign shift_next = !rst_n ? '0 : cwdata[24:16];
 
     assign shift_en = (cs_write && word[1:0] == 2'd2) || !rst_n;
 
@@ -339,14 +317,7 @@ module cfg_regs
     logic        dmrs_id_en;
     logic        dmrs_id_clk;
 
-    always_comb begin
-      dmrs_id_next = dmrs_id[c];
-      if (!rst_n) begin
-        dmrs_id_next = '0;
-      end else if (cs_write && word[1:0] == 2'd3) begin
-        dmrs_id_next = cwdata[15:0];
-      end
-    end
+    assign dmrs_id_next = !rst_n ? '0 : cwdata[15:0];
 
     assign dmrs_id_en = (cs_write && word[1:0] == 2'd3) || !rst_n;
 
@@ -367,14 +338,7 @@ module cfg_regs
   logic        carrier_rb_en;
   logic        carrier_rb_clk;
 
-  always_comb begin
-    carrier_rb_next = carrier_rb;
-    if (!rst_n) begin
-      carrier_rb_next = '0;
-    end else if (reg_write && carrier_hit) begin
-      carrier_rb_next = cwdata[11:0];
-    end
-  end
+  assign carrier_rb_next = !rst_n ? '0 : cwdata[11:0];
 
   assign carrier_rb_en = (reg_write && carrier_hit) || !rst_n;
 
@@ -404,12 +368,9 @@ module cfg_regs
     assign counted = drop_pulse[i] && drop_count[i] != 16'hFFFF;
 
     always_comb begin
-      drop_count_next = drop_count[i];
-      if (!rst_n) begin
+      if (!rst_n || cleared) begin
         drop_count_next = '0;
-      end else if (cleared) begin
-        drop_count_next = '0;
-      end else if (counted) begin
+      end else begin
         drop_count_next = drop_count[i] + 16'd1;
       end
     end

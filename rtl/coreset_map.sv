@@ -190,39 +190,10 @@ module coreset_map
   end
 
   // CAPTURE
-  logic [1:0] duration_next;
-  logic       interleaved_next;
-  logic       bundle6_next;
-  logic [1:0] interleaver_next;
-  logic [8:0] shift_next;
-  logic [7:0] n_cce_next;
-  logic [7:0] cce0_next;
-  logic [2:0] al_next;
-  logic       request_en;
-  logic       request_clk;
+  logic request_en;
+  logic request_clk;
 
-  always_comb begin
-    duration_next = duration;
-    interleaved_next = interleaved;
-    bundle6_next = bundle6;
-    interleaver_next = interleaver;
-    shift_next = shift;
-    n_cce_next = n_cce;
-    cce0_next = cce0;
-    al_next = al;
-    if (state == IDLE && start) begin
-      duration_next = cfg.duration;
-      interleaved_next = cfg.interleaved;
-      bundle6_next = cfg.bundle6;
-      interleaver_next = cfg.interleaver;
-      shift_next = cfg.shift;
-      n_cce_next = cfg.n_cce;
-      cce0_next = first_cce;
-      al_next = al_code;
-    end
-  end
-
-  assign request_en = (state == IDLE && start) || !rst_n;
+  assign request_en = state == IDLE && start;
 
   clock_gate u_request_gate (
     .clk     (clk),
@@ -232,14 +203,14 @@ module coreset_map
   );
 
   always_ff @(posedge request_clk) begin
-    duration <= duration_next;
-    interleaved <= interleaved_next;
-    bundle6 <= bundle6_next;
-    interleaver <= interleaver_next;
-    shift <= shift_next;
-    n_cce <= n_cce_next;
-    cce0 <= cce0_next;
-    al <= al_next;
+    duration <= cfg.duration;
+    interleaved <= cfg.interleaved;
+    bundle6 <= cfg.bundle6;
+    interleaver <= cfg.interleaver;
+    shift <= cfg.shift;
+    n_cce <= cfg.n_cce;
+    cce0 <= first_cce;
+    al <= al_code;
   end
 
   // SIZES
@@ -262,7 +233,6 @@ module coreset_map
   always_comb begin
     span_next = span;
     rows_next = rows;
-    shift_used_next = shift_used;
     if (state == DERIVE) begin
       if (!interleaved || bundle6) begin
         span_next = duration == 2'd1 ? 4'b1000 : (duration == 2'd2 ? 4'b0100 : 4'b0010);
@@ -281,7 +251,7 @@ module coreset_map
         rows_next = 3'd6;
       end
       shift_used_next = interleaved ? 10'(shift) : 10'd0;
-    end else if (state == DIVIDE) begin
+    end else begin
       shift_used_next = shift_used << 1;
     end
   end
@@ -292,15 +262,13 @@ module coreset_map
 
   always_comb begin
     bundles_total_next = bundles_total;
-    total_bits_next = total_bits;
     bundles_dci_next = bundles_dci;
-    x_first_next = x_first;
     if (state == DERIVE) begin
       bundles_total_next = 10'(n_cce) * 10'(cce_factor);
       total_bits_next = 10'(n_cce) * 10'(cce_factor);
       bundles_dci_next = 6'(6'd1 << al) * 6'(cce_factor);
       x_first_next = 10'(cce0) * 10'(cce_factor);
-    end else if (state == DIVIDE) begin
+    end else begin
       total_bits_next = total_bits << 1;
       x_first_next = x_first << 1;
     end
@@ -319,16 +287,13 @@ module coreset_map
   assign x_trial = {r_first, x_first[9]};
 
   always_comb begin
-    shift_rem_next = shift_rem;
     columns_next = columns;
-    columns_rem_next = columns_rem;
     c_first_next = c_first;
-    r_first_next = r_first;
     if (state == DERIVE) begin
       shift_rem_next = '0;
       columns_rem_next = '0;
       r_first_next = '0;
-    end else if (state == DIVIDE) begin
+    end else begin
       if (!shift_less[10]) begin
         shift_rem_next = shift_less[9:0];
       end else begin
@@ -351,7 +316,7 @@ module coreset_map
     end
   end
 
-  assign divide_en = state == DERIVE || state == DIVIDE || !rst_n;
+  assign divide_en = state == DERIVE || state == DIVIDE;
 
   clock_gate u_divide_gate (
     .clk     (clk),
@@ -435,16 +400,12 @@ module coreset_map
   logic       index_clk;
 
   always_comb begin
-    c_now_next = c_now;
-    r_now_next = r_now;
-    c_step_next = c_step;
-    gen_left_next = gen_left;
     if (state == DIVIDE && step == 4'd9) begin
       c_now_next = {c_first, x_trial >= 5'(rows)};
       r_now_next = r_start;
       c_step_next = small_quotient(4'(r_start) + 4'(PER_CYCLE), rows);
       gen_left_next = bundles_dci;
-    end else if (state == GEN) begin
+    end else begin
       c_now_next = c_now + 10'(c_step);
       r_now_next = r_after[r_now];
       c_step_next = q_after[r_now];
@@ -452,7 +413,7 @@ module coreset_map
     end
   end
 
-  assign index_en = (state == DIVIDE && step == 4'd9) || state == GEN || !rst_n;
+  assign index_en = (state == DIVIDE && step == 4'd9) || state == GEN;
 
   clock_gate u_index_gate (
     .clk     (clk),
@@ -607,15 +568,14 @@ module coreset_map
   logic        groups_left_clk;
 
   always_comb begin
-    groups_left_next = groups_left;
     if (state == IDLE && start) begin
       groups_left_next = cfg.freq_map;
-    end else if (state == WALK) begin
+    end else begin
       groups_left_next = groups_rest;
     end
   end
 
-  assign groups_left_en = (state == IDLE && start) || state == WALK || !rst_n;
+  assign groups_left_en = (state == IDLE && start) || state == WALK;
 
   clock_gate u_groups_left_gate (
     .clk     (clk),
@@ -638,27 +598,10 @@ module coreset_map
     end
   end
 
-  logic [44:0] put_first_group_next;
-  logic [44:0] put_second_group_next;
-  logic [5:0]  put_first_mask_next;
-  logic [5:0]  put_second_mask_next;
-  logic        put_en;
-  logic        put_clk;
+  logic put_en;
+  logic put_clk;
 
-  always_comb begin
-    put_first_group_next = put_first_group;
-    put_second_group_next = put_second_group;
-    put_first_mask_next = put_first_mask;
-    put_second_mask_next = put_second_mask;
-    if (state == WALK) begin
-      put_first_group_next = first_group;
-      put_second_group_next = second_exists ? second_group : '0;
-      put_first_mask_next = first_mask;
-      put_second_mask_next = second_exists ? second_mask : '0;
-    end
-  end
-
-  assign put_en = state == WALK || !rst_n;
+  assign put_en = state == WALK;
 
   clock_gate u_put_gate (
     .clk     (clk),
@@ -668,10 +611,10 @@ module coreset_map
   );
 
   always_ff @(posedge put_clk) begin
-    put_first_group <= put_first_group_next;
-    put_second_group <= put_second_group_next;
-    put_first_mask <= put_first_mask_next;
-    put_second_mask <= put_second_mask_next;
+    put_first_group <= first_group;
+    put_second_group <= second_exists ? second_group : '0;
+    put_first_mask <= first_mask;
+    put_second_mask <= second_exists ? second_mask : '0;
   end
 
   // RESULT
@@ -691,7 +634,7 @@ module coreset_map
     rb_map_next = rb_map;
     if (state == IDLE && start) begin
       rb_map_next = '0;
-    end else if (put_valid) begin
+    end else begin
       for (int g = 0; g < 45; g++) begin
         if (put_first_group[g]) begin
           rb_map_next[6 * g +: 6] = put_first_mask;
@@ -706,14 +649,13 @@ module coreset_map
   always_comb begin
     found_next = found;
     later_groups_next = later_groups;
-    reg_count_next = reg_count;
     first_rbs_next = first_rbs;
     first_hot_next = first_hot;
     if (state == IDLE && start) begin
       found_next = 1'b0;
       later_groups_next = '0;
       reg_count_next = '0;
-    end else if (put_valid) begin
+    end else begin
       reg_count_next = reg_count + 7'(count_ones(put_first_mask)) + 7'(count_ones(put_second_mask));
       if (!found && put_first_mask != '0) begin
         first_rbs_next = put_first_mask;
@@ -730,7 +672,7 @@ module coreset_map
     end
   end
 
-  assign result_en = (state == IDLE && start) || put_valid || !rst_n;
+  assign result_en = (state == IDLE && start) || put_valid;
 
   clock_gate u_result_gate (
     .clk     (clk),

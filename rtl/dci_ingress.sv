@@ -101,15 +101,12 @@ module dci_ingress
   logic        framing_loss;
   logic        beat_store;
   logic [63:0] beat0;
-  logic [63:0] beat0_next;
   logic        beat0_en;
   logic        beat0_clk;
   logic [63:0] beat1;
-  logic [63:0] beat1_next;
   logic        beat1_en;
   logic        beat1_clk;
   logic [63:0] beat2;
-  logic [63:0] beat2_next;
   logic        beat2_en;
   logic        beat2_clk;
 
@@ -147,14 +144,7 @@ module dci_ingress
   assign beat_store = beat && !discard && !last_q;
 
   // beat 0
-  always_comb begin
-    beat0_next = beat0;
-    if (beat_store && beat_count == 2'd0) begin
-      beat0_next = data_q;
-    end
-  end
-
-  assign beat0_en = (beat_store && beat_count == 2'd0) || !rst_n;
+  assign beat0_en = beat_store && beat_count == 2'd0;
 
   clock_gate u_beat0_gate (
     .clk     (clk),
@@ -164,18 +154,11 @@ module dci_ingress
   );
 
   always_ff @(posedge beat0_clk) begin
-    beat0 <= beat0_next;
+    beat0 <= data_q;
   end
 
   // beat 1
-  always_comb begin
-    beat1_next = beat1;
-    if (beat_store && beat_count == 2'd1) begin
-      beat1_next = data_q;
-    end
-  end
-
-  assign beat1_en = (beat_store && beat_count == 2'd1) || !rst_n;
+  assign beat1_en = beat_store && beat_count == 2'd1;
 
   clock_gate u_beat1_gate (
     .clk     (clk),
@@ -185,18 +168,11 @@ module dci_ingress
   );
 
   always_ff @(posedge beat1_clk) begin
-    beat1 <= beat1_next;
+    beat1 <= data_q;
   end
 
   // beat 2
-  always_comb begin
-    beat2_next = beat2;
-    if (beat_store && beat_count == 2'd2) begin
-      beat2_next = data_q;
-    end
-  end
-
-  assign beat2_en = (beat_store && beat_count == 2'd2) || !rst_n;
+  assign beat2_en = beat_store && beat_count == 2'd2;
 
   clock_gate u_beat2_gate (
     .clk     (clk),
@@ -206,7 +182,7 @@ module dci_ingress
   );
 
   always_ff @(posedge beat2_clk) begin
-    beat2 <= beat2_next;
+    beat2 <= data_q;
   end
 
   // CHECK STAGE
@@ -221,7 +197,6 @@ module dci_ingress
   check_state_t          check_state;
   check_state_t          check_state_next;
   logic [DESC_BITS-1:0]  desc;
-  logic [DESC_BITS-1:0]  desc_next;
   logic                  desc_en;
   logic                  desc_clk;
 
@@ -241,14 +216,7 @@ module dci_ingress
   assign d_first_cce = desc[F_FIRST_CCE +: 8];
   assign d_length    = desc[F_LENGTH +: 8];
 
-  always_comb begin
-    desc_next = desc;
-    if (complete) begin
-      desc_next = {data_q, beat2, beat1, beat0};
-    end
-  end
-
-  assign desc_en = complete || !rst_n;
+  assign desc_en = complete;
 
   clock_gate u_desc_gate (
     .clk     (clk),
@@ -258,7 +226,7 @@ module dci_ingress
   );
 
   always_ff @(posedge desc_clk) begin
-    desc <= desc_next;
+    desc <= {data_q, beat2, beat1, beat0};
   end
 
   // slot check
@@ -417,18 +385,10 @@ module dci_ingress
 
   // one gate per entry
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
-    logic [DESC_BITS-1:0] queue_desc_next;
-    logic                 queue_desc_en;
-    logic                 queue_desc_clk;
+    logic queue_desc_en;
+    logic queue_desc_clk;
 
-    always_comb begin
-      queue_desc_next = queue_desc[i];
-      if (push && write_ptr == PTR_BITS'(i)) begin
-        queue_desc_next = desc;
-      end
-    end
-
-    assign queue_desc_en = (push && write_ptr == PTR_BITS'(i)) || !rst_n;
+    assign queue_desc_en = push && write_ptr == PTR_BITS'(i);
 
     clock_gate u_queue_desc_gate (
       .clk     (clk),
@@ -438,7 +398,7 @@ module dci_ingress
     );
 
     always_ff @(posedge queue_desc_clk) begin
-      queue_desc[i] <= queue_desc_next;
+      queue_desc[i] <= desc;
     end
   end
 

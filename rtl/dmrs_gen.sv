@@ -222,15 +222,12 @@ module dmrs_gen #(
   logic             id_clk;
 
   always_comb begin
-    id_next = id;
-    if (capture) begin
-      for (int c = 0; c < 3; c++) begin
-        id_next[c] = active[current].cs[c].dmrs_id;
-      end
+    for (int c = 0; c < 3; c++) begin
+      id_next[c] = active[current].cs[c].dmrs_id;
     end
   end
 
-  assign id_en = capture || !rst_n;
+  assign id_en = capture;
 
   clock_gate u_id_gate (
     .clk     (clk),
@@ -252,15 +249,14 @@ module dmrs_gen #(
   logic             product_clk;
 
   always_comb begin
-    symbol_base_next = symbol_base;
     if (preparing) begin
       symbol_base_next = {slot, 4'd0} - {3'd0, slot, 1'd0} + 9'd1;
-    end else if (multiplying) begin
+    end else begin
       symbol_base_next = {symbol_base[7:0], 1'b0};
     end
   end
 
-  assign symbol_base_en = preparing || multiplying || !rst_n;
+  assign symbol_base_en = preparing || multiplying;
 
   clock_gate u_symbol_base_gate (
     .clk     (clk),
@@ -274,17 +270,16 @@ module dmrs_gen #(
   end
 
   always_comb begin
-    product_next = product;
     if (preparing) begin
       product_next = '0;
-    end else if (multiplying) begin
+    end else begin
       for (int c = 0; c < 3; c++) begin
         product_next[c] = {product[c][12:0], 1'b0} + (symbol_base[8] ? {id[c][12:0], 1'b1} : 14'd0);
       end
     end
   end
 
-  assign product_en = preparing || multiplying || !rst_n;
+  assign product_en = preparing || multiplying;
 
   clock_gate u_product_gate (
     .clk     (clk),
@@ -313,19 +308,18 @@ module dmrs_gen #(
   logic        symbol_product_clk;
 
   always_comb begin
-    symbol_product_next = symbol_product;
     if (product_done) begin
       symbol_product_next = product[0];
     end else if (load_step[2]) begin
       symbol_product_next = product[1];
     end else if (load_step[5]) begin
       symbol_product_next = product[2];
-    end else if (load_step != '0) begin
+    end else begin
       symbol_product_next = symbol_product + {load_id[12:0], 1'b1};
     end
   end
 
-  assign symbol_product_en = product_done || load_step != '0 || !rst_n;
+  assign symbol_product_en = product_done || load_step != '0;
 
   clock_gate u_symbol_product_gate (
     .clk     (clk),
@@ -349,18 +343,10 @@ module dmrs_gen #(
     localparam int C = (e / 3) % 3;
     localparam int L = e % 3;
 
-    row_t x2_state_next;
     logic x2_state_en;
     logic x2_state_clk;
 
-    always_comb begin
-      x2_state_next = x2_state[B][C][L];
-      if (load_step[3*C + L] && current == 1'(B)) begin
-        x2_state_next = load_state;
-      end
-    end
-
-    assign x2_state_en = (load_step[3*C + L] && current == 1'(B)) || !rst_n;
+    assign x2_state_en = load_step[3*C + L] && current == 1'(B);
 
     clock_gate u_x2_state_gate (
       .clk     (clk),
@@ -370,7 +356,7 @@ module dmrs_gen #(
     );
 
     always_ff @(posedge x2_state_clk) begin
-      x2_state[B][C][L] <= x2_state_next;
+      x2_state[B][C][L] <= load_state;
     end
   end
 

@@ -68,13 +68,13 @@ module grid_read (
   always_comb begin
     bank_raddr_next = bank_raddr;
     for (int k = 0; k < 8; k++) begin
-      if (request_en && request_addr[2:0] == 3'(k)) begin
+      if (request_addr[2:0] == 3'(k)) begin
         bank_raddr_next[k] = {request_addr[9], request_addr[8:3]};
       end
     end
   end
 
-  assign bank_raddr_en = request_en || !rd_rst_n;
+  assign bank_raddr_en = request_en;
 
   clock_gate u_bank_raddr_gate (
     .clk     (rd_clk),

@@ -172,18 +172,10 @@ module grid_writer #(
       end
     end
 
-    grid_reg_t held_next;
-    logic      held_en;
-    logic      held_clk;
+    logic held_en;
+    logic held_clk;
 
-    always_comb begin
-      held_next = held[n];
-      if (hold_incoming) begin
-        held_next = incoming[n];
-      end
-    end
-
-    assign held_en = hold_incoming || !rst_n;
+    assign held_en = hold_incoming;
 
     clock_gate u_held_gate (
       .clk     (clk),
@@ -193,7 +185,7 @@ module grid_writer #(
     );
 
     always_ff @(posedge held_clk) begin
-      held[n] <= held_next;
+      held[n] <= incoming[n];
     end
 
     // DCI completion

@@ -34,8 +34,6 @@ module lane_code
   logic [255:0]    desc;
   /* verilator lint_on UNUSEDSIGNAL */
   logic            buffer;
-  logic [255:0]    desc_next;
-  logic            buffer_next;
   logic            desc_en;
   logic            desc_clk;
   logic [7:0]      k;
@@ -77,7 +75,6 @@ module lane_code
   logic [63:0]     ram_rdata;
   logic            read_pending;
   logic [63:0]     word;
-  logic [63:0]     word_next;
   logic            word_en;
   logic            word_clk;
 
@@ -119,16 +116,7 @@ module lane_code
   end
 
   // DESCRIPTOR
-  always_comb begin
-    desc_next = desc;
-    buffer_next = buffer;
-    if (take) begin
-      desc_next = in_desc;
-      buffer_next = in_buffer;
-    end
-  end
-
-  assign desc_en = take || !rst_n;
+  assign desc_en = take;
 
   clock_gate u_desc_gate (
     .clk     (clk),
@@ -138,8 +126,8 @@ module lane_code
   );
 
   always_ff @(posedge desc_clk) begin
-    desc <= desc_next;
-    buffer <= buffer_next;
+    desc <= in_desc;
+    buffer <= in_buffer;
   end
 
   assign k = desc[F_LENGTH +: 8] + 8'd24;
@@ -233,14 +221,7 @@ module lane_code
   );
 
   // The macro output is registered before any logic, because its clock-to-output leaves too little of the cycle.
-  always_comb begin
-    word_next = word;
-    if (read_pending) begin
-      word_next = ram_rdata;
-    end
-  end
-
-  assign word_en = read_pending || !rst_n;
+  assign word_en = read_pending;
 
   clock_gate u_word_gate (
     .clk     (clk),
@@ -250,7 +231,7 @@ module lane_code
   );
 
   always_ff @(posedge word_clk) begin
-    word <= word_next;
+    word <= ram_rdata;
   end
 
   assign tbl_rdata = word;

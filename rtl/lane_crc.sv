@@ -44,7 +44,6 @@ module lane_crc
   logic [2:0]       crc_step;              // chunk being added, one-hot
   logic [63:0]      chunk;
   logic [63:0]      message_chunk;
-  logic [63:0]      chunk_next;
   logic             chunk_en;
   logic             chunk_clk;
   logic [23:0]      state;
@@ -97,14 +96,7 @@ module lane_crc
   end
 
   // CHUNK AND STATE REGISTERS
-  always_comb begin
-    chunk_next = chunk;
-    if (|load_step) begin
-      chunk_next = message_chunk;
-    end
-  end
-
-  assign chunk_en = (|load_step) || !rst_n;
+  assign chunk_en = |load_step;
 
   clock_gate u_chunk_gate (
     .clk     (clk),
@@ -114,20 +106,12 @@ module lane_crc
   );
 
   always_ff @(posedge chunk_clk) begin
-    chunk <= chunk_next;
+    chunk <= message_chunk;
   end
 
-  always_comb begin
-    state_next = state;
-    if (start) begin
-      state_next = '0;
-    end
-    else if (|crc_step) begin
-      state_next = state_update;
-    end
-  end
+  assign state_next = start ? '0 : state_update;
 
-  assign state_en = start || (|crc_step) || !rst_n;
+  assign state_en = start || (|crc_step);
 
   clock_gate u_state_gate (
     .clk     (clk),

@@ -135,17 +135,9 @@ module lane_fill (
   assign cprime_shifted = cprime_shift >> group_count;
 
   // SHIFT REGISTERS
-  always_comb begin
-    info_shift_next = info_shift;
-    if (start) begin
-      info_shift_next = info;
-    end
-    else if (prepare || split_valid || group_valid) begin
-      info_shift_next = info_shift >> 16;
-    end
-  end
+  assign info_shift_next = start ? info : info_shift >> 16;
 
-  assign info_shift_en = start || prepare || split_valid || group_valid || !rst_n;
+  assign info_shift_en = start || prepare || split_valid || group_valid;
 
   clock_gate u_info_shift_gate (
     .clk     (clk),
@@ -158,17 +150,9 @@ module lane_fill (
     info_shift <= info_shift_next;
   end
 
-  always_comb begin
-    cprime_shift_next = cprime_shift;
-    if (start) begin
-      cprime_shift_next = cprime;
-    end
-    else if (group_valid) begin
-      cprime_shift_next = cprime_shifted;
-    end
-  end
+  assign cprime_shift_next = start ? cprime : cprime_shifted;
 
-  assign cprime_shift_en = start || group_valid || !rst_n;
+  assign cprime_shift_en = start || group_valid;
 
   clock_gate u_cprime_shift_gate (
     .clk     (clk),

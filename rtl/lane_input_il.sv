@@ -199,17 +199,9 @@ module lane_input_il (
   end
 
   // WRITE POINTER
-  always_comb begin
-    pointer_next = pointer;
-    if (start) begin
-      pointer_next = 165'(1);
-    end
-    else if (place_valid) begin
-      pointer_next = pointer_advanced;
-    end
-  end
+  assign pointer_next = start ? 165'(1) : pointer_advanced;
 
-  assign pointer_en = start || place_valid || !rst_n;
+  assign pointer_en = start || place_valid;
 
   clock_gate u_pointer_gate (
     .clk     (clk),
@@ -224,17 +216,12 @@ module lane_input_il (
 
   // C' REGISTER
   always_comb begin
-    cprime_next = cprime;
-    if (place_valid) begin
-      for (int k = 0; k < 164; k++) begin
-        if (write_enable[k]) begin
-          cprime_next[k] = write_data[k];
-        end
-      end
+    for (int k = 0; k < 164; k++) begin
+      cprime_next[k] = write_enable[k] ? write_data[k] : cprime[k];
     end
   end
 
-  assign cprime_en = place_valid || !rst_n;
+  assign cprime_en = place_valid;
 
   clock_gate u_cprime_gate (
     .clk     (clk),

@@ -47,7 +47,6 @@ module lane_polar (
 
   // U AND D REGISTER
   always_comb begin
-    d_next = d;
     if (shift_valid) begin
       d_next = {shift_bits, d[511:16]};
     end
@@ -57,12 +56,12 @@ module lane_polar (
     else if (step[1]) begin
       d_next = levels_middle;
     end
-    else if (step[2]) begin
+    else begin
       d_next = levels_high;
     end
   end
 
-  assign d_en = shift_valid || (|step) || !rst_n;
+  assign d_en = shift_valid || (|step);
 
   clock_gate u_d_gate (
     .clk     (clk),

@@ -58,36 +58,10 @@ module lane_prep
   // HEADER FIELDS
   // The puncturing offset N - E is 20, 40 or 80 for AL 1, 2 and 4, and the selects go out decoded
   // because they fan out to every bit of the circular buffer.
-  logic        prep_buffer_next;
-  logic [1:0]  prep_coreset_next;
-  logic [2:0]  prep_cb_length_next;
-  logic [3:0]  prep_cb_mode_next;
-  logic [6:0]  prep_power_next;
-  logic [1:0]  prep_duration_next;
-  logic [30:0] c_init_next;
-  logic        header_en;
-  logic        header_clk;
+  logic header_en;
+  logic header_clk;
 
-  always_comb begin
-    prep_buffer_next = prep_buffer;
-    prep_coreset_next = prep_coreset;
-    prep_cb_length_next = prep_cb_length;
-    prep_cb_mode_next = prep_cb_mode;
-    prep_power_next = prep_power;
-    prep_duration_next = prep_duration;
-    c_init_next = c_init;
-    if (accept) begin
-      prep_buffer_next = hdr.buffer;
-      prep_coreset_next = hdr.coreset;
-      prep_cb_length_next = {hdr.al_code > 3'd1, hdr.al_code == 3'd1, hdr.al_code == 3'd0};
-      prep_cb_mode_next = {hdr.puncture && hdr.al_code == 3'd2, hdr.puncture && hdr.al_code == 3'd1, hdr.puncture && hdr.al_code == 3'd0, !hdr.puncture};
-      prep_power_next = hdr.power;
-      prep_duration_next = cfg.duration;
-      c_init_next = {hdr.n_rnti[14:0], hdr.n_id};
-    end
-  end
-
-  assign header_en = accept || !rst_n;
+  assign header_en = accept;
 
   clock_gate u_header_gate (
     .clk     (clk),
@@ -97,13 +71,13 @@ module lane_prep
   );
 
   always_ff @(posedge header_clk) begin
-    prep_buffer <= prep_buffer_next;
-    prep_coreset <= prep_coreset_next;
-    prep_cb_length <= prep_cb_length_next;
-    prep_cb_mode <= prep_cb_mode_next;
-    prep_power <= prep_power_next;
-    prep_duration <= prep_duration_next;
-    c_init <= c_init_next;
+    prep_buffer <= hdr.buffer;
+    prep_coreset <= hdr.coreset;
+    prep_cb_length <= {hdr.al_code > 3'd1, hdr.al_code == 3'd1, hdr.al_code == 3'd0};
+    prep_cb_mode <= {hdr.puncture && hdr.al_code == 3'd2, hdr.puncture && hdr.al_code == 3'd1, hdr.puncture && hdr.al_code == 3'd0, !hdr.puncture};
+    prep_power <= hdr.power;
+    prep_duration <= cfg.duration;
+    c_init <= {hdr.n_rnti[14:0], hdr.n_id};
   end
 
   // SCRAMBLER JUMP

@@ -13,7 +13,6 @@ module lane_rate_match (
 
   logic [511:0] cb;
   logic [511:0] cb_update;
-  logic [511:0] cb_next;
   logic         cb_en;
   logic         cb_clk;
   logic         load_plain;
@@ -61,14 +60,7 @@ module lane_rate_match (
   end
 
   // BUFFER REGISTER
-  always_comb begin
-    cb_next = cb;
-    if (load || advance) begin
-      cb_next = cb_update;
-    end
-  end
-
-  assign cb_en = load || advance || !rst_n;
+  assign cb_en = load || advance;
 
   clock_gate u_cb_gate (
     .clk     (clk),
@@ -78,7 +70,7 @@ module lane_rate_match (
   );
 
   always_ff @(posedge cb_clk) begin
-    cb <= cb_next;
+    cb <= cb_update;
   end
 
   assign e_bits = cb[17:0];

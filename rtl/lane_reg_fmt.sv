@@ -145,42 +145,10 @@ module lane_reg_fmt
   end
 
   // DCI FIELDS
-  logic         buffer_next;
-  logic [1:0]   coreset_next;
-  logic [6:0]   power_next;
-  logic [1:0]   duration_next;
-  logic [6:0]   reg_count_next;
-  logic [269:0] dci_map_next;
-  logic [5:0]   first_rb_left_next;
-  logic [8:0]   first_group_base_next;
-  logic [44:0]  first_groups_left_next;
-  logic         dci_en;
-  logic         dci_clk;
+  logic dci_en;
+  logic dci_clk;
 
-  always_comb begin
-    buffer_next = buffer;
-    coreset_next = coreset;
-    power_next = power;
-    duration_next = duration;
-    reg_count_next = reg_count;
-    dci_map_next = dci_map;
-    first_rb_left_next = first_rb_left;
-    first_group_base_next = first_group_base;
-    first_groups_left_next = first_groups_left;
-    if (take) begin
-      buffer_next = next_buffer;
-      coreset_next = next_coreset;
-      power_next = next_power;
-      duration_next = next_duration;
-      reg_count_next = next_reg_count;
-      dci_map_next = next_rb_map;
-      first_rb_left_next = next_first_rbs;
-      first_group_base_next = next_first_base;
-      first_groups_left_next = next_later_groups;
-    end
-  end
-
-  assign dci_en = take || !rst_n;
+  assign dci_en = take;
 
   clock_gate u_dci_gate (
     .clk     (clk),
@@ -190,15 +158,15 @@ module lane_reg_fmt
   );
 
   always_ff @(posedge dci_clk) begin
-    buffer <= buffer_next;
-    coreset <= coreset_next;
-    power <= power_next;
-    duration <= duration_next;
-    reg_count <= reg_count_next;
-    dci_map <= dci_map_next;
-    first_rb_left <= first_rb_left_next;
-    first_group_base <= first_group_base_next;
-    first_groups_left <= first_groups_left_next;
+    buffer <= next_buffer;
+    coreset <= next_coreset;
+    power <= next_power;
+    duration <= next_duration;
+    reg_count <= next_reg_count;
+    dci_map <= next_rb_map;
+    first_rb_left <= next_first_rbs;
+    first_group_base <= next_first_base;
+    first_groups_left <= next_later_groups;
   end
 
   always_ff @(posedge clk) begin
@@ -233,21 +201,19 @@ module lane_reg_fmt
   logic        walk_clk;
 
   always_comb begin
-    group_base_next = group_base;
-    groups_left_next = groups_left;
     if (take) begin
       group_base_next = next_first_base;
       groups_left_next = next_later_groups;
     end else if (issue && symbol_end) begin
       group_base_next = first_group_base;
       groups_left_next = first_groups_left;
-    end else if (issue && group_end) begin
+    end else begin
       group_base_next = left_first_base;
       groups_left_next = groups_left & ~left_first;
     end
   end
 
-  assign walk_en = take || (issue && (symbol_end || group_end)) || !rst_n;
+  assign walk_en = take || (issue && (symbol_end || group_end));
 
   clock_gate u_walk_gate (
     .clk     (clk),
@@ -273,36 +239,10 @@ module lane_reg_fmt
   end
 
   // REQUEST STAGE
-  logic        dreq_buf_next;
-  logic [1:0]  dreq_coreset_next;
-  logic [1:0]  dreq_symbol_next;
-  logic [8:0]  dreq_rb_next;
-  logic [17:0] stage_bits_next;
-  logic        stage_last_next;
-  logic [6:0]  stage_power_next;
-  logic        request_en;
-  logic        request_clk;
+  logic request_en;
+  logic request_clk;
 
-  always_comb begin
-    dreq_buf_next = dreq_buf;
-    dreq_coreset_next = dreq_coreset;
-    dreq_symbol_next = dreq_symbol;
-    dreq_rb_next = dreq_rb;
-    stage_bits_next = stage_bits;
-    stage_last_next = stage_last;
-    stage_power_next = stage_power;
-    if (issue) begin
-      dreq_buf_next = buffer;
-      dreq_coreset_next = coreset;
-      dreq_symbol_next = symbol;
-      dreq_rb_next = rb_now;
-      stage_bits_next = f_bits;
-      stage_last_next = dci_end;
-      stage_power_next = power;
-    end
-  end
-
-  assign request_en = issue || !rst_n;
+  assign request_en = issue;
 
   clock_gate u_request_gate (
     .clk     (clk),
@@ -312,13 +252,13 @@ module lane_reg_fmt
   );
 
   always_ff @(posedge request_clk) begin
-    dreq_buf <= dreq_buf_next;
-    dreq_coreset <= dreq_coreset_next;
-    dreq_symbol <= dreq_symbol_next;
-    dreq_rb <= dreq_rb_next;
-    stage_bits <= stage_bits_next;
-    stage_last <= stage_last_next;
-    stage_power <= stage_power_next;
+    dreq_buf <= buffer;
+    dreq_coreset <= coreset;
+    dreq_symbol <= symbol;
+    dreq_rb <= rb_now;
+    stage_bits <= f_bits;
+    stage_last <= dci_end;
+    stage_power <= power;
   end
 
   // QUEUE
@@ -364,29 +304,13 @@ module lane_reg_fmt
   // Each entry sits behind its own gates, which open on its writes only.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     entry_t     entry;
-    entry_t     entry_next;
     logic       entry_en;
     logic       entry_clk;
     logic [5:0] entry_dmrs;
-    logic [5:0] entry_dmrs_next;
     logic       entry_dmrs_en;
     logic       entry_dmrs_clk;
 
-    always_comb begin
-      entry_next = entry;
-      if (dreq_valid && write_ptr[3:0] == 4'(i)) begin
-        entry_next = '{
-          buffer: dreq_buf,
-          power:  stage_power,
-          symbol: dreq_symbol,
-          rb:     dreq_rb,
-          bits:   stage_bits,
-          last:   stage_last
-        };
-      end
-    end
-
-    assign entry_en = (dreq_valid && write_ptr[3:0] == 4'(i)) || !rst_n;
+    assign entry_en = dreq_valid && write_ptr[3:0] == 4'(i);
 
     clock_gate u_entry_gate (
       .clk     (clk),
@@ -396,17 +320,17 @@ module lane_reg_fmt
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= entry_next;
+      entry <= '{
+        buffer: dreq_buf,
+        power:  stage_power,
+        symbol: dreq_symbol,
+        rb:     dreq_rb,
+        bits:   stage_bits,
+        last:   stage_last
+      };
     end
 
-    always_comb begin
-      entry_dmrs_next = entry_dmrs;
-      if (in_flight[DMRS_LATENCY-1] && dmrs_ptr[3:0] == 4'(i)) begin
-        entry_dmrs_next = dmrs_bits;
-      end
-    end
-
-    assign entry_dmrs_en = (in_flight[DMRS_LATENCY-1] && dmrs_ptr[3:0] == 4'(i)) || !rst_n;
+    assign entry_dmrs_en = in_flight[DMRS_LATENCY-1] && dmrs_ptr[3:0] == 4'(i);
 
     clock_gate u_entry_dmrs_gate (
       .clk     (clk),
@@ -416,7 +340,7 @@ module lane_reg_fmt
     );
 
     always_ff @(posedge entry_dmrs_clk) begin
-      entry_dmrs <= entry_dmrs_next;
+      entry_dmrs <= dmrs_bits;
     end
 
     assign queue[i] = entry;
@@ -455,30 +379,10 @@ module lane_reg_fmt
     end
   end
 
-  logic        reg_buf_next;
-  logic [1:0]  reg_symbol_next;
-  logic [8:0]  reg_rb_next;
-  logic [31:0] reg_data_next;
-  logic        reg_last_next;
-  logic        output_en;
-  logic        output_clk;
+  logic output_en;
+  logic output_clk;
 
-  always_comb begin
-    reg_buf_next = reg_buf;
-    reg_symbol_next = reg_symbol;
-    reg_rb_next = reg_rb;
-    reg_data_next = reg_data;
-    reg_last_next = reg_last;
-    if (out_load) begin
-      reg_buf_next = head.buffer;
-      reg_symbol_next = head.symbol;
-      reg_rb_next = head.rb;
-      reg_data_next = {1'b1, head.power, symbols};
-      reg_last_next = head.last;
-    end
-  end
-
-  assign output_en = out_load || !rst_n;
+  assign output_en = out_load;
 
   clock_gate u_output_gate (
     .clk     (clk),
@@ -488,11 +392,11 @@ module lane_reg_fmt
   );
 
   always_ff @(posedge output_clk) begin
-    reg_buf <= reg_buf_next;
-    reg_symbol <= reg_symbol_next;
-    reg_rb <= reg_rb_next;
-    reg_data <= reg_data_next;
-    reg_last <= reg_last_next;
+    reg_buf <= head.buffer;
+    reg_symbol <= head.symbol;
+    reg_rb <= head.rb;
+    reg_data <= {1'b1, head.power, symbols};
+    reg_last <= head.last;
   end
 
 endmodule

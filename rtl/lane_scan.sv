@@ -239,17 +239,9 @@ module lane_scan (
     end
   end
 
-  always_comb begin
-    info_next = info;
-    if (start) begin
-      info_next = '0;
-    end
-    else if (mark_valid) begin
-      info_next = info | hit;
-    end
-  end
+  assign info_next = start ? '0 : info | hit;
 
-  assign info_en = start || mark_valid || !rst_n;
+  assign info_en = start || mark_valid;
 
   clock_gate u_info_gate (
     .clk     (clk),

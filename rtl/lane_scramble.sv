@@ -1,7 +1,9 @@
 // Gold sequence scrambler of the lane, 18 bits a cycle.
 module lane_scramble (
   input  logic        clk,
-  input  logic        rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        rst_n,              // the gold registers have no reset value
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        scan_en,
   input  logic        load,
   input  logic [30:0] load_x2,
@@ -33,18 +35,16 @@ module lane_scramble (
 
   // Pure data registers, loaded before first use of every DCI.
   always_comb begin
-    x1_next = x1;
-    x2_next = x2;
     if (load) begin
       x1_next = X1_AT_1600;
       x2_next = load_x2;
-    end else if (advance) begin
+    end else begin
       x1_next = x1_step;
       x2_next = x2_step;
     end
   end
 
-  assign gold_en = load || advance || !rst_n;
+  assign gold_en = load || advance;
 
   clock_gate u_gold_gate (
     .clk     (clk),

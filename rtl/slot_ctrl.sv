@@ -180,12 +180,9 @@ module slot_ctrl
     assign counted = drop && drop_buf == 1'(b) && dropped[b] != 8'hFF;
 
     always_comb begin
-      dropped_next = dropped[b];
-      if (!rst_n) begin
+      if (!rst_n || reopened) begin
         dropped_next = '0;
-      end else if (reopened) begin
-        dropped_next = '0;
-      end else if (counted) begin
+      end else begin
         dropped_next = dropped[b] + 8'd1;
       end
     end
@@ -287,10 +284,9 @@ module slot_ctrl
   end
 
   always_comb begin
-    status_word_next = status_word;
     if (!rst_n) begin
       status_word_next = '0;
-    end else if (status_load) begin
+    end else begin
       status_word_next = {1'b1, 6'd0, by_last[status_pick], dropped[status_pick], written[status_pick], 3'd0, active_slot[status_pick]};
     end
   end
@@ -401,18 +397,10 @@ module slot_ctrl
     end
   end
 
-  logic [2:0][2:0][3:0] group_part_next;
-  logic                 group_part_en;
-  logic                 group_part_clk;
+  logic group_part_en;
+  logic group_part_clk;
 
-  always_comb begin
-    group_part_next = group_part;
-    if (start_state == S_COUNT) begin
-      group_part_next = part_sum;
-    end
-  end
-
-  assign group_part_en = (start_state == S_COUNT) || !rst_n;
+  assign group_part_en = start_state == S_COUNT;
 
   clock_gate u_group_part_gate (
     .clk     (clk),
@@ -422,21 +410,13 @@ module slot_ctrl
   );
 
   always_ff @(posedge group_part_clk) begin
-    group_part <= group_part_next;
+    group_part <= part_sum;
   end
 
-  logic [2:0][5:0] group_low_next;
-  logic            group_low_en;
-  logic            group_low_clk;
+  logic group_low_en;
+  logic group_low_clk;
 
-  always_comb begin
-    group_low_next = group_low;
-    if (start_state == S_COUNT) begin
-      group_low_next = low_index;
-    end
-  end
-
-  assign group_low_en = (start_state == S_COUNT) || !rst_n;
+  assign group_low_en = start_state == S_COUNT;
 
   clock_gate u_group_low_gate (
     .clk     (clk),
@@ -446,7 +426,7 @@ module slot_ctrl
   );
 
   always_ff @(posedge group_low_clk) begin
-    group_low <= group_low_next;
+    group_low <= low_index;
   end
 
   logic [2:0][5:0] group_count_next;
@@ -454,15 +434,12 @@ module slot_ctrl
   logic            group_count_clk;
 
   always_comb begin
-    group_count_next = group_count;
-    if (start_state == S_SUM) begin
-      for (int c = 0; c < 3; c++) begin
-        group_count_next[c] = {2'd0, group_part[c][0]} + {2'd0, group_part[c][1]} + {2'd0, group_part[c][2]};
-      end
+    for (int c = 0; c < 3; c++) begin
+      group_count_next[c] = {2'd0, group_part[c][0]} + {2'd0, group_part[c][1]} + {2'd0, group_part[c][2]};
     end
   end
 
-  assign group_count_en = (start_state == S_SUM) || !rst_n;
+  assign group_count_en = start_state == S_SUM;
 
   clock_gate u_group_count_gate (
     .clk     (clk),
