@@ -15,12 +15,14 @@ export TIMING_SDC   = $(LAYOUT_SDC)
 export MACRO_CLOCK_GATE = ICGx4_ASAP7_75t_L
 
 # REPAIR
-# A scan hop between two flops of one leaf has about 14 ps of hold slack at the fast
-# corner (a lightly loaded QN against the 5% early and late derates), so the hold margin
-# stays below that to leave those hops unbuffered.
-export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN  = 8
-export CTS_HOLD_SLACK_MARGIN = 8
+# Setup repair aims at 50 ps at every stage, which leaves the routed layout well above the
+# 60 ps that the slow corner must keep for later changes. The tree and global route stages
+# pad hold only where it fails (a margin just under 0): their wire estimates left the ends
+# that they padded to 8 ps 10 to 20 ps above it once routed, about one buffer too many on
+# each. The routed repair pads to 9 ps on extracted wires, since sign-off read hold 3 ps worse
+# than the flow's final report in release 1.1 and the SRAM pins must keep +5.6 ps.
+export SETUP_SLACK_MARGIN = 50
+export HOLD_SLACK_MARGIN  = -1
 
 # GLOBAL ROUTE
 # M2 and M3 carry most of the pin access, so they keep the largest reserve. M7 is
@@ -29,11 +31,12 @@ export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.30 M4 0.25 M5 0.20 M6 0.20 M7 0.15
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 50 -verbose
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_post.tcl
+export RESIZE_SETUP_MARGIN   = 60
 
 # DETAILED ROUTE AND FILLERS
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export POST_DETAIL_ROUTE_TCL        = $(FLOW_SCRIPTS)/route_detail_post.tcl
-export ROUTED_HOLD_MARGIN           = 5
+export ROUTED_HOLD_MARGIN           = 9
 override export FILL_CELLS = $(foreach flavor,L R SL,FILLER_ASAP7_75t_$(flavor) FILLERxp5_ASAP7_75t_$(flavor))
 
 # FINAL

@@ -388,7 +388,10 @@ foreach entry $::macro_clock_gates {
 
 # REPAIR AT BOTH CORNERS
 estimate_parasitics -placement
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(CTS_HOLD_SLACK_MARGIN) -verbose
+# The platform bars the hold buffer cells with the other small cells. They give more delay
+# for their area than a BUFx2, so the tree stage's hold repair may use them.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
