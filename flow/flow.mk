@@ -12,7 +12,7 @@ PLACE_SCRIPTS     := flow/pin_order.cfg flow/pins.tcl flow/scan_procs.tcl flow/s
                      flow/place_post.tcl flow/place_detail_post.tcl flow/path_classes.tcl
 CTS_SCRIPTS       := flow/backend.mk flow/cts_pre.tcl flow/scan_order.tcl flow/cts_post.tcl flow/timing_summary.tcl \
                      flow/clock_gates.tcl
-GRT_SCRIPTS       := flow/route_pre.tcl flow/route_post.tcl
+GRT_SCRIPTS       := flow/route_pre.tcl flow/route_post.tcl flow/resize_down.tcl
 FINAL_SCRIPTS     := flow/final_pre.tcl flow/final_post.tcl flow/clock_gates.tcl
 
 # The stock flow runs each stage unconditionally through its do- targets, so the

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] resize_down.tcl]
+
 # REPORTS
 source [file join [file dirname [info script]] timing_summary.tcl]
 report_stage_timing 5_1_grt_timing.rpt
