@@ -55,6 +55,7 @@ step "assumption check rejects each of eight patched copies of the RTL" make --n
 
 # CLOCK GATING
 step "gating checks in the eleven bench runs" make --no-print-directory gating-sim
+step "gating report rejects an exempt group that is checked, an exempt name without a gate and a group left out" make --no-print-directory gating-exempt-bad
 step "gating checks reject each patched copy of the RTL" make --no-print-directory gating-sim-bad
 step "port traces of release 1.0 and the working RTL in both simulators" make --no-print-directory gating-trace
 step "port trace comparison rejects a closed table gate" make --no-print-directory gating-trace-bad

@@ -7,7 +7,13 @@ import sys
 COUNT_LINE = re.compile(r"^GATING ([\w.\[\]]+) in (\S+): (\d+) closed cycles, (\d+) failed$")
 FAIL_LINE = re.compile(r"^GATING FAIL at [\d.]+ ns: ([\w.\[\]]+) in (\S+) "
                        r"(?:loads \S+ over \S+|is accessed) with its gate closed$")
+GATE_LINE = re.compile(r"^GATING GATE in (\S+)$")
 VERDICT_LINE = re.compile(r"^BENCH (PASS|FAIL: \d+ errors)$")
+
+# Instance that each clock gate holds for the gate list, and the gates of register groups, named
+# u_GROUP_gate below the unit's own instance u_UNIT.
+GATE_REPORTER = "u_gate_name"
+GROUP_GATE = re.compile(r"^u_(\w+)_gate$")
 
 
 # Lists from the make file, one "NAME: reason" a line. An entry without a reason fails.
@@ -29,8 +35,8 @@ def read_reasons(path, what, errors):
     return entries
 
 
-# One run: the bench verdict and, for every check instance, its name, closed cycles and failures,
-# keyed by the instance path below the bench's top.
+# One run: the bench verdict, for every check instance its name, closed cycles and failures, keyed by
+# the instance path below the bench's top, and the path of every clock gate.
 def read_run(folder, run, prefix, errors):
     log_path = os.path.join(folder, f"{run}.log")
     status_path = os.path.join(folder, f"{run}.status")
@@ -51,11 +57,20 @@ def read_run(folder, run, prefix, errors):
     verdicts = []
     checks = {}
     fail_lines = []
+    gates = set()
     for line in open(log_path, errors="replace").read().splitlines():
         if VERDICT_LINE.match(line):
             verdicts.append(line)
             continue
         if not line.startswith("GATING"):
+            continue
+        match = GATE_LINE.match(line)
+        if match:
+            path = instance(match.group(1), line)
+            if not path.endswith("." + GATE_REPORTER):
+                errors.append(f"{run}: gate line without {GATE_REPORTER}: {line}")
+            else:
+                gates.add(path[:-len(GATE_REPORTER) - 1])
             continue
         match = FAIL_LINE.match(line)
         if match:
@@ -78,18 +93,89 @@ def read_run(folder, run, prefix, errors):
     for path, line in fail_lines:
         if path not in checks:
             errors.append(f"{run}: failure of a check that reported no count: {line}")
-    return verdicts[-1] if verdicts else "no verdict", checks, fail_lines
+    return verdicts[-1] if verdicts else "no verdict", checks, fail_lines, gates
+
+
+# A group's name without the index of its entry: reg_fmt.queue[3] is reg_fmt.queue.
+def group_name(name):
+    return re.sub(r"\[[^\]]*\]$", "", name)
+
+
+# The register group of a gate path, as (unit instance path, UNIT.GROUP), or None for the macro gates.
+# A gate in the design's top module belongs to the unit "top".
+def gate_group(path):
+    parts = path.split(".")
+    match = GROUP_GATE.match(parts[-1])
+    if not match:
+        return None
+    for index in range(len(parts) - 2, -1, -1):
+        if parts[index].startswith("u_"):
+            return ".".join(parts[:index + 1]), f"{parts[index][2:]}.{match.group(1)}"
+    return "", f"top.{match.group(1)}"
+
+
+# The unit instance path of a check named UNIT.GROUP, from the last u_UNIT above it, or None.
+def check_unit(path, name):
+    unit = "u_" + group_name(name).split(".")[0]
+    if unit == "u_top":
+        return ""
+    parts = path.split(".")
+    for index in range(len(parts) - 2, -1, -1):
+        if parts[index] == unit:
+            return ".".join(parts[:index + 1])
+    return None
+
+
+# Every register group gate must have a hold check in its unit or an exemption, every exemption must
+# name a group that has a gate, and no exempt group may still be checked.
+def report_groups(results, gates, exempt, errors):
+    groups = {}
+    for path in sorted(gates):
+        group = gate_group(path)
+        if group is not None:
+            groups[path] = group
+
+    checked = set()
+    checked_names = set()
+    for checks in results.values():
+        for path, (name, _, _) in checks.items():
+            unit = check_unit(path, name)
+            if unit is not None:
+                checked.add((unit, group_name(name)))
+                checked_names.add(group_name(name))
+
+    exempt_names = {group_name(name) for name in exempt}
+    gate_names = {name for _, name in groups.values()}
+    for name in sorted(exempt):
+        if group_name(name) not in gate_names:
+            errors.append(f"{name}: exempted, but no register group of that name has a clock gate")
+    for name in sorted(exempt_names & checked_names):
+        errors.append(f"{name}: exempted, but checked")
+
+    counts = {"checked": 0, "exempt": 0}
+    for path, (unit, name) in groups.items():
+        if (unit, name) in checked:
+            counts["checked"] += 1
+        elif name in exempt_names:
+            counts["exempt"] += 1
+        else:
+            errors.append(f"{path}: the gate of {name} has neither a hold check nor an exemption")
+    print(f"{len(groups)} register group gates: {counts['checked']} with a hold check, {counts['exempt']} exempt")
 
 
 # EVERY BENCH RUN
 def report_runs(args, idle, exempt, errors):
     results = {}
+    gates_by_run = {}
     for run in args.runs:
         result = read_run(args.dir, run, args.prefix, errors)
         if result is None:
             continue
-        bench, checks, fail_lines = result
+        bench, checks, fail_lines, run_gates = result
         results[run] = checks
+        gates_by_run[run] = run_gates
+        if not run_gates:
+            errors.append(f"{run}: no clock gate listed")
         for _, line in fail_lines:
             print(f"{run}: {line}")
         if bench != "BENCH PASS":
@@ -118,8 +204,11 @@ def report_runs(args, idle, exempt, errors):
             errors.append(f"{names[path]} in {path}: listed as idle, but its gate closed {closed[path]} times")
     for path in sorted(set(idle) - set(names)):
         errors.append(f"{path}: listed as idle, but no such check")
-    for group in sorted(set(exempt) & set(names.values())):
-        errors.append(f"{group}: exempted, but checked")
+    gates = set().union(*gates_by_run.values()) if gates_by_run else set()
+    for run, run_gates in gates_by_run.items():
+        for path in sorted(gates - run_gates):
+            errors.append(f"{run}: gate {path} not listed")
+    report_groups(results, gates, exempt, errors)
 
     print(f"{'check':<24} {'instances':>9} {'closed cycles':>14} {'failed':>7}")
     for name in sorted(set(names.values())):
@@ -143,7 +232,7 @@ def report_patched(args, errors):
         result = read_run(os.path.join(args.dir, patch), run, args.prefix, errors)
         if result is None:
             continue
-        bench, checks, fail_lines = result
+        bench, checks, fail_lines, _ = result
         if verdict == "pass" and bench != "BENCH PASS":
             errors.append(f"{patch}: {bench} in {run}, expected BENCH PASS")
         if verdict == "fail" and not bench.startswith("BENCH FAIL"):

@@ -10,8 +10,9 @@ GATING_TESTS := $(patsubst +test=%,%,$(shell python3 -c 'import json; print(" ".
 GATING_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
 GATING_PREFIX := pdcch_tx_tb.dut.
 
-# Register groups that stay ungated, or gated without a hold check, one "GROUP: reason" a line.
-# The report prints them.
+# Gated register groups without a hold check, one "UNIT.GROUP: reason" a line, named after their gate
+# (u_GROUP_gate under the unit's instance u_UNIT). The report prints them, and fails on a name without a
+# gate, on a listed group that is still checked, and on a group gate that is neither checked nor listed.
 define GATING_EXEMPT
 scan.look_entry: loads on word_valid and is read by the pick stage only while look_valid is high
 scan.pick_entry: loads on look_valid and is read by the mark stage only while pick_valid is high
@@ -23,7 +24,60 @@ writer.incoming: loads with a REG taken (reg_valid and reg_ready) and is read on
 writer.stage_write: loads with a push and is read only with stage_valid
 writer.port: each bank's bank_waddr, bank_wdata and bank_whalf load with the bank's next write, and the bank ignores them without bank_wen
 dmrs.request: req_rb, pick_offset and pick_state load with dreq_valid and are read only with req_valid
-dmrs.stages: the selection and each jump stage load with the valid of the stage before, and dmrs_bits is zero without valid
+dmrs.select: x2[0], upper[0] and low_pick load with req_valid, and dmrs_bits is zero without valid
+dmrs.first: x1[1], x2[1] and upper[1] load with valid[0], and dmrs_bits is zero without valid
+dmrs.stage: each jump stage s loads with valid[s - 1], and dmrs_bits is zero without valid
+code.desc: loads only with its gate open, no hold path; covered by the unit equivalence proof of lane_code against release 1.1
+code.word: loads only with its gate open, no hold path; covered by the unit equivalence proof of lane_code against release 1.1
+crc.chunk: loads only with its gate open, no hold path; covered by the unit equivalence proof of lane_crc against release 1.1
+crc.state: loads only with its gate open, no hold path; covered by the unit equivalence proof of lane_crc against release 1.1
+input_il.pointer: loads only with its gate open, no hold path; covered by the unit equivalence proof of lane_input_il against release 1.1
+input_il.cprime: loads only with its gate open, no hold path but for the bits outside the write; covered by the unit equivalence proof of lane_input_il against release 1.1
+scan.info: loads only with its gate open, no hold path; covered by the unit equivalence proof of lane_scan against release 1.1
+fill.info_shift: loads only with its gate open, no hold path; covered by the unit equivalence proof of lane_fill against release 1.1
+fill.cprime_shift: loads only with its gate open, no hold path; covered by the unit equivalence proof of lane_fill against release 1.1
+polar.d: loads only with its gate open, no hold path; covered by the unit equivalence proof of lane_polar against release 1.1
+prep.header: loads only with its gate open, no hold path; covered by the unit equivalence proof of lane_prep against release 1.1
+map.request: loads only with its gate open, no hold path; covered by the unit equivalence proof of coreset_map against release 1.1
+map.divide: loads only with its gate open, no hold path but for span, rows, bundles_total and bundles_dci in DIVIDE and columns and c_first in DERIVE; covered by the unit equivalence proof of coreset_map against release 1.1
+map.index: loads only with its gate open, no hold path; covered by the unit equivalence proof of coreset_map against release 1.1
+map.groups_left: loads only with its gate open, no hold path; covered by the unit equivalence proof of coreset_map against release 1.1
+map.put: loads only with its gate open, no hold path; covered by the unit equivalence proof of coreset_map against release 1.1
+map.result: loads only with its gate open, no hold path but for the fields that a put step leaves; covered by the unit equivalence proof of coreset_map against release 1.1
+rate_match.cb: loads only with its gate open, no hold path; covered by the unit equivalence proof of lane_rate_match against release 1.1
+scramble.gold: loads only with its gate open, no hold path; covered by the unit equivalence proof of lane_scramble against release 1.1
+reg_fmt.dci: loads only with its gate open, no hold path; covered by the unit equivalence proof of lane_reg_fmt against release 1.1
+reg_fmt.walk: loads only with its gate open, no hold path; covered by the unit equivalence proof of lane_reg_fmt against release 1.1
+reg_fmt.request: loads only with its gate open, no hold path; covered by the unit equivalence proof of lane_reg_fmt against release 1.1
+reg_fmt.entry: loads only with its gate open, no hold path; covered by the unit equivalence proof of lane_reg_fmt against release 1.1
+reg_fmt.entry_dmrs: loads only with its gate open, no hold path; covered by the unit equivalence proof of lane_reg_fmt against release 1.1
+reg_fmt.output: loads only with its gate open, no hold path; covered by the unit equivalence proof of lane_reg_fmt against release 1.1
+ingress.beat0: loads only with its gate open, no hold path; covered by the unit equivalence proof of dci_ingress against release 1.1
+ingress.beat1: loads only with its gate open, no hold path; covered by the unit equivalence proof of dci_ingress against release 1.1
+ingress.beat2: loads only with its gate open, no hold path; covered by the unit equivalence proof of dci_ingress against release 1.1
+ingress.desc: loads only with its gate open, no hold path; covered by the unit equivalence proof of dci_ingress against release 1.1
+ingress.queue_desc: loads only with its gate open, no hold path; covered by the unit equivalence proof of dci_ingress against release 1.1
+slot_ctrl.dropped: loads its reset value or its data only with its gate open, no hold path; covered by the unit equivalence proof of slot_ctrl against release 1.1
+slot_ctrl.status_word: loads its reset value or its data only with its gate open, no hold path; covered by the unit equivalence proof of slot_ctrl against release 1.1
+slot_ctrl.group_part: loads only with its gate open, no hold path; covered by the unit equivalence proof of slot_ctrl against release 1.1
+slot_ctrl.group_low: loads only with its gate open, no hold path; covered by the unit equivalence proof of slot_ctrl against release 1.1
+slot_ctrl.group_count: loads only with its gate open, no hold path; covered by the unit equivalence proof of slot_ctrl against release 1.1
+dmrs.id: loads only with its gate open, no hold path; covered by the unit equivalence proof of dmrs_gen against release 1.1
+dmrs.symbol_base: loads only with its gate open, no hold path; covered by the unit equivalence proof of dmrs_gen against release 1.1
+dmrs.product: loads only with its gate open, no hold path; covered by the unit equivalence proof of dmrs_gen against release 1.1
+dmrs.symbol_product: loads only with its gate open, no hold path; covered by the unit equivalence proof of dmrs_gen against release 1.1
+dmrs.x2_state: loads only with its gate open, no hold path; covered by the unit equivalence proof of dmrs_gen against release 1.1
+writer.held: loads only with its gate open, no hold path; covered by the unit equivalence proof of grid_writer against release 1.1
+cfg.tbl_wdata: loads only with its gate open, no hold path; covered by the unit equivalence proof of cfg_regs against release 1.1
+cfg.stage_low: loads its reset value or its data only with its gate open, no hold path; covered by the unit equivalence proof of cfg_regs against release 1.1
+cfg.shift: loads its reset value or its data only with its gate open, no hold path; covered by the unit equivalence proof of cfg_regs against release 1.1
+cfg.dmrs_id: loads its reset value or its data only with its gate open, no hold path; covered by the unit equivalence proof of cfg_regs against release 1.1
+cfg.carrier_rb: loads its reset value or its data only with its gate open, no hold path; covered by the unit equivalence proof of cfg_regs against release 1.1
+cfg.drop_count: loads its reset value or its data only with its gate open, no hold path; covered by the unit equivalence proof of cfg_regs against release 1.1
+apb.caddr: loads only with its gate open, no hold path; covered by the unit equivalence proof of apb_if against release 1.1
+apb.cwdata: loads only with its gate open, no hold path; covered by the unit equivalence proof of apb_if against release 1.1
+apb.rdata_hold: loads only with its gate open, no hold path; covered by the unit equivalence proof of apb_if against release 1.1
+read.bank_raddr: loads only with its gate open, no hold path but for the addresses of the banks that a request leaves; covered by the unit equivalence proof of grid_read against release 1.1
 endef
 
 # Check instances whose gate no bench run closes, one "PATH: reason" a line, with the path below
@@ -55,6 +109,35 @@ gating-sim: gating-files
 	$(file >$(GATING_DIR)/design/idle.txt,$(GATING_IDLE))
 	python3 scripts/gating_report.py --dir $(GATING_DIR)/design --runs $(GATING_TESTS) --prefix $(GATING_PREFIX) \
 	  --exempt $(GATING_DIR)/design/exempt.txt --idle $(GATING_DIR)/design/idle.txt
+
+# EXEMPT LIST
+# Run after gating-sim, on its logs: the report must reject an exempt group that is still checked, an
+# exempt name without a gate and an exempt group left out of the list, each with exactly one failure.
+GATING_EXEMPT_BAD_DIR := $(GATING_DIR)/exempt_bad
+
+# $(call gating_exempt_bad,CASE,EXPECTED)
+gating_exempt_bad = status=0; \
+  python3 scripts/gating_report.py --dir $(GATING_DIR)/design --runs $(GATING_TESTS) --prefix $(GATING_PREFIX) \
+    --exempt $(GATING_EXEMPT_BAD_DIR)/$(1).txt --idle $(GATING_EXEMPT_BAD_DIR)/idle.txt > $(GATING_EXEMPT_BAD_DIR)/$(1).log \
+    || status=$$?; \
+  grep '^FAIL' $(GATING_EXEMPT_BAD_DIR)/$(1).log; \
+  [ $$status -eq 1 ] && [ "$$(grep -c '^FAIL' $(GATING_EXEMPT_BAD_DIR)/$(1).log)" -eq 1 ] \
+    && grep -qF '$(2)' $(GATING_EXEMPT_BAD_DIR)/$(1).log
+
+gating-exempt-bad-dir:
+	rm -rf $(GATING_EXEMPT_BAD_DIR)
+	mkdir -p $(GATING_EXEMPT_BAD_DIR)
+
+# The lists are written when the recipe is expanded, after the folder rule has run.
+gating-exempt-bad: gating-exempt-bad-dir
+	$(file >$(GATING_EXEMPT_BAD_DIR)/exempt.txt,$(GATING_EXEMPT))
+	$(file >$(GATING_EXEMPT_BAD_DIR)/idle.txt,$(GATING_IDLE))
+	{ cat $(GATING_EXEMPT_BAD_DIR)/exempt.txt; echo 'map.busy: listed although checked'; } > $(GATING_EXEMPT_BAD_DIR)/checked.txt
+	{ cat $(GATING_EXEMPT_BAD_DIR)/exempt.txt; echo 'scan.marks: a group that has no gate'; } > $(GATING_EXEMPT_BAD_DIR)/no_gate.txt
+	grep -v '^code.desc:' $(GATING_EXEMPT_BAD_DIR)/exempt.txt > $(GATING_EXEMPT_BAD_DIR)/left_out.txt
+	$(call gating_exempt_bad,checked,map.busy: exempted)
+	$(call gating_exempt_bad,no_gate,scan.marks: exempted)
+	$(call gating_exempt_bad,left_out,u_code.u_desc_gate: the gate of code.desc has neither)
 
 # PATCHED COPIES
 # Each patch breaks one gate in a copy of the RTL, and the checks must report exactly the checks
@@ -175,4 +258,4 @@ gating-trace-bad: tests/gating/table_gate_closed.patch
 	python3 scripts/port_trace_compare.py --dir $(GATING_TRACE_BAD_DIR) --runs basic \
 	  --compare release/simulator:patched/simulator --verdict patched/simulator:fail --differ
 
-.PHONY: gating-files gating-sim gating-sim-bad gating-trace-rtl gating-trace gating-trace-bad
+.PHONY: gating-files gating-sim gating-exempt-bad-dir gating-exempt-bad gating-sim-bad gating-trace-rtl gating-trace gating-trace-bad

@@ -71,3 +71,13 @@ module gating_access_check #(
   end
 
 endmodule
+
+// Every clock gate names itself once, so that the report can match each gated register group
+// with its hold check or its exemption.
+module gating_gate_name;
+
+  final begin
+    $display("GATING GATE in %m");
+  end
+
+endmodule

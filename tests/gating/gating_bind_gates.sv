@@ -1,0 +1,2 @@
+// GATE LIST
+bind clock_gate gating_gate_name u_gate_name ();

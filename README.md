@@ -93,7 +93,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the function checks of sign-off (lock, design, bench, mutants, coverage), the cell-list checks, synthesis, placement with its floorplan, scan and SLVT checks, the early sign-off on the placed design, the unit benches, the four-state reset and scan shift simulations, the proofs of five mutants with a must-fail copy for each miter, and the equivalence of the placed netlist, and ends with a count of passed and failed steps.
 It also runs the eleven bench runs with a checker bound into the RTL, which checks in every cycle the input assumptions of the three mutant proofs that have them, and eight patched copies of the RTL, each of which must fail exactly the assumptions that its change breaks.
-The clock gating checks run the same way: in the eleven bench runs every closed gate must see no macro access and no change of its register group, and patched copies with a gate held closed must fail exactly their checks.
+The clock gating checks run the same way: in the eleven bench runs every closed macro gate must see no access and every checked register group no change, and patched copies with a gate held closed must fail exactly their checks. A gated group that loads only with its gate open has no hold value to check and is listed as exempt with its reason, and the report fails on a group gate that is neither checked nor listed (`make gating-exempt-bad` shows it).
 The ports of every bench run are traced on release 1.0's RTL and on the working RTL, in the simulator and in Verilator, and the traces must agree line for line.
 It also runs the proofs of the survivors of the gated RTL and the unit benches that must fail on their patched copies (`make mutant-survivors-lane mutant-survivors-core`).
 It also runs the activity report (`make activity`), which dumps the workload run on the working RTL and gives, over the power window and the whole run, how often each SRAM port is enabled and each register group of synthesis changes, with `make activity-bad`, where the report must reject a register record that names a group missing from the dump and two windows that do not fit the run.
