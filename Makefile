@@ -13,6 +13,6 @@ include tools/tools.mk
 -include flow/views.mk
 
 help:
-	@echo "targets: test synth floorplan place layout signoff measure breakdown activity views views-check"
+	@echo "targets: test synth synth-units floorplan place layout signoff measure breakdown activity views views-check"
 
 .PHONY: help
