@@ -119,10 +119,13 @@ We therefore gate:
 * each bank's write clock on ``wen``, its read clock on ``ren`` and the table's clock on ``ce``, with the gates in the wrappers ``grid_bank`` and ``table_ram``, so the macro sees an edge exactly in the cycles that access it (clears and status writes are writes like any other);
 * every register group of 8 flops or more whose load condition is already a signal of its unit and that loads on fewer than about half of the window's cycles, with one gate for each entry of an array written through a pointer (descriptor queue, active sets, stored DMRS states, REG queue).
 
-A register gate's enable is the group's load condition or the unit's reset, because the flops reset synchronously and a gate closed through reset would keep stale values.
-The group's next value is written out beside it (``NAME_next``, holding by default), so that the gating checks can compare it with the present value on the ungated clock.
+A register gate's enable is the group's load condition.
+A group with reset values also opens in the unit's reset, because the flops reset synchronously and a gate closed through reset would keep stale values, and it loads the reset value or its data.
+A group without reset values opens on its load condition alone and loads its data, with a multiplexer only between several sources of data and for the bits that a load leaves, so no hold leg stands in front of its gate.
 Groups that loaded don't-care values in every cycle (stage registers read only with their valid, the banks' write-port registers) load only on their use condition and have no hold value.
-They are listed with their reasons in tests/gating/gating.mk.
+They keep the reset term in their enable, because without it they would load other values in reset.
+A few groups still hold by default, namely the active sets, the slot counters ``in_flight`` and ``written``, the frequency maps and the CORESET map's lookup pipeline with its bundle map, and the gating checks compare their next value (``NAME_next``) with the present value on the ungated clock.
+Every other gated group is listed with its reason in tests/gating/gating.mk.
 The ingress's input data register is the one group whose enable comes from a port: ``dci_valid`` with ``dci_ready`` opens its gate through one AND-OR cell, the only exception to registering every input before any logic (pdcch_tx interface, Ports). Sign-off times that path within the descriptor stream's 360 ps outside budget.
 Groups left on the free clock load on most cycles (``bank_wen``, the DMRS valid chain, the scan's ``mark_high`` and ranks), have no load condition of their own (``dmrs_gen`` ``offset`` follows the active sets a cycle later), reload zero on every idle cycle (``clear_row``, ``crdata``), or are on pclk, where all 171 flops together cost under 0.1 mW.
 
@@ -610,6 +613,7 @@ The self-checking testbench (``tb/``) drives only the ports, compares every word
 Tests load a reliability order that the project generates itself, because the lanes work with any permutation of 0 to 511.
 
 The clock gates are checked on the ungated clocks in every cycle of the eleven bench runs (``make gating-sim``).
-With a gate closed, the macro's enable on that clock must be low, and a gated register group's next value must equal its present value, so a gate that misses a load fails even though its stopped clock loads nothing.
+With a gate closed, the macro's enable on that clock must be low, and the next value of a register group that holds by default must equal its present value, so a gate that misses a load fails even though its stopped clock loads nothing.
+A group that loads only with its gate open has no hold value to compare and is listed as exempt, with the equivalence proof of its unit against release 1.1 as its cover, and the report fails on a group gate that is neither checked nor listed.
 Patched copies with bank 0's write gate held shut, the table gate held shut, and the active sets' gates without their reset term must each fail exactly their own checks.
 The ports of every bench run are also traced at each edge of their clock on release 1.0's RTL and on the gated RTL, in the simulator and in Verilator, and the four traces must agree (``make gating-trace``).
