@@ -15,3 +15,10 @@ to_ns = 20327.0
 [[goal]]
 figure = "power_mw"
 max = 50
+
+# STANDARD-CELL AREA
+# Release 1.0's standard-cell area (8,468.5 um2), which the block's share of the processor
+# was sized for.
+[[goal]]
+figure = "cell_area_um2"
+max = 8468
