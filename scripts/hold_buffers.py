@@ -11,6 +11,7 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 def main():
     parser = argparse.ArgumentParser(description="Count the hold buffers of a layout netlist and those on scan hops.")
     parser.add_argument("netlist")
+    parser.add_argument("--max", type=int, help="fail above this many hold buffers")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
@@ -46,6 +47,8 @@ def main():
 
     print(f"cells {cells}, hold buffers {len(inputs)}, on scan hops {len(on_hops)}, "
           f"last before a scan input {last}, scan inputs {len(scan_inputs)}")
+    if args.max is not None and len(inputs) > args.max:
+        sys.exit(f"{len(inputs)} hold buffers, more than {args.max}")
 
 
 if __name__ == "__main__":

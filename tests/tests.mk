@@ -182,14 +182,31 @@ signoff: final $(ROUTE_NETLIST)
 	$(MAKE) --no-print-directory reset-sim RESET_NETLIST=$(ROUTE_NETLIST) || status=1; \
 	scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --config flow/config.mk \
 	  --pins flow/pin_order.cfg --lef $(FLOW_HOME)/platforms/asap7/lef || status=1; \
-	python3 scripts/hold_buffers.py $(ROUTE_NETLIST) || status=1; \
+	python3 scripts/hold_buffers.py --max $(HOLD_BUFFERS_MAX) $(ROUTE_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory hold-buffers-bad breakdown breakdown-bad || status=1; \
+	$(MAKE) --no-print-directory ir-slow-window || status=1; \
 	$(MAKE) --no-print-directory measure measure-bad || status=1; \
 	$(MAKE) --no-print-directory views views-check views-check-bad || status=1; \
 	exit $$status
+
+# Release 1.0's count, which the layout must not pass. The check must reject the routed
+# netlist against one buffer fewer.
+HOLD_BUFFERS_MAX := 2939
+
+hold-buffers-bad: $(ROUTE_NETLIST)
+	count=$$(python3 scripts/hold_buffers.py $(ROUTE_NETLIST) | sed -n 's/.*hold buffers \([0-9]*\),.*/\1/p'); \
+	test -n "$$count" && ! python3 scripts/hold_buffers.py --max $$((count - 1)) $(ROUTE_NETLIST)
 
 # The signed-off power is averaged over DCI traffic; this gives the figure over the whole
 # workload run, table loading included, on the same layout.
 power-whole-run: final
 	signoff run $(WHOLE_RUN_CONFIG) -j $(SIGNOFF_CORES) --only power --out $(BUILD)/signoff/whole_run
 
-.PHONY: slvt-share slvt-share-bad signoff power-whole-run
+# The static drop at the slow corner with the activity over DCI traffic, for the integration
+# notes beside the signed-off typical figure.
+SLOW_WINDOW_CONFIG := signoff/pdcch_tx.slow_window.toml
+
+ir-slow-window: final
+	signoff run $(SLOW_WINDOW_CONFIG) -j $(SIGNOFF_CORES) --only power,ir --out $(BUILD)/signoff/slow_window
+
+.PHONY: slvt-share slvt-share-bad signoff power-whole-run hold-buffers-bad ir-slow-window

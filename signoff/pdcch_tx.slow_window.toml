@@ -1,0 +1,11 @@
+# Only the power and IR checks run on this configuration, for the static drop at the slow
+# corner over DCI traffic that the integration notes give beside the signed-off typical one.
+include = "signoff/pdcch_tx.common.toml"
+name = "pdcch_tx_slow_window"
+design = "design.json"
+patience = 3
+
+[power]
+corner = "SS"
+from_ns = 11481.0
+to_ns = 20327.0
