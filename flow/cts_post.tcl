@@ -237,6 +237,7 @@ proc feed_gate {gate root target} {
 
   set current [[$gate findITerm CLK] getNet]
   set offset [expr {[clock_arrival $pin slow] - [clock_arrival [get_pins "[$gate getName]/CLK"] slow]}]
+  set least_offset $offset
   set tried [dict create [$current getName] [list $current [expr {[clock_arrival $pin slow] - $target}] 0]]
   foreach {taps kind} [list $shared_taps 1 $all_taps 0] {
     for {set round 0} {$round < 4} {incr round} {
@@ -246,7 +247,7 @@ proc feed_gate {gate root target} {
         if {[dict exists $tried [$net getName]]} {
           continue
         }
-        set cost [expr {abs($arrival + $offset - $target) + 0.05 * $distance}]
+        set cost [expr {abs($arrival + $offset - $target) + 0.1 * $distance}]
         if {$best eq "" || $cost < $best_cost} {
           set best $tap
           set best_cost $cost
@@ -260,18 +261,20 @@ proc feed_gate {gate root target} {
       set pin_arrival [clock_arrival $pin slow]
       dict set tried [$net getName] [list $net [expr {$pin_arrival - $target}] $kind]
       set offset [expr {$pin_arrival - $arrival}]
+      set least_offset [expr {min($least_offset, $offset)}]
       if {abs($pin_arrival - $target) <= $::tap_tolerance} {
         break
       }
     }
 
     # A tree whose levels lie further apart than the tolerance gets a buffer of its own
-    # at the latest tap that comes early enough.
+    # at the latest tap that comes early enough. A far tap's long wire would make every tap
+    # look late, so the gate's least delay seen judges which taps are early.
     if {[best_tap $tried $kind] eq ""} {
       set early {}
       foreach tap $taps {
         lassign $tap net arrival distance
-        set shortfall [expr {$target - $arrival - $offset}]
+        set shortfall [expr {$target - $arrival - $least_offset}]
         if {$shortfall > 10.0} {
           lappend early [list $net $shortfall]
         }
@@ -358,12 +361,20 @@ proc remove_tap_buffer {gate buffer net} {
 # Gates that share a tap load each other, so a second pass mends what the first moved.
 set ::tap_tolerance 3.0
 set ::tap_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
-for {set pass 0} {$pass < 4} {incr pass} {
+for {set pass 0} {$pass < 8} {incr pass} {
   set register_means [register_means]
+  set misses 0
   foreach entry $::macro_clock_gates {
     lassign $entry gate root
     set clock_name [[lindex [$root getBTerms] 0] getName]
-    feed_gate $gate $root [dict get $register_means $clock_name]
+    set target [dict get $register_means $clock_name]
+    if {abs([clock_arrival [sram_pin $gate] slow] - $target) > $::tap_tolerance} {
+      incr misses
+      feed_gate $gate $root $target
+    }
+  }
+  if {$misses == 0} {
+    break
   }
 }
 foreach entry $::macro_clock_gates {
@@ -376,6 +387,16 @@ foreach entry $::macro_clock_gates {
   }
 }
 estimate_parasitics -placement
+
+# Repair resizes and removes cells that were put in by hand unless they are kept.
+foreach entry $::macro_clock_gates {
+  set gate [lindex $entry 0]
+  set_dont_touch [get_cells [$gate getName]]
+  set buffer [$block findInst "[$gate getName]_tap"]
+  if {$buffer ne "NULL"} {
+    set_dont_touch [get_cells [$buffer getName]]
+  }
+}
 
 set register_means [register_means]
 foreach entry $::macro_clock_gates {
