@@ -69,3 +69,13 @@ synth-units: $(CELLS_DIR)/dont_use_synth.txt
 	  | tee $(UNITS_DIR)/table.txt
 
 .PHONY: synth-units
+
+# Two copies of one unit, each read as a word-level reference, compared from any state with every
+# clock gate cell taken as the enable of its flip-flops. Only exit 0 passes, and only 1 counts as
+# rejected, since 2 means no answer.
+# $(call UNIT_EQUIV,WORK_DIR,TOP,PARAMETERS,CLOCKS,REFERENCE_FILES,CANDIDATE_FILES)
+UNIT_EQUIV_WALL ?= 300
+UNIT_EQUIV = REFERENCE_FILES="$(5)" CANDIDATE_FILES="$(6)" PARAMETERS="$(3)" CLOCKS="$(4)" SCAN=$(UNIT_EQUIV_SCAN) \
+  THREADS=1 EQUIV_WALL=$(UNIT_EQUIV_WALL) SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) YOSYS_EXE=$(YOSYS_EXE) \
+  timeout $(CHECK_TIMEOUT) bash tools/unit_equiv.sh $(1) $(2)
+UNIT_EQUIV_REJECTS = status=0; $(call UNIT_EQUIV,$(1),$(2),$(3),$(4),$(5),$(6)) || status=$$?; [ $$status -eq 1 ]
