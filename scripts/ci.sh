@@ -60,6 +60,10 @@ step "gating checks reject each patched copy of the RTL" make --no-print-directo
 step "port traces of release 1.0 and the working RTL in both simulators" make --no-print-directory gating-trace
 step "port trace comparison rejects a closed table gate" make --no-print-directory gating-trace-bad
 
+# UNIT EQUIVALENCE WITH RELEASE 1.1
+step "sequential equivalence of the changed units with release 1.1" make --no-print-directory -j4 unit-equiv
+step "unit equivalence rejects each unit with one load term taken off a gate" make --no-print-directory -j4 unit-equiv-bad
+
 # EQUIVALENCE
 step "equivalence of the placed netlist with the RTL" make --no-print-directory equiv-place
 

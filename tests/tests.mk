@@ -29,6 +29,7 @@ endef
 -include tests/mutants/survivors_lane.mk
 -include tests/assumptions/assumptions.mk
 -include tests/gating/gating.mk
+-include tests/equiv/equiv.mk
 
 # UNIT BENCHES
 # Benches with a LANES parameter run at one and at two lanes.

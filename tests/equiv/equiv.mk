@@ -1,0 +1,76 @@
+# UNIT EQUIVALENCE WITH RELEASE 1.1
+# Each listed unit of the working RTL is proved equal to its release 1.1 copy: from any state of
+# either copy, the other can start in a state from which every output and macro pin agrees for all
+# inputs. Clock gate cells count as enables of the registers behind them, so a group that loads only
+# when its gate opens can match a release group that reloads its own value in reset. scan_en is held
+# low, since in shift the netlist's scan flops take scan data, which the RTL leaves out.
+UNIT_EQUIV_RELEASE := b38d3293c8d432a07c9932a65c7068aa300a949e
+UNIT_EQUIV_DIR := $(BUILD)/unit_equiv
+UNIT_EQUIV_REFERENCE := $(UNIT_EQUIV_DIR)/release
+UNIT_EQUIV_SCAN ?= low
+
+# Another copy of the RTL can stand in for the working one, as a folder that holds rtl/.
+UNIT_EQUIV_RTL ?=
+
+# UNITS
+# name:top module:parameters (comma-separated, - for none):clocks (comma-separated)
+UNIT_EQUIV_UNITS := \
+  lane_code:lane_code:-:clk \
+  cfg_regs:cfg_regs:LANES=1:clk
+
+# COPIES THAT MUST FAIL
+# Each takes one load term off one gate enable of a group without a hold path.
+# unit:RTL file:enable:term
+UNIT_EQUIV_BAD := \
+  lane_code:rtl/lane_code.sv:desc_en:take \
+  cfg_regs:rtl/cfg_regs.sv:carrier_rb_en:!rst_n
+
+UNIT_EQUIV_NAMES := $(foreach entry,$(UNIT_EQUIV_UNITS),$(firstword $(subst :, ,$(entry))))
+UNIT_EQUIV_BAD_NAMES := $(foreach entry,$(UNIT_EQUIV_BAD),$(firstword $(subst :, ,$(entry))))
+
+# $(call unit_field,LIST,NAME,FIELD)
+unit_field = $(word $(3),$(subst :, ,$(filter $(2):%,$(1))))
+unit_top = $(call unit_field,$(UNIT_EQUIV_UNITS),$(1),2)
+unit_parameters = $(filter-out -,$(call unit_field,$(UNIT_EQUIV_UNITS),$(1),3))
+unit_clocks = $(call unit_field,$(UNIT_EQUIV_UNITS),$(1),4)
+bad_file = $(call unit_field,$(UNIT_EQUIV_BAD),$(1),2)
+bad_enable = $(call unit_field,$(UNIT_EQUIV_BAD),$(1),3)
+bad_term = $(call unit_field,$(UNIT_EQUIV_BAD),$(1),4)
+
+# RELEASE COPY
+$(UNIT_EQUIV_REFERENCE)/design.json:
+	rm -rf $(UNIT_EQUIV_REFERENCE)
+	mkdir -p $(UNIT_EQUIV_REFERENCE)
+	git archive $(UNIT_EQUIV_RELEASE) rtl design.json | tar -x -C $(UNIT_EQUIV_REFERENCE)
+
+unit_release_files = $(addprefix $(UNIT_EQUIV_REFERENCE)/,$(filter-out models/%,$(shell python3 -c \
+  'import json; print(" ".join(json.load(open("$(UNIT_EQUIV_REFERENCE)/design.json"))["files"]))')))
+
+# $(call unit_proof,NAME,WORK_DIR,RTL_FOLDER)
+unit_proof = $(call UNIT_EQUIV,$(2),$(call unit_top,$(1)),$(call unit_parameters,$(1)),$(call unit_clocks,$(1)),$(unit_release_files),$(addprefix $(3),$(RTL_FILES)))
+unit_reject = $(call UNIT_EQUIV_REJECTS,$(2),$(call unit_top,$(1)),$(call unit_parameters,$(1)),$(call unit_clocks,$(1)),$(unit_release_files),$(addprefix $(3),$(RTL_FILES)))
+
+# PROOFS
+unit-equiv: $(addprefix unit-equiv-proof-,$(UNIT_EQUIV_NAMES))
+
+unit-equiv-proof-%: $(UNIT_EQUIV_REFERENCE)/design.json
+	@test -n "$(call unit_top,$*)" || { echo "$*: no such unit in the list"; exit 1; }
+	@start=$$SECONDS; $(call unit_proof,$*,$(UNIT_EQUIV_DIR)/proof_$*,$(UNIT_EQUIV_RTL)); \
+	  status=$$?; echo "$* proof: exit $$status, $$((SECONDS - start)) s"; exit $$status
+
+# PATCHED COPIES
+unit-equiv-bad: $(addprefix unit-equiv-reject-,$(UNIT_EQUIV_BAD_NAMES))
+
+unit-equiv-reject-%: $(UNIT_EQUIV_REFERENCE)/design.json
+	@test -n "$(call unit_top,$*)" || { echo "$*: no such unit in the list"; exit 1; }
+	@test -n "$(filter $(call bad_file,$*),$(RTL_FILES))" || { echo "$*: no RTL file $(call bad_file,$*)"; exit 1; }
+	@rm -rf $(UNIT_EQUIV_DIR)/copy_$*
+	@for file in $(RTL_FILES); do \
+	  mkdir -p $(UNIT_EQUIV_DIR)/copy_$*/$$(dirname $$file) && cp $(UNIT_EQUIV_RTL)$$file $(UNIT_EQUIV_DIR)/copy_$*/$$file || exit 1; \
+	done
+	python3 scripts/drop_load_term.py $(UNIT_EQUIV_RTL)$(call bad_file,$*) $(UNIT_EQUIV_DIR)/copy_$*/$(call bad_file,$*) \
+	  $(call bad_enable,$*) '$(call bad_term,$*)'
+	@start=$$SECONDS; $(call unit_reject,$*,$(UNIT_EQUIV_DIR)/reject_$*,$(UNIT_EQUIV_DIR)/copy_$*/); \
+	  status=$$?; echo "$* copy: $$([ $$status -eq 0 ] && echo rejected || echo 'not rejected'), $$((SECONDS - start)) s"; exit $$status
+
+.PHONY: unit-equiv unit-equiv-bad
