@@ -47,6 +47,7 @@ step "activity report rejects a register missing from the dump and two windows t
 
 # MUTANT PROOFS
 step "proofs of the mutants that the bench cannot see" make --no-print-directory -j4 mutant-proofs
+step "enable model of the clock gates refuses five netlists it cannot model" make --no-print-directory mutant-gate-enables-bad
 step "proofs and unit tests of the survivors of the gated RTL" make --no-print-directory -j2 mutant-survivors-lane mutant-survivors-core
 
 # MUTANT PROOF ASSUMPTIONS

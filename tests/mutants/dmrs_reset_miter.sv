@@ -87,7 +87,10 @@ module dmrs_reset_miter
       end
     end
 
-    request_buffer <= dreq_buf;
+    // buffer of the lane's request register, which loads behind its gate
+    if (dreq_valid || !rst_n) begin
+      request_buffer <= dreq_buf;
+    end
   end
 
   logic [1:0] loaded_now;

@@ -97,3 +97,45 @@ mutant-reject-reg_fmt-%: $(MUTANT_DIR)/reg_fmt_%.sv
 	status=0; $(call mutant_run,reg_fmt,$*) || status=$$?; grep -E "DONE" $(MUTANT_DIR)/$*.log; [ $$status -eq 2 ]
 
 .PHONY: mutant-proofs mutant-proofs-long
+
+# ENABLE MODEL OF THE CLOCK GATES
+# All miters but the bank's and the fill stage's read the gate cell as a blackbox, and
+# gate_enables.py moves the flops behind each gate onto the gate's clock with ENA | SE as their
+# enable. The pass must refuse a gated clock that reaches anything but a flop's clock pin, and a
+# second clock, which the single-clock solver would merge. The bank is refused twice, with its
+# macro as a blackbox and as the memory of its model.
+GATE_ENABLES_DIR := $(MUTANT_DIR)/gate_enables
+GATE_ENABLES_BAD := chained logic two_clocks bank_macro bank_memory
+
+gate_enables_read_chained := read_slang -D CHAINED --top gate_enables_bad clock_gate.sv gate_enables_bad.sv
+gate_enables_read_logic := read_slang -D LOGIC --top gate_enables_bad clock_gate.sv gate_enables_bad.sv
+gate_enables_read_two_clocks := read_slang -D TWO_CLOCKS --top gate_enables_bad clock_gate.sv gate_enables_bad.sv
+gate_enables_read_bank_macro := read_verilog -lib fakeregfile_128x64.v; read_slang --top grid_bank clock_gate.sv grid_bank.sv
+gate_enables_read_bank_memory := read_slang --top grid_bank clock_gate.sv fakeregfile_128x64.v grid_bank.sv
+
+gate_enables_top_bank_macro := grid_bank
+gate_enables_top_bank_memory := grid_bank
+
+gate_enables_refusal_chained := GCLK drives pin CLK of u_inner.u_icg, another clock gate
+gate_enables_refusal_logic := GCLK drives pin B of .*, a \$$and cell
+gate_enables_refusal_two_clocks := more than one clock is left
+gate_enables_refusal_bank_macro := GCLK drives pin [rw]clk of u_macro, a pin of the instance of fakeregfile_128x64
+gate_enables_refusal_bank_memory := GCLK drives pin (RD|WR)_CLK of .*, a memory
+
+gate_enables_script = read_verilog -lib ICGx1_ASAP7_75t_L.v; $(gate_enables_read_$(1)); \
+  prep -top $(or $(gate_enables_top_$(1)),gate_enables_bad); flatten; write_json gated.json; \
+  exec -expect-return 0 -- python3 gate_enables.py gated.json enabled.json
+
+mutant-gate-enables-bad: $(addprefix mutant-gate-enables-bad-,$(GATE_ENABLES_BAD))
+
+mutant-gate-enables-bad-%: tests/mutants/gate_enables.py tests/mutants/gate_enables_bad.sv rtl/clock_gate.sv rtl/grid_bank.sv
+	rm -rf $(GATE_ENABLES_DIR)/$*
+	mkdir -p $(GATE_ENABLES_DIR)/$*
+	cp tests/mutants/gate_enables.py tests/mutants/gate_enables_bad.sv rtl/clock_gate.sv rtl/grid_bank.sv \
+	  models/ICGx1_ASAP7_75t_L.v models/fakeregfile_128x64.v $(GATE_ENABLES_DIR)/$*/
+	status=0; cd $(GATE_ENABLES_DIR)/$* && TMPDIR=/tmp $(YOSYS_EXE) -q -l yosys.log -p '$(call gate_enables_script,$*)' \
+	  > /dev/null 2>&1 || status=$$?; \
+	  grep -E '^ERROR: gate enables: ' yosys.log | head -1; \
+	  [ $$status -ne 0 ] && [ ! -e enabled.json ] && grep -qE '^ERROR: gate enables: .*$(gate_enables_refusal_$*)' yosys.log
+
+.PHONY: mutant-gate-enables-bad

@@ -1,8 +1,7 @@
 # SURVIVORS IN THE CONFIGURATION REGISTERS AND THE DMRS GENERATOR
-# The miters run the patched copy beside the unchanged unit behind the real clock gate cell, in
-# multiclock mode, because the open gate of the other DMRS proofs would hide both changes. A mutant
-# that can change the ports must end with a counterexample, and its proof under the bench's traffic
-# must pass. Each unit bench passes on the RTL and must fail on its patched copy.
+# The miters run the patched copy beside the unchanged unit with each clock gate as the enable of its
+# flops, since both changes act only through a gate that stays shut. A mutant that can change the
+# ports must end with a counterexample, and its proof under the bench's traffic must pass. Each unit bench passes on the RTL and must fail on its patched copy.
 CORE_SURVIVOR_PROVED := cfg_regs-clear_inverted_no_idle_clear
 CORE_SURVIVOR_REJECTED := cfg_regs-clear_inverted dmrs_state-state_current_low
 CORE_SURVIVOR_UNITS := cfg_regs-clear_inverted dmrs-state_current_low

@@ -4,6 +4,9 @@
 # miter must end with a counterexample, and each unit bench that can see its mutant must fail on
 # the patched copy. The fill stage's mutant changes no register in any state that reset reaches,
 # so no bench can see it and the proof stands alone.
+# The bank and fill miters keep the gate cell's model and the toggling clock of global_clock.v. The
+# bank's gated clocks drive its macro, which the enable model refuses, and the fill proof took 325 s
+# by PDR with gates as enables, where k-induction on the cell model takes under a minute.
 LANE_SURVIVORS_PROVED := bank-read_open fill-group_low map-total_inverted
 LANE_SURVIVORS_REJECTED := bank-read_shut fill-prepare_low map-derive_inverted
 LANE_SURVIVORS_UNIT := bank-read_open map-total_inverted

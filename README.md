@@ -96,6 +96,7 @@ It also runs the eleven bench runs with a checker bound into the RTL, which chec
 The clock gating checks run the same way: in the eleven bench runs every closed macro gate must see no access and every checked register group no change, and patched copies with a gate held closed must fail exactly their checks. A gated group that loads only with its gate open has no hold value to check and is listed as exempt with its reason, and the report fails on a group gate that is neither checked nor listed (`make gating-exempt-bad` shows it).
 The ports of every bench run are traced on release 1.0's RTL and on the working RTL, in the simulator and in Verilator, and the traces must agree line for line.
 It also runs the proofs of the survivors of the gated RTL and the unit benches that must fail on their patched copies (`make mutant-survivors-lane mutant-survivors-core`).
+Most miters take each clock gate cell as the enable of the flops behind it, and `make mutant-gate-enables-bad` checks that this model refuses a gated clock that reaches a memory, a macro pin, another gate or logic, and a second clock.
 It proves each unit listed in tests/equiv/equiv.mk equal to its release 1.1 copy by sequential equivalence, with every clock gate cell taken as an enable, and each proof must fail on a copy of its unit with one load term taken off a gate (`make unit-equiv unit-equiv-bad`, tools/README.rst).
 It also runs the activity report (`make activity`), which dumps the workload run on the working RTL and gives, over the power window and the whole run, how often each SRAM port is enabled and each register group of synthesis changes, with `make activity-bad`, where the report must reject a register record that names a group missing from the dump and two windows that do not fit the run.
 
@@ -104,7 +105,7 @@ It ends with the measurements for chip integration and the hand-off views with t
 It also runs the power check alone on a second configuration (`make power-whole-run`), for the power over the whole workload run beside the signed-off figure over DCI traffic.
 On 8 threads it takes about 31 minutes.
 For the release, `signoff run signoff/pdcch_tx.toml --release` then runs on the same result.
-Other targets: `make synth`, `make synth-units` (each unit with gated register groups synthesized alone at release 1.1 and on the working RTL, with the cells and area that go), `make place`, `make layout`, `make unit`, `make activity`, `make equiv-place`, `make scan-sim`, `make reset-sim`, `make mutant-proofs`, `make mutant-proofs-long` (the proof of the DMRS `pending` mutant, about eight minutes), `make gating-sim`, `make gating-trace`, `make power-whole-run`, `make measure`, `make views`, `make views-check`.
+Other targets: `make synth`, `make synth-units` (each unit with gated register groups synthesized alone at release 1.1 and on the working RTL, with the cells and area that go), `make place`, `make layout`, `make unit`, `make activity`, `make equiv-place`, `make scan-sim`, `make reset-sim`, `make mutant-proofs`, `make mutant-proofs-long` (the proof of the DMRS `pending` mutant, about twelve minutes), `make gating-sim`, `make gating-trace`, `make power-whole-run`, `make measure`, `make views`, `make views-check`.
 `make breakdown` reports a finished build's standard-cell area by kind, its hold buffers by class and its SRAM clock pins against the register means (`BREAKDOWN_BUILD=FOLDER` for another build folder), and `make breakdown-bad` runs each report once on a damaged input, where it must fail.
 
 ## Tools
