@@ -121,3 +121,23 @@ Not run or not checked
 - The claim that mutant 108 cannot show at the top level rests on the lanes reading a buffer's states only while its DMRS flag is high, as the proof of mutant 26 assumes. The proof of the DMRS copy under that assumption did not end (above).
 - The DMRS counterexample was found with the active sets held at zero. No search with every input free ended.
 - The gating check was run on the patched copy of mutant 108 in the basic run only.
+
+Retired on release 1.2's RTL
+----------------------------
+
+Release 1.2 takes the hold leg out of every gated group that has one, and the stored DMRS states now load ``load_state`` directly behind their gates.
+The line that mutant 108 changes (``current == 1'(B)`` in the logic of ``x2_state_next``) is gone with ``x2_state_next``, and ``dmrs_state_current_low.patch`` no longer applies (its hunk fails at line 355).
+Its must-fail miter (``mutant-reject-dmrs_state-state_current_low``) and its unit run at one and two lanes (``mutant-unit-dmrs-state_current_low``) were taken off the lists, and the patch, the miter ``dmrs_state_miter.sv`` and its SBY file were removed.
+The same comparison now stands only in the enable term of each entry's gate, where sign-off's mutant check on the new RTL will draw its own mutants.
+
+Mutant 92 on release 1.2's RTL
+------------------------------
+
+``cfg_regs_clear_inverted.patch`` still applies (39 lines earlier), and its must-fail miter and unit run behave as before (the APB bench ends with 3,181 passed, 3 failed on the copy).
+The proof under the bench's clears (``mutant-proof-cfg_regs-clear_inverted_no_idle_clear``) now fails, and it stays on the list as a miss.
+Without the hold leg the counter loads its count plus one whenever its gate is open, and the changed gate opens in every cycle without a write of DROP_CORESET::
+
+  [sby_clear_inverted_no_idle_clear] summary:   failed assertion cfg_regs_miter._witness_.check_1113 at cfg_regs_miter.sv:96.5-96.57 step 1
+
+So the copy's counter 4 runs free from the first cycle after reset, and a read of 0x050 sees it.
+This is the change that the hold-leg removal was expected to make visible, and whether the locked bench now kills mutant 92 is for sign-off's mutant check on the new RTL to show.

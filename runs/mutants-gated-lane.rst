@@ -154,3 +154,15 @@ Not run or not checked
 - The patches follow the check's text, and the select of mutant 96 was encoded as a swap of two values. A different encoding of the same change would need its own run.
 - The bank proof covers one bank with its write side free. It does not cover the other banks or the read pipeline, which the patch does not touch.
 - ``make mutant-survivors-lane`` is not in the landing checks (``scripts/ci.sh``), and the new benches were run in the simulator of ``make unit`` only, not in Verilator.
+
+Retired on release 1.2's RTL
+----------------------------
+
+Release 1.2 takes the hold leg out of every gated group that has one, and two of the three patches here no longer apply to the lines they change.
+
+- ``fill_group_low.patch`` (mutant 18) and its must-fail copy ``fill_prepare_low.patch`` edit the condition ``prepare || split_valid || group_valid`` that chose between a shift and the hold value of ``info_shift``. That condition was the hold leg, and the register now loads ``start ? info : info_shift >> 16`` whenever its gate opens, so both hunks fail at line 140.
+- ``map_total_inverted.patch`` (mutant 96) and its must-fail copy ``map_derive_inverted.patch`` carry the hold defaults of ``total_bits_next`` and ``x_first_next`` as context, and both defaults are gone, so the hunks fail at lines 291 and 295. The ``if (state == DERIVE)`` that mutant 96 inverts is still there, with ``bundles_total_next`` held by its default in the other states.
+
+The targets ``mutant-proof-fill-group_low``, ``mutant-reject-fill-prepare_low``, ``mutant-proof-map-total_inverted``, ``mutant-reject-map-derive_inverted`` and ``mutant-unit-map-total_inverted`` were taken off the lists, and the four patches, both miters, their SBY files and ``global_clock.v``, which only they used, were removed.
+Sign-off's mutant check on the new RTL draws the mutants of these lines again.
+The bank proof of mutant 15, its must-fail copy and its unit run still pass on the new RTL, since neither the bank nor the clock gate changed.

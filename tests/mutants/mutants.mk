@@ -99,11 +99,11 @@ mutant-reject-reg_fmt-%: $(MUTANT_DIR)/reg_fmt_%.sv
 .PHONY: mutant-proofs mutant-proofs-long
 
 # ENABLE MODEL OF THE CLOCK GATES
-# All miters but the bank's and the fill stage's read the gate cell as a blackbox, and
-# gate_enables.py moves the flops behind each gate onto the gate's clock with ENA | SE as their
-# enable. The pass must refuse a gated clock that reaches anything but a flop's clock pin, and a
-# second clock, which the single-clock solver would merge. The bank is refused twice, with its
-# macro as a blackbox and as the memory of its model.
+# All miters but the bank's read the gate cell as a blackbox, and gate_enables.py moves the flops
+# behind each gate onto the gate's clock with ENA | SE as their enable. The pass must refuse a
+# gated clock that reaches anything but a flop's clock pin, and a second clock, which the
+# single-clock solver would merge. The bank is refused twice, with its macro as a blackbox and as
+# the memory of its model.
 GATE_ENABLES_DIR := $(MUTANT_DIR)/gate_enables
 GATE_ENABLES_BAD := chained logic two_clocks bank_macro bank_memory
 
