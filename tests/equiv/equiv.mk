@@ -15,15 +15,48 @@ UNIT_EQUIV_RTL ?=
 # UNITS
 # name:top module:parameters (comma-separated, - for none):clocks (comma-separated)
 UNIT_EQUIV_UNITS := \
+  apb_if:apb_if:-:pclk,clk \
+  cfg_regs:cfg_regs:LANES=1:clk \
+  coreset_map:coreset_map:-:clk \
+  dci_ingress:dci_ingress:LANES=1:clk \
+  dmrs_gen:dmrs_gen:LANES=1:clk \
+  grid_read:grid_read:-:rd_clk \
+  grid_writer:grid_writer:LANES=1:clk \
   lane_code:lane_code:-:clk \
-  cfg_regs:cfg_regs:LANES=1:clk
+  lane_crc:lane_crc:-:clk \
+  lane_fill:lane_fill:-:clk \
+  lane_input_il:lane_input_il:-:clk \
+  lane_polar:lane_polar:-:clk \
+  lane_prep:lane_prep:-:clk \
+  lane_rate_match:lane_rate_match:-:clk \
+  lane_reg_fmt:lane_reg_fmt:-:clk \
+  lane_scan:lane_scan:-:clk \
+  lane_scramble:lane_scramble:-:clk \
+  slot_ctrl:slot_ctrl:LANES=1:clk
 
 # COPIES THAT MUST FAIL
-# Each takes one load term off one gate enable of a group without a hold path.
+# Each takes one load term off one gate enable of a group without a hold path. Terms are written
+# without blanks, which the comparison ignores.
 # unit:RTL file:enable:term
 UNIT_EQUIV_BAD := \
+  apb_if:rtl/apb_if.sv:caddr_en:capture \
+  cfg_regs:rtl/cfg_regs.sv:carrier_rb_en:!rst_n \
+  coreset_map:rtl/coreset_map.sv:index_en:state==GEN \
+  dci_ingress:rtl/dci_ingress.sv:desc_en:complete \
+  dmrs_gen:rtl/dmrs_gen.sv:symbol_product_en:product_done \
+  grid_read:rtl/grid_read.sv:bank_raddr_en:request_en \
+  grid_writer:rtl/grid_writer.sv:held_en:hold_incoming \
   lane_code:rtl/lane_code.sv:desc_en:take \
-  cfg_regs:rtl/cfg_regs.sv:carrier_rb_en:!rst_n
+  lane_crc:rtl/lane_crc.sv:state_en:start \
+  lane_fill:rtl/lane_fill.sv:info_shift_en:prepare \
+  lane_input_il:rtl/lane_input_il.sv:pointer_en:place_valid \
+  lane_polar:rtl/lane_polar.sv:d_en:shift_valid \
+  lane_prep:rtl/lane_prep.sv:header_en:accept \
+  lane_rate_match:rtl/lane_rate_match.sv:cb_en:advance \
+  lane_reg_fmt:rtl/lane_reg_fmt.sv:walk_en:take \
+  lane_scan:rtl/lane_scan.sv:info_en:mark_valid \
+  lane_scramble:rtl/lane_scramble.sv:gold_en:advance \
+  slot_ctrl:rtl/slot_ctrl.sv:dropped_en:counted
 
 UNIT_EQUIV_NAMES := $(foreach entry,$(UNIT_EQUIV_UNITS),$(firstword $(subst :, ,$(entry))))
 UNIT_EQUIV_BAD_NAMES := $(foreach entry,$(UNIT_EQUIV_BAD),$(firstword $(subst :, ,$(entry))))
