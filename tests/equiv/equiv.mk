@@ -17,7 +17,6 @@ UNIT_EQUIV_RTL ?=
 UNIT_EQUIV_UNITS := \
   apb_if:apb_if:-:pclk,clk \
   cfg_regs:cfg_regs:LANES=1:clk \
-  coreset_map:coreset_map:-:clk \
   dci_ingress:dci_ingress:LANES=1:clk \
   dmrs_gen:dmrs_gen:LANES=1:clk \
   grid_read:grid_read:-:rd_clk \
@@ -27,7 +26,6 @@ UNIT_EQUIV_UNITS := \
   lane_fill:lane_fill:-:clk \
   lane_input_il:lane_input_il:-:clk \
   lane_polar:lane_polar:-:clk \
-  lane_prep:lane_prep:-:clk \
   lane_rate_match:lane_rate_match:-:clk \
   lane_reg_fmt:lane_reg_fmt:-:clk \
   lane_scan:lane_scan:-:clk \
@@ -58,6 +56,15 @@ UNIT_EQUIV_BAD := \
   lane_scramble:rtl/lane_scramble.sv:gold_en:advance \
   slot_ctrl:rtl/slot_ctrl.sv:dropped_en:counted
 
+# UNITS PROVED BY INDUCTION
+# The equivalence checker found no relation for these two. Each runs beside its release copy in a
+# miter whose registers start alike but free, and the solver proves every output and register
+# pair equal by k-induction. Entries 6 and 7 of multiple, r_after and q_after, which the RTL leaves
+# undefined, read as 0 in both copies. Their must-fail copies come from the list above.
+UNIT_INDUCTION := coreset_map lane_prep
+UNIT_INDUCTION_RELEASE := $(UNIT_EQUIV_DIR)/induction_release.sv
+UNIT_INDUCTION_TIMEOUT ?= 600
+
 UNIT_EQUIV_NAMES := $(foreach entry,$(UNIT_EQUIV_UNITS),$(firstword $(subst :, ,$(entry))))
 UNIT_EQUIV_BAD_NAMES := $(foreach entry,$(UNIT_EQUIV_BAD),$(firstword $(subst :, ,$(entry))))
 
@@ -83,8 +90,23 @@ unit_release_files = $(addprefix $(UNIT_EQUIV_REFERENCE)/,$(filter-out models/%,
 unit_proof = $(call UNIT_EQUIV,$(2),$(call unit_top,$(1)),$(call unit_parameters,$(1)),$(call unit_clocks,$(1)),$(unit_release_files),$(addprefix $(3),$(RTL_FILES)))
 unit_reject = $(call UNIT_EQUIV_REJECTS,$(2),$(call unit_top,$(1)),$(call unit_parameters,$(1)),$(call unit_clocks,$(1)),$(unit_release_files),$(addprefix $(3),$(RTL_FILES)))
 
+# $(call unit_copy,NAME) writes the working RTL with one load term off into copy_NAME
+define unit_copy
+	@test -n "$(filter $(call bad_file,$(1)),$(RTL_FILES))" || { echo "$(1): no RTL file $(call bad_file,$(1))"; exit 1; }
+	@rm -rf $(UNIT_EQUIV_DIR)/copy_$(1)
+	@for file in $(RTL_FILES); do \
+	  mkdir -p $(UNIT_EQUIV_DIR)/copy_$(1)/$$(dirname $$file) && cp $(UNIT_EQUIV_RTL)$$file $(UNIT_EQUIV_DIR)/copy_$(1)/$$file || exit 1; \
+	done
+	python3 scripts/drop_load_term.py $(UNIT_EQUIV_RTL)$(call bad_file,$(1)) $(UNIT_EQUIV_DIR)/copy_$(1)/$(call bad_file,$(1)) \
+	  $(call bad_enable,$(1)) '$(call bad_term,$(1))'
+endef
+
+# $(call unit_induction,NAME,RUN,RTL FOLDER)
+unit_induction = RELEASE_COPY=$(UNIT_INDUCTION_RELEASE) WORKING_RTL=$(3) timeout $(UNIT_INDUCTION_TIMEOUT) \
+  sby -f -d $(UNIT_EQUIV_DIR)/$(2) tests/equiv/release_miter.sby $(1) > $(UNIT_EQUIV_DIR)/$(2).log 2>&1
+
 # PROOFS
-unit-equiv: $(addprefix unit-equiv-proof-,$(UNIT_EQUIV_NAMES))
+unit-equiv: $(addprefix unit-equiv-proof-,$(UNIT_EQUIV_NAMES) $(UNIT_INDUCTION))
 
 unit-equiv-proof-%: $(UNIT_EQUIV_REFERENCE)/design.json
 	@test -n "$(call unit_top,$*)" || { echo "$*: no such unit in the list"; exit 1; }
@@ -96,14 +118,28 @@ unit-equiv-bad: $(addprefix unit-equiv-reject-,$(UNIT_EQUIV_BAD_NAMES))
 
 unit-equiv-reject-%: $(UNIT_EQUIV_REFERENCE)/design.json
 	@test -n "$(call unit_top,$*)" || { echo "$*: no such unit in the list"; exit 1; }
-	@test -n "$(filter $(call bad_file,$*),$(RTL_FILES))" || { echo "$*: no RTL file $(call bad_file,$*)"; exit 1; }
-	@rm -rf $(UNIT_EQUIV_DIR)/copy_$*
-	@for file in $(RTL_FILES); do \
-	  mkdir -p $(UNIT_EQUIV_DIR)/copy_$*/$$(dirname $$file) && cp $(UNIT_EQUIV_RTL)$$file $(UNIT_EQUIV_DIR)/copy_$*/$$file || exit 1; \
-	done
-	python3 scripts/drop_load_term.py $(UNIT_EQUIV_RTL)$(call bad_file,$*) $(UNIT_EQUIV_DIR)/copy_$*/$(call bad_file,$*) \
-	  $(call bad_enable,$*) '$(call bad_term,$*)'
+	$(call unit_copy,$*)
 	@start=$$SECONDS; $(call unit_reject,$*,$(UNIT_EQUIV_DIR)/reject_$*,$(UNIT_EQUIV_DIR)/copy_$*/); \
 	  status=$$?; echo "$* copy: $$([ $$status -eq 0 ] && echo rejected || echo 'not rejected'), $$((SECONDS - start)) s"; exit $$status
+
+# INDUCTION
+$(UNIT_INDUCTION_RELEASE): $(UNIT_EQUIV_REFERENCE)/design.json
+	sed 's/^module coreset_map\b/module coreset_map_release/' $(UNIT_EQUIV_REFERENCE)/rtl/coreset_map.sv > $@.part
+	sed 's/^module lane_prep\b/module lane_prep_release/; s/^\( *\)coreset_map u_map\b/\1coreset_map_release u_map/' \
+	  $(UNIT_EQUIV_REFERENCE)/rtl/lane_prep.sv >> $@.part
+	[ $$(grep -c '^module [a-z_]*_release\b\|^ *coreset_map_release u_map\b' $@.part) -eq 3 ]
+	mv $@.part $@
+
+$(addprefix unit-equiv-proof-,$(UNIT_INDUCTION)): unit-equiv-proof-%: $(UNIT_INDUCTION_RELEASE)
+	@start=$$SECONDS; status=0; $(call unit_induction,$*,induction_$*,$(UNIT_EQUIV_RTL)rtl) || status=$$?; \
+	  grep -E 'summary: engine|DONE|ERROR' $(UNIT_EQUIV_DIR)/induction_$*.log | sed 's/^SBY [0-9:]* //'; \
+	  echo "$* proof: exit $$status, $$((SECONDS - start)) s"; exit $$status
+
+# A copy must end with a counterexample (exit 2), not with an error, a time-out or no answer.
+$(addprefix unit-equiv-reject-,$(UNIT_INDUCTION)): unit-equiv-reject-%: $(UNIT_INDUCTION_RELEASE)
+	$(call unit_copy,$*)
+	@start=$$SECONDS; status=0; $(call unit_induction,$*,induction_copy_$*,$(UNIT_EQUIV_DIR)/copy_$*/rtl) || status=$$?; \
+	  grep -E 'summary: engine|DONE|ERROR' $(UNIT_EQUIV_DIR)/induction_copy_$*.log | sed 's/^SBY [0-9:]* //'; \
+	  echo "$* copy: $$([ $$status -eq 2 ] && echo rejected || echo 'not rejected'), $$((SECONDS - start)) s"; [ $$status -eq 2 ]
 
 .PHONY: unit-equiv unit-equiv-bad

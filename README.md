@@ -97,7 +97,7 @@ The clock gating checks run the same way: in the eleven bench runs every closed 
 The ports of every bench run are traced on release 1.0's RTL and on the working RTL, in the simulator and in Verilator, and the traces must agree line for line.
 It also runs the proofs of the survivors of the gated RTL and the unit benches that must fail on their patched copies (`make mutant-survivors-lane mutant-survivors-core`).
 Most miters take each clock gate cell as the enable of the flops behind it, and `make mutant-gate-enables-bad` checks that this model refuses a gated clock that reaches a memory, a macro pin, another gate or logic, and a second clock.
-It proves each unit listed in tests/equiv/equiv.mk equal to its release 1.1 copy by sequential equivalence, with every clock gate cell taken as an enable, and each proof must fail on a copy of its unit with one load term taken off a gate (`make unit-equiv unit-equiv-bad`, tools/README.rst).
+It proves each unit listed in tests/equiv/equiv.mk equal to its release 1.1 copy by sequential equivalence, with every clock gate cell taken as an enable, and each proof must fail on a copy of its unit with one load term taken off a gate (`make unit-equiv unit-equiv-bad`, tools/README.rst). coreset_map and lane_prep are proved by k-induction in SBY on a miter with their release copies (tests/equiv/release_miter.sv), and the others by the equivalence checker.
 It also runs the activity report (`make activity`), which dumps the workload run on the working RTL and gives, over the power window and the whole run, how often each SRAM port is enabled and each register group of synthesis changes, with `make activity-bad`, where the report must reject a register record that names a group missing from the dump and two windows that do not fit the run.
 
 `make signoff` rebuilds the layout to GDS from a clean checkout, runs the sign-off command at every check and then the project's own checks on the routed netlist (cell list, SLVT share, scan shift, four-state reset, floorplan and routing-layer targets, hold-buffer count).
