@@ -130,14 +130,18 @@ The line that mutant 108 changes (``current == 1'(B)`` in the logic of ``x2_stat
 Its must-fail miter (``mutant-reject-dmrs_state-state_current_low``) and its unit run at one and two lanes (``mutant-unit-dmrs-state_current_low``) were taken off the lists, and the patch, the miter ``dmrs_state_miter.sv`` and its SBY file were removed.
 The same comparison now stands only in the enable term of each entry's gate, where sign-off's mutant check on the new RTL will draw its own mutants.
 
-Mutant 92 on release 1.2's RTL
-------------------------------
-
-``cfg_regs_clear_inverted.patch`` still applies (39 lines earlier), and its must-fail miter and unit run behave as before (the APB bench ends with 3,181 passed, 3 failed on the copy).
-The proof under the bench's clears (``mutant-proof-cfg_regs-clear_inverted_no_idle_clear``) now fails, and it stays on the list as a miss.
-Without the hold leg the counter loads its count plus one whenever its gate is open, and the changed gate opens in every cycle without a write of DROP_CORESET::
+Mutant 92 had its proof under the bench's clears retired as well.
+Its patch still applies (39 lines earlier), but without the hold leg the changed gate makes drop counter 4 load its count plus one in every cycle that the inverted clear opens it, and that is every cycle without a write of DROP_CORESET.
+The copy's counter 4 therefore runs free from the first cycle after reset, a read of 0x050 sees it, and the proof failed at step 1::
 
   [sby_clear_inverted_no_idle_clear] summary:   failed assertion cfg_regs_miter._witness_.check_1113 at cfg_regs_miter.sv:96.5-96.57 step 1
 
-So the copy's counter 4 runs free from the first cycle after reset, and a read of 0x050 sees it.
-This is the change that the hold-leg removal was expected to make visible, and whether the locked bench now kills mutant 92 is for sign-off's mutant check on the new RTL to show.
+Sign-off's mutant check on release 1.2's RTL (e3d81e5) drew the same change as seed-2 mutant 90, and the locked testbench caught it with test=basic, so it is no longer a survivor.
+``mutant-proof-cfg_regs-clear_inverted_no_idle_clear`` was taken off the list, and the task ``clear_inverted_no_idle_clear``, its assumption on the DROP_CORESET clears and the register-pair assertions that only that task read were removed from ``cfg_regs_miter.sv`` and ``cfg_regs.sby``.
+
+The patch, the must-fail miter and the unit run were kept as further cover, since both still fail on the copy as designed (``make -j2 mutant-survivors-lane mutant-survivors-core`` on the current RTL):
+
+- ``mutant-reject-cfg_regs-clear_inverted`` ends with a counterexample at step 2.
+- ``mutant-unit-cfg_regs-clear_inverted`` ends with 3,181 passed, 3 failed on the copy, among them ``read 0x050 ... expected 0x00000000``.
+
+This record did not run the mutant check itself.

@@ -74,31 +74,9 @@ module cfg_regs_miter
     .tbl_rdata  (tbl_rdata)
   );
 
-`ifdef NO_IDLE_CLEAR
-  // CLEARS OF DROP_CORESET
-  // The testbench never writes DROP_CORESET, so here it is cleared only while it is zero or in the
-  // cycle of a check-4 drop that it still counts.
-  always_comb begin
-    if (rst_n && u_design.g_drop[4].cleared) begin
-      assume (u_design.drop_count[4] == '0 || u_design.g_drop[4].counted);
-    end
-  end
-`endif
-
   // OUTPUTS
   always_comb begin
     assert (out_design == out_mutant);
   end
-
-`ifndef OUTPUTS_ONLY
-  // copies alike
-  always_comb begin
-    assert (u_design.drop_count == u_mutant.drop_count);
-    assert (u_design.table_busy == u_mutant.table_busy && u_design.table_sel == u_mutant.table_sel);
-    assert (u_design.table_high == u_mutant.table_high && u_design.stage_low == u_mutant.stage_low);
-    assert (u_design.freq_map == u_mutant.freq_map && u_design.shift == u_mutant.shift);
-    assert (u_design.dmrs_id == u_mutant.dmrs_id && u_design.carrier_rb == u_mutant.carrier_rb);
-  end
-`endif
 
 endmodule

@@ -1,24 +1,16 @@
 # SURVIVOR IN THE CONFIGURATION REGISTERS
 # The miter runs the patched copy beside the unchanged unit with each clock gate as the enable of
-# its flops. The mutant can change the ports, so the miter must end with a counterexample, and its
-# proof under the bench's clears must pass. The unit bench passes on the RTL and must fail on the
-# patched copy.
-CORE_SURVIVOR_PROVED := cfg_regs-clear_inverted_no_idle_clear
+# its flops. The mutant can change the ports, so the miter must end with a counterexample. The unit
+# bench passes on the RTL and must fail on the patched copy.
 CORE_SURVIVOR_REJECTED := cfg_regs-clear_inverted
 CORE_SURVIVOR_UNITS := cfg_regs-clear_inverted
 
 $(MUTANT_DIR)/cfg_regs_%.sv: tests/mutants/cfg_regs_%.patch rtl/cfg_regs.sv
 	$(call mutant_copy,rtl/cfg_regs.sv,cfg_regs,cfg_regs_$*)
 
-mutant-survivors-core: $(addprefix mutant-proof-,$(CORE_SURVIVOR_PROVED)) \
-  $(addprefix mutant-reject-,$(CORE_SURVIVOR_REJECTED)) $(addprefix mutant-unit-,$(CORE_SURVIVOR_UNITS))
+mutant-survivors-core: $(addprefix mutant-reject-,$(CORE_SURVIVOR_REJECTED)) $(addprefix mutant-unit-,$(CORE_SURVIVOR_UNITS))
 
-# PROOFS
-# The proof shares the patched copy of the must-fail run and adds the bench's DROP_CORESET clears.
-mutant-proof-cfg_regs-clear_inverted_no_idle_clear: $(MUTANT_DIR)/cfg_regs_clear_inverted.sv
-	$(call mutant_run,cfg_regs,clear_inverted_no_idle_clear) || { tail -5 $(MUTANT_DIR)/clear_inverted_no_idle_clear.log; exit 1; }
-	grep -E "DONE" $(MUTANT_DIR)/clear_inverted_no_idle_clear.log
-
+# MUST-FAIL MITER
 mutant-reject-cfg_regs-%: $(MUTANT_DIR)/cfg_regs_%.sv
 	status=0; $(call mutant_run,cfg_regs,$*) || status=$$?; grep -E "DONE" $(MUTANT_DIR)/$*.log; [ $$status -eq 2 ]
 
