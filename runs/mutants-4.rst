@@ -97,7 +97,7 @@ After the hold-leg change, ``make -j4 mutant-proofs`` passes in 1 min 43 s (the 
 ``make mutant-gate-enables-bad`` refuses all five netlists.
 
 Five survivor patches no longer apply and were retired with their targets (runs mutants-gated-core and mutants-gated-lane, sections "Retired on release 1.2's RTL").
-Of what is left, ``make -j2 mutant-survivors-lane mutant-survivors-core`` takes 62 s and fails on one proof, which stays on the list as a miss:
+Of what is left, ``make -j2 mutant-survivors-lane mutant-survivors-core`` first took 62 s and failed on the proof of mutant 92:
 
 .. list-table::
    :header-rows: 1
@@ -117,6 +117,10 @@ Of what is left, ``make -j2 mutant-survivors-lane mutant-survivors-core`` takes 
    * - ``mutant-unit-cfg_regs-clear_inverted``
      - fails on the copy, 3,181 passed, 3 failed
 
+Sign-off's mutant check on release 1.2's RTL (e3d81e5) caught the same change as seed-2 mutant 90 with test=basic, so mutant 92 is no longer a survivor, and its proof under the bench's clears was retired (run mutants-gated-core, section "Retired on release 1.2's RTL").
+Its must-fail miter and unit run stay.
+Without that proof, ``make -j2 mutant-survivors-lane mutant-survivors-core`` passes in 56 s, with the other five results as in the table (the bank proof in 53 s, the copy of mutant 92 rejected at step 2).
+
 Three assumption patches were written against the removed hold logic and were rebased to the same change on the new lines: ``coreset_map_count_late`` (the REG count moves into the later-groups branch and holds in the two first-group branches), ``lane_prep_length_two_hot`` and ``lane_prep_n128_al2`` (the same length select edits on the header register's load).
 ``make -j2 assumption-sim`` holds all eight assumptions in the eleven runs (13 s), and ``make assumption-sim-bad`` fails each of the eight copies on exactly its listed checks (13 s), with the counts of assumptions-1::
 
@@ -133,9 +137,18 @@ To look for a port difference, we ran the CORESET map unit bench once with the r
 Of the 300 DCIs, 150 were cut by a reset and 150 were mapped and checked (10,350 checks passed, none failed), six reset cycles fell in WALK, and no cycle differed.
 That bench is not committed, and it is no proof.
 
+Both units are now proved equal to their release copies by k-induction in SBY (tools/README.rst, section "Unit equivalence").
+The miter starts both copies from the same free state and asserts every output and every register pair equal.
+With Z3 at depth 2, coreset_map passes in 12 s and lane_prep in 16 s, and the copies with a load term off (``index_en`` without ``state == GEN``, ``header_en`` without ``accept``) fail in the base case at step 1, in 11 s each.
+The RTL leaves entries 6 and 7 of ``multiple``, ``r_after`` and ``q_after`` undefined, and the miter reads them as 0 in both copies.
+With an independent free value in each copy, the induction step fails at ``g1_m`` from a start state with ``g0_r`` at 6 or 7.
+``make -j4 unit-equiv unit-equiv-bad`` passes in 2 min 56 s, with all 18 proofs and all 18 copies rejected.
+After these changes ``make -j4 mutant-proofs`` passes again, in 2 min 3 s.
+
 Not run or not checked
 ----------------------
 
-- Sign-off's mutant check was not run on release 1.2's RTL in either draw, so the new survivors and whether the locked bench now kills mutant 92 are open.
+- This record did not run sign-off's mutant check. Its draws on release 1.2's RTL are recorded with the draw tables, and only the result for mutant 92 is used here.
+- The unit proofs of coreset_map and lane_prep read the undefined entries as 0 in both copies. That they are never read after a reset was not proved.
 - The enable model's soundness rests on enables that are synchronous to the gate's clock. No miter drives an enable from another clock, and the pass does not check where ENA comes from.
 - The fill miter was not run in the enable model on release 1.2's RTL, since its patches were retired.
