@@ -276,13 +276,13 @@ One row per run that decided something. Slacks are setup on clk at the slow corn
      - 0
      - 64,140 cells, 53.1%
      - release-1.1.rst
-   * - mutants-4
-     - 15a4e54
-     - mutant proofs with clock gates as enables on release 1.1's and release 1.2's RTL, survivors retired where their patches no longer apply, one proof a miss, assumption copies rebased
+   * - mutants-5
+     - 81b50a1
+     - mutant proofs with clock gates as enables on release 1.1's and release 1.2's RTL, survivors retired where their patches no longer apply or the bench now catches them, assumption copies rebased, coreset_map and lane_prep proved against release 1.1 by k-induction
      - -
      - -
      - -
      - -
      - -
      - -
-     - mutants-4.rst
+     - mutants-5.rst

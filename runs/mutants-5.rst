@@ -1,4 +1,4 @@
-mutants-4: clock gates as enables in the mutant proofs, and the proofs on release 1.2's RTL
+mutants-5: clock gates as enables in the mutant proofs, and the proofs on release 1.2's RTL
 ===========================================================================================
 
 The mutant proofs of release 1.1 modelled the clock gate cell in two ways.
@@ -148,7 +148,7 @@ After these changes ``make -j4 mutant-proofs`` passes again, in 2 min 3 s.
 Not run or not checked
 ----------------------
 
-- This record did not run sign-off's mutant check. Its draws on release 1.2's RTL are recorded with the draw tables, and only the result for mutant 92 is used here.
+- This record did not run sign-off's mutant check. Its draws on release 1.2's RTL are recorded in mutants-4, and only the result for mutant 92 is used here.
 - The unit proofs of coreset_map and lane_prep read the undefined entries as 0 in both copies. That they are never read after a reset was not proved.
 - The enable model's soundness rests on enables that are synchronous to the gate's clock. No miter drives an enable from another clock, and the pass does not check where ENA comes from.
 - The fill miter was not run in the enable model on release 1.2's RTL, since its patches were retired.
