@@ -49,6 +49,7 @@ step "activity report rejects a register missing from the dump and two windows t
 step "proofs of the mutants that the bench cannot see" make --no-print-directory -j4 mutant-proofs
 step "enable model of the clock gates refuses five netlists it cannot model" make --no-print-directory mutant-gate-enables-bad
 step "proofs and unit tests of the survivors of the gated RTL" make --no-print-directory -j2 mutant-survivors-lane mutant-survivors-core
+step "DMRS bench on the patched copies of two release 1.2 survivors" make --no-print-directory -j2 mutant-survivors-release12
 
 # MUTANT PROOF ASSUMPTIONS
 step "input assumptions of the mutant proofs in the eleven bench runs" make --no-print-directory -j2 assumption-sim

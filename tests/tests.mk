@@ -27,6 +27,7 @@ endef
 -include tests/mutants/mutants.mk
 -include tests/mutants/survivors_core.mk
 -include tests/mutants/survivors_lane.mk
+-include tests/mutants/survivors_release12.mk
 -include tests/assumptions/assumptions.mk
 -include tests/gating/gating.mk
 -include tests/equiv/equiv.mk
