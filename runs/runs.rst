@@ -276,6 +276,16 @@ One row per run that decided something. Slacks are setup on clk at the slow corn
      - 0
      - 64,140 cells, 53.1%
      - release-1.1.rst
+   * - mutants-4
+     - e3d81e5
+     - sign-off mutant check on release 1.2's RTL, default draw and seed 2, both within the bars; every survivor repeats an earlier one, and the DMRS bench catches 26 and 104
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants-4.rst
    * - mutants-5
      - 81b50a1
      - mutant proofs with clock gates as enables on release 1.1's and release 1.2's RTL, survivors retired where their patches no longer apply or the bench now catches them, assumption copies rebased, coreset_map and lane_prep proved against release 1.1 by k-induction
