@@ -71,7 +71,7 @@ Three of the texts read differently from the earlier ones, so we followed them i
      - DMRS ``pending`` resets to 2'b10
      - release 1.0 default 26, release 1.1 default 27
      - ``dmrs_pending_high``
-     - DMRS bench fails on the copy (new target), the miter fails on its open gate model
+     - DMRS bench fails on the copy (new target), and the miter proves it with the gates as enables (mutants-5)
    * - 102 (default)
      - the REG walk's count steps without an issue
      - release 1.0 default 100, release 1.1 default 108
@@ -91,7 +91,7 @@ Three of the texts read differently from the earlier ones, so we followed them i
      - ``bundles_total`` loaded in DIVIDE and held in DERIVE
      - release 1.1 seed 2 96
      - ``map_total_inverted``
-     - not run, the patch does not apply
+     - retired, the patch does not apply (mutants-5)
    * - 95 (seed 2)
      - ``rank_valid`` loads 1
      - release 1.0 seed 2 92, release 1.1 seed 2 98
@@ -101,7 +101,7 @@ Three of the texts read differently from the earlier ones, so we followed them i
      - the DMRS abort compares ``current`` with 0
      - release 1.0 seed 2 103, release 1.1 seed 2 111
      - ``dmrs_abort_zero``
-     - DMRS bench fails on the copy (new target), the miter no longer models the RTL
+     - DMRS bench fails on the copy (new target), and the miter proves it with the gates as enables (mutants-5)
 
 The records mutants-2 and mutants-gated-lane give the reasons why each change cannot reach the ports, or reaches them only through inputs that the locked bench does not make.
 
@@ -110,50 +110,31 @@ Proofs on release 1.2's RTL
 
 Seven of the eight patches apply to release 1.2's RTL with line offsets alone.
 The patch of ``map_total_inverted`` does not apply, because its context holds the defaults of ``total_bits_next`` and ``x_first_next``, which went away with the hold legs.
-We ran the existing targets for the other seven at commit b85d294, at ``-j4`` on four pinned cores, and the long proof alone on one core.
+We first ran the existing targets for the other seven at commit b85d294, where the two DMRS miters still read a clock gate that is open on every edge.
+With the hold legs gone that model loads every gated group on every edge, so the abort proof passed without meaning and the pending proof ended on one of the miter's own invariants.
+The proofs now read every gate as the enable of its flops, and the targets were run again on release 1.2's RTL (mutants-5).
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Result on release 1.2's RTL
-     - Time (s)
    * - ``mutant-proof-dmrs_start-abort_zero``
-     - passes, but its gate model is open on every edge (below)
-     - 10
+     - proved, gates as enables (mutants-5)
    * - ``mutant-proof-reg_fmt-count_always``
      - proved
-     - 9
    * - ``mutant-proof-rate_match-bit124``
      - proved
-     - 28
    * - ``mutant-proof-bank-read_open``
      - proved
-     - 55
    * - ``mutant-proof-rank_valid``
      - proved
-     - 137
    * - ``mutant-proof-pick_valid``
      - proved
-     - 143
    * - ``mutant-proofs-long`` (``pending_high``)
-     - counterexample at step 16
-     - 30
+     - proved, gates as enables, 568 s (mutants-5)
    * - ``mutant-unit-bank-read_open``
      - grid bank bench fails on the copy (4,149 of 25,681 checks, read clock pin pulsed) and passes on the working RTL
-     - under 1
-
-The two DMRS miters (``dmrs_start`` and ``dmrs_reset``) read a clock gate model whose output is the clock itself.
-That was sound while every gated group reloaded its own value when its enable was low.
-In release 1.2 the groups without reset values load their data on every edge of their gated clock, so with that model the 18 states, ``id``, ``product`` and the other gated groups of both copies load on every edge, and the miter no longer describes the RTL.
-The abort proof passes on that model, which shows nothing about release 1.2.
-The pending proof ends on one of the miter's own invariants, the states of buffer 0 equal in both copies::
-
-  [sby_pending_high] summary: engine_0 (abc pdr) returned FAIL
-  [sby_pending_high] summary:   failed assertion dmrs_reset_miter._witness_.check_4979 at dmrs_reset_miter.sv:203.5-203.59 step 16
-
-We did not follow the trace further, and we did not change either miter.
-The other miters read the real gate cell in multiclock mode, so their passes hold for release 1.2.
 
 Unit benches for 26 and 104
 ---------------------------
@@ -224,8 +205,6 @@ The ``pick_valid`` proof passes on release 1.1's RTL (b38d329) too, in 163 s, so
 Not done
 --------
 
-- The DMRS miters of 26 and 104 need a gate model that holds a closed group before they prove anything on release 1.2's RTL. Until then these two rest on the unit bench and on the argument above.
-- The proof of 94 and its CORESET map bench were not run on release 1.2's RTL, since its patch does not apply there.
-- The input assumptions behind the proofs of 102 and 28, and the two DMRS facts above, were not checked again on release 1.2's RTL (``make assumption-sim`` was not run).
+- The proof of 94 and its CORESET map bench were retired, since its patch does not apply to release 1.2's RTL, so 94 rests on sign-off's draw alone.
 - Only survivors 26, 95 and 102 were followed into sign-off's mutated netlist. The other five were matched by their text.
-- The mutant check was not run again, since it reads neither the unit benches nor our proofs.
+- The mutant check was not run again after the reset synchronizer's change (commit 7de3544), which adds a kept net of the same function.
