@@ -102,6 +102,11 @@ Three of the texts read differently from the earlier ones, so we followed them i
      - release 1.0 seed 2 103, release 1.1 seed 2 111
      - ``dmrs_abort_zero``
      - DMRS bench fails on the copy (new target), and the miter proves it with the gates as enables (mutants-5)
+   * - 12 (default, commit 7de3544)
+     - the read domain's raw reset no longer reaches its output in scan mode
+     - none
+     - ``reset_sync_scan_reset_high``
+     - proved equal with scan_mode low, synchronizer bench fails on the copy in scan mode (new target)
 
 The records mutants-2 and mutants-gated-lane give the reasons why each change cannot reach the ports, or reaches them only through inputs that the locked bench does not make.
 
@@ -171,6 +176,59 @@ The same run fails, as it must, on an unchanged copy of ``dmrs_gen.sv`` (8,776 p
 
 So both stay survivors at the release, as they did in release 1.1, and are now caught at the unit.
 
+Survivor 12 after the reset synchronizer's change
+-------------------------------------------------
+
+Commit 7de3544 gates the raw reset by scan_mode on a kept net (``scan_reset_n``), and the synchronizer's output takes that net in scan mode and the second flop otherwise.
+The default draw of sign-off's mutant check on that RTL, with the locked testbench, left one new survivor::
+
+  12 survived rtl/reset_sync.sv:22: u_read_reset.rst_in_n stuck at 1 in 'rst_in_n | !scan_mode', in the logic of u_read_reset.scan_reset_n
+
+With the mutant on, the raw reset can no longer assert the read domain's reset in scan mode.
+The locked testbench holds scan_mode low throughout, and there the output comes from the second flop, so the change cannot reach it.
+The patch ``reset_sync_scan_reset_high`` ties the raw reset of the OR to 1.
+It changes the module, so every instance of the synchronizer (core, APB and read domains) takes the change, where sign-off's mutant touched only ``u_read_reset``.
+At the unit the two are the same change.
+
+The miter runs the patched copy beside the working unit, both from one free state of their two flops, and compares ``rst_out_n``.
+With scan_mode held low, k-induction proves the copies equal for every input sequence, and the induction closes at step 2.
+The same miter with scan_mode free must end with a counterexample, and it fails at step 0 (scan_mode high, raw reset low).
+The new synchronizer bench checks every cycle that in functional mode the output follows the raw reset two clocks later on both edges and does not move between edges, and that in scan mode it equals the raw reset at once on both edges.
+It runs in ``make unit`` and, on the patched copy, in ``make mutant-survivors-release12``, which must see it fail with the check named below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - synchronizer bench, working RTL (``make unit``)
+     - 841 passed, 0 failed
+     - under 1 s
+   * - synchronizer bench, ``reset_sync_scan_reset_high``
+     - 645 passed, 196 failed
+     - under 1 s
+   * - ``mutant-proof-reset_sync-scan_reset_high``
+     - proved (PASS, rc 0)
+     - under 1 s
+   * - ``mutant-reject-reset_sync-scan_reset_high_scan_free``
+     - counterexample (FAIL, rc 2)
+     - under 1 s
+
+The first failing check on the copy reads::
+
+  FAIL 202576: scan mode, raw reset asserted while the clock is high: output 1, raw reset 0
+
+``make -j2 mutant-survivors-release12`` with all its runs took about 5 s of wall time, and ``make unit`` took 11 s for its 14 benches.
+Each new check was also seen failing on a bad input:
+
+- The proof target fails (rc 2) on a copy whose functional output takes the first flop.
+- The must-fail target fails on an unchanged copy, since the miter then passes.
+- The unit target fails on an unchanged copy of ``reset_sync.sv`` (841 passed, 0 failed).
+- Run by hand, the bench fails on copies whose functional output takes the first flop (218 failed), passes the raw reset's assertion straight through (107 failed) or moves with the raw reset between edges (30 failed), and on a copy whose scan output waits for the flops to release (108 failed).
+
+So 12 stays a survivor at the release and is caught at the unit.
+
 Before and after
 ----------------
 
@@ -207,4 +265,5 @@ Not done
 
 - The proof of 94 and its CORESET map bench were retired, since its patch does not apply to release 1.2's RTL, so 94 rests on sign-off's draw alone.
 - Only survivors 26, 95 and 102 were followed into sign-off's mutated netlist. The other five were matched by their text.
-- The mutant check was not run again after the reset synchronizer's change (commit 7de3544), which adds a kept net of the same function.
+- Of the draws on the RTL after the reset synchronizer's change (commit 7de3544), only survivor 12 of the default draw is recorded here. Its counts and the seed 2 draw on that RTL are not.
+- The synchronizer proof covers the unit alone. That scan_mode is low at every instance in functional mode was not proved.
