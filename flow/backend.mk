@@ -3,6 +3,7 @@
 # within 30 ps of the mean, and the slew aim at the slow corner leaves the typical corner
 # under 60 ps at the clock pins.
 export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/cts_pre.tcl
+export CLOCK_GATE_SPAN = 40
 export CTS_ARGS     = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
                       -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -max_slew 55
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -345,7 +345,7 @@ proc tap_buffer {gate net master} {
     [$buffer findITerm A] disconnect
     $buffer swapMaster [[ord::get_db] findMaster $master]
   }
-  lassign [lrange [[net_driver $net] getAvgXY] 1 2] x y
+  lassign [driver_location $net] x y
   $buffer setLocation $x $y
   [$buffer findITerm A] connect $net
   connect_clock $gate [[$buffer findITerm Y] getNet]
@@ -358,8 +358,29 @@ proc remove_tap_buffer {gate buffer net} {
   estimate_parasitics -placement
 }
 
+# A shallow, wide tree has no tap near a far SRAM that comes early enough. A gate that
+# stays late takes the larger gate cell that brings its pin nearest the mean.
+proc faster_gate {gate target} {
+  set pin [sram_pin $gate]
+  set best [list [[$gate getMaster] getName] [expr {[clock_arrival $pin slow] - $target}]]
+  if {[lindex $best 1] <= $::tap_tolerance} {
+    return
+  }
+  foreach master $::faster_gates {
+    $gate swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set error [expr {[clock_arrival $pin slow] - $target}]
+    if {abs($error) < abs([lindex $best 1])} {
+      set best [list $master $error]
+    }
+  }
+  $gate swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  estimate_parasitics -placement
+}
+
 # Gates that share a tap load each other, so a second pass mends what the first moved.
-set ::tap_tolerance 3.0
+set ::tap_tolerance 5.0
+set ::faster_gates {ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set ::tap_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 for {set pass 0} {$pass < 8} {incr pass} {
   set register_means [register_means]
@@ -371,8 +392,10 @@ for {set pass 0} {$pass < 8} {incr pass} {
     if {abs([clock_arrival [sram_pin $gate] slow] - $target) > $::tap_tolerance} {
       incr misses
       feed_gate $gate $root $target
+      faster_gate $gate $target
     }
   }
+  puts "SRAM gate taps, pass $pass: $misses gates outside $::tap_tolerance ps"
   if {$misses == 0} {
     break
   }
@@ -402,8 +425,8 @@ set register_means [register_means]
 foreach entry $::macro_clock_gates {
   lassign $entry gate root
   set clock_name [[lindex [$root getBTerms] 0] getName]
-  puts [format "%s fed from %s: SRAM pin %.1f ps against a register mean of %.1f ps on %s" \
-    [$gate getName] [[[$gate findITerm CLK] getNet] getName] [clock_arrival [sram_pin $gate] slow] \
+  puts [format "%s (%s) fed from %s: SRAM pin %.1f ps against a register mean of %.1f ps on %s" \
+    [$gate getName] [[$gate getMaster] getName] [[[$gate findITerm CLK] getNet] getName] [clock_arrival [sram_pin $gate] slow] \
     [dict get $register_means $clock_name] $clock_name]
 }
 

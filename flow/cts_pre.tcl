@@ -51,3 +51,77 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   $clock_pin disconnect
 }
 puts "SRAM clock gates taken off the clock nets: [llength $::macro_clock_gates]"
+
+# REGISTER GATE COPIES
+# A register gate whose flops spread over more than a cluster's span gets a subtree of
+# several levels below it, and the tree builder delays every other branch of the clock to
+# match. The rd_clk tree went from 96 ps to 166 ps of insertion that way, for the 56 read
+# address flops beside eight banks. Such a gate is copied once for each part of its flops
+# that fits the span, each copy beside its part, with the same clock, enable and test enable.
+proc split_flops {flops span} {
+  set xs {}
+  set ys {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $span || [llength $flops] < 2} {
+    return [list $flops]
+  }
+  set index [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -command [list compare_location $index] $flops]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_flops [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                 [split_flops [lrange $sorted $half end] $span]]
+}
+
+proc compare_location {index a b} {
+  return [expr {[lindex [$a getLocation] $index] - [lindex [$b getLocation] $index]}]
+}
+
+set span [expr {$::env(CLOCK_GATE_SPAN) * [$block getDbUnitsPerMicron]}]
+set copies 0
+foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+  set inst [$block findInst [get_full_name $gate]]
+  set output [[$inst findITerm GCLK] getNet]
+  set flops {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend flops [$iterm getInst]
+    }
+  }
+  if {[llength $flops] == 0 || [[[lindex $flops 0] getMaster] isBlock]} {
+    continue
+  }
+  set parts [split_flops $flops $span]
+  set number 0
+  foreach part [lrange $parts 1 end] {
+    incr number
+    set name "[$inst getName]_copy$number"
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set clock_net [odb::dbNet_create $block "${name}_gclk"]
+    $clock_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $clock_net
+    set sum_x 0
+    set sum_y 0
+    foreach flop $part {
+      set clock_pin [$flop findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $clock_net
+      lassign [$flop getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+}
+puts "Register gate copies for flops that spread over $::env(CLOCK_GATE_SPAN) um: $copies"
+detailed_placement
