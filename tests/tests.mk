@@ -185,6 +185,7 @@ signoff: final $(ROUTE_NETLIST)
 	scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --config flow/config.mk \
 	  --pins flow/pin_order.cfg --lef $(FLOW_HOME)/platforms/asap7/lef || status=1; \
 	python3 scripts/hold_buffers.py --max $(HOLD_BUFFERS_MAX) $(ROUTE_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory clock-pins clock-pins-bad || status=1; \
 	$(MAKE) --no-print-directory hold-buffers-bad breakdown breakdown-bad || status=1; \
 	$(MAKE) --no-print-directory ir-slow-window || status=1; \
 	$(MAKE) --no-print-directory measure measure-bad || status=1; \
@@ -199,6 +200,18 @@ hold-buffers-bad: $(ROUTE_NETLIST)
 	count=$$(python3 scripts/hold_buffers.py $(ROUTE_NETLIST) | sed -n 's/.*hold buffers \([0-9]*\),.*/\1/p'); \
 	test -n "$$count" && ! python3 scripts/hold_buffers.py --max $$((count - 1)) $(ROUTE_NETLIST)
 
+# Every SRAM clock pin within 10 ps of its clock's register mean at the slow corner, after the
+# tree and at the final step, and the read port's rd_clk mean not above release 1.1's 166 ps.
+# The case holds one pin on each clock 35 and 63 ps late and a read port mean of 170 ps.
+CLOCK_PINS = python3 scripts/clock_pins.py --max-offset 10 --max-read-mean 166
+GATE_REPORTS := $(addprefix $(LAYOUT_DIR)/reports/asap7/$(TOP)/base/,4_cts_gates.rpt 6_final_gates.rpt)
+
+clock-pins: final
+	$(CLOCK_PINS) $(GATE_REPORTS)
+
+clock-pins-bad:
+	! $(CLOCK_PINS) tests/cases/clock_gates_late.rpt
+
 # The signed-off power is averaged over DCI traffic; this gives the figure over the whole
 # workload run, table loading included, on the same layout.
 power-whole-run: final
@@ -211,4 +224,4 @@ SLOW_WINDOW_CONFIG := signoff/pdcch_tx.slow_window.toml
 ir-slow-window: final
 	signoff run $(SLOW_WINDOW_CONFIG) -j $(SIGNOFF_CORES) --only power,ir --out $(BUILD)/signoff/slow_window
 
-.PHONY: slvt-share slvt-share-bad signoff power-whole-run hold-buffers-bad ir-slow-window
+.PHONY: slvt-share slvt-share-bad signoff power-whole-run hold-buffers-bad ir-slow-window clock-pins clock-pins-bad
