@@ -96,7 +96,8 @@ equiv-place-bad: $(PLACE_NETLIST) $(SYNTH_NETLIST)
 # SRAMs come from models/.
 YOSYS_EXE ?= yosys
 GATE_MODELS := $(BUILD)/checks/cells.v
-MACRO_MODELS := models/ICGx1_ASAP7_75t_L.v models/ICGx4_ASAP7_75t_L.v models/fakeram7_128x64.v models/fakeregfile_128x64.v
+MACRO_MODELS := $(addprefix models/,ICGx1_ASAP7_75t_L.v ICGx4_ASAP7_75t_L.v ICGx5_ASAP7_75t_L.v ICGx5p33DC_ASAP7_75t_L.v \
+  ICGx6p67DC_ASAP7_75t_L.v ICGx8DC_ASAP7_75t_L.v fakeram7_128x64.v fakeregfile_128x64.v)
 
 $(GATE_MODELS): tools/tools.mk
 	mkdir -p $(dir $@)
