@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before the RTL, by reading concrete cases through it, and its clock-gating change for release 1.1 once more.
+The plan was reviewed twice against the requirements before the RTL, by reading concrete cases through it, its clock-gating change for release 1.1 once more, and its area change for release 1.2 once more.
 Each row gives the failing case, its severity, the change to the plan (or why there is none) and the testbench run or layout run that covers it.
 Runs are named by the bench's plusargs (``+test=NAME``) and by the run records in runs/.
 
@@ -161,4 +161,45 @@ These rows are findings 14 to 18 of the architecture review's section on the rel
      - serious
      - The mutant check ran on the gated RTL (default draw and seed 2) before the enable logic was settled, and enables reuse the load conditions, so a stuck-low enable loses loads that the bench sees and a stuck-high one is proved output-neutral. Each survivor gets a unit test and a proof of its mutated RTL.
      - Sign-off mutants, default draw and seed 2, and the release run (mutants-3, release-1.1)
+
+Area and hold review (release 1.2)
+----------------------------------
+
+The plan for taking the hold legs out of the gated groups, feeding the SRAM gates by arrival, working the hold buffers down by class and sizing cells back down was read against the requirements, release 1.1's RTL, the gating checks, the clock-tree scripts and the run records before the RTL changed.
+These rows are findings 19 to 23 of the architecture review's section on the release 1.2 plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - Taking the reset term off ``writer.port``, a group with no hold path, changes what it loads in reset. After a REG for bank 3 and two cycles of reset, release 1.1 loads bank 3's row into ``bank_waddr[0]`` and the changed copy keeps bank 0's, so a unit proof against release 1.1 ends with a counterexample although the ports agree.
+     - serious
+     - Only groups with a hold multiplexer change. The eleven groups without one keep their release 1.1 enables, reset term included.
+     - The unit equivalence proofs of every changed unit against release 1.1 (``make unit-equiv``), and their copies with one load term taken off a gate, which the proofs must reject (``make unit-equiv-bad``)
+   * - 25
+     - A reset group that loads ``reset ? value : data`` without a hold leg fails the hold-value check on correct RTL. ``cfg.shift`` is 0 after reset while ``cwdata`` is unknown, so the first closed cycle of every run fails. Dropping its next-value signal instead would take it out of the checks without a word.
+     - serious
+     - Every group that loses its hold path leaves the hold-value check and is listed as exempt, with its unit proof as the cover. The gating report matches every register gate with a check or an exemption, and fails on an exemption that names no gate or one that still has a check.
+     - ``make gating-sim`` (148 register gates, 10 checked and 138 exempt), ``make gating-exempt-bad``, and the unit proofs with their must-fail copies
+   * - 26
+     - Release 1.0's 96 ps mean on rd_clk comes from a tree one buffer deep, and an ICGx4 takes longer than a leaf stage, so read gates fed from the root land 25 to 55 ps late. The pins cannot be both within 10 ps of the register mean and at a 96 ps mean.
+     - minor
+     - Each SRAM pin is aligned within 10 ps of its clock's register mean at SS, no SRAM gate hangs on a clock's root net, and the read port's rd_clk mean stays at most release 1.1's 166 ps and is reported against release 1.0's 96 ps.
+     - The clock gate report after the tree and at the final step (``4_cts_gates.rpt``, ``6_final_gates.rpt``, ``make gate-report``) in the closing run (area-1)
+   * - 27
+     - The area table counted 2,600 hold multiplexers, but the 2,607 added cells include 157 gates and about 148 reset terms, and the change also removes legs that release 1.0 had as load multiplexers. The 8,580 um2 estimate is unfounded both ways.
+     - minor
+     - The area is measured by kind at synthesis and after routing, before and after the change, and the goal stays release 1.0's standard-cell area.
+     - ``make area-report`` on releases 1.0, 1.1 and 1.2, and sign-off's goal on ``cell_area_um2`` (area-1)
+   * - 28
+     - The proofs and unit benches of release 1.1's survivors patch lines that the change rewrites (``fill_group_low`` edits the fill stage's hold leg), so their targets fail in CI, and the new RTL draws new mutants where the bars had one to spare.
+     - minor
+     - The survivor proofs are run again on the changed RTL and retired where their patch no longer applies, with their records kept. Both draws are run again with the locked testbench.
+     - Sign-off mutants in the default draw and seed 2 on the changed RTL (mutants-4), and CI's survivor targets
 

@@ -59,6 +59,20 @@ The lane rate and the slot latency are stated per lane, so they hold with one la
 The plan's 12,500 flops became about 21,800 with two lanes, mostly in the lanes' 512-bit stages, the bundle maps and the per-bank write queues.
 The write queues are sized for two lanes (five entries a bank), which one lane does not need, and the lane's bundle map (coreset_map, about 7,000 cells) is the largest part after the 512-bit stages.
 
+Standard-cell area
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1's gating raised the standard-cell area from 8,468.5 um2 to 8,981.8 um2, and release 1.2 holds it to release 1.0's figure as a goal of its own (at most 8,468 um2, sign-off ``cell_area_um2``).
+``make area-report`` splits a finished build's area by kind, and ``make hold-report`` its hold buffers by class (run record area-1).
+In release 1.1 the hold multiplexers in front of gated groups took 750 um2 and the hold buffers 370 um2, 3,403 of the 4,613 buffers on SRAM inputs.
+
+- A gated group loads only with its gate open, so it needs no leg that reloads its present value (Clock gating). The leg went from every group that had one, and synthesis lost 6,104 cells.
+- Each SRAM pin comes at its clock's register mean (Clock trees), and hold is padded on extracted wires, which took the hold buffers to 2,782, under release 1.0's 2,939.
+- Register gates whose flops spread over 40 um are copied, which took the clock trees' insertion down and adds 66 gates of about 0.26 um2 each.
+- After the global-route repair, cells that repair made larger go back to their synthesized masters where setup keeps 60 ps. Most of what repair resized are cells of the sizes that the layout bars, which must stay replaced.
+
+The closing run has 8,160.1 um2 of standard cells, 49,302 synthesized and 55,284 placed.
+
 Clocks, resets and modes
 ------------------------
 
@@ -595,15 +609,24 @@ Clock wires are routed on M5 to M7 and estimated with M5 and M6 values while the
 * The skew bound of 30 ps is 3.3% of the clk period, below the 5% of the period by which sign-off lets a port register differ from the mean arrival.
 * The slew aim of 55 ps at the slow corner keeps the clock pins under the 60 ps limit at the typical corner.
 * Every SRAM clock pin is behind a gate in its wrapper, 17 in all. The clock-tree step finds these gates by query, as the gates whose output reaches an SRAM clock pin, and takes each off its clock net before the tree is built, so that the tree is balanced for the registers and the register gates. An SRAM clock pin found on a clock port's net, or an SRAM gate on no clock net, stops the step.
-* After the tree each SRAM gate is fed from the net that drives the nearest register leaf buffer and is placed beside its pin, where release 1.0 had a BUFx4. The layout gives it the ICGx4 cell, because the wrapper's ICGx1 drives the pin's 25 fF in about 140 ps with a 290 ps slew at SS. From its clock input to the pin the ICGx4 takes 63 to 70 ps at SS and 31 to 35 ps at FF, against 63 to 77 ps and 33 to 41 ps for the old buffer. In the closing run the clk pins arrive 28 to 45 ps after the mean register arrival at SS (11 to 23 ps at FF), and the rd_clk pins 27 to 60 ps (13 to 30 ps), because the register leaves now sit lower under their own gates (``6_final_gates.rpt``).
-* The table read path has about 540 ps at SS for logic and wire after the gated clock (which comes about 45 ps after the register mean in the closing run) and the macro's derated 240 ps clock to output. The word register takes the data behind one AO32.
-* At the SRAM inputs the capture clock comes up to about 25 ps after the launching registers at FF, on top of the typical-only view's 50 ps hold time and 10 ps of uncertainty. Hold repair covers it with buffers in the bank channels, and the worst hold into a macro pin must not fall below release 1.0's +5.6 ps.
+* After the tree each SRAM gate is fed by arrival. The script times the tree at SS with placement parasitics, takes the mean late arrival at the registers of the gate's clock, and moves the gate's clock input to the tap whose arrival, plus the gate's own delay and wire, puts the SRAM pin nearest that mean. A tap is any net of the clock's tree below the clock's own net, which is never used. The gate stays beside its pin, so its output wire stays short.
+* Taps above most of the registers that launch into the SRAM (its data, address, mask and enable registers) are tried first. The clock path down to such a tap is common to launch and capture, so its 5% early and late derates cancel in the hold checks at the SRAM pins, where a tap on another branch leaves them in as skew.
+* Where the tree's levels lie further apart than the gate can make up, a gate that no tap brings within 5 ps gets a buffer of its own (BUFx2 to BUFx6f, whichever lands nearest) placed at an earlier tap's driver, which keeps that tap's load small. A gate that stays late takes a larger gate cell (ICGx5 to ICGx8DC) where that brings its pin nearer.
+* Gates that share a tap load it and move the register mean, so the choice repeats until every pin is within 5 ps of the mean or eight passes have run. The gates and their tap buffers are then kept from repair (``set_dont_touch``), which would otherwise resize them.
+* The layout gives each SRAM gate at least the ICGx4 cell, because the wrapper's ICGx1 drives the pin's 25 fF in about 140 ps with a 290 ps slew at SS. From its clock input to the pin the ICGx4 takes about 60 to 70 ps at SS and 30 to 35 ps at FF.
+* A register gate whose flops spread over more than 40 um is copied before the tree is built, once for each part of its flops that fits 40 um, each copy beside its part with the gate's own clock, enable and test enable. Left whole, such a gate gets a subtree of three levels or more, and the tree builder delays every other branch of its clock to match. The read address registers of the eight banks (56 flops behind one gate, 45 by 56 um) took the rd_clk mean at the read port from 96 ps in release 1.0 to 166 ps in release 1.1, and to 205 ps in a trial of release 1.2 without copies.
+* With the copies the rd_clk tree is shallow and wide, and no tap near banks 2 and 7 comes early enough even for the fastest gate cell, so their read pins stay a few picoseconds outside the 10 ps (signoff/pending).
+* The table read path has about 540 ps at SS for logic and wire after the gated clock and the macro's derated 240 ps clock to output. The word register takes the data behind one AO32.
+* At the SRAM inputs the capture clock now comes with the launching registers' mean, and what is left of the skew at FF is mostly the derates below the common tap. Hold repair covers the SRAM's typical-only 50 ps hold time and 10 ps of uncertainty with buffers in the bank channels, and the worst hold into a macro pin must not fall below release 1.0's +5.6 ps.
 * A gate's enable is timed against the gate's own clock, one leaf buffer ahead of the registers that launch it, as the path class above allows.
-* Register gates stay on the tree. The tree builder places each within about 2 um of its flops' centroid and balances the gated branches against the free ones. The report of the gates after the tree and at the final step (``4_cts_gates.rpt``, ``6_final_gates.rpt``) gives each gate's flops, distance and arrival.
-* After the tree the scan chains are stitched again leaf by leaf, so that a hop joins two flops of one leaf wherever it can. Such a hop has about 14 ps of hold slack at the fast corner, so the hold margin of the repair is 8 ps and those hops get no buffer.
+* Register gates stay on the tree. The tree builder places each within about 2 um of its flops' centroid and balances the gated branches against the free ones. The report of the gates after the tree and at the final step (``4_cts_gates.rpt``, ``6_final_gates.rpt``, and ``make gate-report`` for a finished build) gives every SRAM pin against its clock's register mean at SS and FF, and each register gate's flops, distance and arrival.
+* After the tree the scan chains are stitched again leaf by leaf, so that a hop joins two flops of one leaf wherever it can.
+* Hold is padded where the wires are known. The tree and global-route repairs pad only ends that fail (a margin just under 0), since in release 1.1 the ends they padded to 8 ps on estimated wires ended 10 to 20 ps above that once routed, about one buffer each too many. The routed repair then pads every end to 9 ps on extracted wires, which leaves the SRAM pins their +5.6 ps after sign-off, which read hold about 3 ps worse than the flow's final report in release 1.1. The tree stage may use the hold buffer cells HB1xp67 to HB4xp67, which give more delay for their area than a BUFx2 and which the platform bars with the other small cells.
+* Setup repair aims at 50 ps at every stage, so that the routed layout keeps well over the 60 ps that the slow corner must keep for later changes.
+* After the global-route repair each cell that repair made larger than its synthesized master goes back to that master where the setup slack through it stays at 60 ps or more (``flow/resize_down.tcl``). Scan flops and the cells of the sizes that the layout bars keep their masters.
 * The constraints are then read again, so that the port budgets count from the mean clock arrival at the registers, and timing is repaired at both corners.
 
-The closing run of release 1.1 (power-1) built trees for 11,494 clk sinks, 219 rd_clk sinks and 171 pclk sinks, with 17 SRAM gates off the tree and 148 register gates on it.
+The closing run of release 1.2 (area-1) built trees for 11,494 clk sinks, 219 rd_clk sinks and 171 pclk sinks, with 17 SRAM gates off the tree and 148 register gates on it, 66 more as copies. The SRAM pins lay within -7.5 and +14.7 ps of their register means after the tree and within -8.3 and +10.6 ps at the final step, and the read port's rd_clk mean was 133.9 ps at SS.
 
 Verification
 ------------

@@ -229,6 +229,35 @@ Each new check was also seen failing on a bad input:
 
 So 12 stays a survivor at the release and is caught at the unit.
 
+Draws on the final RTL
+----------------------
+
+The reset synchronizer's change moves the draws, so both were run again on the final RTL: the default draw inside the closing run of area-1 (``make signoff`` at 45f5023) and seed 2 on its own (``signoff run signoff/pdcch_tx.toml -j 3 --only design,bench,mutants --seed 2`` at c10caa1, whose rtl/ is the same).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+     - Survivors
+   * - final RTL, default
+     - 27 of 30
+     - 18 of 20, 2 more proved equivalent, 1 set aside
+     - 12, 16, 26, 102, 112
+   * - final RTL, seed 2
+     - 28 of 30, 1 set aside
+     - 17 of 20, 1 more proved equivalent
+     - 20, 28, 94, 95, 104
+
+Survivor 16 of the default draw is the change of 15 above (bank 4's read gate enable held high), drawn under another number.
+Seed 2 drew one new survivor::
+
+  20 survived rtl/reset_sync.sv:23: u_apb_reset.scan_reset_n stuck at 1 in 'scan_mode ? scan_reset_n : stage2_n', in the logic of u_apb_reset.rst_out_n
+
+Holding ``scan_reset_n`` at 1 gives the synchronizer the same function as holding the raw reset of its OR at 1, so the patch, proof and bench of survivor 12 cover it at the unit.
+Both draws stay within their bars.
+
 Before and after
 ----------------
 

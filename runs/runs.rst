@@ -296,3 +296,23 @@ One row per run that decided something. Slacks are setup on clk at the slow corn
      - -
      - -
      - mutants-5.rst
+   * - area-1, first closing run
+     - 7de3544
+     - make signoff with --record from a clean checkout, SIGNOFF PASS, read port rd_clk mean 205.5 ps
+     - +83.3 (sign-off)
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 8,089.2 um2, 54,909 cells, 2,299 hold buffers
+     - area-1.rst
+   * - area-1, closing run
+     - 45f5023
+     - make signoff with --record from a clean checkout, SIGNOFF PASS with 28 checks, own check clock-pins failing
+     - +122.0 (sign-off)
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 8,160.1 um2, 55,284 cells, 2,782 hold buffers
+     - area-1.rst

@@ -4,45 +4,49 @@ pdcch_tx is the PDCCH transmit assembly of a 5G downlink processor, one instance
 It takes DCI descriptors from the L1 controller, CRC-attaches, polar-encodes, rate-matches and scrambles each one, and writes its REGs with DMRS and power index into a double-buffered grid of eight two-clock SRAM banks, which the resource-element mapper reads on its own clock.
 It is written in SystemVerilog and implemented in ASAP7 on the yield-approved cell list at 1.1 GHz.
 
-![Routed pdcch_tx](runs/power-1.png)
+![Routed pdcch_tx](runs/area-1.png)
 
-This is release 1.1 of pdcch_tx, commit b38d329.
-It gates the clocks of the SRAM macros and of most register groups, which brings the block's power over DCI traffic from 86.2 mW to 41.8 mW, against a goal of 50 mW (run record power-1).
-`make signoff` from a clean checkout of that commit ended SIGNOFF PASS with every own check passing, and `signoff run --release` on its result passed as well (run record release-1.1).
-The layout is the same as that of the closing run at commit 0d891ea (power-1), which wrote the recorded figures.
-Release 1.0 is commit 5700f43 (run records signoff-2 and release-1.0), and `git checkout 5700f43 && make signoff` rebuilds it.
-Later commits change only run records, this README and the make files of the project's own tests.
+This is release 1.2 of pdcch_tx, commit f91ae96.
+It takes the standard-cell area back to 8,160.1 um2, under release 1.0's 8,468.5 um2, from release 1.1's 8,981.8 um2, and keeps release 1.1's clock gating, its power over DCI traffic (41.5 mW against a goal of 50 mW) and its timing (run record area-1).
+The gated register groups lost the legs that reloaded their own value, each SRAM clock gate is fed from the tap of its tree that puts its pin at the clock's register mean, register gates whose flops spread across the die are copied, and hold is padded on the routed layout.
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout of 45f5023 ended SIGNOFF PASS with 28 checks and wrote the recorded figures, and commit f91ae96 adds only the simulation models of the larger clock gate cells that its layout uses.
+Every own check passes except `clock-pins`: the read pins of banks 2 and 7 arrive 10.5 and 10.6 ps after the read registers' mean at the final step, against 10 ps, and stand in signoff/pending, so release 1.2 is not signed off in full.
+Release 1.1 is commit b38d329 (run records power-1 and release-1.1) and release 1.0 is commit 5700f43 (signoff-2 and release-1.0); `git checkout COMMIT && make signoff` rebuilds either.
 
 ## Targets and results
 
-Figures come from the closing run of power-1, `make signoff` from a clean checkout of commit 0d891ea, unless a row names another run.
-The release run at b38d329 (release-1.1) gave the same figures.
+Figures come from the closing run of area-1, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 45f5023, unless a row names another run.
 Slacks are at sign-off with extracted parasitics and 5% OCV, setup at the slow corner and hold at the fast one.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| clk period | 0.909 ns | setup +119.6 ps, hold +6.7 ps, both modes, all corners | power-1 |
-| rd_clk and pclk | 2.034 ns, 10 ns, asynchronous | met in both modes (within the slacks above) | power-1 |
-| Hold into the SRAM pins | not below release 1.0's +5.6 ps | at least +6.7 ps (the block's worst hold) | power-1 |
-| Power over DCI traffic | at most 50 mW (project goal) | 41.8 mW at the typical corner, 35.3 mW over the whole workload run (estimates) | power-1 |
-| Cells | about 50,000 | 55,406 synthesized, 64,140 placed after the tree, hold and repair buffers (4,613 hold buffers) | power-1 |
+| clk period | 0.909 ns | setup +122.0 ps, hold +9.9 ps, both modes, all corners | area-1 |
+| rd_clk and pclk | 2.034 ns, 10 ns, asynchronous | met in both modes (within the slacks above) | area-1 |
+| Setup kept for later changes | at least +60 ps at the slow corner | +122.0 ps | area-1 |
+| Hold into the SRAM pins | not below release 1.0's +5.6 ps | at least +9.9 ps (the block's worst hold) | area-1 |
+| Standard-cell area | at most 8,468 um2 (project goal, release 1.0's) | 8,160.1 um2 (release 1.1 8,981.8) | area-1 |
+| Hold buffers | at most release 1.0's 2,939 | 2,782, of which 755 on SRAM inputs and 1,456 between gated and free registers | area-1 |
+| SRAM clock pins | within 10 ps of their clock's register mean at the slow corner, none on a clock's root net | -8.3 to +10.6 ps at the final step, -7.5 to +14.7 ps after the tree; missed by the read pins of banks 2 and 7 (pending) | area-1 |
+| rd_clk at the read port | mean not above release 1.1's 166 ps at the slow corner | 133.9 ps (release 1.0 95.5 ps) | area-1 |
+| Power over DCI traffic | at most 50 mW (project goal) | 41.5 mW at the typical corner, 35.1 mW over the whole workload run (estimates) | area-1 |
+| Cells | about 50,000 | 49,302 synthesized, 55,284 placed after the tree, hold and repair buffers | area-1 |
 | SRAM macros | ten planned with two lanes | nine, one lane (plan, Sizing) | synth-1 |
-| Cells outside the approved list | 0 | 0 of 64,140 in the routed netlist | power-1 |
-| SLVT share | at most 35% | 0.4% (260 cells) | power-1 |
-| Outline | 1.6:1, starting utilization 48% | 192.672 x 120.150 um (1.604:1, 23,149.5 um2), 49.2% at the floorplan, 53.1% after routing | plan (Outline), power-1 |
-| Pin sides | descriptor and APB west, read port east | as required, scan on the south edge | power-1 |
-| Routing layers | M1 to M7 for signals, a third of M7 left free, M8 and M9 for power | no signal net above M7, 1,004 of 3,011 M7 tracks reserved (33.3%) | power-1 |
-| Scan chains | at most 800 flops, one domain each | 22 clk chains of 521 to 523, rd_clk 213, pclk 165, every clock gate open in shift | power-1 |
-| Reset | no control output unknown after reset | 13,418 checks passed, 0 failed on the routed netlist | power-1 |
-| Static IR drop | 2% per rail | 0.63% on VDD, 0.66% on VSS at the power over DCI traffic (estimate) | power-1 |
-| Slot in the grid | 3,850 cycles | 3,301 cycles | bench `+test=workload`, power-1 |
-| DCI interval per lane | 96 cycles | 96 cycles | bench `+test=workload`, power-1 |
-| Coverage | 90% of lines and branches | 99.4% of lines (1,991 of 2,004), 99.1% of branches (645 of 651) | power-1 |
-| Mutants | 26 of 30, 14 of 20 in control logic | default draw 27 of 30 and 19 of 20, seed 2 29 of 30 and 15 of 20 | power-1, mutants-3 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | power-1 |
+| Cells outside the approved list | 0 | 0 of 55,284 in the routed netlist | area-1 |
+| SLVT share | at most 35% | 0.4% (225 cells) | area-1 |
+| Outline | 1.6:1, starting utilization 48% | 192.672 x 120.150 um (1.604:1, 23,149.5 um2), 49.4% at the floorplan | plan (Outline), area-1 |
+| Pin sides | descriptor and APB west, read port east | as required, scan on the south edge | area-1 |
+| Routing layers | M1 to M7 for signals, a third of M7 left free, M8 and M9 for power | no signal net above M7, a third of the M7 tracks reserved | area-1 |
+| Scan chains | at most 800 flops, one domain each | 22 clk chains of at most 523, rd_clk 213, pclk 165, every clock gate open in shift | area-1 |
+| Reset | no control output unknown after reset | 13,418 checks passed, 0 failed on the routed netlist | area-1 |
+| Static IR drop | 2% per rail | 1.02% on VDD, 0.66% on VSS at the power over DCI traffic (estimate) | area-1 |
+| Slot in the grid | 3,850 cycles | 3,301 cycles | bench `+test=workload`, area-1 |
+| DCI interval per lane | 96 cycles | 96 cycles | bench `+test=workload`, area-1 |
+| Coverage | 90% of lines and branches | 99.3% of lines (1,742 of 1,755), 98.9% of branches (562 of 568) | area-1 |
+| Mutants | 26 of 30, 14 of 20 in control logic | default draw 27 of 30 and 18 of 20, seed 2 28 of 30 and 17 of 20 | area-1, mutants-4 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | area-1 |
 
 Figures that involve the SRAMs rest on their typical-only timing views and on the stated macro power, so they are estimates.
-The power and IR analyses give each macro its Liberty power over the window plus the 3 mW (bank) or 2 mW (table) of the specification, 3.3 mW a bank and 4.3 mW for the table.
+The power and IR analyses give each macro its Liberty power over the window plus the 3 mW (bank) or 2 mW (table) of the specification.
 
 ## Deliverables
 
@@ -64,22 +68,25 @@ The power and IR analyses give each macro its Liberty power over the window plus
 ## Status
 
 The RTL of release 1.0 was frozen at commit 000608b.
-Release 1.1 changed it for power, with release 1.0's sign-off power report as the reason (commits 0fe12a2 to c26316b), and it is frozen again at c26316b.
+Release 1.1 changed it for power, with release 1.0's sign-off power report as the reason (commits 0fe12a2 to c26316b).
+Release 1.2 took the hold legs out of the gated groups, with the power-1 run record as the reason (e3d81e5), and gave the reset synchronizer a kept net for its scan-mode reset, with sign-off's crossings report as the reason (7de3544); the RTL is frozen again at 7de3544.
 A later RTL change needs a reason from a report, a review or a failing test, and its commit says which.
 
 Closed:
 
-- Specification (pdcch_tx interface), plan with budgets, sizing, floorplan, clock gating and power budget, review table with all three reviews, and integration notes, all in doc/.
+- Specification (pdcch_tx interface), plan with budgets, sizing, floorplan, clock gating, power budget and standard-cell area, review table with all four reviews, and integration notes, all in doc/.
 - Reference model with its self-test, RTL at one lane, unit benches, and the top-level testbench with eleven runs, all passing in the simulator and in sign-off's bench, gate-level simulation, mutants and coverage.
 - Approved cell list, constraints for both modes, synthesis, equivalence, floorplan, power grid, scan, clock trees, routing, GDS, hand-off views with their check, and sign-off at SIGNOFF PASS.
-- Clock gating of the nine SRAM macros and of 148 register groups, with checks on the ungated clocks in every bench run, port traces that agree with release 1.0 in both simulators, and power over DCI traffic of 41.8 mW against the goal of 50 mW (power-1).
-- signoff/pending is empty.
+- Clock gating of the nine SRAM macros and of 148 register groups, with checks on the ungated clocks in every bench run, port traces that agree with release 1.0 in both simulators, and power over DCI traffic of 41.5 mW against the goal of 50 mW.
+- Standard-cell area of 8,160.1 um2 against the goal of 8,468 um2, 2,782 hold buffers against release 1.0's 2,939, the read port's rd_clk mean at 133.9 ps, and setup at +122.0 ps (area-1). Each changed unit is proved equal to its release 1.1 copy with the clock gates taken as enables (`make unit-equiv`).
 
 Open:
 
-- Sign-off's default draw lists 15, 18, 27 and 108 as survivors, and the seed-2 draw 28, 92, 96, 98, 108 and 111, all within the bars (mutants-3). Each has a proof of its patched unit, and the new ones also a unit test where one can see them, but 92 and 108 of seed 2 change the ports in cases that the locked bench does not make, and the proofs of 27 and 108 of the default draw rest on input assumptions that a checker finds true in every bench run but that are not proved (assumptions-1).
-- The SRAM clock pins arrive 28 to 45 ps after the mean register arrival on clk at the slow corner, and 27 to 60 ps on rd_clk, and the hold buffers rose from 2,939 to 4,613 (power-1). Timing is met, but neither was worked down.
-- `dci_valid` opens the clock gate of the input data register through one AO21, an exception to registering every input before any logic that the interface document now states. It is timed within the port budget (+206.8 ps at the slow corner).
+- The read pins of SRAM banks 2 and 7 arrive 10.5 and 10.6 ps after the read registers' mean at the final step, and four read pins 10.4 to 14.7 ps after the tree, against 10 ps (signoff/pending, `clock-pins`). The rd_clk tree that the copied register gates leave has no tap near those banks that comes early enough, after four ways to feed them were tried (area-1).
+- The default draw on the final RTL lists 12, 16, 26, 102 and 112 as survivors and seed 2 lists 20, 28, 94, 95 and 104, all within the bars (mutants-4). Each repeats an earlier survivor or, for 12 and 20, changes the reset synchronizer in scan mode alone, and each has a proof or a unit bench that sees it, except 94, whose patch no longer applies. 26 and 104 change the ports only in cases that the locked bench does not make, and the proofs of 102 and 28 rest on input assumptions that a checker finds true in every bench run but that are not proved (assumptions-1).
+- The unit proofs of coreset_map and lane_prep read undefined table entries as 0 in both copies (tools/README.rst).
+- The hold buffers between gated and free registers rose from 755 to 1,456, because groups without a hold leg load their sources directly, and the gate copies added scan hops. They were not worked down further.
+- `dci_valid` opens the clock gate of the input data register through one AO21, an exception to registering every input before any logic that the interface document states.
 - Six branches and thirteen lines of the RTL are not covered by any run.
 - The views have not been read at the processor level. In flat shift-mode timing OpenSTA leaves the chains that start or end behind a clock gate untimed, which sign-off times (integration notes).
 - Capture mode (`scan_en` 0 with `scan_mode` 1) has no constraints and was not timed.
@@ -100,10 +107,10 @@ Most miters take each clock gate cell as the enable of the flops behind it, and 
 It proves each unit listed in tests/equiv/equiv.mk equal to its release 1.1 copy by sequential equivalence, with every clock gate cell taken as an enable, and each proof must fail on a copy of its unit with one load term taken off a gate (`make unit-equiv unit-equiv-bad`, tools/README.rst). coreset_map and lane_prep are proved by k-induction in SBY on a miter with their release copies (tests/equiv/release_miter.sv), and the others by the equivalence checker.
 It also runs the activity report (`make activity`), which dumps the workload run on the working RTL and gives, over the power window and the whole run, how often each SRAM port is enabled and each register group of synthesis changes, with `make activity-bad`, where the report must reject a register record that names a group missing from the dump and two windows that do not fit the run.
 
-`make signoff` rebuilds the layout to GDS from a clean checkout, runs the sign-off command at every check and then the project's own checks on the routed netlist (cell list, SLVT share, scan shift, four-state reset, floorplan and routing-layer targets, hold-buffer count).
+`make signoff` rebuilds the layout to GDS from a clean checkout, runs the sign-off command at every check and then the project's own checks on the routed netlist (cell list, SLVT share, scan shift, four-state reset, floorplan and routing-layer targets, the hold-buffer count against release 1.0's 2,939, and the SRAM clock pins against their register means with `make clock-pins`).
 It ends with the measurements for chip integration and the hand-off views with their check, and each of these own checks is also run once on a damaged input, where it must fail.
-It also runs the power check alone on a second configuration (`make power-whole-run`), for the power over the whole workload run beside the signed-off figure over DCI traffic.
-On 8 threads it takes about 31 minutes.
+It also runs the power check alone on a second configuration (`make power-whole-run`), for the power over the whole workload run beside the signed-off figure over DCI traffic, the power and IR checks at the slow corner over DCI traffic on a third (`make ir-slow-window`), and the area, hold-buffer and SRAM clock pin reports (`make breakdown`).
+On 8 threads it takes about 50 minutes.
 For the release, `signoff run signoff/pdcch_tx.toml --release` then runs on the same result.
 Other targets: `make synth`, `make synth-units` (each unit with gated register groups synthesized alone at release 1.1 and on the working RTL, with the cells and area that go), `make place`, `make layout`, `make unit`, `make activity`, `make equiv-place`, `make scan-sim`, `make reset-sim`, `make mutant-proofs`, `make mutant-proofs-long` (the proof of the DMRS `pending` mutant, about ten minutes), `make gating-sim`, `make gating-trace`, `make power-whole-run`, `make measure`, `make views`, `make views-check`.
 `make breakdown` reports a finished build's standard-cell area by kind, its hold buffers by class and its SRAM clock pins against the register means (`BREAKDOWN_BUILD=FOLDER` for another build folder), and `make breakdown-bad` runs each report once on a damaged input, where it must fail.
