@@ -4,10 +4,16 @@ pdcch_tx integration notes
 pdcch_tx is a hard block with nine SRAM macros, one instance per 100 MHz carrier, so the processor carries four of them.
 It is timed and signed off on its own, with each port group budgeted against its neighbour, and the processor sees it through the views listed below.
 Release 1.1 gates the clocks of the SRAM macros and of most register groups, which brings the block's power over DCI traffic down from 86.2 mW to 41.8 mW.
+Release 1.2 brings the standard-cell area back to 8,160.1 um2, from 8,981.8 um2 in release 1.1 and 8,468.5 um2 in release 1.0.
+The gated register groups lose their hold multiplexers, each SRAM clock gate is fed from the tap of its tree that puts the SRAM pin at its clock's register mean, register gates whose flops spread over 40 um are copied, and hold is padded on the routed layout.
+Power over DCI traffic stays at 41.5 mW, and no port, pin, pin order, orientation, constraint or interface behaviour changed.
 
-Figures come from the closing run of release 1.1, ``make signoff`` from a clean checkout of commit 0d891ea (power-1).
-That run ended SIGNOFF PASS with all of the project's own checks passing, and its measurements (``make measure``, report in ``measure/`` of the layout folder) and views come from the same layout.
-Release 1.0 (commit 5700f43) remains rebuildable from its commit.
+Figures come from the closing run of release 1.2, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 45f5023 (area-1).
+Sign-off ended SIGNOFF PASS with 28 checks passing.
+The make run was stopped during its slow-corner power run, and neither the measurements (``make measure``) nor the views were made from this layout.
+Figures that only those steps give were not renewed, and each of them is marked below as release 1.1's (power-1).
+Three of the project's own checks after sign-off failed in this run (What stays open).
+Releases 1.1 (commit b38d329) and 1.0 (commit 5700f43) remain rebuildable from their commits.
 Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
 Outline and orientation
@@ -25,9 +31,9 @@ The block is a rectangle with its origin at the lower left corner.
    * - Core
      - (2.160, 2.160) to (190.512, 117.990) um
    * - Cells
-     - 64,140 standard cells, 9 macros
+     - 55,284 standard cells, 9 macros
    * - Utilization
-     - 53.1% without physical-only cells, 97.1% with taps and fillers (macros counted in both)
+     - 49.4% without physical-only cells, 97.1% with taps and fillers (macros counted in both)
    * - Signal layers
      - M2 to M7 for wires (M1 inside the cells), with a third of the M7 tracks left to the processor
    * - Supply layers
@@ -44,7 +50,7 @@ Pins
 
 Signal pins are 0.024 um wide and reach 0.084 um into the die.
 The spans below are fixed by the team's pin order, and the order within each group is the listed one.
-The positions inside a span come from the pin placer, and the LEF of the closing run gives them.
+The positions inside a span come from the pin placer, and the final DEF of the closing run gives them.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +78,7 @@ The positions inside a span come from the pin placer, and the LEF of the closing
    * - south
      - M5
      - x 11.56 to 181.11
-     - x 94.76 to 99.47
+     - x 94.19 to 98.89
      - scan_en, scan_mode, scan_in[k] and scan_out[k] in pairs for k = 0 to 23 (50)
 
 The pin placer may also use M6 on the west and east edges, and in the closing run it used M4 only.
@@ -122,9 +128,10 @@ M7 stripes of the processor
 The block leaves four of every twelve M7 tracks free for the processor's own wires.
 In block coordinates the free stripes run from x = 0.768 k to 0.768 k + 0.224 um (k = 0 to 250), over the full height of the die.
 Each stripe holds the four M7 tracks at x = 0.016, 0.080, 0.144 and 0.208 um past its start.
-Sign-off's routing check found no signal net above M7 in the closing run.
-We also scanned its final DEF once for wires in the stripes: none of its 2,389 M7 signal segments, 4,079 M6 to M7 signal vias and 1,764 M7 vias of the grid lies in a stripe.
-That scan is not part of ``make signoff``, whose views check only finds the stripes open in the abstract.
+Sign-off's routing check found no signal net above M7 in the closing run, and the floorplan check counted 1,004 of the 3,011 M7 tracks (33.3%) reserved in 251 stripes.
+We also scanned the final DEF of release 1.1 (power-1) once for wires in the stripes, and none of its 2,389 M7 signal segments, 4,079 M6 to M7 signal vias and 1,764 M7 vias of the grid lay in a stripe.
+That scan is not part of ``make signoff`` and was not repeated on release 1.2's layout.
+The views check, which finds the stripes open in the abstract, did not run in release 1.2's closing run.
 
 Clocks
 ------
@@ -132,56 +139,61 @@ Clocks
 Each clock port drives its own tree, and the clocks are asynchronous to each other.
 Every SRAM clock pin is behind a clock gate in its macro wrapper, 17 in all, which opens only in the cycles that access the macro (write enable for a bank's write clock, read enable for its read clock, chip enable for the table).
 The macro clocks therefore pulse only on accesses.
-Each of these gates is an ICGx4 placed beside its pin and fed from the net that drives the nearest register leaf buffer, where release 1.0 had a buffer.
-A further 148 register gates sit on the trees, with 10,736 of the 11,494 clk flops and 56 of the 219 rd_clk flops behind them, and pclk has none.
+Each of these gates is placed beside its pin and fed from the tap of its tree that brings the pin close to the mean clock arrival at the registers of its clock.
+The write and table gates are ICGx4 cells, and the eight read gates are ICGx5p33DC or ICGx8DC cells.
+At the slow corner the final gates report puts the clk pins 8.3 ps early to 1.6 ps late against that mean, and the rd_clk pins 7.5 ps early to 10.6 ps late.
+The RTL has 148 register gates, and the tree copies those whose flops spread over 40 um, so the routed netlist has 214 register gates (66 copies).
+Behind them are 10,736 of the 11,494 clk flops and 56 of the 219 rd_clk flops, and pclk has none.
 ``scan_en`` opens every gate, so shift clocks every flop and macro pin.
-The insertion delay below is taken at the port registers, which capture from a port or launch to one (scan and reset ports included).
-It is the midpoint of the early and late arrival, counted from the clock edge at the input of the driving cell that the SDC puts on the clock port.
+The port budgets of the block's SDC count from the mean clock arrival at all registers of the clock.
+The table gives that mean as sign-off's clock check reports it, with the port registers (those that capture from a port or launch to one) that the check compares against it.
 
-.. list-table:: Insertion delay at the port registers (ps, closing run, extracted parasitics)
+.. list-table:: Mean clock arrival at the registers (ps, sign-off of area-1, extracted parasitics)
    :header-rows: 1
 
    * - Clock
      - Period
      - Port registers
-     - Slow (min / mean / max)
-     - Typical (min / mean / max)
-     - Fast (min / mean / max)
+     - Slow
+     - Typical
+     - Fast
+     - Largest port register offset
    * - clk
      - 0.909 ns
      - 112
-     - 220.0 / 230.7 / 248.3
-     - 161.7 / 170.4 / 184.9
-     - 129.1 / 137.0 / 149.7
+     - 221.4
+     - 164.9
+     - 134.2
+     - 9.2 (slow)
    * - rd_clk
      - 2.034 ns
-     - 81
-     - 151.3 / 166.3 / 188.3
-     - 107.7 / 118.0 / 132.6
-     - 83.8 / 91.0 / 101.6
+     - 79
+     - 137.6
+     - 98.0
+     - 76.6
+     - 10.5 (fast)
    * - pclk
      - 10.0 ns
-     - 81
-     - 93.9 / 94.8 / 95.3
-     - 70.8 / 71.5 / 72.0
-     - 57.9 / 58.5 / 59.1
+     - 80
+     - 95.9
+     - 72.6
+     - 59.6
+     - 0.7 (fast)
 
-The skew among the port registers is at most 28.3 ps on clk, 37.0 ps on rd_clk and 1.4 ps on pclk, at any corner.
-With the 5% derates of the SDC, the earliest arrival at the slow corner is 201.9 ps (clk), 138.0 ps (rd_clk) and 85.3 ps (pclk), and the latest is 268.8, 203.7 and 104.3 ps.
-The largest clock slew at a register is 39.3 ps at the typical corner, against the limit of 60 ps (sign-off, closing run).
-
-The port budgets of the block's SDC count from the mean clock arrival at all registers of the clock.
-Sign-off put that mean within 2.7 ps of the port-register mean above at every corner (231.0 ps for clk at the slow corner), and found no port register more than 25.3 ps from it (rd_clk at the slow corner).
 The processor's clock should therefore reach the block's clock port that much earlier than it reaches the neighbour's registers.
+The minimum, mean and maximum insertion delay at the port registers per corner, their skew and their derated earliest and latest arrival come from ``make measure``, which did not run on release 1.2's layout, so they were not renewed.
+The largest clock slew at a register is 38.9 ps at the typical corner, against the limit of 60 ps (sign-off, area-1).
 Shift mode uses the same trees, so the same insertion delays hold there.
 
 Port paths
 ~~~~~~~~~~
 
 The longest path inside the block for each port group, without the outside delay and the clock tree, is listed below.
-Each of the longest outputs starts at the reset synchronizer of its domain, whose output gates the handshake and data outputs (pdcch_tx interface, Resets).
+These figures come from ``make measure`` on release 1.1's layout and were not renewed for release 1.2.
+Each of the longest outputs started at the reset synchronizer of its domain, whose output gates the handshake and data outputs (pdcch_tx interface, Resets).
+In release 1.2's sign-off the worst output setup path still starts there (``u_core_reset`` to dci_ready, +208.9 ps at the slow corner).
 
-.. list-table:: Longest path inside the block (ps, closing run)
+.. list-table:: Longest path inside the block (ps, release 1.1 closing run power-1, not renewed)
    :header-rows: 1
 
    * - Group
@@ -234,7 +246,7 @@ Each of the longest outputs starts at the reset synchronizer of its domain, whos
      - 159.3
      - 5,353.7
 
-The table counts paths to register data pins. ``dci_valid`` also reaches the enable of the input data register's clock gate through one AO21, the only input that meets logic before a register (pdcch_tx interface, Ports). That path has +206.8 ps of setup slack at the slow corner (OpenSTA on the closing run's database and parasitics with the block's SDC, not a project script), and sign-off gives it +302.9 ps at the typical corner and +352.3 ps at the fast one, where it is the block's worst setup path.
+The table counts paths to register data pins. ``dci_valid`` also reaches the enable of the input data register's clock gate through one AO21, the only input that meets logic before a register (pdcch_tx interface, Ports). In release 1.2 the gate has copies, and sign-off's worst path of this kind ends at the enable of ``u_ingress.u_data_q_gate.u_icg_copy3``. Sign-off gives it +305.2 ps of setup slack at the typical corner and +351.0 ps at the fast one, where it is the block's worst setup path. Its slack at the slow corner (+206.8 ps in release 1.1, from a one-off OpenSTA run) was not renewed.
 
 Resets
 ------
@@ -308,9 +320,11 @@ The limits are:
 * in shift, 3 ns of outside delay on each scan port against its chain's clock.
 
 The chains are stitched again along the clock leaves after the tree.
-In the closing run chains 0 to 21 hold 521 to 523 flops, chain 22 holds 213 and chain 23 holds 165, and the scan shift simulation of the routed netlist passes a pattern through each of them in exactly that many cycles.
-Each chain ends on a flop that reset clears, so every ``scan_out`` is known after the resets in func mode (four-state reset simulation, 13,418 checks passed).
-Shift mode had setup slack of 5.43 ns at the slow corner and hold slack of 6.7 ps at the fast corner.
+In the closing run chains 0 to 21 hold 521 to 523 flops, chain 22 holds 213 and chain 23 holds 165.
+Each chain ends on a flop that reset clears, so every ``scan_out`` is known after the resets in func mode.
+The four-state reset simulation passed its 13,418 checks on the RTL.
+In release 1.2's closing run the scan shift simulation and the reset simulation of the routed netlist did not compile, because the simulator has no model of the ICGx5p33DC and ICGx8DC cells of the read gates (What stays open).
+Shift mode had setup slack of 5.42 ns at the slow corner and hold slack of 9.9 ps at the fast corner.
 The shift timing models (Views) carry the arcs of the scan ports for a top that times its chains through the block.
 
 Power
@@ -319,7 +333,7 @@ Power
 Power is signed off at the typical corner (TT, 0.70 V, 25 C) over the DCI traffic of the workload run, from its first descriptor beat (11,481 ns) to its end (20,327 ns).
 Before that window the testbench loads the table and the CORESETs over APB while the lane and the grid idle, so the average over the whole run is lower.
 
-.. list-table:: Power at the typical corner (mW, closing run)
+.. list-table:: Power at the typical corner (mW, area-1)
    :header-rows: 1
 
    * - Group
@@ -333,19 +347,20 @@ Before that window the testbench loads the table and the CORESETs over APB while
      - 3.3
    * - clock tree
      - 2.9
-     - 2.2
-   * - combinational
      - 2.1
-     - 1.0
+   * - combinational
+     - 1.8
+     - 0.8
    * - total
-     - 41.8
-     - 35.3
+     - 41.5
+     - 35.1
    * - leakage, included above
      - 1.2
      - 1.2
 
-The macro figures are the stand-ins' Liberty power at the run's activity plus the 3 mW a bank and 2 mW for the table that the specification gives (26 mW in all), so they are estimates.
+The macro figures are the stand-ins' Liberty power at the run's activity plus the 3 mW a bank and 2 mW for the table that the specification gives (26 mW in all), so they are estimates. Over the window the Liberty part is about 0.3 mW a bank and 2.3 mW for the table.
 The activity comes from a simulation without cell delays, which leaves glitch power out.
+Release 1.1 drew 41.8 mW over the window and 35.3 mW over the whole run (power-1).
 Release 1.0 drew 82.7 mW over the whole run (signoff-2) and 86.2 mW over the same window (pdcch_tx plan, Clock gating), most of the difference being the macro clock pins, which then took every edge.
 
 IR drop
@@ -354,23 +369,31 @@ IR drop
 The processor's budget is a static drop of 2% of the supply on each rail, and drops add across the levels.
 The processor's own drop to the block's M9 pins and the block's drop from those pins to its cells must together stay within 2%.
 
-.. list-table:: Static drop of the block from its M9 pins (closing run, 0.70 V, 41.8 mW over DCI traffic)
+.. list-table:: Static drop of the block from its M9 pins over DCI traffic (area-1)
    :header-rows: 1
 
    * - Rail
-     - Drop
+     - Typical, signed off (0.70 V, 41.5 mW)
+     - Slow (0.63 V, 39.8 mW)
      - Worst at
    * - VDD
-     - 0.63% (4.4 mV)
-     - bank 2, (158.694, 86.688)
+     - 1.02% (7.13 mV)
+     - 0.99% (6.25 mV)
+     - clock leaf buffer ``clkbuf_leaf_9_clk``, (164.754, 87.75)
    * - VSS
-     - 0.66% (4.62 mV)
+     - 0.66% (4.59 mV)
+     - 0.81% (5.10 mV)
      - table, (56.584, 106.752)
 
-The drop was computed at the power of the DCI traffic window, the higher of the two figures above.
+Both columns use the activity of the DCI traffic window, the higher of the two power figures above.
+The typical column is the signed-off one, and the slow one comes from a run of the power and drop checks alone at the SS corner (``signoff/pdcch_tx.slow_window.toml``).
 The analysis assigned about 3.3 mW to each bank and 4.3 mW to the table, their Liberty power over the window plus the 3 mW and 2 mW that the specification gives for IR analysis, so these figures lean to the high side.
-The block therefore leaves at least 1.37% of the supply on VDD and 1.34% on VSS for the processor's own grid up to the block's M9 pins.
-Release 1.0 left 0.60% and 0.67% (signoff-2).
+The block therefore leaves at least 0.98% of the supply on VDD and 1.19% on VSS for the processor's own grid up to the block's M9 pins.
+The worst VDD point moved from bank 2 to a clk leaf buffer in release 1.2. Release 1.1 left 1.37% and 1.34% (power-1), and release 1.0 left 0.60% and 0.67% (signoff-2).
+
+The layout flow's own final report prints a larger static drop, 2.60% on VDD and 2.72% on VSS at 79.3 mW (area-1).
+It analyses the slow corner with the flow's default switching activity on every net, not a simulated workload, so it draws about twice the power of the DCI traffic window at that corner.
+That figure is not the block's drop and is not compared with the budget.
 
 Cell list
 ---------
@@ -388,12 +411,13 @@ The yield-approved cell list is generated from the installed ASAP7 Liberty and L
 It prints each master outside the list with its count and reason, and exits with 1 if there is any.
 A hierarchical netlist of the processor can be checked the same way, since the modules it defines count by their contents.
 Within the project, ``make check-cells CHECK_NETLIST=NETLIST.v`` runs the same check.
-The closing run's routed netlist had 0 of 64,140 cells outside the list, and 260 of them (0.4%) were SLVT cells.
+The closing run's routed netlist had 0 of 55,284 cells outside the list, and 225 of them (0.4%) were SLVT cells.
 
 Views
 -----
 
 ``make views`` builds the hand-off views from the final database into ``build/views/``.
+The closing run of release 1.2 did not reach this step, so no views of release 1.2's layout have been built or checked yet.
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +461,7 @@ Views
 
 The SRAM macros have a typical view only (0.70 V, 25 C), which the constraints derate by 10% at every corner.
 
-The kit has one set of extraction rules, so the three SPEF files come from the same extraction, and sign-off read the same wire capacitance at every corner (56.7 pF in the closing run).
+The kit has one set of extraction rules, so the three SPEF files come from the same extraction, and sign-off read the same wire capacitance at every corner (50.2 pF in the closing run).
 The SRAM macros are kit stand-ins without a layout, so their cells in the GDS are empty, and timing, power and drop that involve them are estimates.
 
 Timing models
@@ -454,14 +478,15 @@ In the shift models:
 * the raw resets have combinational arcs to the outputs that they gate, from rst_n to dci_ready, from presetn to apb_pready and apb_pslverr, and from rd_rst_n to map_rd_data and map_slot_ready;
 * the descriptor, read and APB ports keep the budgets of the shift SDC, which are those of func.
 
-The scan ports' arcs have the same values as in the func models at every corner, except the setup arcs of scan_in[5] and scan_in[6], which are up to 7.3 ps smaller in shift (slow corner).
-The shift models also differ from the func ones in the reset arcs and gated outputs above, by up to 5.6 ps in the minimum pulse width of clk, and by at most 0.2 ps at apb_psel, apb_penable and a few other inputs.
+In release 1.1's views (power-1), the scan ports' arcs had the same values as in the func models at every corner, except the setup arcs of scan_in[5] and scan_in[6], which were up to 7.3 ps smaller in shift (slow corner).
+These figures were not renewed for release 1.2.
+The shift models also differed from the func ones in the reset arcs and gated outputs above, by up to 5.6 ps in the minimum pulse width of clk, and by at most 0.2 ps at apb_psel, apb_penable and a few other inputs.
 
 ``make views-check`` times every port of each model in a wrapper, and the routed netlist with its SPEF, both under the SDC of the model's mode without its reference registers.
 The setup and hold slacks of each port must agree within 2 ps, and in shift every scan_in and scan_out must be timed on both sides.
 ``make views-check-bad`` shows the check rejecting an abstract with dci_ready on M3 and the first M7 stripes closed, a slow func model with dci_ready moved 30 ps later, a slow shift model with scan_in[0] and scan_out[22] moved 30 ps later, and shift tables in which scan_in[3] is untimed.
 
-.. list-table:: Largest difference of the model from flat timing (ps, 278 ports, ``make views-check`` in the closing run)
+.. list-table:: Largest difference of the model from flat timing (ps, 278 ports, ``make views-check`` in release 1.1's closing run power-1, not renewed)
    :header-rows: 1
 
    * - Mode
@@ -493,9 +518,9 @@ The setup and hold slacks of each port must agree within 2 ps, and in shift ever
      - -0.43 at scan_out[7]
      - -0.24 at apb_prdata[31]
 
-We also read the shift models of the closing run once in OpenSTA 3.1.0, outside make, in the same wrapper and with the same SDC.
+We also read the shift models of release 1.1's closing run once in OpenSTA 3.1.0, outside make, in the same wrapper and with the same SDC, and did not repeat this on release 1.2.
 Every port with arcs got the slack of the check within 0.001 ps.
-Timed flat in OpenSTA with the shift SDC at the slow corner, the netlist showed no path from 18 of the 24 scan_in ports (all but scan_in[5], scan_in[6], scan_in[8], scan_in[9], scan_in[13] and scan_in[23]), to scan_out[0] to scan_out[4], scan_out[7], scan_out[8] and scan_out[10] to scan_out[13], and from any dci_data port.
+Timed flat in OpenSTA with the shift SDC at the slow corner, that netlist showed no path from 18 of the 24 scan_in ports (all but scan_in[5], scan_in[6], scan_in[8], scan_in[9], scan_in[13] and scan_in[23]), to scan_out[0] to scan_out[4], scan_out[7], scan_out[8] and scan_out[10] to scan_out[13], and from any dci_data port.
 Each of those chains starts or ends at a register behind a clock gate, whose test enable is held at 1 in shift, and dci_data is captured behind a gate too.
 With the func SDC, OpenSTA found a path at every port.
 A top that times the block flat in shift must therefore see that its timer clocks those registers, or take their arcs from the models.
@@ -506,8 +531,11 @@ What stays open
 The block is signed off (SIGNOFF PASS in the closing run).
 What follows was not done or is not covered by that:
 
+* The make run of the closing run was stopped during its slow-corner power run, so ``make measure``, ``make views`` and ``make views-check`` did not run on release 1.2's layout. The insertion delays at the port registers, the port paths, the views and their check figures above are release 1.1's.
+* The scan shift simulation and the reset simulation of the routed netlist failed to compile in the closing run, because the simulator has no model of the ICGx5p33DC and ICGx8DC cells that the read gates now use. The scan chains and the reset state of release 1.2's routed netlist are therefore not simulated. Sign-off's gate-level simulation of the benches and its equivalence checks passed.
+* The SRAM clock pin check of the project failed. At the slow corner the read pins of banks 2 and 7 are 10.5 and 10.6 ps later than the mean rd_clk arrival at the registers, against a limit of 10 ps, and after the tree (before routing) banks 2, 4, 5 and 7 were 10.4 to 14.7 ps late.
 * The views have not been read at the processor level. Their own check compares the timing models of both modes with flat timing of the routed block within 2 ps, and reads the abstract back.
-* With ideal input transitions (no driving cell), flat timing of the routed block gives -5.4 ps of hold slack at apb_pwdata[29] at the fast corner and -2.0 ps at apb_pwdata[12] at the typical corner, against the SDC's input delay, in func and in shift. With the driving cell of the block's SDC, sign-off passes them. A top that drives an input with a sharper edge than that cell must check hold there at its own level.
-* The worst hold slack inside the block is 9.6 ps at the fast corner, on a scan hop between two write data registers of the grid writer. Into the SRAM pins it is 16.6 ps, at bank 0's write enable, where the 50 ps hold time comes from the SRAM's typical-only view. Flat timing of the processor with the block's netlist can read a few picoseconds less than the block alone, so a top that times the block flat should check these paths.
+* With the driving cell of the block's SDC, the worst hold slack of the block is 9.9 ps at the fast corner, at apb_pwdata[9] (sign-off, area-1). With ideal input transitions (no driving cell), release 1.1's views check gave -5.4 ps at apb_pwdata[29] at the fast corner and -2.0 ps at apb_pwdata[12] at the typical corner, and that figure was not renewed. A top that drives an input with a sharper edge than that cell must check hold there at its own level.
+* The worst hold slack inside the block is 10.6 ps at the fast corner, on a scan hop between two descriptor queue registers of the ingress. Into the SRAM pins it is 14.8 ps, at the table's write data, where the 50 ps hold time comes from the SRAM's typical-only view. Flat timing of the processor with the block's netlist can read a few picoseconds less than the block alone, so a top that times the block flat should check these paths.
 * Capture mode has no constraints and no timing model, so it was not timed.
 * The SRAM macros are stand-ins with typical-only views and no layout, so every figure that involves them is an estimate.
