@@ -8,11 +8,13 @@ Release 1.2 brings the standard-cell area back to 8,160.1 um2, from 8,981.8 um2 
 The gated register groups lose their hold multiplexers, each SRAM clock gate is fed from the tap of its tree that puts the SRAM pin at its clock's register mean, register gates whose flops spread over 40 um are copied, and hold is padded on the routed layout.
 Power over DCI traffic stays at 41.5 mW, and no port, pin, pin order, orientation, constraint or interface behaviour changed.
 
-Figures come from the closing run of release 1.2, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 45f5023 (area-1).
-Sign-off ended SIGNOFF PASS with 28 checks passing.
-The make run was stopped during its slow-corner power run, and neither the measurements (``make measure``) nor the views were made from this layout.
-Figures that only those steps give were not renewed, and each of them is marked below as release 1.1's (power-1).
-Three of the project's own checks after sign-off failed in this run (What stays open).
+Figures come from the release build of release 1.2, ``make signoff`` from a clean checkout of commit f91ae96 (run record release-1.2).
+That commit adds only simulation models of the larger clock gate cells to commit 45f5023, so its layout equals the one of the record run area-1 at 45f5023.
+Sign-off ended SIGNOFF PASS with 29 checks passing, the record check among them (17 of 17 items).
+Its figures equal area-1's, so the sign-off figures below are labelled area-1.
+The measurements (``make measure``), the views and their check ran on this layout.
+The project's own checks after sign-off passed except the SRAM clock pin check (What stays open).
+A few one-off figures were not repeated on release 1.2's layout, and each of them is marked below as release 1.1's (power-1).
 Releases 1.1 (commit b38d329) and 1.0 (commit 5700f43) remain rebuildable from their commits.
 Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
@@ -50,7 +52,7 @@ Pins
 
 Signal pins are 0.024 um wide and reach 0.084 um into the die.
 The spans below are fixed by the team's pin order, and the order within each group is the listed one.
-The positions inside a span come from the pin placer, and the final DEF of the closing run gives them.
+The positions inside a span come from the pin placer, and the final DEF gives them.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +83,7 @@ The positions inside a span come from the pin placer, and the final DEF of the c
      - x 94.19 to 98.89
      - scan_en, scan_mode, scan_in[k] and scan_out[k] in pairs for k = 0 to 23 (50)
 
-The pin placer may also use M6 on the west and east edges, and in the closing run it used M4 only.
+The pin placer may also use M6 on the west and east edges, and in this layout it used M4 only.
 The spans used are the pin centres in the final DEF.
 Every input is registered and every output comes from a flop or from the reset gating behind one (pdcch_tx interface, Ports).
 
@@ -128,10 +130,10 @@ M7 stripes of the processor
 The block leaves four of every twelve M7 tracks free for the processor's own wires.
 In block coordinates the free stripes run from x = 0.768 k to 0.768 k + 0.224 um (k = 0 to 250), over the full height of the die.
 Each stripe holds the four M7 tracks at x = 0.016, 0.080, 0.144 and 0.208 um past its start.
-Sign-off's routing check found no signal net above M7 in the closing run, and the floorplan check counted 1,004 of the 3,011 M7 tracks (33.3%) reserved in 251 stripes.
+Sign-off's routing check found no signal net above M7, and the floorplan check counted 1,004 of the 3,011 M7 tracks (33.3%) reserved in 251 stripes.
 We also scanned the final DEF of release 1.1 (power-1) once for wires in the stripes, and none of its 2,389 M7 signal segments, 4,079 M6 to M7 signal vias and 1,764 M7 vias of the grid lay in a stripe.
 That scan is not part of ``make signoff`` and was not repeated on release 1.2's layout.
-The views check, which finds the stripes open in the abstract, did not run in release 1.2's closing run.
+In the release build the views check found all 251 stripes open in the abstract.
 
 Clocks
 ------
@@ -181,7 +183,105 @@ The table gives that mean as sign-off's clock check reports it, with the port re
      - 0.7 (fast)
 
 The processor's clock should therefore reach the block's clock port that much earlier than it reaches the neighbour's registers.
-The minimum, mean and maximum insertion delay at the port registers per corner, their skew and their derated earliest and latest arrival come from ``make measure``, which did not run on release 1.2's layout, so they were not renewed.
+``make measure`` gives the insertion delay at the port registers below.
+It counts from the clock edge at the driving cell of the clock port, as the port budgets do, and takes each register's delay midway between its early and late arrival.
+The earliest and latest arrivals are the extremes with the SDC's derates applied.
+It counts one more port register in each clock than sign-off's clock check.
+
+.. list-table:: Clock insertion delay at the port registers (ps, ``make measure`` in release-1.2)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Min
+     - Mean
+     - Max
+     - Skew
+     - Earliest
+     - Latest
+   * - clk
+     - slow
+     - 113
+     - 212.5
+     - 218.8
+     - 230.5
+     - 18.0
+     - 192.0
+     - 253.1
+   * - clk
+     - typical
+     - 113
+     - 157.7
+     - 163.6
+     - 172.7
+     - 15.0
+     - 144.5
+     - 188.9
+   * - clk
+     - fast
+     - 113
+     - 125.9
+     - 133.5
+     - 141.6
+     - 15.7
+     - 115.8
+     - 154.4
+   * - rd_clk
+     - slow
+     - 80
+     - 130.8
+     - 133.9
+     - 141.9
+     - 11.1
+     - 117.9
+     - 155.9
+   * - rd_clk
+     - typical
+     - 80
+     - 92.5
+     - 95.2
+     - 105.2
+     - 12.8
+     - 83.8
+     - 115.9
+   * - rd_clk
+     - fast
+     - 80
+     - 70.8
+     - 74.0
+     - 85.4
+     - 14.6
+     - 64.4
+     - 94.3
+   * - pclk
+     - slow
+     - 81
+     - 94.8
+     - 95.4
+     - 96.1
+     - 1.3
+     - 86.0
+     - 105.1
+   * - pclk
+     - typical
+     - 81
+     - 71.5
+     - 72.1
+     - 72.8
+     - 1.4
+     - 65.1
+     - 79.3
+   * - pclk
+     - fast
+     - 81
+     - 58.5
+     - 59.2
+     - 59.9
+     - 1.4
+     - 53.6
+     - 64.9
+
 The largest clock slew at a register is 38.9 ps at the typical corner, against the limit of 60 ps (sign-off, area-1).
 Shift mode uses the same trees, so the same insertion delays hold there.
 
@@ -189,11 +289,10 @@ Port paths
 ~~~~~~~~~~
 
 The longest path inside the block for each port group, without the outside delay and the clock tree, is listed below.
-These figures come from ``make measure`` on release 1.1's layout and were not renewed for release 1.2.
-Each of the longest outputs started at the reset synchronizer of its domain, whose output gates the handshake and data outputs (pdcch_tx interface, Resets).
-In release 1.2's sign-off the worst output setup path still starts there (``u_core_reset`` to dci_ready, +208.9 ps at the slow corner).
+The longest ``dci_`` and ``map_`` outputs start at the reset synchronizer of their domain, whose output gates the handshake and data outputs (pdcch_tx interface, Resets).
+The longest ``apb_`` output starts at ``u_apb.prdata_q[20]`` at the slow and typical corners, and at the pclk reset synchronizer at the fast one.
 
-.. list-table:: Longest path inside the block (ps, release 1.1 closing run power-1, not renewed)
+.. list-table:: Longest path inside the block (ps, ``make measure`` in release-1.2)
    :header-rows: 1
 
    * - Group
@@ -206,47 +305,47 @@ In release 1.2's sign-off the worst output setup path still starts there (``u_co
    * - ``dci_``
      - in
      - 360
-     - 206.3
-     - 135.2
-     - 94.4
-     - 231.5
+     - 174.6
+     - 112.6
+     - 78.9
+     - 281.5
    * - ``dci_``
      - out
      - 360
-     - 290.1
-     - 202.6
-     - 155.7
-     - 203.2
+     - 319.1
+     - 222.4
+     - 168.8
+     - 174.2
    * - ``map_``
      - in
      - 1,000
-     - 143.7
-     - 91.0
-     - 66.8
-     - 786.6
+     - 158.5
+     - 102.5
+     - 70.6
+     - 743.4
    * - ``map_``
      - out
      - 900
-     - 264.9
-     - 179.7
-     - 131.4
-     - 802.0
+     - 301.9
+     - 202.5
+     - 146.7
+     - 762.3
    * - ``apb_``
      - in
      - 4,000
-     - 103.7
-     - 69.1
-     - 50.0
-     - 5,518.6
+     - 151.5
+     - 97.9
+     - 67.7
+     - 5,475.5
    * - ``apb_``
      - out
      - 4,000
-     - 345.5
-     - 226.9
-     - 159.3
-     - 5,353.7
+     - 293.3
+     - 195.9
+     - 140.4
+     - 5,401.1
 
-The table counts paths to register data pins. ``dci_valid`` also reaches the enable of the input data register's clock gate through one AO21, the only input that meets logic before a register (pdcch_tx interface, Ports). In release 1.2 the gate has copies, and sign-off's worst path of this kind ends at the enable of ``u_ingress.u_data_q_gate.u_icg_copy3``. Sign-off gives it +305.2 ps of setup slack at the typical corner and +351.0 ps at the fast one, where it is the block's worst setup path. Its slack at the slow corner (+206.8 ps in release 1.1, from a one-off OpenSTA run) was not renewed.
+The table counts paths to register data pins. ``dci_valid`` also reaches the enable of the input data register's clock gate through one AO21, the only input that meets logic before a register (pdcch_tx interface, Ports). In release 1.2 the gate has copies, and sign-off's worst path of this kind ends at the enable of ``u_ingress.u_data_q_gate.u_icg_copy3``. Sign-off gives it +305.2 ps of setup slack at the typical corner and +351.0 ps at the fast one, where it is the block's worst setup path. Its slack at the slow corner is release 1.1's (+206.8 ps, power-1), from a one-off OpenSTA run, because neither sign-off nor ``make measure`` reports it.
 
 Resets
 ------
@@ -320,10 +419,10 @@ The limits are:
 * in shift, 3 ns of outside delay on each scan port against its chain's clock.
 
 The chains are stitched again along the clock leaves after the tree.
-In the closing run chains 0 to 21 hold 521 to 523 flops, chain 22 holds 213 and chain 23 holds 165.
+In the release build chains 0 to 21 hold 521 to 523 flops, chain 22 holds 213 and chain 23 holds 165.
 Each chain ends on a flop that reset clears, so every ``scan_out`` is known after the resets in func mode.
-The four-state reset simulation passed its 13,418 checks on the RTL.
-In release 1.2's closing run the scan shift simulation and the reset simulation of the routed netlist did not compile, because the simulator has no model of the ICGx5p33DC and ICGx8DC cells of the read gates (What stays open).
+In the release build the scan shift simulation of the routed netlist shifted the pattern of every chain out after exactly its stitched length.
+The four-state reset simulation passed its 13,418 checks on the RTL and on the routed netlist.
 Shift mode had setup slack of 5.42 ns at the slow corner and hold slack of 9.9 ps at the fast corner.
 The shift timing models (Views) carry the arcs of the scan ports for a top that times its chains through the block.
 
@@ -411,13 +510,13 @@ The yield-approved cell list is generated from the installed ASAP7 Liberty and L
 It prints each master outside the list with its count and reason, and exits with 1 if there is any.
 A hierarchical netlist of the processor can be checked the same way, since the modules it defines count by their contents.
 Within the project, ``make check-cells CHECK_NETLIST=NETLIST.v`` runs the same check.
-The closing run's routed netlist had 0 of 55,284 cells outside the list, and 225 of them (0.4%) were SLVT cells.
+The release build's routed netlist had 0 of 55,284 cells outside the list, and 225 of them (0.4%) were SLVT cells.
 
 Views
 -----
 
 ``make views`` builds the hand-off views from the final database into ``build/views/``.
-The closing run of release 1.2 did not reach this step, so no views of release 1.2's layout have been built or checked yet.
+In the release build they were built from the layout at f91ae96, and ``make views-check`` passed on them with no failure.
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +560,7 @@ The closing run of release 1.2 did not reach this step, so no views of release 1
 
 The SRAM macros have a typical view only (0.70 V, 25 C), which the constraints derate by 10% at every corner.
 
-The kit has one set of extraction rules, so the three SPEF files come from the same extraction, and sign-off read the same wire capacitance at every corner (50.2 pF in the closing run).
+The kit has one set of extraction rules, so the three SPEF files come from the same extraction, and sign-off read the same wire capacitance at every corner (50.2 pF in area-1).
 The SRAM macros are kit stand-ins without a layout, so their cells in the GDS are empty, and timing, power and drop that involve them are estimates.
 
 Timing models
@@ -478,15 +577,15 @@ In the shift models:
 * the raw resets have combinational arcs to the outputs that they gate, from rst_n to dci_ready, from presetn to apb_pready and apb_pslverr, and from rd_rst_n to map_rd_data and map_slot_ready;
 * the descriptor, read and APB ports keep the budgets of the shift SDC, which are those of func.
 
-In release 1.1's views (power-1), the scan ports' arcs had the same values as in the func models at every corner, except the setup arcs of scan_in[5] and scan_in[6], which were up to 7.3 ps smaller in shift (slow corner).
-These figures were not renewed for release 1.2.
-The shift models also differed from the func ones in the reset arcs and gated outputs above, by up to 5.6 ps in the minimum pulse width of clk, and by at most 0.2 ps at apb_psel, apb_penable and a few other inputs.
+We compared every table of the func and shift models of the release build once, outside make.
+The scan ports' arcs have the same values in both at every corner, except the setup arc of scan_in[7], which is smaller in shift by up to 7.1 ps (slow corner), 5.6 ps (typical) and 5.2 ps (fast).
+Apart from the reset arcs and gated outputs above, the shift models differ from the func ones by up to 0.35 ps in the minimum pulse width of clk, by up to 0.45 ps in the clock tree paths of clk and rd_clk, and by 0.01 ps in the hold arcs of apb_psel and apb_penable.
 
 ``make views-check`` times every port of each model in a wrapper, and the routed netlist with its SPEF, both under the SDC of the model's mode without its reference registers.
 The setup and hold slacks of each port must agree within 2 ps, and in shift every scan_in and scan_out must be timed on both sides.
-``make views-check-bad`` shows the check rejecting an abstract with dci_ready on M3 and the first M7 stripes closed, a slow func model with dci_ready moved 30 ps later, a slow shift model with scan_in[0] and scan_out[22] moved 30 ps later, and shift tables in which scan_in[3] is untimed.
+``make views-check-bad`` shows the check rejecting an abstract with dci_ready on M3 and the first M7 stripes closed, a slow func model with dci_ready moved 30 ps later, a slow shift model with scan_in[0] and scan_out[22] moved 30 ps later, and shift tables in which scan_in[3] is untimed, and in the release build it rejected each of them.
 
-.. list-table:: Largest difference of the model from flat timing (ps, 278 ports, ``make views-check`` in release 1.1's closing run power-1, not renewed)
+.. list-table:: Largest difference of the model from flat timing (ps, 278 ports, ``make views-check`` in release-1.2)
    :header-rows: 1
 
    * - Mode
@@ -495,30 +594,31 @@ The setup and hold slacks of each port must agree within 2 ps, and in shift ever
      - Hold
    * - func
      - slow
-     - -0.77 at apb_pslverr
-     - -0.59 at scan_out[23]
+     - -0.78 at scan_out[6]
+     - -0.68 at apb_prdata[7]
    * - func
      - typical
-     - -0.46 at map_rd_data[36]
-     - -0.26 at apb_prdata[31]
+     - -0.35 at map_rd_data[22]
+     - -0.27 at apb_prdata[7]
    * - func
      - fast
-     - -0.43 at scan_out[7]
-     - -0.24 at apb_prdata[31]
+     - -0.44 at scan_out[6]
+     - -0.24 at apb_prdata[7]
    * - shift
      - slow
-     - -0.76 at scan_out[9]
-     - -0.59 at scan_out[23]
+     - -0.78 at scan_out[6]
+     - -0.68 at apb_prdata[7]
    * - shift
      - typical
-     - -0.30 at scan_out[12]
-     - -0.26 at apb_prdata[31]
+     - +0.30 at apb_prdata[16]
+     - -0.27 at apb_prdata[7]
    * - shift
      - fast
-     - -0.43 at scan_out[7]
-     - -0.24 at apb_prdata[31]
+     - -0.44 at scan_out[6]
+     - -0.24 at apb_prdata[7]
 
-We also read the shift models of release 1.1's closing run once in OpenSTA 3.1.0, outside make, in the same wrapper and with the same SDC, and did not repeat this on release 1.2.
+The rest of this section is release 1.1's (power-1) and was not repeated on release 1.2's models.
+We read the shift models of release 1.1's closing run once in OpenSTA 3.1.0, outside make, in the same wrapper and with the same SDC.
 Every port with arcs got the slack of the check within 0.001 ps.
 Timed flat in OpenSTA with the shift SDC at the slow corner, that netlist showed no path from 18 of the 24 scan_in ports (all but scan_in[5], scan_in[6], scan_in[8], scan_in[9], scan_in[13] and scan_in[23]), to scan_out[0] to scan_out[4], scan_out[7], scan_out[8] and scan_out[10] to scan_out[13], and from any dci_data port.
 Each of those chains starts or ends at a register behind a clock gate, whose test enable is held at 1 in shift, and dci_data is captured behind a gate too.
@@ -528,14 +628,13 @@ A top that times the block flat in shift must therefore see that its timer clock
 What stays open
 ---------------
 
-The block is signed off (SIGNOFF PASS in the closing run).
+The block is signed off (SIGNOFF PASS in the release build).
 What follows was not done or is not covered by that:
 
-* The make run of the closing run was stopped during its slow-corner power run, so ``make measure``, ``make views`` and ``make views-check`` did not run on release 1.2's layout. The insertion delays at the port registers, the port paths, the views and their check figures above are release 1.1's.
-* The scan shift simulation and the reset simulation of the routed netlist failed to compile in the closing run, because the simulator has no model of the ICGx5p33DC and ICGx8DC cells that the read gates now use. The scan chains and the reset state of release 1.2's routed netlist are therefore not simulated. Sign-off's gate-level simulation of the benches and its equivalence checks passed.
+* Three one-off figures were not repeated on release 1.2's layout and are release 1.1's (power-1): the DEF scan for wires in the M7 stripes, the slow-corner slack of the ``dci_valid`` path to the clock gate enable, and the OpenSTA reading of the shift models.
 * The SRAM clock pin check of the project failed. At the slow corner the read pins of banks 2 and 7 are 10.5 and 10.6 ps later than the mean rd_clk arrival at the registers, against a limit of 10 ps, and after the tree (before routing) banks 2, 4, 5 and 7 were 10.4 to 14.7 ps late.
 * The views have not been read at the processor level. Their own check compares the timing models of both modes with flat timing of the routed block within 2 ps, and reads the abstract back.
-* With the driving cell of the block's SDC, the worst hold slack of the block is 9.9 ps at the fast corner, at apb_pwdata[9] (sign-off, area-1). With ideal input transitions (no driving cell), release 1.1's views check gave -5.4 ps at apb_pwdata[29] at the fast corner and -2.0 ps at apb_pwdata[12] at the typical corner, and that figure was not renewed. A top that drives an input with a sharper edge than that cell must check hold there at its own level.
+* With the driving cell of the block's SDC, the worst hold slack of the block is 9.9 ps at the fast corner, at apb_pwdata[9] (sign-off, area-1). With ideal input transitions (no driving cell), the views notes of the release build give -1.5 ps at the same port at the fast corner, and +1.9 ps (typical) and +2.1 ps (slow) at scan_in[14], the worst hold path of the block at those corners. A top that drives an input with a sharper edge than that cell must check hold there at its own level.
 * The worst hold slack inside the block is 10.6 ps at the fast corner, on a scan hop between two descriptor queue registers of the ingress. Into the SRAM pins it is 14.8 ps, at the table's write data, where the 50 ps hold time comes from the SRAM's typical-only view. Flat timing of the processor with the block's netlist can read a few picoseconds less than the block alone, so a top that times the block flat should check these paths.
 * Capture mode has no constraints and no timing model, so it was not timed.
 * The SRAM macros are stand-ins with typical-only views and no layout, so every figure that involves them is an estimate.
