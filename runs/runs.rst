@@ -316,3 +316,13 @@ One row per run that decided something. Slacks are setup on clk at the slow corn
      - 0
      - 8,160.1 um2, 55,284 cells, 2,782 hold buffers
      - area-1.rst
+   * - release-1.2
+     - f91ae96
+     - make signoff from a clean checkout and the release bars on its result, SIGNOFF PASS, the layout of the area-1 closing run
+     - +122.0 (sign-off)
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 8,160.1 um2, 55,284 cells, 2,782 hold buffers
+     - release-1.2.rst
