@@ -1,12 +1,13 @@
 # SURVIVORS OF RELEASE 1.2
-# Survivors 26 and 104 repeat the pending reset and abort changes of the earlier draws. Their miters
-# open every clock gate on every edge, which no longer models the RTL once the gated groups lost
-# their hold legs, so the DMRS bench covers both here. Each run must fail on its patched copy at one
-# and at two lanes with the check named below.
+# Survivors 26 and 104 repeat the pending reset and abort changes of the earlier draws, which the
+# DMRS miters of mutants.mk prove with the clock gates taken as enables. The DMRS bench sees both
+# as well, and each run must fail on its patched copy at one and at two lanes with the check named
+# below.
 RELEASE12_SURVIVOR_UNITS := dmrs-pending_high dmrs-abort_zero reset_sync-scan_reset_high
 
-# Survivor 12 keeps the raw reset off the read domain in scan mode. The patch changes every
-# instance of the synchronizer, where sign-off changed only the read domain's. The miter proves
+# Survivor 12 keeps the raw reset off the read domain in scan mode, and survivor 20 of seed 2 does the
+# same to the APB domain by holding the kept net itself. The patch changes every instance of the
+# synchronizer, where sign-off changed only one domain's. The miter proves
 # the patched copy equal to the unit with scan_mode held low, and must end with a counterexample
 # when scan_mode is free. The unit bench must fail on the copy in scan mode.
 RELEASE12_SURVIVOR_PROVED := reset_sync-scan_reset_high
