@@ -11,7 +11,7 @@ It takes the standard-cell area back to 8,160.1 um2, under release 1.0's 8,468.5
 The gated register groups lost the legs that reloaded their own value, each SRAM clock gate is fed from the tap of its tree that puts its pin at the clock's register mean, register gates whose flops spread across the die are copied, and hold is padded on the routed layout.
 `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 45f5023 ended SIGNOFF PASS with 28 checks and wrote the recorded figures (area-1), and commit f91ae96 adds only the simulation models of the larger clock gate cells that its layout uses.
 `make signoff` from a clean checkout of f91ae96 rebuilt the same layout and ended SIGNOFF PASS with 29 checks, and `signoff run --release` on its result passed as well (run record release-1.2).
-Later commits change only run records, documents and this README.
+Later commits change only run records, documents, this README and a comment in the make include of the survivors.
 Every own check passes except `clock-pins`: the read pins of banks 2 and 7 arrive 10.5 and 10.6 ps after the read registers' mean at the final step, against 10 ps, and stand in signoff/pending, so release 1.2 is not signed off in full.
 Release 1.1 is commit b38d329 (run records power-1 and release-1.1) and release 1.0 is commit 5700f43 (signoff-2 and release-1.0); `git checkout COMMIT && make signoff` rebuilds either.
 
