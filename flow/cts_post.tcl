@@ -400,6 +400,64 @@ for {set pass 0} {$pass < 8} {incr pass} {
     break
   }
 }
+
+# A gate that the passes leave outside the tolerance keeps its tap, and takes the gate
+# cell and, where it has a tap buffer of its own, the buffer cell that bring its pin
+# nearest the mean: a smaller gate cell for an early pin, a larger buffer for a late one.
+# A tap buffer drives a long wire to its gate, and the buffer sizes of the passes leave
+# such a pin late by more than the tolerance.
+proc trim_gate {gate target} {
+  set block [ord::get_db_block]
+  set pin [sram_pin $gate]
+  set buffer [$block findInst "[$gate getName]_tap"]
+  set buffers {""}
+  if {$buffer ne "NULL" && [[$buffer findITerm Y] getNet] eq [[$gate findITerm CLK] getNet]} {
+    set buffers $::trim_buffers
+  }
+  set best ""
+  foreach buffer_master $buffers {
+    if {$buffer_master ne ""} {
+      $buffer swapMaster [[ord::get_db] findMaster $buffer_master]
+    }
+    foreach gate_master $::trim_gates {
+      $gate swapMaster [[ord::get_db] findMaster $gate_master]
+      estimate_parasitics -placement
+      set error [expr {abs([clock_arrival $pin slow] - $target)}]
+      if {$best eq "" || $error < $best_error} {
+        set best [list $buffer_master $gate_master]
+        set best_error $error
+      }
+    }
+  }
+  lassign $best buffer_master gate_master
+  if {$buffer_master ne ""} {
+    $buffer swapMaster [[ord::get_db] findMaster $buffer_master]
+  }
+  $gate swapMaster [[ord::get_db] findMaster $gate_master]
+  estimate_parasitics -placement
+}
+
+set ::trim_gates {ICGx2_ASAP7_75t_L ICGx2p67DC_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx4DC_ASAP7_75t_L
+  ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set ::trim_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx24_ASAP7_75t_L}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set misses 0
+  foreach entry $::macro_clock_gates {
+    lassign $entry gate root
+    set clock_name [[lindex [$root getBTerms] 0] getName]
+    set target [dict get [register_means] $clock_name]
+    if {abs([clock_arrival [sram_pin $gate] slow] - $target) > $::tap_tolerance} {
+      incr misses
+      trim_gate $gate $target
+    }
+  }
+  puts "SRAM gate cells, pass $pass: $misses gates outside $::tap_tolerance ps"
+  if {$misses == 0} {
+    break
+  }
+}
+
 foreach entry $::macro_clock_gates {
   set gate [lindex $entry 0]
   set buffer [$block findInst "[$gate getName]_tap"]
