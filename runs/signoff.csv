@@ -1,16 +1,16 @@
 name,figure,value
 pdcch_tx,bench_dci_interval_cycles,96
 pdcch_tx,bench_slot_cycles,3301
-pdcch_tx,cell_area_um2,8160.08
+pdcch_tx,cell_area_um2,8158.46
 pdcch_tx,core_area_um2,21816.8
 pdcch_tx,die_area_um2,23149.5
 pdcch_tx,excepted_endpoints,3582
 pdcch_tx,exceptions,28
-pdcch_tx,hold_slack_ns,0.009864
+pdcch_tx,hold_slack_ns,0.009789
 pdcch_tx,max_delays_ns,12.943
 pdcch_tx,period_ns,0.909
-pdcch_tx,power_mw,41.5123
-pdcch_tx,setup_slack_ns,0.122017
+pdcch_tx,power_mw,41.5211
+pdcch_tx,setup_slack_ns,0.125016
 pdcch_tx,synth_cells,49302
 pdcch_tx,timed_endpoints,50527
-pdcch_tx,wire_length_um,327605
+pdcch_tx,wire_length_um,327604
