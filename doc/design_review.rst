@@ -191,7 +191,7 @@ These rows are findings 19 to 23 of the architecture review's section on the rel
      - Release 1.0's 96 ps mean on rd_clk comes from a tree one buffer deep, and an ICGx4 takes longer than a leaf stage, so read gates fed from the root land 25 to 55 ps late. The pins cannot be both within 10 ps of the register mean and at a 96 ps mean.
      - minor
      - Each SRAM pin is aligned within 10 ps of its clock's register mean at SS, no SRAM gate hangs on a clock's root net, and the read port's rd_clk mean stays at most release 1.1's 166 ps and is reported against release 1.0's 96 ps.
-     - The clock gate report after the tree and at the final step (``4_cts_gates.rpt``, ``6_final_gates.rpt``, ``make gate-report``) in the closing run (area-1)
+     - The clock gate report after the tree and at the final step (``4_cts_gates.rpt``, ``6_final_gates.rpt``, ``make gate-report``), held by ``make clock-pins`` in ``make signoff``, with ``make clock-pins-bad`` as its must-fail case; every SRAM pin within 8.1 ps of its mean and the read port's mean at 136.4 ps in the closing run of area-2 (in area-1 two read pins were 10.5 and 10.6 ps late)
    * - 27
      - The area table counted 2,600 hold multiplexers, but the 2,607 added cells include 157 gates and about 148 reset terms, and the change also removes legs that release 1.0 had as load multiplexers. The 8,580 um2 estimate is unfounded both ways.
      - minor

@@ -4,16 +4,13 @@ pdcch_tx integration notes
 pdcch_tx is a hard block with nine SRAM macros, one instance per 100 MHz carrier, so the processor carries four of them.
 It is timed and signed off on its own, with each port group budgeted against its neighbour, and the processor sees it through the views listed below.
 Release 1.1 gates the clocks of the SRAM macros and of most register groups, which brings the block's power over DCI traffic down from 86.2 mW to 41.8 mW.
-Release 1.2 brings the standard-cell area back to 8,160.1 um2, from 8,981.8 um2 in release 1.1 and 8,468.5 um2 in release 1.0.
-The gated register groups lose their hold multiplexers, each SRAM clock gate is fed from the tap of its tree that puts the SRAM pin at its clock's register mean, register gates whose flops spread over 40 um are copied, and hold is padded on the routed layout.
+Release 1.2 brings the standard-cell area back to 8,158.5 um2, from 8,981.8 um2 in release 1.1 and 8,468.5 um2 in release 1.0.
+The gated register groups lose their hold multiplexers, each SRAM clock gate is fed from the tap of its tree and given the gate and tap buffer cells that put the SRAM pin at its clock's register mean, register gates whose flops spread over 40 um are copied, and hold is padded on the routed layout.
 Power over DCI traffic stays at 41.5 mW, and no port, pin, pin order, orientation, constraint or interface behaviour changed.
 
-Figures come from the release build of release 1.2, ``make signoff`` from a clean checkout of commit f91ae96 (run record release-1.2).
-That commit adds only simulation models of the larger clock gate cells to commit 45f5023, so its layout equals the one of the record run area-1 at 45f5023.
-Sign-off ended SIGNOFF PASS with 29 checks passing, the record check among them (17 of 17 items).
-Its figures equal area-1's, so the sign-off figures below are labelled area-1.
-The measurements (``make measure``), the views and their check ran on this layout.
-The project's own checks after sign-off passed except the SRAM clock pin check (What stays open).
+Figures come from the record run area-2, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit ad2a431, whose layout the release build of release 1.2 (run record release-1.2) rebuilt.
+Sign-off ended SIGNOFF PASS with 28 checks passing, and the project's own checks after it passed, the SRAM clock pin check among them.
+The sign-off figures below are labelled area-2, and the measurements (``make measure``), the views and their check ran on this layout.
 A few one-off figures were not repeated on release 1.2's layout, and each of them is marked below as release 1.1's (power-1).
 Releases 1.1 (commit b38d329) and 1.0 (commit 5700f43) remain rebuildable from their commits.
 Figures that involve the SRAMs rest on their typical-only views and are estimates.
@@ -133,7 +130,7 @@ Each stripe holds the four M7 tracks at x = 0.016, 0.080, 0.144 and 0.208 um pas
 Sign-off's routing check found no signal net above M7, and the floorplan check counted 1,004 of the 3,011 M7 tracks (33.3%) reserved in 251 stripes.
 We also scanned the final DEF of release 1.1 (power-1) once for wires in the stripes, and none of its 2,389 M7 signal segments, 4,079 M6 to M7 signal vias and 1,764 M7 vias of the grid lay in a stripe.
 That scan is not part of ``make signoff`` and was not repeated on release 1.2's layout.
-In the release build the views check found all 251 stripes open in the abstract.
+In area-2 the views check found all 251 stripes open in the abstract.
 
 Clocks
 ------
@@ -142,15 +139,15 @@ Each clock port drives its own tree, and the clocks are asynchronous to each oth
 Every SRAM clock pin is behind a clock gate in its macro wrapper, 17 in all, which opens only in the cycles that access the macro (write enable for a bank's write clock, read enable for its read clock, chip enable for the table).
 The macro clocks therefore pulse only on accesses.
 Each of these gates is placed beside its pin and fed from the tap of its tree that brings the pin close to the mean clock arrival at the registers of its clock.
-The write and table gates are ICGx4 cells, and the eight read gates are ICGx5p33DC or ICGx8DC cells.
-At the slow corner the final gates report puts the clk pins 8.3 ps early to 1.6 ps late against that mean, and the rd_clk pins 7.5 ps early to 10.6 ps late.
+The write and table gates are ICGx4 cells, and the eight read gates are ICGx4DC, ICGx6p67DC or ICGx8DC cells, five of them behind a BUFx12f tap buffer.
+At the slow corner the final gates report puts the clk pins 8.1 ps early to 1.2 ps late against that mean, and the rd_clk pins 5.9 ps early to 6.7 ps late.
 The RTL has 148 register gates, and the tree copies those whose flops spread over 40 um, so the routed netlist has 214 register gates (66 copies).
 Behind them are 10,736 of the 11,494 clk flops and 56 of the 219 rd_clk flops, and pclk has none.
 ``scan_en`` opens every gate, so shift clocks every flop and macro pin.
 The port budgets of the block's SDC count from the mean clock arrival at all registers of the clock.
 The table gives that mean as sign-off's clock check reports it, with the port registers (those that capture from a port or launch to one) that the check compares against it.
 
-.. list-table:: Mean clock arrival at the registers (ps, sign-off of area-1, extracted parasitics)
+.. list-table:: Mean clock arrival at the registers (ps, sign-off of area-2, extracted parasitics)
    :header-rows: 1
 
    * - Clock
@@ -163,17 +160,17 @@ The table gives that mean as sign-off's clock check reports it, with the port re
    * - clk
      - 0.909 ns
      - 112
-     - 221.4
-     - 164.9
-     - 134.2
-     - 9.2 (slow)
+     - 221.1
+     - 164.7
+     - 134.0
+     - 8.4 (slow)
    * - rd_clk
      - 2.034 ns
      - 79
-     - 137.6
-     - 98.0
-     - 76.6
-     - 10.5 (fast)
+     - 140.2
+     - 99.9
+     - 78.0
+     - 10.3 (fast)
    * - pclk
      - 10.0 ns
      - 80
@@ -188,7 +185,7 @@ It counts from the clock edge at the driving cell of the clock port, as the port
 The earliest and latest arrivals are the extremes with the SDC's derates applied.
 It counts one more port register in each clock than sign-off's clock check.
 
-.. list-table:: Clock insertion delay at the port registers (ps, ``make measure`` in release-1.2)
+.. list-table:: Clock insertion delay at the port registers (ps, ``make measure`` in area-2)
    :header-rows: 1
 
    * - Clock
@@ -203,75 +200,75 @@ It counts one more port register in each clock than sign-off's clock check.
    * - clk
      - slow
      - 113
-     - 212.5
-     - 218.8
-     - 230.5
-     - 18.0
-     - 192.0
-     - 253.1
+     - 212.3
+     - 218.5
+     - 229.7
+     - 17.4
+     - 191.8
+     - 252.2
    * - clk
      - typical
      - 113
-     - 157.7
-     - 163.6
-     - 172.7
-     - 15.0
-     - 144.5
-     - 188.9
+     - 157.8
+     - 163.2
+     - 171.9
+     - 14.1
+     - 144.1
+     - 188.0
    * - clk
      - fast
      - 113
-     - 125.9
-     - 133.5
-     - 141.6
-     - 15.7
-     - 115.8
-     - 154.4
+     - 125.8
+     - 133.0
+     - 140.8
+     - 15.1
+     - 115.7
+     - 153.6
    * - rd_clk
      - slow
      - 80
-     - 130.8
-     - 133.9
-     - 141.9
-     - 11.1
-     - 117.9
-     - 155.9
+     - 133.3
+     - 136.4
+     - 144.0
+     - 10.7
+     - 119.9
+     - 158.4
    * - rd_clk
      - typical
      - 80
-     - 92.5
-     - 95.2
-     - 105.2
-     - 12.8
-     - 83.8
-     - 115.9
+     - 94.3
+     - 97.0
+     - 106.7
+     - 12.4
+     - 85.3
+     - 117.6
    * - rd_clk
      - fast
      - 80
-     - 70.8
-     - 74.0
-     - 85.4
-     - 14.6
-     - 64.4
-     - 94.3
+     - 72.4
+     - 75.4
+     - 86.6
+     - 14.2
+     - 65.9
+     - 95.6
    * - pclk
      - slow
      - 81
-     - 94.8
-     - 95.4
-     - 96.1
-     - 1.3
-     - 86.0
-     - 105.1
+     - 94.9
+     - 95.6
+     - 96.3
+     - 1.4
+     - 86.1
+     - 105.2
    * - pclk
      - typical
      - 81
      - 71.5
-     - 72.1
-     - 72.8
+     - 72.2
+     - 72.9
      - 1.4
-     - 65.1
-     - 79.3
+     - 65.2
+     - 79.4
    * - pclk
      - fast
      - 81
@@ -280,9 +277,9 @@ It counts one more port register in each clock than sign-off's clock check.
      - 59.9
      - 1.4
      - 53.6
-     - 64.9
+     - 65.0
 
-The largest clock slew at a register is 38.9 ps at the typical corner, against the limit of 60 ps (sign-off, area-1).
+The largest clock slew at a register is 38.7 ps at the typical corner, against the limit of 60 ps (sign-off, area-2).
 Shift mode uses the same trees, so the same insertion delays hold there.
 
 Port paths
@@ -292,7 +289,7 @@ The longest path inside the block for each port group, without the outside delay
 The longest ``dci_`` and ``map_`` outputs start at the reset synchronizer of their domain, whose output gates the handshake and data outputs (pdcch_tx interface, Resets).
 The longest ``apb_`` output starts at ``u_apb.prdata_q[20]`` at the slow and typical corners, and at the pclk reset synchronizer at the fast one.
 
-.. list-table:: Longest path inside the block (ps, ``make measure`` in release-1.2)
+.. list-table:: Longest path inside the block (ps, ``make measure`` in area-2)
    :header-rows: 1
 
    * - Group
@@ -305,47 +302,47 @@ The longest ``apb_`` output starts at ``u_apb.prdata_q[20]`` at the slow and typ
    * - ``dci_``
      - in
      - 360
-     - 174.6
-     - 112.6
-     - 78.9
-     - 281.5
+     - 174.4
+     - 112.5
+     - 78.8
+     - 283.6
    * - ``dci_``
      - out
      - 360
-     - 319.1
-     - 222.4
-     - 168.8
-     - 174.2
+     - 328.4
+     - 230.7
+     - 176.7
+     - 185.6
    * - ``map_``
      - in
      - 1,000
-     - 158.5
-     - 102.5
-     - 70.6
-     - 743.4
+     - 157.5
+     - 101.8
+     - 70.1
+     - 741.9
    * - ``map_``
      - out
      - 900
      - 301.9
      - 202.5
      - 146.7
-     - 762.3
+     - 761.8
    * - ``apb_``
      - in
      - 4,000
-     - 151.5
-     - 97.9
-     - 67.7
-     - 5,475.5
+     - 141.0
+     - 91.1
+     - 63.3
+     - 5,486.3
    * - ``apb_``
      - out
      - 4,000
-     - 293.3
-     - 195.9
-     - 140.4
-     - 5,401.1
+     - 296.8
+     - 197.6
+     - 140.3
+     - 5,397.5
 
-The table counts paths to register data pins. ``dci_valid`` also reaches the enable of the input data register's clock gate through one AO21, the only input that meets logic before a register (pdcch_tx interface, Ports). In release 1.2 the gate has copies, and sign-off's worst path of this kind ends at the enable of ``u_ingress.u_data_q_gate.u_icg_copy3``. Sign-off gives it +305.2 ps of setup slack at the typical corner and +351.0 ps at the fast one, where it is the block's worst setup path. Its slack at the slow corner is release 1.1's (+206.8 ps, power-1), from a one-off OpenSTA run, because neither sign-off nor ``make measure`` reports it.
+The table counts paths to register data pins. ``dci_valid`` also reaches the enable of the input data register's clock gate through one AO21, the only input that meets logic before a register (pdcch_tx interface, Ports). In release 1.2 the gate has copies, and sign-off's worst path of this kind ends at the enable of ``u_ingress.u_data_q_gate.u_icg_copy3``. Sign-off gives it +311.3 ps of setup slack at the typical corner and +356.7 ps at the fast one, where it is the block's worst setup path. Its slack at the slow corner is release 1.1's (+206.8 ps, power-1), from a one-off OpenSTA run, because neither sign-off nor ``make measure`` reports it.
 
 Resets
 ------
@@ -419,11 +416,11 @@ The limits are:
 * in shift, 3 ns of outside delay on each scan port against its chain's clock.
 
 The chains are stitched again along the clock leaves after the tree.
-In the release build chains 0 to 21 hold 521 to 523 flops, chain 22 holds 213 and chain 23 holds 165.
+In area-2 chains 0 to 21 hold 521 to 523 flops, chain 22 holds 213 and chain 23 holds 165.
 Each chain ends on a flop that reset clears, so every ``scan_out`` is known after the resets in func mode.
-In the release build the scan shift simulation of the routed netlist shifted the pattern of every chain out after exactly its stitched length.
+In area-2 the scan shift simulation of the routed netlist shifted the pattern of every chain out after exactly its stitched length.
 The four-state reset simulation passed its 13,418 checks on the RTL and on the routed netlist.
-Shift mode had setup slack of 5.42 ns at the slow corner and hold slack of 9.9 ps at the fast corner.
+Shift mode had setup slack of 5.42 ns at the slow corner and hold slack of 9.8 ps at the fast corner.
 The shift timing models (Views) carry the arcs of the scan ports for a top that times its chains through the block.
 
 Power
@@ -432,7 +429,7 @@ Power
 Power is signed off at the typical corner (TT, 0.70 V, 25 C) over the DCI traffic of the workload run, from its first descriptor beat (11,481 ns) to its end (20,327 ns).
 Before that window the testbench loads the table and the CORESETs over APB while the lane and the grid idle, so the average over the whole run is lower.
 
-.. list-table:: Power at the typical corner (mW, area-1)
+.. list-table:: Power at the typical corner (mW, area-2)
    :header-rows: 1
 
    * - Group
@@ -441,10 +438,10 @@ Before that window the testbench loads the table and the CORESETs over APB while
    * - SRAM macros
      - 30.9
      - 28.8
-   * - sequential (registers and clock gates)
+   * - sequential (registers)
      - 5.9
      - 3.3
-   * - clock tree
+   * - clock tree and clock gates
      - 2.9
      - 2.1
    * - combinational
@@ -468,7 +465,7 @@ IR drop
 The processor's budget is a static drop of 2% of the supply on each rail, and drops add across the levels.
 The processor's own drop to the block's M9 pins and the block's drop from those pins to its cells must together stay within 2%.
 
-.. list-table:: Static drop of the block from its M9 pins over DCI traffic (area-1)
+.. list-table:: Static drop of the block from its M9 pins over DCI traffic (area-2)
    :header-rows: 1
 
    * - Rail
@@ -476,8 +473,8 @@ The processor's own drop to the block's M9 pins and the block's drop from those 
      - Slow (0.63 V, 39.8 mW)
      - Worst at
    * - VDD
-     - 1.02% (7.13 mV)
-     - 0.99% (6.25 mV)
+     - 1.02% (7.11 mV)
+     - 0.99% (6.23 mV)
      - clock leaf buffer ``clkbuf_leaf_9_clk``, (164.754, 87.75)
    * - VSS
      - 0.66% (4.59 mV)
@@ -490,7 +487,7 @@ The analysis assigned about 3.3 mW to each bank and 4.3 mW to the table, their L
 The block therefore leaves at least 0.98% of the supply on VDD and 1.19% on VSS for the processor's own grid up to the block's M9 pins.
 The worst VDD point moved from bank 2 to a clk leaf buffer in release 1.2. Release 1.1 left 1.37% and 1.34% (power-1), and release 1.0 left 0.60% and 0.67% (signoff-2).
 
-The layout flow's own final report prints a larger static drop, 2.60% on VDD and 2.72% on VSS at 79.3 mW (area-1).
+The layout flow's own final report prints a larger static drop, 2.60% on VDD and 2.72% on VSS at 79.3 mW (area-2).
 It analyses the slow corner with the flow's default switching activity on every net, not a simulated workload, so it draws about twice the power of the DCI traffic window at that corner.
 That figure is not the block's drop and is not compared with the budget.
 
@@ -510,13 +507,13 @@ The yield-approved cell list is generated from the installed ASAP7 Liberty and L
 It prints each master outside the list with its count and reason, and exits with 1 if there is any.
 A hierarchical netlist of the processor can be checked the same way, since the modules it defines count by their contents.
 Within the project, ``make check-cells CHECK_NETLIST=NETLIST.v`` runs the same check.
-The release build's routed netlist had 0 of 55,284 cells outside the list, and 225 of them (0.4%) were SLVT cells.
+The routed netlist of area-2 had 0 of 55,246 cells outside the list, and 221 of them (0.4%) were SLVT cells.
 
 Views
 -----
 
 ``make views`` builds the hand-off views from the final database into ``build/views/``.
-In the release build they were built from the layout at f91ae96, and ``make views-check`` passed on them with no failure.
+In area-2 they were built from the layout at ad2a431, and ``make views-check`` passed on them with no failure.
 
 .. list-table::
    :header-rows: 1
@@ -560,7 +557,7 @@ In the release build they were built from the layout at f91ae96, and ``make view
 
 The SRAM macros have a typical view only (0.70 V, 25 C), which the constraints derate by 10% at every corner.
 
-The kit has one set of extraction rules, so the three SPEF files come from the same extraction, and sign-off read the same wire capacitance at every corner (50.2 pF in area-1).
+The kit has one set of extraction rules, so the three SPEF files come from the same extraction, and sign-off read the same wire capacitance at every corner (50.2 pF in area-2).
 The SRAM macros are kit stand-ins without a layout, so their cells in the GDS are empty, and timing, power and drop that involve them are estimates.
 
 Timing models
@@ -577,15 +574,15 @@ In the shift models:
 * the raw resets have combinational arcs to the outputs that they gate, from rst_n to dci_ready, from presetn to apb_pready and apb_pslverr, and from rd_rst_n to map_rd_data and map_slot_ready;
 * the descriptor, read and APB ports keep the budgets of the shift SDC, which are those of func.
 
-We compared every table of the func and shift models of the release build once, outside make.
+We compared every table of the func and shift models of release 1.2's first build (commit f91ae96, layout of area-1) once, outside make, and did not repeat it on the layout of area-2.
 The scan ports' arcs have the same values in both at every corner, except the setup arc of scan_in[7], which is smaller in shift by up to 7.1 ps (slow corner), 5.6 ps (typical) and 5.2 ps (fast).
 Apart from the reset arcs and gated outputs above, the shift models differ from the func ones by up to 0.35 ps in the minimum pulse width of clk, by up to 0.45 ps in the clock tree paths of clk and rd_clk, and by 0.01 ps in the hold arcs of apb_psel and apb_penable.
 
 ``make views-check`` times every port of each model in a wrapper, and the routed netlist with its SPEF, both under the SDC of the model's mode without its reference registers.
 The setup and hold slacks of each port must agree within 2 ps, and in shift every scan_in and scan_out must be timed on both sides.
-``make views-check-bad`` shows the check rejecting an abstract with dci_ready on M3 and the first M7 stripes closed, a slow func model with dci_ready moved 30 ps later, a slow shift model with scan_in[0] and scan_out[22] moved 30 ps later, and shift tables in which scan_in[3] is untimed, and in the release build it rejected each of them.
+``make views-check-bad`` shows the check rejecting an abstract with dci_ready on M3 and the first M7 stripes closed, a slow func model with dci_ready moved 30 ps later, a slow shift model with scan_in[0] and scan_out[22] moved 30 ps later, and shift tables in which scan_in[3] is untimed, and in area-2 it rejected each of them.
 
-.. list-table:: Largest difference of the model from flat timing (ps, 278 ports, ``make views-check`` in release-1.2)
+.. list-table:: Largest difference of the model from flat timing (ps, 278 ports, ``make views-check`` in area-2)
    :header-rows: 1
 
    * - Mode
@@ -594,28 +591,28 @@ The setup and hold slacks of each port must agree within 2 ps, and in shift ever
      - Hold
    * - func
      - slow
-     - -0.78 at scan_out[6]
-     - -0.68 at apb_prdata[7]
+     - -0.73 at scan_out[6]
+     - -0.52 at apb_pslverr
    * - func
      - typical
-     - -0.35 at map_rd_data[22]
-     - -0.27 at apb_prdata[7]
+     - -0.50 at map_rd_data[14]
+     - -0.39 at apb_prdata[1]
    * - func
      - fast
-     - -0.44 at scan_out[6]
-     - -0.24 at apb_prdata[7]
+     - -0.41 at scan_out[6]
+     - -0.25 at apb_pslverr
    * - shift
      - slow
-     - -0.78 at scan_out[6]
-     - -0.68 at apb_prdata[7]
+     - -0.73 at scan_out[6]
+     - -0.52 at apb_pslverr
    * - shift
      - typical
-     - +0.30 at apb_prdata[16]
-     - -0.27 at apb_prdata[7]
+     - +0.26 at apb_prdata[11]
+     - -0.39 at apb_prdata[1]
    * - shift
      - fast
-     - -0.44 at scan_out[6]
-     - -0.24 at apb_prdata[7]
+     - -0.41 at scan_out[6]
+     - -0.25 at apb_pslverr
 
 The rest of this section is release 1.1's (power-1) and was not repeated on release 1.2's models.
 We read the shift models of release 1.1's closing run once in OpenSTA 3.1.0, outside make, in the same wrapper and with the same SDC.
@@ -628,13 +625,12 @@ A top that times the block flat in shift must therefore see that its timer clock
 What stays open
 ---------------
 
-The block is signed off (SIGNOFF PASS in the release build).
+The block is signed off (SIGNOFF PASS in area-2 and in the release build).
 What follows was not done or is not covered by that:
 
-* Three one-off figures were not repeated on release 1.2's layout and are release 1.1's (power-1): the DEF scan for wires in the M7 stripes, the slow-corner slack of the ``dci_valid`` path to the clock gate enable, and the OpenSTA reading of the shift models.
-* The SRAM clock pin check of the project failed. At the slow corner the read pins of banks 2 and 7 are 10.5 and 10.6 ps later than the mean rd_clk arrival at the registers, against a limit of 10 ps, and after the tree (before routing) banks 2, 4, 5 and 7 were 10.4 to 14.7 ps late.
+* Three one-off figures were not repeated on release 1.2's layout and are release 1.1's (power-1): the DEF scan for wires in the M7 stripes, the slow-corner slack of the ``dci_valid`` path to the clock gate enable, and the OpenSTA reading of the shift models. The comparison of the func and shift model tables comes from release 1.2's first build (f91ae96) and was not repeated on the layout of area-2.
 * The views have not been read at the processor level. Their own check compares the timing models of both modes with flat timing of the routed block within 2 ps, and reads the abstract back.
-* With the driving cell of the block's SDC, the worst hold slack of the block is 9.9 ps at the fast corner, at apb_pwdata[9] (sign-off, area-1). With ideal input transitions (no driving cell), the views notes of the release build give -1.5 ps at the same port at the fast corner, and +1.9 ps (typical) and +2.1 ps (slow) at scan_in[14], the worst hold path of the block at those corners. A top that drives an input with a sharper edge than that cell must check hold there at its own level.
-* The worst hold slack inside the block is 10.6 ps at the fast corner, on a scan hop between two descriptor queue registers of the ingress. Into the SRAM pins it is 14.8 ps, at the table's write data, where the 50 ps hold time comes from the SRAM's typical-only view. Flat timing of the processor with the block's netlist can read a few picoseconds less than the block alone, so a top that times the block flat should check these paths.
+* With the driving cell of the block's SDC, the worst hold slack at an input port is 10.8 ps at the fast corner, at apb_pwdata[9] (sign-off's hold report, area-2). With ideal input transitions (no driving cell), the views notes of area-2 give -1.4 ps at the same port at the fast corner, and -0.0 ps (typical) and -0.6 ps (slow) at scan_in[14], the worst hold path of the block at those corners. A top that drives an input with a sharper edge than that cell must check hold there at its own level.
+* The worst hold slack inside the block is 9.8 ps at the fast corner, on a scan hop between two state registers of the DMRS generator (sign-off, area-2). Into the SRAM pins it is 16.2 ps, at the read enable of bank 2, by ``make hold-report`` over the SRAM inputs behind hold buffers and by a one-off reading of all 1,242 SRAM input pins on the same layout (area-2), where the 50 ps hold time comes from the SRAM's typical-only view. Flat timing of the processor with the block's netlist can read a few picoseconds less than the block alone, so a top that times the block flat should check these paths.
 * Capture mode has no constraints and no timing model, so it was not timed.
 * The SRAM macros are stand-ins with typical-only views and no layout, so every figure that involves them is an estimate.

@@ -612,10 +612,11 @@ Clock wires are routed on M5 to M7 and estimated with M5 and M6 values while the
 * After the tree each SRAM gate is fed by arrival. The script times the tree at SS with placement parasitics, takes the mean late arrival at the registers of the gate's clock, and moves the gate's clock input to the tap whose arrival, plus the gate's own delay and wire, puts the SRAM pin nearest that mean. A tap is any net of the clock's tree below the clock's own net, which is never used. The gate stays beside its pin, so its output wire stays short.
 * Taps above most of the registers that launch into the SRAM (its data, address, mask and enable registers) are tried first. The clock path down to such a tap is common to launch and capture, so its 5% early and late derates cancel in the hold checks at the SRAM pins, where a tap on another branch leaves them in as skew.
 * Where the tree's levels lie further apart than the gate can make up, a gate that no tap brings within 5 ps gets a buffer of its own (BUFx2 to BUFx6f, whichever lands nearest) placed at an earlier tap's driver, which keeps that tap's load small. A gate that stays late takes a larger gate cell (ICGx5 to ICGx8DC) where that brings its pin nearer.
-* Gates that share a tap load it and move the register mean, so the choice repeats until every pin is within 5 ps of the mean or eight passes have run. The gates and their tap buffers are then kept from repair (``set_dont_touch``), which would otherwise resize them.
-* The layout gives each SRAM gate at least the ICGx4 cell, because the wrapper's ICGx1 drives the pin's 25 fF in about 140 ps with a 290 ps slew at SS. From its clock input to the pin the ICGx4 takes about 60 to 70 ps at SS and 30 to 35 ps at FF.
+* Gates that share a tap load it and move the register mean, so the choice repeats until every pin is within 5 ps of the mean or eight passes have run.
+* A gate still outside 5 ps then keeps its tap and takes the gate cell, from ICGx2 to ICGx8DC, and, where it has a tap buffer of its own, the buffer cell, from BUFx6f to BUFx24, that bring its pin nearest the mean, for up to three passes. An early pin takes a smaller gate cell, which is slower; a late pin behind a tap buffer takes a larger buffer, which drives the long wire from the earlier tap's driver to the gate faster. The gates and their tap buffers are then kept from repair (``set_dont_touch``), which would otherwise resize them.
+* The layout starts each SRAM gate at the ICGx4 cell, because the wrapper's ICGx1 drives the pin's 25 fF in about 140 ps with a 290 ps slew at SS. From its clock input to the pin the ICGx4 takes about 60 to 70 ps at SS and 30 to 35 ps at FF. The cell choice after the tap passes may go down to ICGx2 for an early pin, with sign-off's slew and capacitance checks on its output; in area-2 the smallest cell it took was ICGx4DC.
 * A register gate whose flops spread over more than 40 um is copied before the tree is built, once for each part of its flops that fits 40 um, each copy beside its part with the gate's own clock, enable and test enable. Left whole, such a gate gets a subtree of three levels or more, and the tree builder delays every other branch of its clock to match. The read address registers of the eight banks (56 flops behind one gate, 45 by 56 um) took the rd_clk mean at the read port from 96 ps in release 1.0 to 166 ps in release 1.1, and to 205 ps in a trial of release 1.2 without copies.
-* With the copies the rd_clk tree is shallow and wide, and no tap near banks 2 and 7 comes early enough even for the fastest gate cell, so their read pins stay a few picoseconds outside the 10 ps (signoff/pending).
+* With the copies the rd_clk tree is shallow and wide: the root buffer's net feeds nine leaf buffers and one branch, and the next level is at least 55 ps later. In area-1 the read gates directly on the root buffer's net (banks 0, 1 and 3) landed 3 to 8 ps early after the tree, and those behind a BUFx6f tap buffer there 9 to 15 ps late, which left the read pins of banks 2 and 7 outside 10 ps at the final step. The cell choice above closes that gap: smaller gate cells for the early pins and a BUFx12f for the late ones (area-2).
 * The table read path has about 540 ps at SS for logic and wire after the gated clock and the macro's derated 240 ps clock to output. The word register takes the data behind one AO32.
 * At the SRAM inputs the capture clock now comes with the launching registers' mean, and what is left of the skew at FF is mostly the derates below the common tap. Hold repair covers the SRAM's typical-only 50 ps hold time and 10 ps of uncertainty with buffers in the bank channels, and the worst hold into a macro pin must not fall below release 1.0's +5.6 ps.
 * A gate's enable is timed against the gate's own clock, one leaf buffer ahead of the registers that launch it, as the path class above allows.
@@ -626,7 +627,7 @@ Clock wires are routed on M5 to M7 and estimated with M5 and M6 values while the
 * After the global-route repair each cell that repair made larger than its synthesized master goes back to that master where the setup slack through it stays at 60 ps or more (``flow/resize_down.tcl``). Scan flops and the cells of the sizes that the layout bars keep their masters.
 * The constraints are then read again, so that the port budgets count from the mean clock arrival at the registers, and timing is repaired at both corners.
 
-The closing run of release 1.2 (area-1) built trees for 11,494 clk sinks, 219 rd_clk sinks and 171 pclk sinks, with 17 SRAM gates off the tree and 148 register gates on it, 66 more as copies. The SRAM pins lay within -7.5 and +14.7 ps of their register means after the tree and within -8.3 and +10.6 ps at the final step, and the read port's rd_clk mean was 133.9 ps at SS.
+The closing run of release 1.2 (area-2) built trees for 11,494 clk sinks, 219 rd_clk sinks and 171 pclk sinks, with 17 SRAM gates off the tree and 148 register gates on it, 66 more as copies. The SRAM pins lay within -4.5 and +7.7 ps of their register means after the tree and within -8.1 and +6.7 ps at the final step, and the read port's rd_clk mean was 136.4 ps at SS. The first closing run (area-1), before the cell choice, had -7.5 to +14.7 ps after the tree and -8.3 to +10.6 ps at the final step.
 
 Verification
 ------------

@@ -316,7 +316,7 @@ One row per run that decided something. Slacks are setup on clk at the slow corn
      - 0
      - 8,160.1 um2, 55,284 cells, 2,782 hold buffers
      - area-1.rst
-   * - release-1.2
+   * - release-1.2, first cut
      - f91ae96
      - make signoff from a clean checkout and the release bars on its result, SIGNOFF PASS, the layout of the area-1 closing run
      - +122.0 (sign-off)
@@ -326,3 +326,33 @@ One row per run that decided something. Slacks are setup on clk at the slow corn
      - 0
      - 8,160.1 um2, 55,284 cells, 2,782 hold buffers
      - release-1.2.rst
+   * - area-2, trial with larger tap buffers in the tap passes
+     - before ad2a431
+     - clock tree, dropped: read pins of banks 1 to 7 13.5 to 19.7 ps late after the tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - area-2.rst
+   * - area-2, trial with the gate and tap buffer cells chosen after the passes
+     - ad2a431
+     - final, every SRAM pin within 8.1 ps of its register mean after the tree and at the final step
+     - +120.3 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0
+     - 55,246 cells, 2,744 hold buffers
+     - area-2.rst
+   * - area-2, closing run
+     - ad2a431
+     - make signoff with --record from a clean checkout, SIGNOFF PASS with 28 checks, every own check passing
+     - +125.0 (sign-off)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 8,158.5 um2, 55,246 cells, 2,744 hold buffers
+     - area-2.rst
