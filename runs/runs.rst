@@ -356,3 +356,13 @@ One row per run that decided something. Slacks are setup on clk at the slow corn
      - 0
      - 8,158.5 um2, 55,246 cells, 2,744 hold buffers
      - area-2.rst
+   * - release-1.2
+     - 9fb300c
+     - make signoff from a clean checkout and the release bars on its result, SIGNOFF PASS, every own check passing, the layout of the area-2 closing run
+     - +125.0 (sign-off)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 8,158.5 um2, 55,246 cells, 2,744 hold buffers
+     - release-1.2.rst

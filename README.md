@@ -4,48 +4,48 @@ pdcch_tx is the PDCCH transmit assembly of a 5G downlink processor, one instance
 It takes DCI descriptors from the L1 controller, CRC-attaches, polar-encodes, rate-matches and scrambles each one, and writes its REGs with DMRS and power index into a double-buffered grid of eight two-clock SRAM banks, which the resource-element mapper reads on its own clock.
 It is written in SystemVerilog and implemented in ASAP7 on the yield-approved cell list at 1.1 GHz.
 
-![Routed pdcch_tx](runs/area-1.png)
+![Routed pdcch_tx](runs/area-2.png)
 
-This is release 1.2 of pdcch_tx, commit f91ae96.
-It takes the standard-cell area back to 8,160.1 um2, under release 1.0's 8,468.5 um2, from release 1.1's 8,981.8 um2, and keeps release 1.1's clock gating, its power over DCI traffic (41.5 mW against a goal of 50 mW) and its timing (run record area-1).
-The gated register groups lost the legs that reloaded their own value, each SRAM clock gate is fed from the tap of its tree that puts its pin at the clock's register mean, register gates whose flops spread across the die are copied, and hold is padded on the routed layout.
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout of 45f5023 ended SIGNOFF PASS with 28 checks and wrote the recorded figures (area-1), and commit f91ae96 adds only the simulation models of the larger clock gate cells that its layout uses.
-`make signoff` from a clean checkout of f91ae96 rebuilt the same layout and ended SIGNOFF PASS with 29 checks, and `signoff run --release` on its result passed as well (run record release-1.2).
-Later commits change only run records, documents, this README and a comment in the make include of the survivors.
-Every own check passes except `clock-pins`: the read pins of banks 2 and 7 arrive 10.5 and 10.6 ps after the read registers' mean at the final step, against 10 ps, and stand in signoff/pending, so release 1.2 is not signed off in full.
+This is release 1.2 of pdcch_tx, commit 9fb300c.
+It takes the standard-cell area back to 8,158.5 um2, under release 1.0's 8,468.5 um2, from release 1.1's 8,981.8 um2, and keeps release 1.1's clock gating, its power over DCI traffic (41.5 mW against a goal of 50 mW) and its timing (run records area-1 and area-2).
+The gated register groups lost the legs that reloaded their own value, each SRAM clock gate is fed from the tap of its tree and given the gate and tap buffer cells that put its pin at the clock's register mean, register gates whose flops spread across the die are copied, and hold is padded on the routed layout.
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout of ad2a431 ended SIGNOFF PASS with 28 checks, every own check passing, and wrote the recorded figures (area-2), and commit 9fb300c adds only those figures and empties the pending list.
+`make signoff` from a clean checkout of 9fb300c rebuilt the same layout and ended SIGNOFF PASS with 29 checks and every own check passing, and `signoff run --release` on its result passed as well (run record release-1.2).
+Later commits change only run records, documents and this README.
+Release 1.2 was first cut at f91ae96 with the read pins of two SRAM banks up to 0.6 ps outside their 10 ps window (area-1); 9fb300c replaces it.
 Release 1.1 is commit b38d329 (run records power-1 and release-1.1) and release 1.0 is commit 5700f43 (signoff-2 and release-1.0); `git checkout COMMIT && make signoff` rebuilds either.
 
 ## Targets and results
 
-Figures come from the closing run of area-1, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 45f5023, unless a row names another run.
+Figures come from the closing run of area-2, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit ad2a431, unless a row names another run.
 Slacks are at sign-off with extracted parasitics and 5% OCV, setup at the slow corner and hold at the fast one.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| clk period | 0.909 ns | setup +122.0 ps, hold +9.9 ps, both modes, all corners | area-1 |
-| rd_clk and pclk | 2.034 ns, 10 ns, asynchronous | met in both modes (within the slacks above) | area-1 |
-| Setup kept for later changes | at least +60 ps at the slow corner | +122.0 ps | area-1 |
-| Hold into the SRAM pins | not below release 1.0's +5.6 ps | at least +9.9 ps (the block's worst hold) | area-1 |
-| Standard-cell area | at most 8,468 um2 (project goal, release 1.0's) | 8,160.1 um2 (release 1.1 8,981.8) | area-1 |
-| Hold buffers | at most release 1.0's 2,939 | 2,782, of which 755 on SRAM inputs and 1,456 between gated and free registers | area-1 |
-| SRAM clock pins | within 10 ps of their clock's register mean at the slow corner, none on a clock's root net | -8.3 to +10.6 ps at the final step, -7.5 to +14.7 ps after the tree; missed by the read pins of banks 2 and 7 (pending) | area-1 |
-| rd_clk at the read port | mean not above release 1.1's 166 ps at the slow corner | 133.9 ps (release 1.0 95.5 ps) | area-1 |
-| Power over DCI traffic | at most 50 mW (project goal) | 41.5 mW at the typical corner, 35.1 mW over the whole workload run (estimates) | area-1 |
-| Cells | about 50,000 | 49,302 synthesized, 55,284 placed after the tree, hold and repair buffers | area-1 |
+| clk period | 0.909 ns | setup +125.0 ps, hold +9.8 ps, both modes, all corners | area-2 |
+| rd_clk and pclk | 2.034 ns, 10 ns, asynchronous | met in both modes (within the slacks above) | area-2 |
+| Setup kept for later changes | at least +60 ps at the slow corner | +125.0 ps | area-2 |
+| Hold into the SRAM pins | not below release 1.0's +5.6 ps | +16.2 ps at the worst pin, at least the block's worst hold of +9.8 ps | area-2 |
+| Standard-cell area | at most 8,468 um2 (project goal, release 1.0's) | 8,158.5 um2 (release 1.1 8,981.8) | area-2 |
+| Hold buffers | at most release 1.0's 2,939 | 2,744, of which 758 on SRAM inputs and 1,430 between gated and free registers | area-2 |
+| SRAM clock pins | within 10 ps of their clock's register mean at the slow corner, none on a clock's root net | -8.1 to +6.7 ps at the final step, -4.5 to +7.7 ps after the tree | area-2 |
+| rd_clk at the read port | mean not above release 1.1's 166 ps at the slow corner | 136.4 ps (release 1.0 95.5 ps) | area-2 |
+| Power over DCI traffic | at most 50 mW (project goal) | 41.5 mW at the typical corner, 35.1 mW over the whole workload run (estimates) | area-2 |
+| Cells | about 50,000 | 49,302 synthesized, 55,246 placed after the tree, hold and repair buffers | area-2 |
 | SRAM macros | ten planned with two lanes | nine, one lane (plan, Sizing) | synth-1 |
-| Cells outside the approved list | 0 | 0 of 55,284 in the routed netlist | area-1 |
-| SLVT share | at most 35% | 0.4% (225 cells) | area-1 |
-| Outline | 1.6:1, starting utilization 48% | 192.672 x 120.150 um (1.604:1, 23,149.5 um2), 49.4% at the floorplan | plan (Outline), area-1 |
-| Pin sides | descriptor and APB west, read port east | as required, scan on the south edge | area-1 |
-| Routing layers | M1 to M7 for signals, a third of M7 left free, M8 and M9 for power | no signal net above M7, a third of the M7 tracks reserved | area-1 |
-| Scan chains | at most 800 flops, one domain each | 22 clk chains of at most 523, rd_clk 213, pclk 165, every clock gate open in shift | area-1 |
-| Reset | no control output unknown after reset | 13,418 checks passed, 0 failed on the routed netlist | area-1 |
-| Static IR drop | 2% per rail | 1.02% on VDD, 0.66% on VSS at the power over DCI traffic (estimate) | area-1 |
-| Slot in the grid | 3,850 cycles | 3,301 cycles | bench `+test=workload`, area-1 |
-| DCI interval per lane | 96 cycles | 96 cycles | bench `+test=workload`, area-1 |
-| Coverage | 90% of lines and branches | 99.3% of lines (1,742 of 1,755), 98.9% of branches (562 of 568) | area-1 |
-| Mutants | 26 of 30, 14 of 20 in control logic | default draw 27 of 30 and 18 of 20, seed 2 28 of 30 and 17 of 20 | area-1, mutants-4 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | area-1 |
+| Cells outside the approved list | 0 | 0 of 55,246 in the routed netlist | area-2 |
+| SLVT share | at most 35% | 0.4% (221 cells) | area-2 |
+| Outline | 1.6:1, starting utilization 48% | 192.672 x 120.150 um (1.604:1, 23,149.5 um2), 49.4% at the floorplan | plan (Outline), area-2 |
+| Pin sides | descriptor and APB west, read port east | as required, scan on the south edge | area-2 |
+| Routing layers | M1 to M7 for signals, a third of M7 left free, M8 and M9 for power | no signal net above M7, a third of the M7 tracks reserved | area-2 |
+| Scan chains | at most 800 flops, one domain each | 22 clk chains of at most 523, rd_clk 213, pclk 165, every clock gate open in shift | area-2 |
+| Reset | no control output unknown after reset | 13,418 checks passed, 0 failed on the routed netlist | area-2 |
+| Static IR drop | 2% per rail | 1.02% on VDD, 0.66% on VSS at the power over DCI traffic (estimate) | area-2 |
+| Slot in the grid | 3,850 cycles | 3,301 cycles | bench `+test=workload`, area-2 |
+| DCI interval per lane | 96 cycles | 96 cycles | bench `+test=workload`, area-2 |
+| Coverage | 90% of lines and branches | 99.3% of lines (1,742 of 1,755), 98.9% of branches (562 of 568) | area-2 |
+| Mutants | 26 of 30, 14 of 20 in control logic | default draw 27 of 30 and 18 of 20, seed 2 28 of 30 and 17 of 20 | area-2, mutants-4 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, every own check passing | area-2, release-1.2 |
 
 Figures that involve the SRAMs rest on their typical-only timing views and on the stated macro power, so they are estimates.
 The power and IR analyses give each macro its Liberty power over the window plus the 3 mW (bank) or 2 mW (table) of the specification.
@@ -80,14 +80,14 @@ Closed:
 - Reference model with its self-test, RTL at one lane, unit benches, and the top-level testbench with eleven runs, all passing in the simulator and in sign-off's bench, gate-level simulation, mutants and coverage.
 - Approved cell list, constraints for both modes, synthesis, equivalence, floorplan, power grid, scan, clock trees, routing, GDS, hand-off views with their check, and sign-off at SIGNOFF PASS.
 - Clock gating of the nine SRAM macros and of 148 register groups, with checks on the ungated clocks in every bench run, port traces that agree with release 1.0 in both simulators, and power over DCI traffic of 41.5 mW against the goal of 50 mW.
-- Standard-cell area of 8,160.1 um2 against the goal of 8,468 um2, 2,782 hold buffers against release 1.0's 2,939, the read port's rd_clk mean at 133.9 ps, and setup at +122.0 ps (area-1). Each changed unit is proved equal to its release 1.1 copy with the clock gates taken as enables (`make unit-equiv`).
+- Standard-cell area of 8,158.5 um2 against the goal of 8,468 um2, 2,744 hold buffers against release 1.0's 2,939, the read port's rd_clk mean at 136.4 ps, and setup at +125.0 ps (area-2). Each changed unit is proved equal to its release 1.1 copy with the clock gates taken as enables (`make unit-equiv`).
+- Every SRAM clock pin within 8.1 ps of its clock's register mean at the slow corner, after the tree and at the final step (area-2), with no SRAM gate on a clock's own net.
 
 Open:
 
-- The read pins of SRAM banks 2 and 7 arrive 10.5 and 10.6 ps after the read registers' mean at the final step, and four read pins 10.4 to 14.7 ps after the tree, against 10 ps (signoff/pending, `clock-pins`). The rd_clk tree that the copied register gates leave has no tap near those banks that comes early enough, after four ways to feed them were tried (area-1).
 - The default draw on the final RTL lists 12, 16, 26, 102 and 112 as survivors and seed 2 lists 20, 28, 94, 95 and 104, all within the bars (mutants-4). Each repeats an earlier survivor or, for 12 and 20, changes the reset synchronizer in scan mode alone, and each has a proof or a unit bench that sees it, except 94, whose patch no longer applies. 26 and 104 change the ports only in cases that the locked bench does not make, and the proofs of 102 and 28 rest on input assumptions that a checker finds true in every bench run but that are not proved (assumptions-1).
 - The unit proofs of coreset_map and lane_prep read undefined table entries as 0 in both copies (tools/README.rst).
-- The hold buffers between gated and free registers rose from 755 to 1,456, because groups without a hold leg load their sources directly, and the gate copies added scan hops. They were not worked down further.
+- The hold buffers between gated and free registers rose from 755 to 1,430, because groups without a hold leg load their sources directly, and the gate copies added scan hops. They were not worked down further.
 - `dci_valid` opens the clock gate of the input data register through one AO21, an exception to registering every input before any logic that the interface document states.
 - Six branches and thirteen lines of the RTL are not covered by any run.
 - The views have not been read at the processor level. In flat shift-mode timing OpenSTA leaves the chains that start or end behind a clock gate untimed, which sign-off times (integration notes).
