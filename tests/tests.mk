@@ -96,9 +96,7 @@ equiv-place-bad: $(PLACE_NETLIST) $(SYNTH_NETLIST)
 # SRAMs come from models/.
 YOSYS_EXE ?= yosys
 GATE_MODELS := $(BUILD)/checks/cells.v
-MACRO_MODELS := $(addprefix models/,ICGx1_ASAP7_75t_L.v ICGx2_ASAP7_75t_L.v ICGx2p67DC_ASAP7_75t_L.v ICGx3_ASAP7_75t_L.v \
-  ICGx4_ASAP7_75t_L.v ICGx4DC_ASAP7_75t_L.v ICGx5_ASAP7_75t_L.v ICGx5p33DC_ASAP7_75t_L.v ICGx6p67DC_ASAP7_75t_L.v \
-  ICGx8DC_ASAP7_75t_L.v fakeram7_128x64.v fakeregfile_128x64.v)
+MACRO_MODELS := $(addprefix models/,ICGx1_ASAP7_75t_L.v icg_drives.v fakeram7_128x64.v fakeregfile_128x64.v)
 
 $(GATE_MODELS): tools/tools.mk
 	mkdir -p $(dir $@)
