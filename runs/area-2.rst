@@ -19,6 +19,8 @@ Runs
      - ``make layout`` at 8 threads in a working clone, from release 1.2's placement, with the change below; ``make clock-pins`` and ``scripts/hold_buffers.py`` on its result
    * - closing run
      - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of ad2a431: SIGNOFF PASS with 28 checks, goals 5 of 5, every own check passing, ``clock-pins`` included, in 43 min 20 s
+   * - layout check after the release
+     - ``make layout`` at 8 threads in a working clone at 7095b92, where the larger-gate step of the tap passes and the cell choice share one procedure, from release 1.2's placement: final database, DEF and netlist identical to the release build's (same MD5)
 
 Cause
 -----

@@ -366,3 +366,13 @@ One row per run that decided something. Slacks are setup on clk at the slow corn
      - 0
      - 8,158.5 um2, 55,246 cells, 2,744 hold buffers
      - release-1.2.rst
+   * - area-2, layout check of the shared cell-choice procedure
+     - 7095b92
+     - final, identical to the release build's final database, DEF and netlist
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - area-2.rst

@@ -11,7 +11,7 @@ It takes the standard-cell area back to 8,158.5 um2, under release 1.0's 8,468.5
 The gated register groups lost the legs that reloaded their own value, each SRAM clock gate is fed from the tap of its tree and given the gate and tap buffer cells that put its pin at the clock's register mean, register gates whose flops spread across the die are copied, and hold is padded on the routed layout.
 `make signoff SIGNOFF_ARGS=--record` from a clean checkout of ad2a431 ended SIGNOFF PASS with 28 checks, every own check passing, and wrote the recorded figures (area-2), and commit 9fb300c adds only those figures and empties the pending list.
 `make signoff` from a clean checkout of 9fb300c rebuilt the same layout and ended SIGNOFF PASS with 29 checks and every own check passing, and `signoff run --release` on its result passed as well (run record release-1.2).
-Later commits change only run records, documents and this README.
+Later commits change run records, documents and this README, put the simulation models of the larger clock gate cells into one file, and fold two copies of a cell-choice loop in the clock-tree script into one procedure; `make layout` at 7095b92 rebuilt the release's final database, DEF and netlist unchanged (area-2).
 Release 1.2 was first cut at f91ae96 with the read pins of two SRAM banks up to 0.6 ps outside their 10 ps window (area-1); 9fb300c replaces it.
 Release 1.1 is commit b38d329 (run records power-1 and release-1.1) and release 1.0 is commit 5700f43 (signoff-2 and release-1.0); `git checkout COMMIT && make signoff` rebuilds either.
 
