@@ -1,10 +1,5 @@
 include = "signoff/pdcch_tx.limits.toml"
 
-[files]
-synth = "build/synth/pdcch_tx.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
-
 # MODES
 [[mode]]
 name = "func"

@@ -5,6 +5,16 @@ name = "pdcch_tx_slow_window"
 design = "design.json"
 patience = 3
 
+# LAYOUT
+# Release 1.2's layout unless -D layout=build/eco names release 1.3's.
+[vars]
+layout = "build/layout"
+
+[files]
+synth = "build/synth/pdcch_tx.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
 [power]
 corner = "SS"
 from_ns = 11481.0

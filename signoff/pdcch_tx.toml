@@ -2,6 +2,12 @@ include = "signoff/pdcch_tx.common.toml"
 design = "design.json"
 patience = 3
 
+# RELEASE 1.2 LAYOUT
+[files]
+synth = "build/synth/pdcch_tx.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
 # POWER UNDER DCI TRAFFIC
 # The workload run loads the reliability table and the CORESETs over APB before its first
 # descriptor, while the lane and the grid idle. Power is averaged from the first descriptor

@@ -4,3 +4,13 @@ include = "signoff/pdcch_tx.common.toml"
 name = "pdcch_tx_whole_run"
 design = "design.json"
 patience = 3
+
+# LAYOUT
+# Release 1.2's layout unless -D layout=build/eco names release 1.3's.
+[vars]
+layout = "build/layout"
+
+[files]
+synth = "build/synth/pdcch_tx.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
