@@ -6,6 +6,7 @@ BUILD := build
 
 include tools/tools.mk
 -include flow/flow.mk
+-include eco/eco.mk
 -include flow/measure.mk
 -include flow/breakdown.mk
 -include tests/tests.mk
