@@ -34,12 +34,15 @@ step "cell-list check on the synthesized netlist" make --no-print-directory chec
 step "floorplan, global placement, scan chains and their targets" make --no-print-directory place-check
 step "SLVT share check rejects an SLVT-heavy netlist" make --no-print-directory slvt-share-bad
 step "SLVT share of the placed netlist" make --no-print-directory slvt-share SLVT_NETLIST=build/layout/place.v
-step "sign-off early checks on the placed design" make --no-print-directory signoff-early
+step "sign-off early checks in all four modes on the placed design" make --no-print-directory signoff-early
 
 # UNIT BENCHES AND OWN SIMULATIONS
 step "unit benches and model self-test" make --no-print-directory unit
 step "four-state reset simulation" make --no-print-directory reset-sim
 step "scan shift through every chain of the placed netlist" make --no-print-directory scan-sim
+step "chain view rejects two crossed chains" make --no-print-directory scan-view-bad CAPTURE_NETLIST=build/layout/place.v
+step "capture patterns on every clock through the chains of the placed netlist" make --no-print-directory capture-sim CAPTURE_NETLIST=build/layout/place.v
+step "capture simulation rejects a chain view with one inversion flipped" make --no-print-directory capture-sim-bad CAPTURE_NETLIST=build/layout/place.v
 
 # SWITCHING ACTIVITY
 step "activity of the macro ports and register groups in the workload run" make --no-print-directory activity

@@ -1,5 +1,6 @@
 # TESTS AND SIGN-OFF RUNS
 SIGNOFF_CONFIG := signoff/pdcch_tx.toml
+ECO_CONFIG := signoff/pdcch_tx.eco.toml
 WHOLE_RUN_CONFIG := signoff/pdcch_tx.whole_run.toml
 SIGNOFF_CORES ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
@@ -10,8 +11,9 @@ test:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 
+# Release 1.3's configuration holds all four modes.
 signoff-early: $(BUILD)/layout/place.def
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/layout/place.def --out $(BUILD)/signoff/early
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/layout/place.def --out $(BUILD)/signoff/early
 
 .PHONY: test signoff-function signoff-early
 
@@ -156,6 +158,8 @@ reset-sim: $(RESET_NETLIST) $(GATE_MODELS) tests/reset/reset_tb.sv
 
 .PHONY: unit place-netlist equiv-place equiv-place-bad scan-sim scan-sim-bad reset-sim
 
+-include tests/capture/capture.mk
+
 # SLVT SHARE
 SLVT_NETLIST ?= $(SYNTH_NETLIST)
 
@@ -167,27 +171,32 @@ slvt-share-bad:
 	! python3 scripts/slvt_share.py tests/cases/slvt_heavy.v
 
 # FULL SIGN-OFF
-# Rebuilds the layout to GDS, runs the sign-off command at every check, then the project's
-# own checks on the routed netlist, the measurements for chip integration and the hand-off
-# views with their check. Every step runs, and the exit status counts them all.
+# Rebuilds release 1.2's layout to GDS and signs it off with its own configuration and
+# recorded figures, then applies release 1.3's ECO to it and signs off the ECO's layout in all
+# four modes. The project's own checks, the hand-off views with their check and the capture
+# simulation run on release 1.3's routed netlist; the measurements for chip integration and
+# the breakdown stay on release 1.2's layout. Every step runs, and the exit status counts them all.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_eco
 ROUTE_NETLIST := $(LAYOUT_DIR)/route.v
 CTS_LOG := $(LAYOUT_DIR)/logs/asap7/$(TOP)/base/4_1_cts.log
 
-signoff: final $(ROUTE_NETLIST)
+signoff: final $(ROUTE_NETLIST) eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory power-whole-run || status=1; \
-	$(MAKE) --no-print-directory check-cells CHECK_NETLIST=$(ROUTE_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory slvt-share SLVT_NETLIST=$(ROUTE_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ROUTE_NETLIST) SCAN_REPORT=$(CTS_LOG) || status=1; \
-	$(MAKE) --no-print-directory reset-sim RESET_NETLIST=$(ROUTE_NETLIST) || status=1; \
-	scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --config flow/config.mk \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory power-whole-run SIGNOFF_LAYOUT=$(ECO_DIR) || status=1; \
+	$(MAKE) --no-print-directory check-cells CHECK_NETLIST=$(ECO_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory slvt-share SLVT_NETLIST=$(ECO_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_NETLIST) SCAN_REPORT=$(CTS_LOG) || status=1; \
+	$(MAKE) --no-print-directory reset-sim RESET_NETLIST=$(ECO_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory scan-view-bad capture-sim capture-sim-bad CAPTURE_NETLIST=$(ECO_NETLIST) || status=1; \
+	scripts/check_floorplan.py --def $(ECO_DIR)/final.def --config flow/config.mk \
 	  --pins flow/pin_order.cfg --lef $(FLOW_HOME)/platforms/asap7/lef || status=1; \
-	python3 scripts/hold_buffers.py --max $(HOLD_BUFFERS_MAX) $(ROUTE_NETLIST) || status=1; \
+	python3 scripts/hold_buffers.py --max $(HOLD_BUFFERS_MAX) $(ECO_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory clock-pins clock-pins-bad || status=1; \
 	$(MAKE) --no-print-directory hold-buffers-bad breakdown breakdown-bad || status=1; \
-	$(MAKE) --no-print-directory ir-slow-window || status=1; \
+	$(MAKE) --no-print-directory ir-slow-window SIGNOFF_LAYOUT=$(ECO_DIR) || status=1; \
 	$(MAKE) --no-print-directory measure measure-bad || status=1; \
 	$(MAKE) --no-print-directory views views-check views-check-bad || status=1; \
 	exit $$status
@@ -196,17 +205,18 @@ signoff: final $(ROUTE_NETLIST)
 # netlist against one buffer fewer.
 HOLD_BUFFERS_MAX := 2939
 
-hold-buffers-bad: $(ROUTE_NETLIST)
-	count=$$(python3 scripts/hold_buffers.py $(ROUTE_NETLIST) | sed -n 's/.*hold buffers \([0-9]*\),.*/\1/p'); \
-	test -n "$$count" && ! python3 scripts/hold_buffers.py --max $$((count - 1)) $(ROUTE_NETLIST)
+hold-buffers-bad: $(ECO_NETLIST)
+	count=$$(python3 scripts/hold_buffers.py $(ECO_NETLIST) | sed -n 's/.*hold buffers \([0-9]*\),.*/\1/p'); \
+	test -n "$$count" && ! python3 scripts/hold_buffers.py --max $$((count - 1)) $(ECO_NETLIST)
 
 # Every SRAM clock pin within 10 ps of its clock's register mean at the slow corner, after the
 # tree and at the final step, and the read port's rd_clk mean not above release 1.1's 166 ps.
 # The case holds one pin on each clock 35 and 63 ps late and a read port mean of 170 ps.
 CLOCK_PINS = python3 scripts/clock_pins.py --max-offset 10 --max-read-mean 166
-GATE_REPORTS := $(addprefix $(LAYOUT_DIR)/reports/asap7/$(TOP)/base/,4_cts_gates.rpt 6_final_gates.rpt)
+# Release 1.3's final step writes the report of the ECO's layout.
+GATE_REPORTS := $(LAYOUT_DIR)/reports/asap7/$(TOP)/base/4_cts_gates.rpt $(ECO_DIR)/reports/asap7/$(TOP)/base/6_final_gates.rpt
 
-clock-pins: final
+clock-pins: final eco
 	$(CLOCK_PINS) $(GATE_REPORTS)
 
 clock-pins-bad:
@@ -214,14 +224,19 @@ clock-pins-bad:
 
 # The signed-off power is averaged over DCI traffic; this gives the figure over the whole
 # workload run, table loading included, on the same layout.
+# SIGNOFF_LAYOUT names the layout's folder.
+SIGNOFF_LAYOUT ?= $(LAYOUT_DIR)
+
 power-whole-run: final
-	signoff run $(WHOLE_RUN_CONFIG) -j $(SIGNOFF_CORES) --only power --out $(BUILD)/signoff/whole_run
+	signoff run $(WHOLE_RUN_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(SIGNOFF_LAYOUT) --only power \
+	  --out $(BUILD)/signoff/whole_run
 
 # The static drop at the slow corner with the activity over DCI traffic, for the integration
 # notes beside the signed-off typical figure.
 SLOW_WINDOW_CONFIG := signoff/pdcch_tx.slow_window.toml
 
 ir-slow-window: final
-	signoff run $(SLOW_WINDOW_CONFIG) -j $(SIGNOFF_CORES) --only power,ir --out $(BUILD)/signoff/slow_window
+	signoff run $(SLOW_WINDOW_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(SIGNOFF_LAYOUT) --only power,ir \
+	  --out $(BUILD)/signoff/slow_window
 
 .PHONY: slvt-share slvt-share-bad signoff power-whole-run hold-buffers-bad ir-slow-window clock-pins clock-pins-bad
