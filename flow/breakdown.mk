@@ -3,12 +3,16 @@
 # rules read its files as they are and never start its flow, so another build folder can
 # be measured with BREAKDOWN_BUILD=FOLDER, and its reports go to a folder of its own name.
 # The synthesized netlist is the copy that the layout started from.
+# BREAKDOWN_LAYOUT and BREAKDOWN_SIGNOFF take the ECO's layout and its sign-off report, with
+# BREAKDOWN_NAME for the reports' folder.
 BREAKDOWN_BUILD   ?= $(BUILD)
-BREAKDOWN_DIR     := $(BUILD)/breakdown/$(notdir $(abspath $(BREAKDOWN_BUILD)))
-BREAKDOWN_RESULTS := $(BREAKDOWN_BUILD)/layout/results/asap7/$(TOP)/base
-BREAKDOWN_SYNTH   := $(BREAKDOWN_RESULTS)/1_2_yosys.v
+BREAKDOWN_LAYOUT  ?= $(BREAKDOWN_BUILD)/layout
+BREAKDOWN_NAME    ?= $(notdir $(abspath $(BREAKDOWN_BUILD)))
+BREAKDOWN_DIR     := $(BUILD)/breakdown/$(BREAKDOWN_NAME)
+BREAKDOWN_RESULTS := $(BREAKDOWN_LAYOUT)/results/asap7/$(TOP)/base
+BREAKDOWN_SYNTH   := $(BREAKDOWN_BUILD)/layout/results/asap7/$(TOP)/base/1_2_yosys.v
 BREAKDOWN_ROUTED  := $(BREAKDOWN_RESULTS)/6_final.v
-BREAKDOWN_SIGNOFF := $(BREAKDOWN_BUILD)/signoff/$(TOP)/report.json
+BREAKDOWN_SIGNOFF ?= $(BREAKDOWN_BUILD)/signoff/$(TOP)/report.json
 BREAKDOWN_LEF     := $(FLOW_HOME)/platforms/asap7/lef
 BREAKDOWN_CORES   ?= 4
 BREAKDOWN_BAD     := $(BREAKDOWN_DIR)/bad
@@ -19,7 +23,7 @@ BREAKDOWN_FLOW = $(LAYOUT_FLOW) run NUM_CORES=$(BREAKDOWN_CORES) WORK_HOME=$(abs
 # The routed total must equal sign-off's cell_area_um2 for the same final DEF.
 # $(call AREA_REPORT,ROUTED_NETLIST,OUT)
 AREA_REPORT = python3 scripts/area_report.py --synth $(BREAKDOWN_SYNTH) --routed $(1) \
-  --signoff $(BREAKDOWN_SIGNOFF) --def $(BREAKDOWN_BUILD)/layout/final.def --lef $(BREAKDOWN_LEF) \
+  --signoff $(BREAKDOWN_SIGNOFF) --def $(BREAKDOWN_LAYOUT)/final.def --lef $(BREAKDOWN_LEF) \
   --config flow/config.mk --out $(2)
 
 $(BREAKDOWN_DIR)/area.txt: $(BREAKDOWN_SYNTH) $(BREAKDOWN_ROUTED) $(BREAKDOWN_SIGNOFF) \

@@ -173,9 +173,9 @@ slvt-share-bad:
 # FULL SIGN-OFF
 # Rebuilds release 1.2's layout to GDS and signs it off with its own configuration and
 # recorded figures, then applies release 1.3's ECO to it and signs off the ECO's layout in all
-# four modes. The project's own checks, the hand-off views with their check and the capture
-# simulation run on release 1.3's routed netlist; the measurements for chip integration and
-# the breakdown stay on release 1.2's layout. Every step runs, and the exit status counts them all.
+# four modes. The project's own checks, the breakdown, the hand-off views with their check and
+# the capture simulation run on release 1.3's layout; the measurements for chip integration stay
+# on release 1.2's layout. Every step runs, and the exit status counts them all.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_eco
 ROUTE_NETLIST := $(LAYOUT_DIR)/route.v
@@ -195,7 +195,9 @@ signoff: final $(ROUTE_NETLIST) eco
 	  --pins flow/pin_order.cfg --lef $(FLOW_HOME)/platforms/asap7/lef || status=1; \
 	python3 scripts/hold_buffers.py --max $(HOLD_BUFFERS_MAX) $(ECO_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory clock-pins clock-pins-bad || status=1; \
-	$(MAKE) --no-print-directory hold-buffers-bad breakdown breakdown-bad || status=1; \
+	$(MAKE) --no-print-directory hold-buffers-bad || status=1; \
+	$(MAKE) --no-print-directory breakdown breakdown-bad BREAKDOWN_LAYOUT=$(ECO_DIR) BREAKDOWN_NAME=eco \
+	  BREAKDOWN_SIGNOFF=$(ECO_SIGNOFF_OUT)/report.json || status=1; \
 	$(MAKE) --no-print-directory ir-slow-window SIGNOFF_LAYOUT=$(ECO_DIR) || status=1; \
 	$(MAKE) --no-print-directory measure measure-bad || status=1; \
 	$(MAKE) --no-print-directory views views-check views-check-bad || status=1; \
