@@ -12,9 +12,11 @@ read_spef $::env(VIEWS_SPEF)
 
 # RESOLVED CONSTRAINTS
 # The written file names each budget's reference register, so it needs none of the
-# procedures that the sign-off command provides.
+# procedures that the sign-off command provides. A mode's files are read in their order.
 set ::clock_tree_built 1
-source $::env(VIEWS_SDC_SOURCE)
+foreach source_file $::env(VIEWS_SDC_SOURCE) {
+  source $source_file
+}
 set_propagated_clock [all_clocks]
 write_sdc $::env(VIEWS_SDC)
 

@@ -30,12 +30,20 @@ class Checker:
 
 # CHECK CONSTRAINTS
 # The port budgets of the block count from an inner register, which the model lacks, so
-# both sides are timed from the clock ports. The reset bounds ignore clock latency, which
-# a model arc to the clock can't express, so the resets are timed as inputs of their clock.
+# both sides are timed from the clock ports, and each input's reference register is listed
+# for the hold check with ideal edges. The reset bounds ignore clock latency, which a model
+# arc to the clock can't express, so the resets are timed as inputs of their clock. Case
+# analysis on inner pins, which the model doesn't have, is left out on both sides.
 def port_sdc(args):
     text = open(args.sdc).read()
+    references = {}
+    minimum = (r"set_input_delay [-0-9.]+ -clock \[get_clocks \{\w+\}\] -min -add_delay "
+               r"-reference_pin \[get_pins \{([^}]*)\}\] \[get_ports \{([^}]*)\}\]")
+    for pin, port in re.findall(minimum, text):
+        references[port] = pin
     text = re.sub(r" -reference_pin \[get_pins \{[^}]*\}\]", "", text)
     text = re.sub(r"^set_driving_cell .*\n", "", text, flags=re.M)
+    text, inner = re.subn(r"^set_case_analysis \S+ \[get_pins .*\n", "", text, flags=re.M)
 
     # Equal bounds, as in shift, are written as one command over a list of ports.
     resets = []
@@ -47,12 +55,17 @@ def port_sdc(args):
         return ""
 
     text = re.sub(bound, leave_out, text)
-    if "reference_pin" in text or not resets:
+    held = re.findall(r"^set_case_analysis 1 \[get_ports \{(\w+)\}\]", text, flags=re.M)
+    if "reference_pin" in text or not references or not (resets or set(args.resets) <= set(held)):
         print(f"FAIL {args.sdc}: budgets or reset bounds not in the expected form")
         return 1
     with open(args.out, "w") as out:
         out.write(text)
-    print(f"{args.out}: reset bounds left out on {' '.join(sorted(resets))}")
+    with open(args.references, "w") as out:
+        for port in sorted(references):
+            out.write(f"{port}\t{references[port]}\n")
+    print(f"{args.out}: reset bounds left out on {' '.join(sorted(resets)) or 'none'}, "
+          f"{inner} inner case analysis lines left out, {len(references)} inputs with a reference register")
     return 0
 
 
@@ -272,7 +285,7 @@ def read_model(path):
 
 def check_timing(args):
     checker = Checker()
-    print(f"{'mode':5} {'corner':6} {'ports':>5}  {'largest setup difference':34} {'largest hold difference':34}")
+    print(f"{'mode':8} {'corner':6} {'ports':>5}  {'largest setup difference':34} {'largest hold difference':34}")
     for corner in args.corners:
         where = f"{args.mode} {corner}"
         paths = {side: os.path.join(args.dir, f"ports_{side}_{args.mode}_{corner}.txt") for side in ("flat", "model")}
@@ -323,12 +336,121 @@ def check_timing(args):
                     checker.fail(f"{where}: {name} {label} slack {expected:.2f} ps in flat timing, "
                                  f"{found:.2f} ps with the model")
         setup, hold = worst[0], worst[1]
-        print(f"{args.mode:5} {corner:6} {compared:5}  {setup[0]:+6.2f} ps at {str(setup[1]):24} "
+        print(f"{args.mode:8} {corner:6} {compared:5}  {setup[0]:+6.2f} ps at {str(setup[1]):24} "
               f"{hold[0]:+6.2f} ps at {str(hold[1]):24}")
         if None not in figures.values():
-            print(f"{'':12} model area {figures['area']:.1f} um2, leakage {figures['cell_leakage_power'] / 1e6:.1f} uW")
+            print(f"{'':15} model area {figures['area']:.1f} um2, leakage {figures['cell_leakage_power'] / 1e6:.1f} uW")
     print(f"tolerance {args.tolerance} ps on every setup and hold slack of {len(args.corners)} corners in {args.mode}")
     return checker.finish(f"check_views timing {args.mode}")
+
+
+# INPUT HOLD WITH IDEAL EDGES
+# The model is timed from the clock port, so an input's hold slack with an ideal edge at
+# its reference register is the model's slack plus that register's early clock arrival.
+def read_arrivals(path):
+    arrivals = {}
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 3:
+            raise ValueError(f"{path}: unreadable line {line!r}")
+        arrivals[fields[0]] = (fields[1], float(fields[2]))
+    return arrivals
+
+
+def check_port_hold(args):
+    checker = Checker()
+    print(f"{'mode':8} {'corner':6} {'inputs':>6}  worst input hold with an ideal edge")
+    for mode in args.modes:
+        for corner in args.corners:
+            where = f"{mode} {corner}"
+            paths = [os.path.join(args.dir, f"ports_model_{mode}_{corner}.txt"),
+                     os.path.join(args.dir, f"arrivals_{mode}_{corner}.txt")]
+            missing = [path for path in paths if not os.path.exists(path)]
+            if missing:
+                checker.fail(f"{where}: {' '.join(missing)} missing")
+                continue
+            model = read_table(paths[0])
+            arrivals = read_arrivals(paths[1])
+            worst = (math.inf, None)
+            checked = 0
+            for name, (direction, _, hold) in sorted(model.items()):
+                if direction != "input" or name in args.clocks or math.isinf(slack(hold)):
+                    continue
+                if name not in arrivals:
+                    checker.fail(f"{where}: {name} has a hold arc but no reference register")
+                    continue
+                checked += 1
+                ideal = slack(hold) + arrivals[name][1]
+                if ideal < worst[0]:
+                    worst = (ideal, name)
+                if ideal < args.floor:
+                    checker.fail(f"{where}: {name} hold slack {ideal:.2f} ps with an ideal edge in the model, "
+                                 f"below {args.floor:g} ps")
+            if checked == 0:
+                checker.fail(f"{where}: no input with a hold arc in the model")
+                continue
+            print(f"{mode:8} {corner:6} {checked:6}  {worst[0]:+7.2f} ps at {worst[1]}")
+    print(f"floor {args.floor:g} ps on the hold slack of every input with a hold arc, ideal input edges")
+    return checker.finish("check_views port-hold")
+
+
+# FLAT READING
+def read_reading(path):
+    ports = {}
+    paths = {}
+    registers = None
+    for line in open(path):
+        words = line.replace("{", "").replace("}", "").split()
+        if not words:
+            continue
+        if words[0] == "port" and len(words) == 4:
+            ports[words[1]] = (words[2], words[3])
+        elif words[0] == "registers" and len(words) == 4:
+            registers = (int(words[1]), int(words[3]))
+        elif words[0] == "path" and len(words) == 5:
+            key = (words[1], words[2], words[3])
+            paths[key] = min(float(words[4]), paths.get(key, math.inf))
+        else:
+            raise ValueError(f"{path}: unreadable line {line!r}")
+    return ports, paths, registers
+
+
+def check_flat_reading(args):
+    checker = Checker()
+    ports, paths, registers = read_reading(args.reading)
+    if not ports or not paths or registers is None:
+        checker.fail(f"{args.reading} holds no ports, no paths or no register count")
+        return checker.finish("check_views flat-reading")
+    for group in args.timed:
+        members = [name for name in ports if name.split("[")[0] == group]
+        untimed = [name for name in members if ports[name][1] != "timed"]
+        print(f"{group}: {len(untimed)} of {len(members)} untimed")
+        if not members:
+            checker.fail(f"no port {group} in {args.reading}")
+        for name in untimed:
+            checker.fail(f"{name} is untimed")
+    others = sorted(name for name, (_, state) in ports.items()
+                    if state == "untimed" and name.split("[")[0] not in args.timed)
+    print(f"other ports untimed: {' '.join(others) or 'none'}")
+    print(f"registers: {registers[1]} of {registers[0]} without a rising clock edge")
+    if registers[1]:
+        checker.fail(f"{registers[1]} registers have no rising clock edge")
+
+    # Every path that both readings time, by its start and end, must keep its slack.
+    if args.before:
+        _, old_paths, _ = read_reading(args.before)
+        compared = sorted((abs(paths[key] - old), key, old, paths[key])
+                          for key, old in old_paths.items() if key in paths)
+        moved = [item for item in compared if item[0] > args.tolerance]
+        for _, (side, start, end), old, new in moved:
+            checker.fail(f"{side} path {start} to {end}: slack {old:.3f} ps before, {new:.3f} ps after")
+        print(f"{len(old_paths)} paths in {args.before}, {len(paths)} in {args.reading}, "
+              f"{len(compared)} in both compared, {len(moved)} moved by more than {args.tolerance:g} ps")
+        if len(compared) < len(old_paths) // 2:
+            checker.fail(f"only {len(compared)} of {len(old_paths)} earlier paths found again")
+        for _, (side, start, end), old, new in compared[:: max(1, len(compared) // 6)][:6]:
+            print(f"  {side} {start} to {end}: {old:.3f} ps before, {new:.3f} ps after")
+    return checker.finish("check_views flat-reading")
 
 
 # DAMAGED COPIES
@@ -389,6 +511,9 @@ def main():
     command = commands.add_parser("port-sdc", help="constraints that both the model and the netlist can take")
     command.add_argument("--sdc", required=True)
     command.add_argument("--out", required=True)
+    command.add_argument("--references", required=True, help="list of inputs and their reference register pins")
+    command.add_argument("--resets", nargs="*", default=["rst_n", "rd_rst_n", "presetn"],
+                         help="reset ports that, without a bound, must be held inactive")
 
     command = commands.add_parser("wrapper", help="a top with the model as its only cell")
     command.add_argument("--netlist", required=True)
@@ -411,6 +536,19 @@ def main():
     command.add_argument("--tolerance", type=float, required=True, help="ps")
     command.add_argument("--timed", nargs="*", default=[], help="port names (buses without index) that must be timed")
 
+    command = commands.add_parser("port-hold", help="input hold of the models with ideal edges")
+    command.add_argument("--dir", required=True, help="folder of ports_model_MODE_CORNER.txt and arrivals_MODE_CORNER.txt")
+    command.add_argument("--modes", nargs="+", required=True)
+    command.add_argument("--corners", nargs="+", required=True)
+    command.add_argument("--clocks", nargs="+", required=True)
+    command.add_argument("--floor", type=float, required=True, help="ps")
+
+    command = commands.add_parser("flat-reading", help="flat timing of the routed block in another timer")
+    command.add_argument("--reading", required=True)
+    command.add_argument("--timed", nargs="+", required=True, help="port names (buses without index) that must be timed")
+    command.add_argument("--before", help="an earlier reading whose timed slacks must not move")
+    command.add_argument("--tolerance", type=float, default=0.01, help="ps")
+
     command = commands.add_parser("damage", help="damaged copies that the check must reject")
     command.add_argument("--lef", nargs=2, metavar=("IN", "OUT"))
     command.add_argument("--lib", nargs=2, metavar=("IN", "OUT"))
@@ -419,7 +557,7 @@ def main():
 
     args = parser.parse_args()
     return {"port-sdc": port_sdc, "wrapper": wrapper, "lef": check_lef, "timing": check_timing,
-            "damage": damage}[args.command](args)
+            "port-hold": check_port_hold, "flat-reading": check_flat_reading, "damage": damage}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -134,6 +134,11 @@ def write_notes(args):
                 worst[(mode, corner, words[0])] = (float(words[1]), words[2], words[3])
             elif len(words) == 2:
                 worst[(mode, corner, words[0])] = float(words[1])
+    port_hold = {}
+    for item in args.port_hold:
+        mode, corner, path = split_item(item)
+        timed = [(hold[0], port, hold[2]) for port, hold in read_port_hold(path).items() if hold is not None]
+        port_hold[(mode, corner)] = min(timed) if timed else None
     estimated = {mode: {} for mode in modes}
     for item in args.sram_ports:
         mode, _, path = split_item(item)
@@ -163,21 +168,27 @@ def write_notes(args):
         "     - abstract: size, site, signal pins, supply pins on the M8 and M9 straps, obstructions",
         "   * - pdcch_tx_slow.lib, pdcch_tx_typ.lib, pdcch_tx_fast.lib",
         "     - timing model of the func mode, one corner each",
-        "   * - pdcch_tx_shift_slow.lib, pdcch_tx_shift_typ.lib, pdcch_tx_shift_fast.lib",
-        "     - timing model of the shift mode, one corner each",
+    ]
+    for mode in modes:
+        if mode != "func":
+            lines += [
+                f"   * - pdcch_tx_{mode}_slow.lib, pdcch_tx_{mode}_typ.lib, pdcch_tx_{mode}_fast.lib",
+                f"     - timing model of the {mode} mode, one corner each",
+            ]
+    lines += [
         "   * - pdcch_tx.v, pdcch_tx_physical.v",
         "     - final netlist without and with taps, fillers and decaps (the second with supply connections)",
         "   * - pdcch_tx_slow.spef, pdcch_tx_typ.spef, pdcch_tx_fast.spef",
         "     - parasitics of the routed block",
-        "   * - pdcch_tx_func.sdc, pdcch_tx_shift.sdc",
+        f"   * - {', '.join(f'pdcch_tx_{mode}.sdc' for mode in modes)}",
         "     - block constraints with the port budgets resolved",
         "",
         "Timing models",
         "-------------",
         "",
-        "Each model was written in a session of its own, with only its corner's libraries loaded, from the func or shift SDC of this folder without its set_driving_cell lines.",
+        "Each model was written in a session of its own, with only its corner's libraries loaded, from its mode's SDC of this folder without its set_driving_cell lines.",
         "Ports therefore see an ideal input transition, and no driving cell is counted into any arc.",
-        "Every model describes the cell pdcch_tx, and its library is named after its file (pdcch_tx_slow for func, pdcch_tx_shift_slow for shift), so a top loads the models of the mode that it times.",
+        "Every model describes the cell pdcch_tx, and its library is named after its file (pdcch_tx_slow for func, pdcch_tx_shift_slow for shift, and so on), so a top loads the models of the mode that it times.",
         "The area of each model is the die's, which the block takes at the top, and its leakage is the total of every cell and macro at that corner.",
         "",
         ".. list-table::",
@@ -227,12 +238,39 @@ def write_notes(args):
         ]
     lines += [
         "",
+        "Input hold",
+        "----------",
+        "",
+        "Each input switches with an ideal edge at the early clock arrival of its reference register, as the block's SDC budgets it.",
+        "The worst input hold of the routed block under the models' constraints is:",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - Mode",
+        "     - Corner",
+        "     - Hold slack (ps)",
+        "     - Input",
+        "     - First register",
+    ]
+    for mode, corner, _ in models:
+        worst_input = port_hold.get((mode, corner))
+        lines += [
+            f"   * - {mode}",
+            f"     - {corner}",
+            f"     - {worst_input[0]:.2f}" if worst_input else "     - none",
+            f"     - {worst_input[1]}" if worst_input else "     - none",
+            f"     - {worst_input[2].rsplit(':', 1)[0]}" if worst_input else "     - none",
+        ]
+    lines += [
+        "",
+        "``make views-check`` reads the same figure from the models themselves and fails where an input's hold slack is below 0 in any mode at any corner.",
         "Sign-off times the ports with the driving cell of the block's SDC, so its hold slack at the ports can differ from these.",
         "",
         "The clock-to-output arcs hold no OCV derate of their own, and the setup and hold arcs already contain the block's derated internal paths.",
-        "``make views-check`` compares the models of both modes with flat timing while the block's derates (0.95 early, 1.05 late) apply to the model cell, as the func and shift SDC set them.",
+        "``make views-check`` compares the models of every mode with flat timing while the block's derates (0.95 early, 1.05 late) apply to the model cell, as the SDC of each mode sets them.",
         "A top that reads the models must derate the cell the same way.",
-        "scan_en and scan_mode are held by case analysis, at 0 in func and at 1 in shift, so neither model has arcs for them, and the top must hold them at the same values.",
+        "scan_en and scan_mode are held by case analysis (scan_en at 0 in func, capture and at_speed and at 1 in shift, scan_mode at 0 in func and at 1 in the test modes), so no model has arcs for them, and the top must hold them at the same values.",
         "The reset inputs (rst_n, rd_rst_n, presetn) have setup arcs to their own clocks that include the clock tree.",
         "The block's own bound on them (one period from the port, without clock latency) is not in the model, so the top must keep its own bound on each reset.",
         "",
@@ -240,6 +278,15 @@ def write_notes(args):
         "Each scan_in has setup and hold arcs to its chain's clock and each scan_out has a clock-to-output arc from it (chains 0 to 21 on clk, 22 on rd_clk, 23 on pclk).",
         "The other ports keep the budgets of the shift SDC, which are those of func.",
         "With scan_mode at 1 the raw resets gate the handshake and read outputs, so the shift models also have combinational arcs from rst_n to dci_ready, from presetn to apb_pready and apb_pslverr, and from rd_rst_n to map_rd_data and map_slot_ready.",
+        "The shift SDC holds the test enable (SE) of every clock gate at 0 besides the released shift constraints.",
+        "OpenSTA otherwise passes only the falling clock edge through a gate whose SE is held at 1, and leaves every register behind one untimed.",
+        "A top that times the block flat in shift must read that SDC or hold the same pins.",
+        "",
+        "In capture every clock port carries the 10 ns test clock, and the descriptor, read and scan ports have 3 ns of outside delay each way and the APB ports 4 ns.",
+        "The raw resets are bounded to one test period without a hold check, so the capture models have setup arcs for them and no hold arcs, and the same combinational arcs from each reset to the outputs that it gates as the shift models.",
+        "In at_speed the clocks keep their functional periods and the ports the func budgets (100 ps on the scan ports).",
+        "The resets are held inactive by case analysis, so the at_speed models have no arcs for them, and the top must hold them at 1.",
+        "Only one clock captures in a test pattern, so paths between the clocks carry no hold check in either test mode.",
         "",
         "Estimates",
         "---------",
@@ -265,7 +312,7 @@ def write_notes(args):
         "----------",
         "",
         "The routed block was extracted in the flow with the platform's extraction rules, which hold one process corner.",
-        "The three SPEF files are therefore the same extraction under each corner's name, and the models of all three corners and both modes rest on it.",
+        "The three SPEF files are therefore the same extraction under each corner's name, and the models of all three corners and every mode rest on it.",
         "Sign-off extracts its own parasitics from the same rules, so these files are not the ones that sign-off timed.",
         "",
         "Constraints",
@@ -288,6 +335,42 @@ def write_notes(args):
     return 0
 
 
+def read_port_hold(path):
+    ports = {}
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) == 2 and fields[1] == "untimed":
+            ports[fields[0]] = None
+        elif len(fields) == 5:
+            ports[fields[0]] = (float(fields[1]), fields[2], fields[3], fields[4].split())
+        else:
+            raise ValueError(f"{path}: unreadable line {line!r}")
+    return ports
+
+
+def write_port_hold(args):
+    rows = []
+    for item in args.table:
+        mode, corner, path = split_item(item)
+        for port, hold in read_port_hold(path).items():
+            if hold is not None and hold[0] < args.below:
+                rows.append((hold[0], port, mode, corner, hold))
+    rows.sort(key=lambda row: (row[1], row[0], row[2], row[3]))
+    header = ("Port", "Mode", "Corner", "Hold slack (ps)", "First register pin (master)", "Path cells (instance:master)")
+    table = [header] + [
+        (port, mode, corner, f"{slack:.2f}", f"{hold[1]} ({hold[2].rsplit(':', 1)[-1]})", " ".join(hold[3]) or "none")
+        for slack, port, mode, corner, hold in rows
+    ]
+    widths = [max(len(row[column]) for row in table) for column in range(len(header) - 1)]
+    with open(args.out, "w") as out:
+        out.write(f"Input ports with hold slack below {args.below:g} ps with ideal input edges, {args.layout}\n\n")
+        for row in table:
+            out.write("  ".join(value.ljust(width) for value, width in zip(row, widths)) + "  " + row[-1] + "\n")
+    print(f"{args.out}: {len(rows)} port, mode and corner rows below {args.below:g} ps, "
+          f"{len({row[1] for row in rows})} ports")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Post-process and describe the hand-off views.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -301,14 +384,23 @@ def main():
     notes.add_argument("--model", action="append", default=[], help="MODE:CORNER=LIBERTY")
     notes.add_argument("--sram-ports", action="append", default=[], help="MODE:CORNER=FILE")
     notes.add_argument("--worst", action="append", default=[], help="MODE:CORNER=FILE")
+    notes.add_argument("--port-hold", action="append", default=[], help="MODE:CORNER=FILE")
     notes.add_argument("--layout", required=True)
     notes.add_argument("--commit", required=True)
     notes.add_argument("--signoff-report", help="report.json of the sign-off run on this layout")
     notes.add_argument("--out", required=True)
 
+    hold = commands.add_parser("port-hold", help="list the input ports whose hold slack with ideal edges is low")
+    hold.add_argument("--table", action="append", default=[], help="MODE:CORNER=FILE")
+    hold.add_argument("--below", type=float, default=3.0, help="ps")
+    hold.add_argument("--layout", required=True)
+    hold.add_argument("--out", required=True)
+
     args = parser.parse_args()
     if args.command == "lef":
         return open_lef(args)
+    if args.command == "port-hold":
+        return write_port_hold(args)
     return write_notes(args)
 
 
