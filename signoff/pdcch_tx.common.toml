@@ -5,10 +5,6 @@ include = "signoff/pdcch_tx.limits.toml"
 name = "func"
 sdc = ["constraints/pdcch_tx_func.sdc"]
 
-[[mode]]
-name = "shift"
-sdc = ["constraints/pdcch_tx_shift.sdc"]
-
 # MACROS
 [[macro]]
 name = "fakeram7_128x64"

@@ -34,7 +34,14 @@ max = 50
 figure = "cell_area_um2"
 max = 8468
 
-# TEST MODES
+# SHIFT AND TEST MODES
+# The shift mode adds release 1.3's clock gate file to the released constraints, so that
+# OpenSTA clocks the registers behind the gates (test-1). It moves no slack that the
+# released constraints time.
+[[mode]]
+name = "shift"
+sdc = ["constraints/pdcch_tx_shift.sdc", "constraints/pdcch_tx_shift_gates.sdc"]
+
 [[mode]]
 name = "capture"
 sdc = ["constraints/pdcch_tx_capture.sdc"]

@@ -15,6 +15,11 @@ synth = "build/synth/pdcch_tx.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# SHIFT MODE
+[[mode]]
+name = "shift"
+sdc = ["constraints/pdcch_tx_shift.sdc"]
+
 [power]
 corner = "SS"
 from_ns = 11481.0

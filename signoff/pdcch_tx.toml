@@ -8,6 +8,11 @@ synth = "build/synth/pdcch_tx.v"
 def = "build/layout/final.def"
 gds = "build/layout/final.gds"
 
+# SHIFT MODE
+[[mode]]
+name = "shift"
+sdc = ["constraints/pdcch_tx_shift.sdc"]
+
 # POWER UNDER DCI TRAFFIC
 # The workload run loads the reliability table and the CORESETs over APB before its first
 # descriptor, while the lane and the grid idle. Power is averaged from the first descriptor

@@ -14,3 +14,8 @@ layout = "build/layout"
 synth = "build/synth/pdcch_tx.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
+
+# SHIFT MODE
+[[mode]]
+name = "shift"
+sdc = ["constraints/pdcch_tx_shift.sdc"]

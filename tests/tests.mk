@@ -200,7 +200,8 @@ signoff: final $(ROUTE_NETLIST) eco
 	  BREAKDOWN_SIGNOFF=$(ECO_SIGNOFF_OUT)/report.json || status=1; \
 	$(MAKE) --no-print-directory ir-slow-window SIGNOFF_LAYOUT=$(ECO_DIR) || status=1; \
 	$(MAKE) --no-print-directory measure measure-bad || status=1; \
-	$(MAKE) --no-print-directory views views-check views-check-bad || status=1; \
+	$(MAKE) --no-print-directory views views-check views-check-bad views-shift-flat views-shift-flat-bad \
+	  VIEWS_LAYOUT=$(ECO_DIR) VIEWS_SIGNOFF=$(ECO_SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 # Release 1.0's count, which the layout must not pass. The check must reject the routed
