@@ -41,3 +41,12 @@ $(ECO_DIR)/final.def $(ECO_DIR)/final.gds &: $(ECO_DIR)/route.odb $(FINAL_SCRIPT
 eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_NETLIST)
 
 .PHONY: eco
+
+# PICTURE
+$(ECO_DIR)/route.png: $(ECO_DIR)/final.def flow/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< PICTURE=$@ PICTURE_LEFS="$(PICTURE_LEFS)" \
+	$(PICTURE_EXE) -exit flow/route_picture.tcl
+
+eco-picture: $(ECO_DIR)/route.png
+
+.PHONY: eco-picture
