@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before the RTL, by reading concrete cases through it, its clock-gating change for release 1.1 once more, and its area change for release 1.2 once more.
+The plan was reviewed twice against the requirements before the RTL, by reading concrete cases through it, its clock-gating change for release 1.1 once more, its area change for release 1.2 once more, and its test job for release 1.3 once more.
 Each row gives the failing case, its severity, the change to the plan (or why there is none) and the testbench run or layout run that covers it.
 Runs are named by the bench's plusargs (``+test=NAME``) and by the run records in runs/.
 
@@ -203,3 +203,49 @@ These rows are findings 19 to 23 of the architecture review's section on the rel
      - The survivor proofs are run again on the changed RTL and retired where their patch no longer applies, with their records kept. Both draws are run again with the locked testbench.
      - Sign-off mutants in the default draw and seed 2 on the changed RTL (mutants-4), and CI's survivor targets
 
+
+Release 1.3 plan review
+-----------------------
+
+The plan of the test job (capture and at-speed modes, the scan chain view and test notes, and input hold with ideal edges fixed by an ECO on release 1.2's routed database) was read against the requirements, release 1.2's constraints, reset synchronizer, sign-off configurations, equivalence script, integration notes and run records, and the sign-off command's help.
+These rows are findings 29 to 34 of the architecture review's section on the release 1.3 plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - With ``scan_mode`` at 1 each raw reset passes its synchronizer to every reset-cleared flop and to the gated port outputs. Timed as a tester input with a hold check and 0 ps of input delay, every reset path at FF would need more delay than its register's clock arrival plus 10 ps, about 150 ps more than in func, and padding at the endpoints would overrun the hold buffers left under 2,939. Left asynchronous as in shift, sign-off's crossings check fails in capture, since the reset entry binds func only.
+     - serious
+     - In capture the raw resets are bounded to the 10 ns test period with no hold check, because the tester changes a reset only in a cycle without a capture pulse, and in at_speed they are held inactive by case analysis. The test modes have a crossing entry of their own for the three resets with that reason. No padding was needed.
+     - Sign-off's crossings and slack checks in capture and at_speed on release 1.3's layout (test-1), and the reset rule of the integration notes (Test)
+   * - 30
+     - The ECO's configuration cannot include the shared configuration and name its own layout, since sign-off rejects ``files.def`` set twice. New modes in the shared file would time release 1.2's layout in them, one exception added to the shared constraints moves release 1.2's recorded ``exceptions`` figure, and a change to the func constraints, which the layout reads, rebuilds the frozen database from the floorplan.
+     - serious
+     - ``[files]`` moves into each of release 1.2's configurations unchanged, the func and shift constraints stay as released, and release 1.3's configuration includes the limits and the shared file, names its own layout and ``[frozen]`` start, and adds the test modes.
+     - Release 1.2's configuration and release 1.3's both passing with their recorded figures in ``make signoff`` (test-1)
+   * - 31
+     - The kit's scan flop has QN alone and each QN feeds the next scan input, so every second flop holds its scan-in bit inverted and ``scan_out`` can be inverted. A view that gives only flops in shift order with RTL names mistranslates every second bit, and the capture simulation's expected values would be wrong.
+     - minor
+     - The chain view gives, for every flop, its inversion against ``scan_in`` and against its RTL register, and for every chain whether ``scan_out`` is inverted. The review's count of inverted chains (the two of odd length outside clk and two clk chains) does not hold for the routed netlist, where the router put an inverter before ``scan_out`` on some chains and 13 chains come out inverted, so the view traces every inverter rather than counting flops.
+     - ``make capture-sim``, which reads its expected values through the chain view, and ``make capture-sim-bad``, which fails on a view with one inversion flipped (test-1)
+   * - 32
+     - Capture gave every data port 3 ns each way while pclk stays at 10 ns, so ``apb_`` would get 1 ns less outside time than the requirements' 4 ns.
+     - minor
+     - In capture ``apb_`` keeps 4 ns each way, and ``dci_``, ``map_`` and ``scan_`` take 3 ns.
+     - Sign-off's sdc check against release 1.3's capture entries (test-1)
+   * - 33
+     - Flat shift timing in OpenSTA left 18 of 24 chains untimed in release 1.1's reading, because OpenSTA passes no rising edge through a clock gate whose test enable is held at 1.
+     - minor
+     - The reading is repeated on release 1.3's routed netlist, and gated registers still untimed there are fixed in release 1.3's own shift constraints.
+     - The repeated flat reading (test-1)
+   * - 34
+     - The plan said that each reset is asserted asynchronously and that the port gating falls at once with the raw reset. The synchronizer passes both edges, so in func ``dci_ready`` stays high for two clk edges after ``rst_n`` falls, and test notes copied from the plan would be wrong.
+     - minor
+     - The plan, the interface document and the integration notes state that in func the gating follows the raw reset two edges later on both edges, and with ``scan_mode`` at 1 at once.
+     - The integration notes (Test) and the interface document (Resets), read against the reset synchronizer's RTL

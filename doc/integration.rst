@@ -367,12 +367,13 @@ A reset of one domain leaves the other domains running, and the clocks must run 
      - 8 rd_clk cycles
 
 The interface document (pdcch_tx interface, Resets) gives what each reset clears and when each port takes its first transfer after it.
-With ``scan_mode`` at 1 the raw reset ports drive the domains in place of the synchronizers, so the tester controls reset directly.
+With ``scan_mode`` at 1 the raw reset ports drive the domains in place of the synchronizers, so the tester controls reset directly (Test).
 
-Scan
+Test
 ----
 
-The block has 24 scan chains of scan flops, stitched inside the block.
+The block has 24 scan chains of scan flops, stitched inside the block, and four timing modes.
+The SRAM macros are not scanned and are tested outside the block's scan.
 
 .. list-table::
    :header-rows: 1
@@ -396,33 +397,80 @@ The block has 24 scan chains of scan flops, stitched inside the block.
    * - Mode
      - scan_en
      - scan_mode
+     - Resets
      - Clocks
+     - Outside delay of the ports (each way, min 0)
    * - func
      - 0
      - 0
+     - through the synchronizers
      - clk 0.909 ns, rd_clk 2.034 ns, pclk 10 ns
+     - functional budgets, scan ports 100 ps
    * - shift
      - 1
      - 1
-     - 10 ns test clock on every clock port
+     - raw ports, held high
+     - 10 ns on every clock port
+     - functional budgets, scan ports 3 ns
+   * - capture
+     - 0
+     - 1
+     - raw ports, changed only in a cycle without a capture pulse
+     - 10 ns, one clock a pattern
+     - ``dci_``, ``map_`` and ``scan_`` 3 ns, ``apb_`` 4 ns
+   * - at_speed
+     - 0
+     - 1
+     - raw ports, held high
+     - clk 0.909 ns, rd_clk 2.034 ns, pclk 10 ns, two pulses of one clock a pattern
+     - functional budgets, scan ports 100 ps
 
-Capture (``scan_en`` 0 with ``scan_mode`` 1) has no constraints of its own and was not timed.
+``scan_mode`` stays at 1 through all test, and the tester holds it and ``scan_en`` at the values above.
+Each port budget counts against the port's own clock (Port paths).
+
+A pattern runs as follows:
+
+* Shift. With ``scan_en`` at 1 every clock port carries the 10 ns test clock, and the chains of all three clocks may shift together. The tester applies ``scan_in`` and samples ``scan_out`` 3 ns from the clock's edge. Every clock gate is open.
+* Capture. With the clocks stopped, ``scan_en`` falls. The tester then pulses one of clk, rd_clk and pclk once, with the data ports held. ``scan_en`` rises again before the next shift clock. The three domains are not balanced to each other, so a pattern never pulses two clocks, and the crossings between them have no hold check in any mode.
+* At speed (launch off capture). ``scan_en`` falls and stays low while one clock pulses twice at its functional period, the first pulse launching and the second capturing. No at-speed scan enable is needed. The resets stay high.
+* In both capture modes every clock gate follows its functional enable.
+
+With ``scan_mode`` at 1 each raw reset port passes its synchronizer and reaches every reset-cleared flop of its domain and the gated port outputs at once.
+In func the gated outputs follow the port two clock edges later, on assertion and on release, so ``dci_ready`` stays high for two clk edges after ``rst_n`` falls.
+In capture a reset may change only in a tester cycle without a capture pulse, so it is bounded to the 10 ns period with no hold check, and in at_speed it is held inactive.
 
 The limits are:
 
 * at most 800 flops in a chain;
 * one clock domain in a chain;
-* no chain ends on the first stage of a synchronizer, and the synchronizer flops are not in the chains;
-* in shift, 3 ns of outside delay on each scan port against its chain's clock.
+* no chain ends on the first stage of a synchronizer, and the synchronizer flops are not in the chains.
+
+Chains
+~~~~~~
 
 The chains are stitched again along the clock leaves after the tree.
-In area-2 chains 0 to 21 hold 521 to 523 flops, chain 22 holds 213 and chain 23 holds 165.
+In release 1.3 chains 0 to 21 hold 521 to 523 flops, chain 22 holds 213 and chain 23 holds 165 (11,868 flops).
 Each chain ends on a flop that reset clears, so every ``scan_out`` is known after the resets in func mode.
-In area-2 the scan shift simulation of the routed netlist shifted the pattern of every chain out after exactly its stitched length.
-The four-state reset simulation passed its 13,418 checks on the RTL and on the routed netlist.
-Shift mode had setup slack of 5.42 ns at the slow corner and hold slack of 9.8 ps at the fast corner.
-The shift timing models (Views) carry the arcs of the scan ports for a top that times its chains through the block.
+The kit's scan flop has only an inverted output, which feeds the next flop's scan input, so every second flop of a chain holds its scan-in bit inverted.
+``scan_out`` is inverted against ``scan_in`` on 13 chains (0, 3, 4, 5, 7, 14, 15, 16, 18, 20, 21, 22 and 23), since the router also put an inverter before the port on some chains, so the inversion does not follow from the length alone.
+Each flop stores its RTL register's value, not its inverse.
 
+The chain view (``scan_chains.txt``, written by ``make scan-view`` from the routed netlist) gives, for each chain, its ports, clock, length and whether ``scan_out`` is inverted, and for each flop in shift order, from ``scan_in`` on, its instance, RTL register and bit, its inversion against ``scan_in`` and against the register, whether it captures an SRAM output, and the fewest pulses of its clock after which an unknown can reach it.
+It also lists the 16 flops outside the chains with their clocks.
+
+Unknown values for ATPG come from the SRAM outputs and from those 16 flops: the two stages of each reset synchronizer, which ``scan_mode`` bypasses, and the handshake synchronizers between the domains.
+In release 1.3, 128 flops capture an SRAM output directly (``u_code.word`` of the lane and ``u_read.read_word``, 64 each).
+An unknown reaches 253 flops within one pulse of their clock and 695 more within two.
+
+Checks
+~~~~~~
+
+* The scan shift simulation (``make scan-sim``) shifts a pattern through every chain of the routed netlist and finds each chain's length equal to its stitched length.
+* The capture simulation (``make capture-sim``) loads the chains of the routed netlist with random states through the scan ports, lowers ``scan_en``, pulses one clock once or twice, unloads, and compares every flop, through the chain view, with the RTL's next state from the same state. Flops that an SRAM output or a synchronizer flop can reach are masked where the two designs differ or are unknown, and counted. On release 1.3's routed netlist it compared 93,984 captures in 24 patterns with no mismatch, and 11,866 of the 11,868 scan flops in at least one pattern (the two left are ``u_read.ready_out[1:0]``, which read the rd_clk synchronizer directly). It has no delays, so it checks the capture logic and the protocol, not their timing.
+* The equivalence check of the placed netlist with the RTL holds ``scan_en`` at 0 and leaves ``scan_mode`` free, so it covers the capture logic from states reached after reset. Sign-off's own comparison holds both at 0.
+* The four-state reset simulation passed its 13,418 checks on the RTL and on the routed netlist.
+
+Timing in the test modes is in Port paths and Timing models.
 Power
 -----
 

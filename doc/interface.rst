@@ -501,6 +501,8 @@ Resets
 Each reset port is active low and may change at any time.
 Each domain's logic sees its reset through a two-flop synchronizer in that domain, on both edges, so the logic enters and leaves reset on clock edges.
 The handshake and status outputs (``dci_ready``, ``apb_pready``, ``map_slot_ready``, ``map_rd_data``) are forced low by the synchronized reset from the edge at which the logic enters reset, so no port accepts or offers a transfer while the logic behind it is in reset.
+The synchronizer delays both edges, so these outputs fall two clock edges after the reset port falls (``dci_ready`` stays high for two clk edges after ``rst_n`` falls) and are released two edges after it rises.
+With ``scan_mode`` at 1 the reset port gates them at once.
 The reset of one domain does not reset the others.
 The clocks run during reset.
 

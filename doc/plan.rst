@@ -98,11 +98,57 @@ The domain's flops reset synchronously from that output, because no ASAP7 scan f
 The handshake and status outputs are ANDed with the same output, so they fall in the cycle in which the logic enters reset.
 ``scan_mode`` selects the raw reset port in place of the synchronizer output, and the synchronizer flops stay out of the scan chains.
 
-There are two modes.
-In ``func``, ``scan_en`` and ``scan_mode`` are 0.
-In ``shift`` both are 1, and every clock port carries a 10 ns test clock under its functional name.
-A chain holds at most 800 flops, never mixes domains and never ends on a synchronizer's first stage.
-Every clock gate is a ``clock_gate`` wrapper, whose test enable is ``scan_en``, so each gate is open in shift and the chains shift through it.
+The synchronizer passes both edges of its reset two clock edges late, so in func the gated outputs follow the raw reset two edges later on assertion and release alike (``dci_ready`` stays high for two clk edges after ``rst_n`` falls).
+With ``scan_mode`` at 1 they follow the raw reset at once.
+
+There are four modes, two of them for the tester's capture cycles (release 1.3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - scan_en
+     - scan_mode
+     - Clocks
+     - Ports
+     - Resets
+     - Between clocks
+   * - func
+     - 0
+     - 0
+     - 0.909, 2.034 and 10 ns
+     - functional budgets
+     - through the synchronizers
+     - bounded, no hold
+   * - shift
+     - 1
+     - 1
+     - 10 ns each
+     - functional budgets, scan ports 3 ns each way
+     - raw ports, bounded to 10 ns, no hold
+     - bounded, no hold
+   * - capture
+     - 0
+     - 1
+     - 10 ns each (stuck-at)
+     - ``dci_``, ``map_`` and ``scan_`` 3 ns each way, ``apb_`` 4 ns each way, min 0
+     - raw ports, bounded to 10 ns, no hold
+     - one capture clock a pattern: bounded, no hold
+   * - at_speed
+     - 0
+     - 1
+     - 0.909, 2.034 and 10 ns (launch off capture)
+     - functional budgets
+     - held inactive
+     - one capture clock a pattern: bounded, no hold
+
+* Every clock port carries the test clock under its functional name. A chain holds at most 800 flops, never mixes domains and never ends on a synchronizer's first stage.
+* Every clock gate is a ``clock_gate`` wrapper, whose test enable is ``scan_en``, so each gate is open in shift and the chains shift through it. In both capture modes the gates follow their functional enables, and ``scan_en`` stays low through both at-speed pulses, so no at-speed scan enable is needed.
+* The three domains are not balanced to each other, so the tester pulses only one of clk, rd_clk and pclk in a pattern, and the crossings keep their bounds with no hold check between clocks.
+* With ``scan_mode`` at 1 each raw reset passes its synchronizer to every reset-cleared flop and to the port gating. In capture the tester changes a reset only in a cycle without a capture pulse, so the reset is bounded to the 10 ns test period with no hold check. At speed it is held inactive by case analysis. The sign-off crossing entry of the resets binds func, and the test modes have one of their own. Any padding that reset timing needs in a test mode would go on the synchronizer's scan-only leg (``scan_reset_n``), never at the endpoints.
+* In the test modes the descriptor, read and scan ports keep 3 ns each way in capture, the tester's share of its 10 ns cycle, and APB keeps its own 4 ns. At speed, neighbouring scanned flops of the processor drive and read the ports, so they keep the functional budgets. The modes' clocks carry the functional uncertainties (27, 60 and 300 ps setup, 10 ps hold).
+* The SRAMs are not scanned, so ATPG sees their outputs as unknown, and the macros are tested outside the block's scan.
+* The only scan flop of the kit has QN alone and each QN feeds the next scan input, so every second flop holds its scan-in bit inverted. The chain view of the test hand-off gives that inversion for each flop.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -628,6 +674,64 @@ Clock wires are routed on M5 to M7 and estimated with M5 and M6 values while the
 * The constraints are then read again, so that the port budgets count from the mean clock arrival at the registers, and timing is repaired at both corners.
 
 The closing run of release 1.2 (area-2) built trees for 11,494 clk sinks, 219 rd_clk sinks and 171 pclk sinks, with 17 SRAM gates off the tree and 148 register gates on it, 66 more as copies. The SRAM pins lay within -4.5 and +7.7 ps of their register means after the tree and within -8.1 and +6.7 ps at the final step, and the read port's rd_clk mean was 136.4 ps at SS. The first closing run (area-1), before the cell choice, had -7.5 to +14.7 ps after the tree and -8.3 to +10.6 ps at the final step.
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 signs the block off in all four modes and holds every input's hold slack at 0 or more with ideal input edges, by an ECO on release 1.2's routed database.
+The frozen RTL, scripts and constraints rebuild that database, and ``eco/eco.tcl`` changes it (``make eco``).
+
+Before the ECO, sign-off timed release 1.2's routed database in all four modes at every corner (run test-1, "Before"), and every check passed.
+Capture and shift share their worst paths, as do at_speed and func, because the test clocks carry the same trees and case analysis only switches the raw resets and the scan multiplexers.
+
+.. list-table:: Release 1.2's routed database in four modes (ns, sign-off timing, test-1)
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Hold at SS
+     - Hold at FF
+   * - func, at_speed
+     - +0.125, in the CORESET map (``interleaved`` to ``bundles_total[8]``)
+     - +0.033, reset synchronizer of pclk
+     - +0.010, scan hop in ``u_dmrs.x2_state``
+   * - shift, capture
+     - +5.488, ``apb_penable`` to its register
+     - +0.033, reset synchronizer of pclk
+     - +0.010, scan hop in ``u_dmrs.x2_state``
+
+With ideal input edges, as the timing models are written, two inputs failed hold and four more stayed under 3 ps.
+Each path is the port's input buffer and the first register, and each input has the same slack in all four modes, since every mode gives it a minimum input delay of 0 against the same registers' mean arrival, and case analysis on ``scan_en`` leaves the scan input's hold check of the scan flop in place.
+
+.. list-table:: Inputs under 3 ps of hold with ideal edges on release 1.2's layout (ps)
+   :header-rows: 1
+
+   * - Port
+     - Slack
+     - First register
+   * - ``apb_pwdata[9]``
+     - -1.45 (fast)
+     - ``u_apb.pwdata_q[9]``
+   * - ``scan_in[14]``
+     - -0.58 (slow), -0.22 (fast), -0.02 (typical)
+     - ``u_map.g3_valid[0]`` (scan input)
+   * - ``apb_paddr[8]``
+     - +0.32 (fast)
+     - ``u_apb.paddr_q[8]``
+   * - ``apb_pwdata[19]``
+     - +1.10 (fast)
+     - ``u_apb.pwdata_q[19]``
+   * - ``apb_pwdata[30]``
+     - +1.17 (fast)
+     - ``u_apb.pwdata_q[30]``
+   * - ``apb_pwdata[16]``
+     - +2.63 (fast)
+     - ``u_apb.pwdata_q[16]``
+
+The ECO puts one HB1xp67 in front of each of these six registers' pins, beside the register, and leaves every other cell locked in place.
+The four inputs that pass are included, because the timing models may differ from flat timing by up to 2 ps, and a top that times the block flat would otherwise find them at the margin.
+The fillers next to each new cell make room for it, the touched nets lose their wires and are routed again, and the gaps are filled.
+The ECO's own sign-off configuration has the locked limits, the four modes and a ``[frozen]`` table that lets only buffers be added and fillers be replaced.
 
 Verification
 ------------
