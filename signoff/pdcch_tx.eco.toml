@@ -142,8 +142,10 @@ input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 
 # RESETS UNDER TEST
+# Release 1.3's shift constraints hold the clock gates' test enables at 0 for the timer, so
+# sign-off searches shift for crossings as well.
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "rd_rst_n", "presetn"]
-modes = ["capture", "at_speed"]
-reason = "with scan_mode set each raw reset passes its synchronizer to the domain's reset-cleared flops and gated port outputs; in capture the tester changes a reset only in a cycle without a capture pulse, so it is bounded to the test period with no hold check, and in at_speed it is held inactive"
+modes = ["shift", "capture", "at_speed"]
+reason = "with scan_mode set each raw reset passes its synchronizer to the domain's reset-cleared flops and gated port outputs, and it enters the synchronizer's first stage as in func; in shift the flops take their scan inputs, and in capture the tester changes a reset only in a cycle without a capture pulse, so in both it is bounded to the test period with no hold check, and in at_speed it is held inactive"
