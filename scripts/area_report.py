@@ -176,7 +176,8 @@ def read_figures(path, def_path):
         if key not in figures:
             raise AreaError(f"{path}: no figure {key}")
     if def_path:
-        recorded = report.get("inputs", {}).get("build/layout/final.def")
+        inputs = report.get("inputs", {})
+        recorded = inputs.get(os.path.normpath(def_path), inputs.get("build/layout/final.def"))
         digest = hashlib.sha256(open(def_path, "rb").read()).hexdigest()
         if recorded != digest:
             raise AreaError(f"{path} was not made from {def_path} (its final.def has another checksum)")
