@@ -5,14 +5,14 @@ pdcch_tx is a hard block with nine SRAM macros, one instance per 100 MHz carrier
 It is timed and signed off on its own, with each port group budgeted against its neighbour, and the processor sees it through the views listed below.
 Release 1.1 gates the clocks of the SRAM macros and of most register groups, which brings the block's power over DCI traffic down from 86.2 mW to 41.8 mW.
 Release 1.2 brings the standard-cell area back to 8,158.5 um2, from 8,981.8 um2 in release 1.1 and 8,468.5 um2 in release 1.0.
-The gated register groups lose their hold multiplexers, each SRAM clock gate is fed from the tap of its tree and given the gate and tap buffer cells that put the SRAM pin at its clock's register mean, register gates whose flops spread over 40 um are copied, and hold is padded on the routed layout.
-Power over DCI traffic stays at 41.5 mW, and no port, pin, pin order, orientation, constraint or interface behaviour changed.
+Release 1.3 signs the block off in the capture and at-speed test modes as well, hands off the views of all four modes, a scan chain view and the test notes below, and holds every input's hold slack at 0 or more with ideal input edges.
+Its layout is an ECO of release 1.2's routed database that adds six delay cells in front of the first registers of six inputs, and no port, pin, pin order, orientation, function or interface behaviour changed.
 
-Figures come from the record run area-2, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit ad2a431, whose layout the release build of release 1.2 (run record release-1.2) rebuilt.
-Sign-off ended SIGNOFF PASS with 28 checks passing, and the project's own checks after it passed, the SRAM clock pin check among them.
-The sign-off figures below are labelled area-2, and the measurements (``make measure``), the views and their check ran on this layout.
+Sign-off figures come from the record run test-1, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, which rebuilt release 1.2's layout, signed it off with release 1.2's configuration, applied the ECO and signed off its layout with release 1.3's configuration in all four modes.
+Figures labelled test-1 are release 1.3's.
+Figures labelled area-2 come from release 1.2's record run, whose layout test-1 rebuilt unchanged, and the measurements (``make measure``) still run on that layout; the ECO changes only the six input paths named in the test-1 run record, by one delay cell each.
 A few one-off figures were not repeated on release 1.2's layout, and each of them is marked below as release 1.1's (power-1).
-Releases 1.1 (commit b38d329) and 1.0 (commit 5700f43) remain rebuildable from their commits.
+Releases 1.2 (commit 9fb300c), 1.1 (commit b38d329) and 1.0 (commit 5700f43) remain rebuildable from their commits.
 Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
 Outline and orientation
@@ -409,7 +409,7 @@ The SRAM macros are not scanned and are tested outside the block's scan.
    * - shift
      - 1
      - 1
-     - raw ports, held high
+     - raw ports, bounded to the 10 ns period
      - 10 ns on every clock port
      - functional budgets, scan ports 3 ns
    * - capture
@@ -430,7 +430,7 @@ Each port budget counts against the port's own clock (Port paths).
 
 A pattern runs as follows:
 
-* Shift. With ``scan_en`` at 1 every clock port carries the 10 ns test clock, and the chains of all three clocks may shift together. The tester applies ``scan_in`` and samples ``scan_out`` 3 ns from the clock's edge. Every clock gate is open.
+* Shift. With ``scan_en`` at 1 every clock port carries the 10 ns test clock, and the chains of all three clocks may shift together. The tester applies ``scan_in`` up to 3 ns after a clock edge and samples ``scan_out`` up to 3 ns before the next one. Every clock gate is open.
 * Capture. With the clocks stopped, ``scan_en`` falls. The tester then pulses one of clk, rd_clk and pclk once, with the data ports held. ``scan_en`` rises again before the next shift clock. The three domains are not balanced to each other, so a pattern never pulses two clocks, and the crossings between them have no hold check in any mode.
 * At speed (launch off capture). ``scan_en`` falls and stays low while one clock pulses twice at its functional period, the first pulse launching and the second capturing. No at-speed scan enable is needed. The resets stay high.
 * In both capture modes every clock gate follows its functional enable.
@@ -561,7 +561,7 @@ Views
 -----
 
 ``make views`` builds the hand-off views from the final database into ``build/views/``.
-In area-2 they were built from the layout at ad2a431, and ``make views-check`` passed on them with no failure.
+In test-1 they were built from release 1.3's layout, the ECO's, and ``make views-check`` passed on them with no failure.
 
 .. list-table::
    :header-rows: 1
@@ -581,6 +581,12 @@ In area-2 they were built from the layout at ad2a431, and ``make views-check`` p
    * - Timing, shift
      - ``pdcch_tx_shift_slow.lib``, ``pdcch_tx_shift_typ.lib``, ``pdcch_tx_shift_fast.lib``
      - slow, typical, fast
+   * - Timing, capture
+     - ``pdcch_tx_capture_slow.lib``, ``pdcch_tx_capture_typ.lib``, ``pdcch_tx_capture_fast.lib``
+     - slow, typical, fast
+   * - Timing, at_speed
+     - ``pdcch_tx_at_speed_slow.lib``, ``pdcch_tx_at_speed_typ.lib``, ``pdcch_tx_at_speed_fast.lib``
+     - slow, typical, fast
    * - Netlist
      - ``pdcch_tx.v`` without physical-only cells, ``pdcch_tx_physical.v`` with them
      -
@@ -588,8 +594,11 @@ In area-2 they were built from the layout at ad2a431, and ``make views-check`` p
      - ``pdcch_tx_slow.spef``, ``pdcch_tx_typ.spef``, ``pdcch_tx_fast.spef``
      - slow, typical, fast
    * - Constraints
-     - ``pdcch_tx_func.sdc``, ``pdcch_tx_shift.sdc``, stand-alone
-     - func, shift
+     - ``pdcch_tx_func.sdc``, ``pdcch_tx_shift.sdc``, ``pdcch_tx_capture.sdc``, ``pdcch_tx_at_speed.sdc``, stand-alone
+     - all four modes
+   * - Scan chains
+     - ``scan_chains.txt`` (``make scan-view``, in ``build/capture/``)
+     -
 
 .. list-table::
    :header-rows: 1
@@ -611,10 +620,10 @@ The SRAM macros are kit stand-ins without a layout, so their cells in the GDS ar
 Timing models
 ~~~~~~~~~~~~~
 
-Each model describes the cell ``pdcch_tx`` in one mode at one corner, and its library has the name of its file (``pdcch_tx_slow`` in func, ``pdcch_tx_shift_slow`` in shift).
-A top that times both modes reads the func models in its func scenarios and the shift models in its shift scenarios.
+Each model describes the cell ``pdcch_tx`` in one mode at one corner, and its library has the name of its file (``pdcch_tx_slow`` in func, ``pdcch_tx_shift_slow``, ``pdcch_tx_capture_slow`` and ``pdcch_tx_at_speed_slow`` in the others).
+A top reads the models of each mode in its scenarios of that mode.
 Every model was written from the stand-alone SDC of its mode without the driving cells, so the inputs switch ideally, and the top must apply the block's derates (0.95 early, 1.05 late) to the cell.
-scan_en and scan_mode have no arcs in either mode, and the top must hold them at 0 in func and at 1 in shift.
+scan_en and scan_mode have no arcs in any mode, and the top must hold them at the values of the mode (Test).
 
 In the shift models:
 
@@ -622,15 +631,27 @@ In the shift models:
 * the raw resets have combinational arcs to the outputs that they gate, from rst_n to dci_ready, from presetn to apb_pready and apb_pslverr, and from rd_rst_n to map_rd_data and map_slot_ready;
 * the descriptor, read and APB ports keep the budgets of the shift SDC, which are those of func.
 
+The capture models have the reset arcs of the shift models and setup arcs from each raw reset to its clock, and the descriptor, read and scan ports take 3 ns each way and APB 4 ns.
+The at_speed models keep the func budgets and have no reset arcs, since the resets are held inactive.
+
+Release 1.3's shift SDC adds its own clock gate constraints (``constraints/pdcch_tx_shift_gates.sdc``) to the released ones, which hold the test enable of every clock gate at 0 for the timer.
+With the test enable held at 1, OpenSTA passes only the falling edge through a gate, so it clocks no register behind a gate in shift.
+Timed flat in OpenSTA with the released shift SDC alone at the slow corner, release 1.3's routed netlist has 23 of 24 scan_in ports, 22 of 24 scan_out ports and every descriptor input untimed (test-1).
+With the added file every port is timed, and the 1,050 paths that both readings time have the same slack within 0.01 ps (``make views-shift-flat``, which fails on the released SDC alone in ``make views-shift-flat-bad``).
+Sign-off times the gated registers in either case, and release 1.3's sign-off reads the added file in shift too.
+
+Every input that has a hold check has hold slack of 0 or more in the models, at every corner in every mode, with ideal input edges.
+``make views-check`` holds that floor and gives the worst input per mode and corner, +3.06 ps at apb_pwdata[13] at the fast corner in test-1, the same in all four modes.
+
 We compared every table of the func and shift models of release 1.2's first build (commit f91ae96, layout of area-1) once, outside make, and did not repeat it on the layout of area-2.
 The scan ports' arcs have the same values in both at every corner, except the setup arc of scan_in[7], which is smaller in shift by up to 7.1 ps (slow corner), 5.6 ps (typical) and 5.2 ps (fast).
 Apart from the reset arcs and gated outputs above, the shift models differ from the func ones by up to 0.35 ps in the minimum pulse width of clk, by up to 0.45 ps in the clock tree paths of clk and rd_clk, and by 0.01 ps in the hold arcs of apb_psel and apb_penable.
 
 ``make views-check`` times every port of each model in a wrapper, and the routed netlist with its SPEF, both under the SDC of the model's mode without its reference registers.
 The setup and hold slacks of each port must agree within 2 ps, and in shift every scan_in and scan_out must be timed on both sides.
-``make views-check-bad`` shows the check rejecting an abstract with dci_ready on M3 and the first M7 stripes closed, a slow func model with dci_ready moved 30 ps later, a slow shift model with scan_in[0] and scan_out[22] moved 30 ps later, and shift tables in which scan_in[3] is untimed, and in area-2 it rejected each of them.
+``make views-check-bad`` shows the check rejecting an abstract with dci_ready on M3 and the first M7 stripes closed, a slow func model with dci_ready moved 30 ps later, a slow shift model with scan_in[0] and scan_out[22] moved 30 ps later, shift tables in which scan_in[3] is untimed, and a slow capture model whose dci_valid hold arc is 40 ps longer, which takes the input below 0 with an ideal edge, and in test-1 it rejected each of them.
 
-.. list-table:: Largest difference of the model from flat timing (ps, 278 ports, ``make views-check`` in area-2)
+.. list-table:: Largest difference of the model from flat timing (ps, 278 ports, ``make views-check`` in test-1)
    :header-rows: 1
 
    * - Mode
@@ -661,24 +682,42 @@ The setup and hold slacks of each port must agree within 2 ps, and in shift ever
      - fast
      - -0.41 at scan_out[6]
      - -0.25 at apb_pslverr
+   * - capture
+     - slow
+     - -0.73 at scan_out[6]
+     - -0.52 at apb_pslverr
+   * - capture
+     - typical
+     - +0.26 at apb_prdata[11]
+     - -0.39 at apb_prdata[1]
+   * - capture
+     - fast
+     - -0.41 at scan_out[6]
+     - -0.25 at apb_pslverr
+   * - at_speed
+     - slow
+     - -0.73 at scan_out[6]
+     - -0.52 at apb_pslverr
+   * - at_speed
+     - typical
+     - +0.26 at apb_prdata[11]
+     - -0.39 at apb_prdata[1]
+   * - at_speed
+     - fast
+     - -0.41 at scan_out[6]
+     - -0.25 at apb_pslverr
 
-The rest of this section is release 1.1's (power-1) and was not repeated on release 1.2's models.
-We read the shift models of release 1.1's closing run once in OpenSTA 3.1.0, outside make, in the same wrapper and with the same SDC.
-Every port with arcs got the slack of the check within 0.001 ps.
-Timed flat in OpenSTA with the shift SDC at the slow corner, that netlist showed no path from 18 of the 24 scan_in ports (all but scan_in[5], scan_in[6], scan_in[8], scan_in[9], scan_in[13] and scan_in[23]), to scan_out[0] to scan_out[4], scan_out[7], scan_out[8] and scan_out[10] to scan_out[13], and from any dci_data port.
-Each of those chains starts or ends at a register behind a clock gate, whose test enable is held at 1 in shift, and dci_data is captured behind a gate too.
-With the func SDC, OpenSTA found a path at every port.
-A top that times the block flat in shift must therefore see that its timer clocks those registers, or take their arcs from the models.
+We read the shift models of release 1.1's closing run once in OpenSTA 3.1.0, outside make, in the same wrapper and with the same SDC, and every port with arcs got the slack of the check within 0.001 ps (power-1). That reading was not repeated on the later models.
 
 What stays open
 ---------------
 
-The block is signed off (SIGNOFF PASS in area-2 and in the release build).
+The block is signed off (SIGNOFF PASS in test-1 for release 1.3's configuration, and for release 1.2's on the layout it rebuilt).
 What follows was not done or is not covered by that:
 
-* Three one-off figures were not repeated on release 1.2's layout and are release 1.1's (power-1): the DEF scan for wires in the M7 stripes, the slow-corner slack of the ``dci_valid`` path to the clock gate enable, and the OpenSTA reading of the shift models. The comparison of the func and shift model tables comes from release 1.2's first build (f91ae96) and was not repeated on the layout of area-2.
-* The views have not been read at the processor level. Their own check compares the timing models of both modes with flat timing of the routed block within 2 ps, and reads the abstract back.
-* With the driving cell of the block's SDC, the worst hold slack at an input port is 10.8 ps at the fast corner, at apb_pwdata[9] (sign-off's hold report, area-2). With ideal input transitions (no driving cell), the views notes of area-2 give -1.4 ps at the same port at the fast corner, and -0.0 ps (typical) and -0.6 ps (slow) at scan_in[14], the worst hold path of the block at those corners. A top that drives an input with a sharper edge than that cell must check hold there at its own level.
-* The worst hold slack inside the block is 9.8 ps at the fast corner, on a scan hop between two state registers of the DMRS generator (sign-off, area-2). Into the SRAM pins it is 16.2 ps, at the read enable of bank 2, by ``make hold-report`` over the SRAM inputs behind hold buffers and by a one-off reading of all 1,242 SRAM input pins on the same layout (area-2), where the 50 ps hold time comes from the SRAM's typical-only view. Flat timing of the processor with the block's netlist can read a few picoseconds less than the block alone, so a top that times the block flat should check these paths.
-* Capture mode has no constraints and no timing model, so it was not timed.
-* The SRAM macros are stand-ins with typical-only views and no layout, so every figure that involves them is an estimate.
+* Three one-off figures were not repeated on release 1.2's layout and are release 1.1's (power-1): the DEF scan for wires in the M7 stripes, the slow-corner slack of the ``dci_valid`` path to the clock gate enable, and the OpenSTA reading of the shift models against their check. The comparison of the func and shift model tables comes from release 1.2's first build (f91ae96) and was not repeated on later layouts.
+* The views have not been read at the processor level. Their own check compares the timing models of all four modes with flat timing of the routed block within 2 ps, holds every input's hold slack with ideal edges at 0 or more, and reads the abstract back.
+* With ideal input edges the worst input hold is +3.06 ps, at apb_pwdata[13] at the fast corner, in every mode (test-1). A top that times the block flat can read a few picoseconds less than the block alone, so it should check the inputs with the least margin.
+* The worst hold slack inside the block is 9.8 ps at the fast corner, on a scan hop between two state registers of the DMRS generator (sign-off, test-1). Into the SRAM pins it is 16.2 ps, at the read enable of bank 2 (area-2, on release 1.2's layout, which the ECO did not touch there), where the 50 ps hold time comes from the SRAM's typical-only view. Flat timing of the processor with the block's netlist can read a few picoseconds less than the block alone, so a top that times the block flat should check these paths.
+* The capture simulation has no delays, so capture timing rests on sign-off's timing of the capture and at_speed modes. The block's own patterns are random states, not ATPG patterns, and no fault coverage was computed.
+* The SRAM macros are stand-ins with typical-only views and no layout, so every figure that involves them is an estimate, and they are tested outside the block's scan.

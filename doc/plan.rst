@@ -731,7 +731,7 @@ Each path is the port's input buffer and the first register, and each input has 
 The ECO puts one HB1xp67 in front of each of these six registers' pins, beside the register, and leaves every other cell locked in place.
 The four inputs that pass are included, because the timing models may differ from flat timing by up to 2 ps, and a top that times the block flat would otherwise find them at the margin.
 The fillers next to each new cell make room for it, the touched nets lose their wires and are routed again, and the gaps are filled.
-The ECO's own sign-off configuration has the locked limits, the four modes and a ``[frozen]`` table that lets only buffers be added and fillers be replaced.
+The ECO's own sign-off configuration has the locked limits, the four modes and a ``[frozen]`` table that holds the ports, logic (where buffers may be added), clock tree, placement, pins, pin order and outline of release 1.2's routed layout.
 
 Verification
 ------------

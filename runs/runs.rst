@@ -376,3 +376,33 @@ One row per run that decided something. Slacks are setup on clk at the slow corn
      - -
      - -
      - area-2.rst
+   * - test-1, release 1.2's layout in four modes
+     - 490a356
+     - sign-off timing of release 1.2's routed database in func, shift, capture and at_speed, every timing check passing; two inputs below 0 of hold with ideal edges
+     - +125.0 (sign-off)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 8,158.5 um2, 55,246 cells, 2,744 hold buffers
+     - test-1.rst
+   * - test-1, first closing attempt
+     - cbba5f1
+     - make signoff with --record from a clean checkout: release 1.2's configuration SIGNOFF PASS, release 1.3's SIGNOFF FAIL on crossings in shift, the area report refused the ECO's sign-off report
+     - +125.0 (sign-off)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 8,158.8 um2, 55,252 cells, 2,750 hold buffers
+     - test-1.rst
+   * - test-1, closing run
+     - 6399acd
+     - make signoff with --record from a clean checkout, SIGNOFF PASS for release 1.2's configuration (28 checks) and release 1.3's in four modes (29 checks)
+     - +125.0 (sign-off)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 8,158.8 um2, 55,252 cells, 2,750 hold buffers
+     - test-1.rst
