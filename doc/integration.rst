@@ -637,7 +637,7 @@ The at_speed models keep the func budgets and have no reset arcs, since the rese
 Release 1.3's shift SDC adds its own clock gate constraints (``constraints/pdcch_tx_shift_gates.sdc``) to the released ones, which hold the test enable of every clock gate at 0 for the timer.
 With the test enable held at 1, OpenSTA passes only the falling edge through a gate, so it clocks no register behind a gate in shift.
 Timed flat in OpenSTA with the released shift SDC alone at the slow corner, release 1.3's routed netlist has 23 of 24 scan_in ports, 22 of 24 scan_out ports and every descriptor input untimed (test-1).
-With the added file every port is timed, and the 1,050 paths that both readings time have the same slack within 0.01 ps (``make views-shift-flat``, which fails on the released SDC alone in ``make views-shift-flat-bad``).
+With the added file every port is timed, and the 1,054 paths that both readings time have the same slack within 0.01 ps (``make views-shift-flat``, which fails on the released SDC alone in ``make views-shift-flat-bad``).
 Sign-off times the gated registers in either case, and release 1.3's sign-off reads the added file in shift too.
 
 Every input that has a hold check has hold slack of 0 or more in the models, at every corner in every mode, with ideal input edges.

@@ -244,7 +244,7 @@ We repeated release 1.1's reading on release 1.3's routed netlist with its SPEF 
 Release 1.1's reading left 18 scan inputs untimed, and release 1.3's leaves 23. We did not trace why the count rose; release 1.2 copied the wide register gates and stitched the chains again along the clock leaves, so more chains may start or end behind a gate.
 With the test enable held at 1, OpenSTA disables the gate's unconditional clock arc and keeps the conditional one, which passes only the falling edge.
 The file ``constraints/pdcch_tx_shift_gates.sdc`` holds the test enable of every gate (231) at 0 for the timer, which the views' shift SDC and release 1.3's sign-off read after the released shift SDC.
-The 1,050 paths that both readings time have the same slack within 0.01 ps, and the released SDC alone fails the reading (``make views-shift-flat-bad``).
+The 1,054 paths that both readings time have the same slack within 0.01 ps, and the released SDC alone fails the reading (``make views-shift-flat-bad``).
 Sign-off timed the gated registers in either case, and with the file in place it searches shift for crossings, so release 1.3's crossing entry for the raw resets names shift too; without it the first closing attempt failed the crossings check with 524 unlisted reset crossings in shift.
 The remaining untimed ports are ``apb_paddr[1:0]``, which the block does not read, and ``scan_en`` and ``scan_mode``, which case analysis holds.
 
