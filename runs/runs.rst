@@ -406,3 +406,13 @@ One row per run that decided something. Slacks are setup on clk at the slow corn
      - 0
      - 8,158.8 um2, 55,252 cells, 2,750 hold buffers
      - test-1.rst
+   * - release-1.3
+     - c2ddad9
+     - make signoff from a clean checkout, SIGNOFF PASS for release 1.2's configuration (29 checks) and release 1.3's (30 checks), every own check passing, and the release bars on release 1.3's configuration
+     - +125.0 (sign-off)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 8,158.8 um2, 55,252 cells, 2,750 hold buffers
+     - release-1.3.rst
