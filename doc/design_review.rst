@@ -228,7 +228,7 @@ These rows are findings 29 to 34 of the architecture review's section on the rel
      - The ECO's configuration cannot include the shared configuration and name its own layout, since sign-off rejects ``files.def`` set twice. New modes in the shared file would time release 1.2's layout in them, one exception added to the shared constraints moves release 1.2's recorded ``exceptions`` figure, and a change to the func constraints, which the layout reads, rebuilds the frozen database from the floorplan.
      - serious
      - ``[files]`` moves into each of release 1.2's configurations unchanged, the func and shift constraints stay as released, and release 1.3's configuration includes the limits and the shared file, names its own layout and ``[frozen]`` start, and adds the test modes.
-     - Release 1.2's configuration and release 1.3's both passing with their recorded figures in ``make signoff`` (test-1)
+     - Release 1.2's configuration and release 1.3's both passing with their recorded figures, record check included, in ``make signoff`` from a clean checkout of release 1.3 (release-1.3)
    * - 31
      - The kit's scan flop has QN alone and each QN feeds the next scan input, so every second flop holds its scan-in bit inverted and ``scan_out`` can be inverted. A view that gives only flops in shift order with RTL names mistranslates every second bit, and the capture simulation's expected values would be wrong.
      - minor

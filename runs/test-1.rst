@@ -33,7 +33,7 @@ The at_speed SDC is the func SDC with ``scan_mode`` at 1 and the three resets he
 Both carry the functional uncertainties.
 
 ``[files]`` moved out of the shared configuration into each of release 1.2's configurations, and so did the shift mode, so that release 1.3's configuration can name its own layout and read its own shift constraints.
-Release 1.2's configuration then reads exactly what it read before, and it passed in the closing run with its recorded figures.
+Release 1.2's configuration then reads exactly what it read before, and in the closing run it passed with figures equal to its rows of runs/signoff.csv, which the release build held with its record check (release-1.3).
 Release 1.3's configuration (``signoff/pdcch_tx.eco.toml``) includes the locked limits through the shared file, names the ECO's layout and ``[frozen]`` start, adds the capture and at_speed modes with their clocks and port budgets, and lists the raw resets of the test modes as a crossing of their own.
 
 Before the ECO
