@@ -470,7 +470,7 @@ Checks
 * The equivalence check of the placed netlist with the RTL holds ``scan_en`` at 0 and leaves ``scan_mode`` free, so it covers the capture logic from states reached after reset. Sign-off's own comparison holds both at 0.
 * The four-state reset simulation passed its 13,418 checks on the RTL and on the routed netlist.
 
-Timing in the test modes is in Port paths and Timing models.
+Sign-off times all four modes at every corner (run record test-1), with setup slack of +125.0 ps in at_speed and +5,415.6 ps in capture at the slow corner, and hold slack of +9.8 ps in both at the fast corner. The timing models of each mode are under Timing models.
 Power
 -----
 
