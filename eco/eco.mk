@@ -7,11 +7,8 @@ ECO_RESULTS := $(ECO_DIR)/results/asap7/$(TOP)/base
 ECO_FIXES   := eco/input_hold.txt
 ECO_NETLIST := $(ECO_DIR)/route.v
 
-ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ECO_DIR)) \
-           OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_CORES) \
-           LAYOUT_NETLIST=$(abspath $(LAYOUT_NETLIST)) LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
-           LAYOUT_DONT_USE=$(abspath $(CELLS_DIR)/dont_use_layout.txt)
+# The layout's own flow call, working in the ECO's folder.
+ECO_FLOW = $(LAYOUT_FLOW) WORK_HOME=$(abspath $(ECO_DIR))
 
 # ROUTED DATABASE
 $(ECO_DIR)/route.odb: $(LAYOUT_DIR)/route.odb eco/eco.tcl $(ECO_FIXES)
@@ -31,12 +28,7 @@ $(ECO_DIR)/%.v: $(ECO_DIR)/%.odb flow/write_netlist.tcl
 
 # FINAL DEF AND MERGED GDS
 $(ECO_DIR)/final.def $(ECO_DIR)/final.gds &: $(ECO_DIR)/route.odb $(FINAL_SCRIPTS) $(CELL_LIST)
-	$(ECO_FLOW) do-finish do-gds
-	python3 scripts/approved_cells.py check --list $(CELL_LIST) $(addprefix --macro ,$(CELL_MACROS)) \
-	  $(ECO_RESULTS)/6_final.v
-	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/write_def.tcl) RUN_LOG_NAME_STEM=6_final_def \
-	  DEF_STAGE=6_final DEF_FILE=$(abspath $(ECO_DIR)/final.def)
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/final.gds
+	$(call FINAL_OUTPUTS,$(ECO_FLOW),$(ECO_RESULTS),$(ECO_DIR))
 
 eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_NETLIST)
 

@@ -112,13 +112,17 @@ route: $(LAYOUT_DIR)/route.odb
 # The routed netlist is held to the approved cell list before the DEF and GDS are taken.
 # The DEF comes from the final database, since the stock final step drops the M7
 # reservation from its own DEF and the top level needs to see it.
+# The ECO's final step runs the same recipe in its own folder.
+# $(call FINAL_OUTPUTS,FLOW,RESULTS,FOLDER)
+define FINAL_OUTPUTS
+$(1) do-finish do-gds
+python3 scripts/approved_cells.py check --list $(CELL_LIST) $(addprefix --macro ,$(CELL_MACROS)) $(2)/6_final.v
+$(1) run RUN_SCRIPT=$(abspath flow/write_def.tcl) RUN_LOG_NAME_STEM=6_final_def DEF_STAGE=6_final DEF_FILE=$(abspath $(3)/final.def)
+cp $(2)/6_final.gds $(3)/final.gds
+endef
+
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds &: $(LAYOUT_DIR)/route.odb $(FINAL_SCRIPTS) $(CELL_LIST)
-	$(LAYOUT_FLOW) do-finish do-gds
-	python3 scripts/approved_cells.py check --list $(CELL_LIST) $(addprefix --macro ,$(CELL_MACROS)) \
-	  $(LAYOUT_RESULTS)/6_final.v
-	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/write_def.tcl) RUN_LOG_NAME_STEM=6_final_def \
-	  DEF_STAGE=6_final DEF_FILE=$(abspath $(LAYOUT_DIR)/final.def)
-	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
+	$(call FINAL_OUTPUTS,$(LAYOUT_FLOW),$(LAYOUT_RESULTS),$(LAYOUT_DIR))
 
 final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 
