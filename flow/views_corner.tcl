@@ -12,3 +12,14 @@ proc read_corner_libraries {corner {tag ""}} {
     }
   }
 }
+
+# The ports that the clocks are defined on.
+proc clock_port_names {} {
+  set names {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend names [get_full_name $source]
+    }
+  }
+  return $names
+}

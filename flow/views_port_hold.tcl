@@ -10,12 +10,7 @@ read_sdc $::env(VIEWS_MODEL_SDC)
 # models see it. One tab-separated line an input port: its worst hold slack, the pin and
 # register (instance:master) that path reaches and the cells in between. A port without
 # a hold check is listed as untimed.
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
+set clock_ports [clock_port_names]
 
 set table [open $::env(VIEWS_PORT_HOLD).part w]
 set inputs {}

@@ -16,12 +16,7 @@ proc path_line {side path} {
     [format %.3f [get_property $path slack]]
 }
 
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
+set clock_ports [clock_port_names]
 
 set table [open $::env(VIEWS_FLAT_READING).part w]
 set ports {}
