@@ -119,6 +119,16 @@ def split_item(item):
     return mode, corner, path
 
 
+def figure(value, spec):
+    return None if value is None else format(value, spec)
+
+
+def table_row(*cells):
+    """One row of a list table, with 'none' for a figure that is missing."""
+    text = ["none" if cell is None else cell for cell in cells]
+    return [f"   * - {text[0]}"] + [f"     - {cell}" for cell in text[1:]]
+
+
 def write_notes(args):
     models = []
     for item in args.model:
@@ -204,15 +214,9 @@ def write_notes(args):
     ]
     for mode, corner, figures in models:
         leakage = figures["cell_leakage_power"]
-        lines += [
-            f"   * - {mode}",
-            f"     - {corner}",
-            f"     - {figures['nom_voltage']:g}" if figures["nom_voltage"] is not None else "     - none",
-            f"     - {figures['nom_temperature']:g}" if figures["nom_temperature"] is not None else "     - none",
-            f"     - {figures['area']:.1f}" if figures["area"] is not None else "     - none",
-            f"     - {worst[(mode, corner, 'cells')]:.1f}" if (mode, corner, "cells") in worst else "     - none",
-            f"     - {leakage / 1e6:.1f}" if leakage is not None else "     - none",
-        ]
+        lines += table_row(mode, corner, figure(figures["nom_voltage"], "g"), figure(figures["nom_temperature"], "g"),
+                           figure(figures["area"], ".1f"), figure(worst.get((mode, corner, "cells")), ".1f"),
+                           figure(None if leakage is None else leakage / 1e6, ".1f"))
     lines += [
         "",
         "With the same constraints, the routed block itself has these worst paths in each mode and at each corner:",
@@ -229,13 +233,8 @@ def write_notes(args):
     for mode, corner, figures in models:
         setup = worst.get((mode, corner, "max"))
         hold = worst.get((mode, corner, "min"))
-        lines += [
-            f"   * - {mode}",
-            f"     - {corner}",
-            f"     - {setup[0]:.1f}" if setup else "     - none",
-            f"     - {hold[0]:.1f}" if hold else "     - none",
-            f"     - {hold[1]} to {hold[2]}" if hold else "     - none",
-        ]
+        lines += table_row(mode, corner, figure(setup and setup[0], ".1f"), figure(hold and hold[0], ".1f"),
+                           hold and f"{hold[1]} to {hold[2]}")
     lines += [
         "",
         "Input hold",
@@ -255,13 +254,8 @@ def write_notes(args):
     ]
     for mode, corner, _ in models:
         worst_input = port_hold.get((mode, corner))
-        lines += [
-            f"   * - {mode}",
-            f"     - {corner}",
-            f"     - {worst_input[0]:.2f}" if worst_input else "     - none",
-            f"     - {worst_input[1]}" if worst_input else "     - none",
-            f"     - {worst_input[2].rsplit(':', 1)[0]}" if worst_input else "     - none",
-        ]
+        lines += table_row(mode, corner, figure(worst_input and worst_input[0], ".2f"), worst_input and worst_input[1],
+                           worst_input and worst_input[2].rsplit(":", 1)[0])
     lines += [
         "",
         "``make views-check`` reads the same figure from the models themselves and fails where an input's hold slack is below 0 in any mode at any corner.",
