@@ -265,4 +265,5 @@ What was tried and dropped, and what is open
 * The first ECO trial fixed only the two failing inputs. It routed clean, and it was replaced by the six-input list before any sign-off, since four inputs stayed under 3 ps.
 * The first closing attempt (``make signoff SIGNOFF_ARGS=--record`` at cbba5f1) passed release 1.2's configuration and failed release 1.3's crossings check in shift (above), and its area report refused the ECO's sign-off report, because it looked the DEF's checksum up under release 1.2's path. Both were mended before the closing run.
 * The measurements for chip integration (``make measure``) still run on release 1.2's layout.
+* After the release, the layout's and the ECO's final steps were made to share one recipe and the ECO's flow call to reuse the layout's (0e8a255), and the views scripts lost two repeated loops (414566a, 2f7cbb9). ``make eco`` from release 1.2's database then rebuilt the same final DEF and routed netlist (the GDS differs only in its date records), and the twelve input hold tables, both flat shift readings and the view notes came out identical to the release build's.
 * The capture simulation uses random states, not ATPG patterns, and no fault coverage was computed.

@@ -11,7 +11,7 @@ It signs the block off in the capture and at-speed test modes as well as in func
 Its layout is an ECO of release 1.2's routed database: `make signoff` rebuilds release 1.2's layout from the frozen RTL, scripts and constraints, signs it off with release 1.2's configuration and recorded figures, and `make eco` then adds one delay cell in front of the first register of six inputs and routes them, with every other cell in place.
 `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 6399acd ended SIGNOFF PASS for both configurations with every own check passing and wrote the recorded figures (test-1), and commit c2ddad9 adds only those figures.
 `make signoff` from a clean checkout of c2ddad9 rebuilt the same layouts, ended SIGNOFF PASS for both configurations (29 and 30 checks, record 17 of 17 each) with every own check passing, and `signoff run signoff/pdcch_tx.eco.toml --release` on its result passed as well (run record release-1.3).
-Later commits change only run records, documents and this README.
+Later commits change run records, documents and this README, let the layout's and the ECO's final steps share one recipe, and fold repeated code of the views scripts into procedures; `make eco` at 0e8a255 rebuilt the release's final DEF and routed netlist unchanged, and the views' input hold tables, flat shift readings and notes at 2f7cbb9 equal the release build's (test-1).
 Release 1.2 is commit 9fb300c (run records area-2 and release-1.2), release 1.1 is commit b38d329 (power-1 and release-1.1) and release 1.0 is commit 5700f43 (signoff-2 and release-1.0); `git checkout COMMIT && make signoff` rebuilds any of them.
 
 ## Targets and results
