@@ -373,7 +373,7 @@ Test
 ----
 
 The block has 24 scan chains of scan flops, stitched inside the block, and four timing modes.
-The SRAM macros are not scanned and are tested outside the block's scan.
+The SRAM macros are not in the chains, and the block has no memory BIST (SRAM macros).
 
 .. list-table::
    :header-rows: 1
@@ -439,6 +439,15 @@ With ``scan_mode`` at 1 each raw reset port passes its synchronizer and reaches 
 In func the gated outputs follow the port two clock edges later, on assertion and on release, so ``dci_ready`` stays high for two clk edges after ``rst_n`` falls.
 In capture a reset may change only in a tester cycle without a capture pulse, so it is bounded to the 10 ns period with no hold check, and in at_speed it is held inactive.
 
+In shift a reset port may change in any cycle without disturbing the shift.
+``scan_en`` selects the scan input of every scan flop, so the synchronous reset terms at the D inputs are not captured.
+It also opens every clock gate through its test enable, so the reset terms in the gate enables stop no clock.
+The chains themselves run from flop output to scan input and contain no reset logic.
+What the reset can still change in shift is the gated port outputs, through one gate each, the first stage of its own synchronizer, as in func, and the synchronous reset of the ten handshake synchronizer flops.
+These flops are outside the chains, so the shift neither loads nor observes them.
+The paths are bounded to the 10 ns period with no hold check.
+The shift constraints hold the test enables at 0 for the timer alone (Timing models), so the timer also times the reset paths into the gate enables, which the gates ignore while ``scan_en`` is high.
+
 The limits are:
 
 * at most 800 flops in a chain;
@@ -471,6 +480,52 @@ Checks
 * The four-state reset simulation passed its 13,418 checks on the RTL and on the routed netlist.
 
 Sign-off times all four modes at every corner (run record test-1), with setup slack of +125.0 ps in at_speed and +5,415.6 ps in capture at the slow corner, and hold slack of +9.8 ps in both at the fast corner. The timing models of each mode are under Timing models.
+
+SRAM macros
+~~~~~~~~~~~
+
+The macro inputs are driven from scan flops and the macro outputs are captured by scan flops (the 128 under Chains), so scan covers the logic around the macros, but not the macros, whose outputs are unknown to it.
+The block has no memory BIST, and the kit stand-ins have only functional pins.
+The macros can therefore be tested only with functional accesses from the ports, and these reach the table and the banks to a different extent.
+No memory test was written or run for the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Written through
+     - Read through
+     - Reach from the ports
+   * - Table of lane 0
+     - APB (TABLE_LO, then TABLE_HI of the same word)
+     - APB (TABLE_LO or TABLE_HI), and the lane's scan of words 73 to 0 for each DCI
+     - Every bit of the 128 words, with any data, in any address order
+   * - Grid banks 0 to 7
+     - The descriptor stream, through the lane and the grid writer
+     - The read port (``map_rd_addr`` on rd_clk)
+     - 412 words of each buffer (824 of 1,024), with data that the coding chain sets
+
+A write of TABLE_HI writes the whole word with the low half that TABLE_LO staged, and a read of either half reads the word through the output register that the lane also uses (pdcch_tx interface, APB registers).
+Words 74 to 127, bit 63 and the entries past 511 in word 73 are never used by the lane, and APB reaches them the same way.
+Each APB access is a single macro cycle, and the next one starts only after the transfer has crossed back to pclk, so a march test over APB runs far below the clock rate, and no two APB accesses reach the macro in consecutive clk cycles.
+The lane reads words 73 down to 0 in consecutive clk cycles, but those reads are seen only through the REGs of the DCI.
+
+Word w of a buffer is row {buffer, w[8:3]} of bank w[2:0].
+At each slot start the grid writer writes zero to rows 0 to 51 of the buffer in every bank (words 0 to 415).
+The lane writes one 32-bit REG a cycle under the half-word write mask, and two REGs of one word go in one write when the odd RB directly follows the even one.
+Bank 7 takes the status word in row 63.
+The read port reads words 0 to 410 and 511, one a cycle, and returns zero for words 411 to 510 without a bank access.
+This leaves the following out of reach:
+
+* Within each buffer, rows 52 to 62 of every bank and row 63 of banks 0 to 6 are never written or read (190 words for both buffers), and row 51 of banks 3 to 7 is cleared but never read (10 words).
+* Grid RBs 270 to 272 lie outside every frequency map (pdcch_tx interface, Grid), so words 135, 136, 272, 273, 409 and 410 of each buffer hold only the zeros of the clear.
+* Every written REG has its occupied flag (bit 31 or 63 of the word) at 1 and the power index of its descriptor in the seven bits below. Its 24 symbol bits are the coded and scrambled DCI and the DMRS, which a test sets only through the descriptor and CORESET fields, with the reference model giving the expected word.
+* The status word always has bits 63:32, 30:25 and 7:5 at 0 and bit 31 at 1.
+
+A march algorithm therefore cannot run on the banks.
+A test can compare every readable word with the reference model after a slot, but coupling and address faults are found only where the traffic happens to expose them.
+The bank writes and reads and the lane's table reads run at the clock rate, but the table is written only over APB, in single cycles far apart, so a table write followed at once by another access is never tested at speed.
+
 Power
 -----
 
@@ -720,4 +775,5 @@ What follows was not done or is not covered by that:
 * With ideal input edges the worst input hold is +3.06 ps, at apb_pwdata[13] at the fast corner, in every mode (test-1). A top that times the block flat can read a few picoseconds less than the block alone, so it should check the inputs with the least margin.
 * The worst hold slack inside the block is 9.8 ps at the fast corner, on a scan hop between two state registers of the DMRS generator (sign-off, test-1). Into the SRAM pins it is 16.2 ps, at the read enable of bank 2 (area-2, on release 1.2's layout, which the ECO did not touch there), where the 50 ps hold time comes from the SRAM's typical-only view. Flat timing of the processor with the block's netlist can read a few picoseconds less than the block alone, so a top that times the block flat should check these paths.
 * The capture simulation has no delays, so capture timing rests on sign-off's timing of the capture and at_speed modes. The block's own patterns are random states, not ATPG patterns, and no fault coverage was computed.
-* The SRAM macros are stand-ins with typical-only views and no layout, so every figure that involves them is an estimate, and they are tested outside the block's scan.
+* The SRAM macros are stand-ins with typical-only views and no layout, so every figure that involves them is an estimate.
+* The block has no memory BIST, and no memory test was written or run. The table can be written and read in full over APB, but the banks can be reached only through the descriptor stream and the read port, which leave 200 of their 1,024 words and any chosen data pattern out of reach (Test, SRAM macros).

@@ -1,5 +1,5 @@
 test-1: capture and at-speed modes, test hand-off and input hold with ideal edges
-================================================================================
+=================================================================================
 
 Release 1.2 was signed off in func and shift only, and its views gave hold below 0 at two inputs with ideal input edges.
 We added the capture and at_speed modes with their own constraints, timed release 1.2's routed database in all four modes, fixed the inputs by an ECO on that database, and signed off the ECO's layout as release 1.3.
