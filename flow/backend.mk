@@ -1,11 +1,13 @@
 # CLOCK TREE
 # LVT buffers only, as for the flops. The skew bound keeps every register on a port path
 # within 30 ps of the mean, and the slew aim at the slow corner leaves the typical corner
-# under 60 ps at the clock pins.
+# under 60 ps at the clock pins. Leaf clusters of up to 32 sinks: left to itself the tree
+# builder split the spare groups' placement into clusters of 8 to 11 and built twice the
+# clock buffers, 40 ps later, where release 1.2's tree had clusters of 20 to 33.
 export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/cts_pre.tcl
 export CLOCK_GATE_SPAN = 40
 export CTS_ARGS     = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-                      -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -max_slew 55
+                      -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -max_slew 55 -sink_clustering_size 32
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export TIMING_SDC   = $(LAYOUT_SDC)

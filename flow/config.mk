@@ -83,10 +83,27 @@ export SCAN_DOMAIN_ORDER  = clk rd_clk pclk
 # the last synchronizer stage (QN high while reset is asserted), and never on a first stage.
 export SCAN_RESET_PINS    = u_core_reset.stage2_n*/QN u_apb_reset.stage2_n*/QN u_read_reset.stage2_n*/QN
 export SCAN_RESET_LEVEL   = 1
-export SCAN_END_EXCLUDE   = *.meta* *.stage1_n*
+export SCAN_END_EXCLUDE   = *.meta* *.stage1_n* spare_*
 export SCAN_ENABLE_FANOUT = 24
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# SPARE GROUPS
+# A group takes two rows, the scan flop (SCAN_FLOP_MASTER, drive 1) in the first. Every
+# gate input and the flop's D are tied low. The high tie is left open for a change that
+# needs a constant one.
+export SPARE_ROW_1   = flop xor=XOR2xp5_ASAP7_75t_R tielo=TIELOx1_ASAP7_75t_R tiehi=TIEHIx1_ASAP7_75t_R
+export SPARE_ROW_2   = inv0=INVx1_ASAP7_75t_R inv1=INVx1_ASAP7_75t_R nand0=NAND2xp5_ASAP7_75t_R \
+                       nand1=NAND2xp5_ASAP7_75t_R nor0=NOR2xp67_ASAP7_75t_R nor1=NOR2xp67_ASAP7_75t_R \
+                       aoi21=AOI21xp5_ASAP7_75t_R oai21=OAI21xp5_ASAP7_75t_R aoi22=AOI22xp5_ASAP7_75t_R \
+                       buf=BUFx2_ASAP7_75t_R
+# The pitch leaves 3 um of the 20 um rule for the group's width and for legalization; a
+# control register further than the reach from every group gets one of its own.
+export SPARE_PITCH   = 17
+export SPARE_REACH   = 16
+export SPARE_CONTROL_REGISTERS = u_apb.* u_cfg.* u_ingress.* u_slot_ctrl.* u_writer.* u_read.* \
+                                 g_lane*.u_lane.u_code.* g_lane*.u_lane.u_prep.*
+export SPARE_CONTROL_EXCLUDE   = g_lane*.u_lane.u_code.u_* g_lane*.u_lane.u_prep.u_* u_writer.bank_wdata*
 
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -85,6 +85,26 @@ foreach entry $::macro_clock_gates {
 detailed_placement
 check_placement -verbose
 
+# SPARE FLOPS
+foreach entry $::spare_flops {
+  lassign $entry flop root
+  lassign [$flop getLocation] x y
+  set best ""
+  foreach leaf [clock_leaves $root 0] {
+    lassign [driver_location $leaf] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 954 "No ungated leaf found on [$root getName] for [$flop getName]."
+  }
+  [$flop findITerm CLK] connect $best
+}
+puts "Spare flops hung on the nearest ungated leaf: [llength $::spare_flops]"
+
 # SCAN ORDER ALONG THE TREE
 # Chains are stitched again now that each flop has its clock leaf, so that most hops join
 # flops of one leaf and need no hold buffer.

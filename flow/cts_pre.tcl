@@ -52,6 +52,21 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
 }
 puts "SRAM clock gates taken off the clock nets: [llength $::macro_clock_gates]"
 
+# SPARE FLOPS
+# A spare flop sits where its group sits, often far from other ungated registers, so the
+# tree builder would give it a leaf and a branch of its own and delay the rest of the tree
+# to match. It leaves the clock while the tree is built, and cts_post.tcl hangs it on the
+# nearest ungated leaf of its root.
+set ::spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} {
+    set clock_pin [$inst findITerm CLK]
+    lappend ::spare_flops [list $inst [$clock_pin getNet]]
+    $clock_pin disconnect
+  }
+}
+puts "Spare flops taken off the clock nets: [llength $::spare_flops]"
+
 # REGISTER GATE COPIES
 # A register gate whose flops spread over more than a cluster's span gets a subtree of
 # several levels below it, and the tree builder delays every other branch of the clock to

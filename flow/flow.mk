@@ -9,7 +9,7 @@ LAYOUT_CORES   ?= 8
 FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
                      flow/tapcell.tcl flow/m7_reserve.tcl flow/pdn.tcl
 PLACE_SCRIPTS     := flow/pin_order.cfg flow/pins.tcl flow/scan_procs.tcl flow/scan_stitch.tcl flow/place_pre.tcl \
-                     flow/place_post.tcl flow/place_detail_post.tcl flow/path_classes.tcl
+                     flow/place_post.tcl flow/spares.tcl flow/place_detail_post.tcl flow/path_classes.tcl
 CTS_SCRIPTS       := flow/backend.mk flow/cts_pre.tcl flow/scan_order.tcl flow/cts_post.tcl flow/timing_summary.tcl \
                      flow/clock_gates.tcl
 GRT_SCRIPTS       := flow/route_pre.tcl flow/route_post.tcl flow/resize_down.tcl

@@ -12,6 +12,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SPARE GROUPS
+source [file join [file dirname [info script]] spares.tcl]
+
 # TIMING BY PATH CLASS
 source [file join [file dirname [info script]] path_classes.tcl]
 report_path_classes 3_3_place_gp_classes.rpt

@@ -14,6 +14,7 @@ from netlist import CLOCK_GATE, FLOP, SCAN_FLOP, TIE, Netlist, NetlistError  # n
 # Names that the clock tree step gives its buffers and inverters.
 CLOCK_TREE = re.compile(r"^(clkbuf_|clkinv_|clkload)")
 HOLD = re.compile(r"^hold")
+SPARE = re.compile(r"^spare_\d+_")
 # The signed-off figure has four decimals, so a difference above this is no rounding.
 TOLERANCE = 0.01
 
@@ -27,6 +28,7 @@ KINDS = [
     ("clock_tree", "clock tree buffers and inverters"),
     ("hold_buffers", "hold buffers"),
     ("repair", "repair buffers and inverters"),
+    ("spares", "spare groups (gates, flops, ties)"),
 ]
 
 
@@ -134,7 +136,9 @@ def classify(netlist, lefs, synthesized=None, scan_pattern=None):
                 measure.area["upsized"] += delta
             area = old_area
 
-        if FLOP.match(master):
+        if SPARE.match(name):
+            kind = "spares"
+        elif FLOP.match(master):
             kind = "flops_scan" if SCAN_FLOP.match(master) else "flops_plain"
         elif CLOCK_GATE.match(master):
             kind = "clock_gates"
