@@ -6,12 +6,13 @@ BUILD := build
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/views.mk
 -include eco/eco.mk
 -include flow/measure.mk
 -include flow/breakdown.mk
 -include tests/tests.mk
 -include flow/activity.mk
--include flow/views.mk
+-include doc/doc.mk
 
 help:
 	@echo "targets: test synth synth-units floorplan place layout signoff measure breakdown activity views views-check"

@@ -1,11 +1,33 @@
-# RELEASE 1.3 ECO
-# Release 1.2's routed database, rebuilt by the frozen flow, takes the delay cells of the fix
-# list beside the first registers of its inputs. The router then routes the touched nets, and
-# the stock final step writes the database, DEF and GDS of release 1.3.
+# INPUT HOLD STAGE
+# The routed database takes a delay cell beside the first register of each input whose hold
+# slack with ideal input edges is low. The router then routes the touched nets, and the
+# stock final step writes the released database, DEF and GDS.
 ECO_DIR     := $(BUILD)/eco
 ECO_RESULTS := $(ECO_DIR)/results/asap7/$(TOP)/base
-ECO_FIXES   := eco/input_hold.txt
 ECO_NETLIST := $(ECO_DIR)/route.v
+
+# FIX LIST
+# Flat timing of the routed layout under the models' constraints, every mode and corner.
+# An input under 3 ps anywhere gets a cell, since the models may differ from flat timing
+# by up to 2 ps.
+ECO_HOLD_WORK := $(BUILD)/input_hold
+ECO_FIXES     := $(ECO_HOLD_WORK)/fixes.txt
+ECO_HOLD_BELOW := 3
+ECO_HOLD_VIEWS = VIEWS_LAYOUT=$(LAYOUT_DIR) VIEWS_WORK=$(ECO_HOLD_WORK) VIEWS_DIR=$(ECO_HOLD_WORK)/views
+
+$(ECO_FIXES): $(LAYOUT_DIR)/final.def scripts/views.py flow/views_port_hold.tcl flow/views_corner.tcl \
+              flow/views_extract.tcl flow/views_sdc.tcl $(foreach mode,$(VIEW_MODES),$(VIEWS_SDC_SOURCES_$(mode)))
+	$(MAKE) --no-print-directory $(ECO_HOLD_VIEWS) \
+	  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(ECO_HOLD_WORK)/port_hold_$(mode)_$(corner).txt))
+	python3 scripts/views.py port-hold --layout $(LAYOUT_DIR) --below $(ECO_HOLD_BELOW) \
+	  --out $(ECO_HOLD_WORK)/port_hold.txt --fixes $@ \
+	  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	    --table $(mode):$(corner)=$(ECO_HOLD_WORK)/port_hold_$(mode)_$(corner).txt))
+
+input-hold-fixes: $(ECO_FIXES)
+	cat $<
+
+.PHONY: input-hold-fixes
 
 # The layout's own flow call, working in the ECO's folder.
 ECO_FLOW = $(LAYOUT_FLOW) WORK_HOME=$(abspath $(ECO_DIR))

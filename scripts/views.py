@@ -362,7 +362,25 @@ def write_port_hold(args):
             out.write("  ".join(value.ljust(width) for value, width in zip(row, widths)) + "  " + row[-1] + "\n")
     print(f"{args.out}: {len(rows)} port, mode and corner rows below {args.below:g} ps, "
           f"{len({row[1] for row in rows})} ports")
+    if args.fixes:
+        write_fixes(args, rows)
     return 0
+
+
+def write_fixes(args, rows):
+    # One delay cell at each first register pin that a low row reaches, worst first.
+    fixes = {}
+    for slack, port, mode, corner, hold in sorted(rows):
+        if hold[2] == "port":
+            raise ValueError(f"{port}: its hold path ends on a port, which no delay cell at a register mends")
+        register, pin = hold[1].rsplit("/", 1)
+        fixes.setdefault((register, pin), (port, slack, mode, corner))
+    with open(args.fixes, "w") as out:
+        out.write(f"# Written by scripts/views.py port-hold from {args.layout}: one delay cell at the first\n"
+                  f"# register of each input whose hold slack with ideal edges is below {args.below:g} ps.\n")
+        for (register, pin), (port, slack, mode, corner) in fixes.items():
+            out.write(f"{register} {pin} {args.cell} {port}  # {slack:.2f} ps, {mode}, {corner}\n")
+    print(f"{args.fixes}: {len(fixes)} delay cells")
 
 
 def main():
@@ -389,6 +407,8 @@ def main():
     hold.add_argument("--below", type=float, default=3.0, help="ps")
     hold.add_argument("--layout", required=True)
     hold.add_argument("--out", required=True)
+    hold.add_argument("--fixes", help="fix list for the input hold stage")
+    hold.add_argument("--cell", default="HB1xp67_ASAP7_75t_R", help="delay cell of the fix list")
 
     args = parser.parse_args()
     if args.command == "lef":

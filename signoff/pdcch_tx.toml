@@ -1,11 +1,10 @@
 include = "signoff/pdcch_tx.common.toml"
-name = "pdcch_tx_eco"
 design = "design.json"
 patience = 3
 
-# RELEASE 1.3 LAYOUT
-# The ECO's stage in eco/ changes release 1.2's routed database. Its function is release 1.2's,
-# so the synthesized netlist stays the reference.
+# RELEASE 1.4 LAYOUT
+# The input hold stage in eco/ adds delay cells to the routed layout, whose function is the
+# synthesized netlist's, so that netlist stays the reference.
 [vars]
 layout = "build/eco"
 
@@ -17,10 +16,14 @@ gds = "$layout/final.gds"
 [frozen]
 start = "build/layout/final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the ECO only adds and resizes buffers at failing inputs and paths of release 1.2's routed layout, and every other cell stays in place"
+reason = "the input hold stage only adds delay cells at the first registers of inputs whose hold slack with ideal edges is low, and every other cell of the routed layout stays in place"
 
 # POWER UNDER DCI TRAFFIC
-# The window of release 1.2's configuration.
+# The workload run loads the reliability table and the CORESETs over APB before its first
+# descriptor, while the lane and the grid idle. Power is averaged from the first descriptor
+# beat of the first slot (taken at the clk edge at 11,481.9 ns) to the end of the run
+# (20,327.6 ns), times read from release 1.0's workload run. Gating moves no cycle at the
+# ports, so the times hold for every later release.
 [power]
 from_ns = 11481.0
 to_ns = 20327.0
@@ -30,13 +33,15 @@ figure = "power_mw"
 max = 50
 
 # STANDARD-CELL AREA
+# Release 1.0's standard-cell area (8,468.5 um2), which the block's share of the processor
+# was sized for. The spare groups count in it.
 [[goal]]
 figure = "cell_area_um2"
 max = 8468
 
 # SHIFT AND TEST MODES
-# The shift mode adds release 1.3's clock gate file to the released constraints, so that
-# OpenSTA clocks the registers behind the gates (test-1). It moves no slack that the
+# The shift mode adds the clock gate file to the constraints released with release 1.2, so
+# that OpenSTA clocks the registers behind the gates (test-1). It moves no slack that the
 # released constraints time.
 [[mode]]
 name = "shift"
@@ -142,10 +147,10 @@ input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 
 # RESETS UNDER TEST
-# Release 1.3's shift constraints hold the clock gates' test enables at 0 for the timer, so
-# sign-off searches shift for crossings as well.
+# The shift constraints hold the clock gates' test enables at 0 for the timer, so sign-off
+# searches shift for crossings as well.
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "rd_rst_n", "presetn"]
 modes = ["shift", "capture", "at_speed"]
-reason = "with scan_mode set each raw reset passes its synchronizer to the domain's reset-cleared flops and gated port outputs, and it enters the synchronizer's first stage as in func; in shift the flops take their scan inputs, and in capture the tester changes a reset only in a cycle without a capture pulse, so in both it is bounded to the test period with no hold check, and in at_speed it is held inactive"
+reason = "with scan_mode set each raw reset passes its synchronizer to the domain's reset-cleared flops, clock gate enables and gated port outputs, and it enters the synchronizer's first stage as in func; in shift scan_en selects the scan input of every scan flop, so no reset term at a D input is captured, and opens every clock gate through its test enable, so no reset term at an enable stops a clock, which leaves the gated port outputs and the ten handshake synchronizer flops outside the chains as the only loads that it changes; in capture the tester changes a reset only in a cycle without a capture pulse, so in shift and capture it is bounded to the test period with no hold check, and in at_speed it is held inactive"

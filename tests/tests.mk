@@ -1,6 +1,5 @@
 # TESTS AND SIGN-OFF RUNS
 SIGNOFF_CONFIG := signoff/pdcch_tx.toml
-ECO_CONFIG := signoff/pdcch_tx.eco.toml
 WHOLE_RUN_CONFIG := signoff/pdcch_tx.whole_run.toml
 SIGNOFF_CORES ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
@@ -11,9 +10,8 @@ test:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 
-# Release 1.3's configuration holds all four modes.
 signoff-early: $(BUILD)/layout/place.def
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/layout/place.def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/layout/place.def --out $(BUILD)/signoff/early
 
 .PHONY: test signoff-function signoff-early
 
@@ -171,21 +169,17 @@ slvt-share-bad:
 	! python3 scripts/slvt_share.py tests/cases/slvt_heavy.v
 
 # FULL SIGN-OFF
-# Rebuilds release 1.2's layout to GDS and signs it off with its own configuration and
-# recorded figures, then applies release 1.3's ECO to it and signs off the ECO's layout in all
-# four modes. The project's own checks, the breakdown, the hand-off views with their check and
-# the capture simulation run on release 1.3's layout; the measurements for chip integration stay
-# on release 1.2's layout. Every step runs, and the exit status counts them all.
+# Rebuilds the layout to GDS, adds the input hold stage's delay cells and signs off the
+# released layout in all four modes. The project's own checks, the breakdown, the
+# measurements for chip integration, the hand-off views with their check and the capture
+# simulation run on the same layout. Every step runs, and the exit status counts them all.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_eco
-ROUTE_NETLIST := $(LAYOUT_DIR)/route.v
 CTS_LOG := $(LAYOUT_DIR)/logs/asap7/$(TOP)/base/4_1_cts.log
 
-signoff: final $(ROUTE_NETLIST) eco
+signoff: eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory power-whole-run SIGNOFF_LAYOUT=$(ECO_DIR) || status=1; \
+	$(MAKE) --no-print-directory power-whole-run || status=1; \
 	$(MAKE) --no-print-directory check-cells CHECK_NETLIST=$(ECO_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory slvt-share SLVT_NETLIST=$(ECO_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_NETLIST) SCAN_REPORT=$(CTS_LOG) || status=1; \
@@ -196,12 +190,14 @@ signoff: final $(ROUTE_NETLIST) eco
 	python3 scripts/hold_buffers.py --max $(HOLD_BUFFERS_MAX) $(ECO_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory clock-pins clock-pins-bad || status=1; \
 	$(MAKE) --no-print-directory hold-buffers-bad || status=1; \
-	$(MAKE) --no-print-directory breakdown breakdown-bad BREAKDOWN_LAYOUT=$(ECO_DIR) BREAKDOWN_NAME=eco \
-	  BREAKDOWN_SIGNOFF=$(ECO_SIGNOFF_OUT)/report.json || status=1; \
-	$(MAKE) --no-print-directory ir-slow-window SIGNOFF_LAYOUT=$(ECO_DIR) || status=1; \
+	$(MAKE) --no-print-directory spare-spread spare-spread-bad || status=1; \
+	$(MAKE) --no-print-directory doc-check doc-check-bad || status=1; \
+	$(MAKE) --no-print-directory breakdown breakdown-bad BREAKDOWN_LAYOUT=$(ECO_DIR) BREAKDOWN_NAME=release \
+	  BREAKDOWN_SIGNOFF=$(SIGNOFF_OUT)/report.json || status=1; \
+	$(MAKE) --no-print-directory ir-slow-window || status=1; \
 	$(MAKE) --no-print-directory measure measure-bad || status=1; \
 	$(MAKE) --no-print-directory views views-check views-check-bad views-shift-flat views-shift-flat-bad \
-	  VIEWS_LAYOUT=$(ECO_DIR) VIEWS_SIGNOFF=$(ECO_SIGNOFF_OUT) || status=1; \
+	  VIEWS_LAYOUT=$(ECO_DIR) VIEWS_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 # Release 1.0's count, which the layout must not pass. The check must reject the routed
@@ -216,7 +212,7 @@ hold-buffers-bad: $(ECO_NETLIST)
 # tree and at the final step, and the read port's rd_clk mean not above release 1.1's 166 ps.
 # The case holds one pin on each clock 35 and 63 ps late and a read port mean of 170 ps.
 CLOCK_PINS = python3 scripts/clock_pins.py --max-offset 10 --max-read-mean 166
-# Release 1.3's final step writes the report of the ECO's layout.
+# The input hold stage's final step writes the report of the released layout.
 GATE_REPORTS := $(LAYOUT_DIR)/reports/asap7/$(TOP)/base/4_cts_gates.rpt $(ECO_DIR)/reports/asap7/$(TOP)/base/6_final_gates.rpt
 
 clock-pins: final eco
@@ -228,9 +224,9 @@ clock-pins-bad:
 # The signed-off power is averaged over DCI traffic; this gives the figure over the whole
 # workload run, table loading included, on the same layout.
 # SIGNOFF_LAYOUT names the layout's folder.
-SIGNOFF_LAYOUT ?= $(LAYOUT_DIR)
+SIGNOFF_LAYOUT ?= $(ECO_DIR)
 
-power-whole-run: final
+power-whole-run: eco
 	signoff run $(WHOLE_RUN_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(SIGNOFF_LAYOUT) --only power \
 	  --out $(BUILD)/signoff/whole_run
 
@@ -238,8 +234,23 @@ power-whole-run: final
 # notes beside the signed-off typical figure.
 SLOW_WINDOW_CONFIG := signoff/pdcch_tx.slow_window.toml
 
-ir-slow-window: final
+ir-slow-window: eco
 	signoff run $(SLOW_WINDOW_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(SIGNOFF_LAYOUT) --only power,ir \
 	  --out $(BUILD)/signoff/slow_window
 
-.PHONY: slvt-share slvt-share-bad signoff power-whole-run hold-buffers-bad ir-slow-window clock-pins clock-pins-bad
+# SPARE GROUPS
+# Every control register within 20 um of a complete spare group on the released layout. The
+# check must fail once the group whose loss hurts most is taken out of a copy of the DEF.
+SPARE_SPREAD = python3 scripts/spare_spread.py --lef $(FLOW_HOME)/platforms/asap7/lef --config flow/config.mk
+SPARE_BAD := $(BUILD)/spare_spread_bad
+
+spare-spread: eco
+	$(SPARE_SPREAD) --def $(ECO_DIR)/final.def --out $(ECO_DIR)/spare_spread.txt
+
+spare-spread-bad: eco
+	mkdir -p $(SPARE_BAD)
+	$(SPARE_SPREAD) --def $(ECO_DIR)/final.def --out $(SPARE_BAD)/released.txt --take-out $(SPARE_BAD)/taken_out.def
+	! $(SPARE_SPREAD) --def $(SPARE_BAD)/taken_out.def --out $(SPARE_BAD)/taken_out.txt
+
+.PHONY: slvt-share slvt-share-bad signoff power-whole-run hold-buffers-bad ir-slow-window clock-pins clock-pins-bad \
+        spare-spread spare-spread-bad
