@@ -239,17 +239,19 @@ ir-slow-window: eco
 	  --out $(BUILD)/signoff/slow_window
 
 # SPARE GROUPS
-# Every control register within 20 um of a complete spare group on the released layout. The
-# check must fail once the group whose loss hurts most is taken out of a copy of the DEF.
+# Every control register within 20 um of a complete spare group, on the released layout
+# unless SPARE_DEF names another. The check must fail once the group whose loss hurts most
+# is taken out of a copy of the DEF.
+SPARE_DEF ?= $(ECO_DIR)/final.def
 SPARE_SPREAD = python3 scripts/spare_spread.py --lef $(FLOW_HOME)/platforms/asap7/lef --config flow/config.mk
 SPARE_BAD := $(BUILD)/spare_spread_bad
 
-spare-spread: eco
-	$(SPARE_SPREAD) --def $(ECO_DIR)/final.def --out $(ECO_DIR)/spare_spread.txt
+spare-spread: $(SPARE_DEF)
+	$(SPARE_SPREAD) --def $(SPARE_DEF) --out $(basename $(SPARE_DEF))_spare_spread.txt
 
-spare-spread-bad: eco
+spare-spread-bad: $(SPARE_DEF)
 	mkdir -p $(SPARE_BAD)
-	$(SPARE_SPREAD) --def $(ECO_DIR)/final.def --out $(SPARE_BAD)/released.txt --take-out $(SPARE_BAD)/taken_out.def
+	$(SPARE_SPREAD) --def $(SPARE_DEF) --out $(SPARE_BAD)/layout.txt --take-out $(SPARE_BAD)/taken_out.def
 	! $(SPARE_SPREAD) --def $(SPARE_BAD)/taken_out.def --out $(SPARE_BAD)/taken_out.txt
 
 .PHONY: slvt-share slvt-share-bad signoff power-whole-run hold-buffers-bad ir-slow-window clock-pins clock-pins-bad \
