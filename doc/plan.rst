@@ -675,6 +675,98 @@ Clock wires are routed on M5 to M7 and estimated with M5 and M6 values while the
 
 The closing run of release 1.2 (area-2) built trees for 11,494 clk sinks, 219 rd_clk sinks and 171 pclk sinks, with 17 SRAM gates off the tree and 148 register gates on it, 66 more as copies. The SRAM pins lay within -4.5 and +7.7 ps of their register means after the tree and within -8.1 and +6.7 ps at the final step, and the read port's rd_clk mean was 136.4 ps at SS. The first closing run (area-1), before the cell choice, had -7.5 to +14.7 ps after the tree and -8.3 to +10.6 ps at the final step.
 
+Release 1.4 spare cells
+-----------------------
+
+Release 1.4 is a new base layout of the frozen RTL with spare groups in its rows, so that a later change of function can be made in the metal and via layers alone.
+The RTL, the constraints of the four modes, the floorplan, the power grid, the clock trees and the scan stay as in release 1.3.
+
+Group content
+~~~~~~~~~~~~~
+
+A metal-only fix in control logic usually inverts or adds a term in an enable or a decode, changes a reset value or adds a state bit.
+Each group holds the cells for one such fix, with its own ties, in two rows:
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Role (instance ``spare_<n>_<role>``)
+     - Cell
+     - Width (um)
+   * - ``flop``
+     - SDFHx1 L, the design's own scan flop
+     - 1.350
+   * - ``xor``
+     - XOR2xp5 R
+     - 0.486
+   * - ``tielo``, ``tiehi``
+     - TIELOx1 R, TIEHIx1 R
+     - 0.162 each
+   * - ``inv0``, ``inv1``
+     - INVx1 R
+     - 0.162 each
+   * - ``nand0``, ``nand1``
+     - NAND2xp5 R
+     - 0.216 each
+   * - ``nor0``, ``nor1``
+     - NOR2xp67 R
+     - 0.324 each
+   * - ``aoi21``, ``oai21``
+     - AOI21xp5 R, OAI21xp5 R
+     - 0.270 each
+   * - ``aoi22``
+     - AOI22xp5 R
+     - 0.324
+   * - ``buf``
+     - BUFx2 R
+     - 0.270
+
+The group is 4.698 um of row, 1.268 um2, and every cell is on the approved list.
+Every gate input and the flop's D are tied to the group's TIELO, every gate output is left open, and the TIEHI is left open for a change that needs a constant one.
+The gates and ties are ``dont_touch``, so that no later stage resizes, removes or reuses them.
+The datapath XOR matrices (CRC, polar, scrambler, DMRS) are not served, and a fix there needs new base layers.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop must be scanned and clocked in the base, because a metal-only change can neither add a sink to a leaf driver that it cannot resize nor leave a new state bit outside the chains.
+Each spare flop therefore takes the clock domain of the register nearest to it, is stitched into a chain of that domain just ahead of that register, and has its SE on the scan enable tree.
+While the tree is built the spare flops are off the clock, since a sink far from other ungated registers would get a branch of its own and the tree builder would delay every other branch to match.
+After the tree each one is hung on the nearest ungated leaf of its domain, and the chains are then stitched again along the leaves with the spare flops in them.
+The spare flops are not ``dont_touch``, because a ``dont_touch`` flop stops the tree builder.
+A change that uses a spare flop rewires only its D and QN, so the tree stays as it is and the flop stays in its chain.
+With D tied low a spare flop captures 0 in every capture cycle.
+
+Spread and count
+~~~~~~~~~~~~~~~~
+
+Every register of the control units (the APB front end and configuration registers, ingress, slot control, the lane's sequencer and preparation stage, the grid writer apart from its write data, and the read port) must have a complete group within 20 um, Manhattan between cell centres, where a group counts as far as its furthest cell.
+The flow settings name these registers by instance pattern.
+
+* The group's cells lie within 1.3 um of its centre in x and one row in y, and legalization and the later stages move a register by about 1 um, so groups are placed to reach 17 um.
+* On a square grid of pitch p every point is within p of a site (Manhattan), at p/2 in each axis. A staggered grid, in which each column is shifted by one pitch against its neighbours, reaches the same p with half the sites, because the sites' diamonds of radius p then tile the plane.
+* The core is 188.35 by 115.83 um, so a pitch of 17 um gives 12 columns of 15.70 um and 7 levels of 16.55 um. The staggered grid over those 13 by 8 points has 52 sites, each moved to the nearest pair of rows with room for a group where a macro covers it.
+* A control register that is still more than 16 um from every site after global placement gets a group where it sits. Those are expected beside the macros and the core edges, where the sites are moved or cut off, and we allow up to 18 of them.
+
+The count is thus 52 to 70 groups.
+The area budget, written before the layout, is release 1.3's 8,158.8 um2 plus 70 groups of 1.268 um2, 8,247.6 um2, well under the 8,468 um2 limit.
+For all registers the spread is given but not held to a limit, since the datapath registers are not served.
+
+Checks that see the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``make spare-spread`` measures the spread on the released layout and gives the maximum and the 95th percentile for the control registers and for all registers, and ``make spare-spread-bad`` must fail on a copy of the DEF without the group whose loss leaves a control register furthest. CI runs both on the placed design.
+* The area report lists the spares as a class of their own, and placed cells, hold buffers by class, power, IR drop, the cell list and the SLVT share are measured with the spares in.
+* Sign-off's equivalence and the placed netlist's equivalence see the spare gates as unloaded logic and the spare flops as registers whose only load is the next scan input.
+* The chain limit counts the spare flops, the chain view marks them, and the capture simulation expects each to capture 0.
+* The four-state reset simulation sees a spare flop at 0 after its first clock.
+
+Input hold stage
+~~~~~~~~~~~~~~~~
+
+Release 1.3's six delay cells were placed for release 1.2's layout and do not carry over.
+The input hold stage (``eco/``) times the routed layout flat with the models' constraints in all four modes at the three corners, writes a fix list with one HB1xp67 at the first register of every input under 3 ps, and adds those cells to the routed database as release 1.3's ECO did, so the layout rebuilds from committed files.
+
 Release 1.3 ECO
 ---------------
 
