@@ -64,3 +64,14 @@ $(ECO_DIR)/route.png: $(ECO_DIR)/final.def flow/route_picture.tcl
 eco-picture: $(ECO_DIR)/route.png
 
 .PHONY: eco-picture
+
+# SPARE GROUPS
+# KLayout's Python module draws the released GDS with a box around each spare group.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(ECO_DIR)/spares.png: $(ECO_DIR)/final.gds $(ECO_DIR)/final.def scripts/spare_picture.py scripts/spare_spread.py
+	$(KLAYOUT_PYTHON) scripts/spare_picture.py --gds $(ECO_DIR)/final.gds --def $(ECO_DIR)/final.def --out $@
+
+spare-picture: $(ECO_DIR)/spares.png
+
+.PHONY: spare-picture
