@@ -236,5 +236,36 @@ foreach group $placed {
 }
 global_connect
 
+# CHAIN LENGTHS
+# Each chain is walked back from its scan output through the port buffers, so that the scan
+# simulation of the placed netlist finds the lengths with the spare flops in them.
+for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
+  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set flops 0
+  set domain ""
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr flops
+      set domain [scan_clock_port [[$inst findITerm CLK] getNet]]
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[$inst findITerm A] ne "NULL"} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      utl::error FLW 963 "Scan chain $index leads back to [$inst getName], which is no flop or buffer."
+    }
+  }
+  puts "Scan chain $index: $domain, $flops flops"
+}
+
 puts "Spare groups: $number ([dict get $counts grid] on the grid, [dict get $counts control] beside control registers)"
 puts "Spare control registers: [llength $control]"

@@ -60,6 +60,7 @@ lane_placed() {
 
   # NETLIST SIMULATIONS
   step "four-state reset simulation" make --no-print-directory reset-sim
+  step "four-state reset simulation of the placed netlist with its spare flops, and the check rejects a spare flop tied high" make --no-print-directory reset-sim reset-sim-bad RESET_NETLIST=build/layout/place.v
   step "scan shift through every chain of the placed netlist" make --no-print-directory scan-sim
   step "chain view rejects two crossed chains" make --no-print-directory scan-view-bad CAPTURE_NETLIST=build/layout/place.v
   step "capture patterns on every clock through the chains of the placed netlist" make --no-print-directory capture-sim CAPTURE_NETLIST=build/layout/place.v

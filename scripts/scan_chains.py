@@ -15,15 +15,19 @@ ANSI_DIRECTION = re.compile(r"\b(input|output|inout)\b(?:\s+(?:wire|reg|logic))?
 # Cells that may sit on a link between two flops, with their polarity
 LINK_CELL = re.compile(r"^(?:(BUF|HB|CKBUF)|(INV|CKINV))\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDFHx\d+_ASAP7_75t_\w+$")
+SPARE_FLOP = re.compile(r"^spare_\d+_flop$")
+TIE_LOW = re.compile(r"^TIELO\w*_ASAP7_75t_\w+$")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w*$")
 REGISTER_NAME = re.compile(r"^(?P<register>.+?)(?:\[(?P<bit>\d+)\])?\$_\w+_$")
 
-HEADER = ("# chain INDEX SCAN_IN SCAN_OUT CLOCK LENGTH OUT_INVERTED, its flops from scan_in on as flop CHAIN POSITION "
-          "INSTANCE REGISTER BIT SCAN_INVERTED RTL_INVERTED SRAM UNKNOWN, and flops off the chains as plain INSTANCE "
-          "REGISTER BIT CLOCK; an inversion is 1 where the stored value is the inverse of the scan_in bit or of the RTL "
-          "bit (OUT: scan_out against scan_in), SRAM 1 where an SRAM output reaches D, UNKNOWN the fewest pulses of the "
-          "flop's clock after which an SRAM output or a synchronizer flop reaches it (- for more than 2)")
+HEADER = ("# chain INDEX SCAN_IN SCAN_OUT CLOCK LENGTH OUT_INVERTED SPARES, its flops from scan_in on as flop CHAIN "
+          "POSITION INSTANCE REGISTER BIT SCAN_INVERTED RTL_INVERTED SRAM UNKNOWN, and flops off the chains as plain "
+          "INSTANCE REGISTER BIT CLOCK; an inversion is 1 where the stored value is the inverse of the scan_in bit or of "
+          "the RTL bit (OUT: scan_out against scan_in), SRAM 1 where an SRAM output reaches D, UNKNOWN the fewest pulses "
+          "of the flop's clock after which an SRAM output or a synchronizer flop reaches it (- for more than 2); a spare "
+          "flop, which has no RTL register and captures 0 from its D tied low, is listed in its place as spare with the "
+          "same fields, REGISTER and BIT -, and counts in LENGTH and SPARES")
 
 
 def fail(message):
@@ -112,6 +116,17 @@ class Netlist:
         return net, parity
 
 
+def spare(netlist, name):
+    # A spare flop by name must still have its D on a TIELO, or it has been put to use and
+    # needs an RTL register like any other flop.
+    if not SPARE_FLOP.match(name):
+        return False
+    driver = netlist.drivers.get(netlist.instances[name][1].get("D", ""))
+    if not driver or not TIE_LOW.match(netlist.instances[driver[0]][0]):
+        fail(f"{name}: D is not tied low, so the flop is no spare and has no RTL register")
+    return True
+
+
 def gated_flops(netlist, gate):
     # Flops clocked through a clock gate, past buffers, inverters and further gates.
     flops = set()
@@ -170,6 +185,7 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models, for pin directions")
     parser.add_argument("--sram", nargs="+", required=True, help="SRAM macro cells")
     parser.add_argument("--chains", type=int, required=True, help="number of scan ports")
+    parser.add_argument("--limit", type=int, required=True, help="most flops on one chain, spare flops included")
     parser.add_argument("--bypassed", nargs="*", default=[],
                         help="instance patterns of synchronizer flops that scan_mode bypasses")
     args = parser.parse_args()
@@ -209,6 +225,7 @@ def main():
     lines = [HEADER]
     placed = {}
     summary = collections.Counter()
+    longest = 0
     for index in range(args.chains):
         port = f"scan_in[{index}]"
         net = port
@@ -251,8 +268,17 @@ def main():
         if clock not in ("clk", "rd_clk", "pclk"):
             fail(f"chain {index}: clock net {clock} is no clock port")
 
-        lines.append(f"chain {index} {port} {scan_out} {clock} {len(flops)} {parity}")
+        spares = sum(spare(netlist, name) for name, _ in flops)
+        if len(flops) > args.limit:
+            fail(f"chain {index}: {len(flops)} flops ({spares} spare), over the limit of {args.limit}")
+        longest = max(longest, len(flops))
+
+        lines.append(f"chain {index} {port} {scan_out} {clock} {len(flops)} {parity} {spares}")
         for position, (name, flop_parity) in enumerate(flops):
+            if spare(netlist, name):
+                lines.append(f"spare {index} {position} {name} - - {flop_parity} 0 {int(name in sram)} "
+                             f"{unknown.get(name, '-')}")
+                continue
             match = REGISTER_NAME.match(name)
             if not match:
                 fail(f"{name}: no RTL register name")
@@ -263,6 +289,7 @@ def main():
             lines.append(f"flop {index} {position} {name} {match.group('register')} {match.group('bit') or '-'} "
                          f"{flop_parity} 0 {int(name in sram)} {unknown.get(name, '-')}")
         summary[clock] += len(flops)
+        summary["spare"] += spares
         summary["sram"] += sum(name in sram for name, _ in flops)
         summary["unknown 1"] += sum(unknown.get(name) == 1 for name, _ in flops)
         summary["unknown 2"] += sum(unknown.get(name) == 2 for name, _ in flops)
@@ -290,7 +317,8 @@ def main():
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     counts = ", ".join(f"{summary[clock]} on {clock}" for clock in ("clk", "rd_clk", "pclk"))
-    print(f"{args.chains} chains, {len(placed)} flops ({counts}), {summary['sram']} capture an SRAM output, "
+    print(f"{args.chains} chains, {len(placed)} flops ({counts}), {summary['spare']} of them spare, "
+          f"the longest chain {longest} of at most {args.limit}, {summary['sram']} capture an SRAM output, "
           f"{summary['plain']} flops outside the chains, {summary['unknown 1']} flops reached by an unknown "
           f"in one pulse and {summary['unknown 2']} more in two")
 

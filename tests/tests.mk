@@ -109,7 +109,7 @@ $(GATE_MODELS): tools/tools.mk
 # same layout. The second target crosses chains 0 and 1 at their 100th flop, which keeps
 # both lengths, and passes only if exactly those two chains fail.
 SCAN_NETLIST ?= $(PLACE_NETLIST)
-SCAN_REPORT ?= $(LAYOUT_DIR)/logs/asap7/$(TOP)/base/3_1_place_gp_skip_io.log
+SCAN_REPORT ?= $(LAYOUT_DIR)/logs/asap7/$(TOP)/base/3_3_place_gp.log
 SCAN_DIR := $(BUILD)/checks/scan
 
 # $(call SCAN_FILES,NETLIST,FILE_LIST)
@@ -135,26 +135,63 @@ scan-sim-bad: $(SCAN_NETLIST) $(GATE_MODELS) tests/scan/scan_shift_tb.sv
 	grep -q ', 2 failed$$' $(SCAN_DIR)/crossed/sim.log
 
 # RESET
-# The RTL and the synthesized netlist from X, with every reset held its minimum.
+# The RTL and the synthesized netlist from X, with every reset held its minimum. A netlist with
+# spare flops has each of them checked at 0 after its first clock edge.
 RESET_NETLIST ?= $(SYNTH_NETLIST)
 RESET_DIR := $(BUILD)/checks/reset
 
-reset-sim: $(RESET_NETLIST) $(GATE_MODELS) tests/reset/reset_tb.sv
+# $(call RESET_FILES,DIR,DESIGN FILES) lists the files of one run, with the include of its spare checks
+RESET_FILES = { echo "+incdir+$(1)"; printf '%s\n' $(2) tests/reset/reset_tb.sv; } > $(1)/files.f
+
+reset-sim: $(RESET_NETLIST) $(GATE_MODELS) tests/reset/reset_tb.sv tests/reset/spare_checks.py
 	rm -rf $(RESET_DIR)
-	mkdir -p $(RESET_DIR)
-	printf '%s\n' $(MACRO_MODELS) $(RTL_FILES) tests/reset/reset_tb.sv > $(RESET_DIR)/rtl.f
-	printf '%s\n' rtl/pdcch_pkg.sv $(GATE_MODELS) $(MACRO_MODELS) $(RESET_NETLIST) tests/reset/reset_tb.sv > $(RESET_DIR)/netlist.f
+	mkdir -p $(RESET_DIR)/rtl $(RESET_DIR)/netlist
+	python3 tests/reset/spare_checks.py $(RESET_DIR)/rtl/spare_checks.svh
+	python3 tests/reset/spare_checks.py $(RESET_DIR)/netlist/spare_checks.svh --netlist $(RESET_NETLIST)
+	$(call RESET_FILES,$(RESET_DIR)/rtl,$(MACRO_MODELS) $(RTL_FILES))
+	$(call RESET_FILES,$(RESET_DIR)/netlist,rtl/pdcch_pkg.sv $(GATE_MODELS) $(MACRO_MODELS) $(RESET_NETLIST))
 	status=0; \
 	for design in rtl netlist; do \
-	  $(call CHECK_SIM,$(RESET_DIR)/$$design.f,reset_tb,$(RESET_DIR)/$$design.log) || status=1; \
+	  $(call CHECK_SIM,$(RESET_DIR)/$$design/files.f,reset_tb,$(RESET_DIR)/$$design.log) || status=1; \
 	  summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(RESET_DIR)/$$design.log | tail -1); \
 	  grep '^FAIL' $(RESET_DIR)/$$design.log; \
+	  grep -E '^[0-9]+ of [0-9]+ spare flops' $(RESET_DIR)/$$design.log || status=1; \
 	  echo "$$design: $${summary:-no summary}"; \
 	  [ "$${summary##*, }" = "0 failed" ] || status=1; \
 	done; \
 	exit $$status
 
-.PHONY: unit place-netlist equiv-place equiv-place-bad scan-sim scan-sim-bad reset-sim
+# SPARE FLOP TIED HIGH
+# $(call TIE_SPARE_HIGH,NETLIST,COPY) moves the D of the netlist's first spare flop from its
+# group's TIELO to its TIEHI in the copy, and writes the flop's name to COPY.flop.
+TIE_SPARE_HIGH = flop=$$(sed -n 's/^ *SDFH[A-Za-z0-9_]* \(spare_[0-9]*_flop\) (.*/\1/p' $(1) | head -1); \
+  test -n "$$flop" || { echo "no spare flop in $(1)"; exit 1; }; \
+  group=$${flop%_flop}; \
+  sed -e "s/^\( *wire \)$${group}_low;/&\n\1$${group}_high;/" \
+    -e "s/^\( *TIEHI[A-Za-z0-9_]* $${group}_tiehi \)();/\1(.H($${group}_high));/" \
+    -e "/^ *SDFH[A-Za-z0-9_]* $$flop (/,/;/s/\.D($${group}_low)/.D($${group}_high)/" $(1) > $(2); \
+  [ $$(grep -c "\b$${group}_high\b" $(2)) -eq 3 ] || { echo "$(2): $$flop not tied high"; exit 1; }; \
+  echo "$$flop: D tied high in $(2)"; \
+  echo $$flop > $(2).flop
+
+# The run on such a copy must fail at that flop's first clock edge and at the end, and nowhere
+# else. RESET_NETLIST must then name a netlist of the layout, since synthesis adds no spares.
+RESET_BAD_DIR := $(BUILD)/checks/reset_spare_high
+
+reset-sim-bad: $(RESET_NETLIST) $(GATE_MODELS) tests/reset/reset_tb.sv tests/reset/spare_checks.py
+	rm -rf $(RESET_BAD_DIR)
+	mkdir -p $(RESET_BAD_DIR)
+	$(call TIE_SPARE_HIGH,$(RESET_NETLIST),$(RESET_BAD_DIR)/netlist.v)
+	python3 tests/reset/spare_checks.py $(RESET_BAD_DIR)/spare_checks.svh --netlist $(RESET_BAD_DIR)/netlist.v
+	$(call RESET_FILES,$(RESET_BAD_DIR),rtl/pdcch_pkg.sv $(GATE_MODELS) $(MACRO_MODELS) $(RESET_BAD_DIR)/netlist.v)
+	! $(call CHECK_SIM,$(RESET_BAD_DIR)/files.f,reset_tb,$(RESET_BAD_DIR)/sim.log)
+	grep '^FAIL' $(RESET_BAD_DIR)/sim.log
+	flop=$$(cat $(RESET_BAD_DIR)/netlist.v.flop); \
+	grep -q "^FAIL [0-9]* ps: $$flop holds 1 after its first clock edge," $(RESET_BAD_DIR)/sim.log && \
+	grep -q "^FAIL [0-9]* ps: $$flop holds 1 at the end of the run," $(RESET_BAD_DIR)/sim.log && \
+	! grep '^FAIL' $(RESET_BAD_DIR)/sim.log | grep -vF ": $$flop holds 1 "
+
+.PHONY: unit place-netlist equiv-place equiv-place-bad scan-sim scan-sim-bad reset-sim reset-sim-bad
 
 -include tests/capture/capture.mk
 
@@ -183,7 +220,7 @@ signoff: eco
 	$(MAKE) --no-print-directory check-cells CHECK_NETLIST=$(ECO_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory slvt-share SLVT_NETLIST=$(ECO_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_NETLIST) SCAN_REPORT=$(CTS_LOG) || status=1; \
-	$(MAKE) --no-print-directory reset-sim RESET_NETLIST=$(ECO_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory reset-sim reset-sim-bad RESET_NETLIST=$(ECO_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory scan-view-bad capture-sim capture-sim-bad CAPTURE_NETLIST=$(ECO_NETLIST) || status=1; \
 	scripts/check_floorplan.py --def $(ECO_DIR)/final.def --config flow/config.mk \
 	  --pins flow/pin_order.cfg --lef $(FLOW_HOME)/platforms/asap7/lef || status=1; \

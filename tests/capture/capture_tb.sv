@@ -108,6 +108,7 @@ module capture_tb;
 
   int failures;
   int compared_total;
+  int spare_total;
   bit seen [VIEW_CHAINS][VIEW_LONGEST];  // compared in at least one pattern
 
   // TESTER CYCLES
@@ -166,6 +167,7 @@ module capture_tb;
     int load_errors;
     int held;
     int sram_masked;
+    int spares;
 
     clock_name = clock == 0 ? "clk" : clock == 1 ? "rd_clk" : "pclk";
 
@@ -227,8 +229,10 @@ module capture_tb;
     // an unknown enable passes the edge), so such a flop is masked. Elsewhere the RTL alone
     // can be unknown, where a random state selects outside an array (a state the design
     // never reaches); such flops are counted apart and not compared. Flops of the other
-    // clocks must hold their load.
+    // clocks must hold their load. A spare flop has no RTL register. Its D is tied low, and
+    // it must unload 0 after any pulse of its own clock. These compares are counted apart.
     compared = 0;
+    spares = 0;
     masked = 0;
     sram_masked = 0;
     rtl_only = 0;
@@ -247,6 +251,16 @@ module capture_tb;
               $display("FAIL held %s pulses %0d pattern %0d: chain %0d position %0d %s gives %b, loaded %b",
                        clock_name, pulses, number, chain, position, view_name[chain][position],
                        observed, value[chain][position]);
+            end
+            mismatches++;
+          end
+        end else if (view_spare[chain][position]) begin
+          spares++;
+          seen[chain][position] = 1'b1;
+          if (observed !== 1'b0) begin
+            if (mismatches < 10) begin
+              $display("FAIL spare %s pulses %0d pattern %0d: chain %0d position %0d %s gives %b, its D is tied low",
+                       clock_name, pulses, number, chain, position, view_name[chain][position], observed);
             end
             mismatches++;
           end
@@ -274,14 +288,15 @@ module capture_tb;
       end
     end
 
-    $display("%s pulses %0d pattern %0d: %0d compared, %0d masked (%0d capture an SRAM output), %0d unknown in the RTL alone, %0d mismatches, %0d held on other clocks, %0d load errors",
-             clock_name, pulses, number, compared, masked, sram_masked, rtl_only, mismatches, held, load_errors);
+    $display("%s pulses %0d pattern %0d: %0d compared, %0d spare flops compared, %0d masked (%0d capture an SRAM output), %0d unknown in the RTL alone, %0d mismatches, %0d held on other clocks, %0d load errors",
+             clock_name, pulses, number, compared, spares, masked, sram_masked, rtl_only, mismatches, held, load_errors);
     if (compared == 0) begin
       $display("FAIL %s pulses %0d pattern %0d: no flop compared", clock_name, pulses, number);
       failures++;
     end
     failures += mismatches + load_errors;
     compared_total += compared;
+    spare_total += spares;
   endtask
 
   // PATTERNS
@@ -293,6 +308,7 @@ module capture_tb;
     scan_in   = '0;
     failures  = 0;
     compared_total = 0;
+    spare_total = 0;
     view_setup();
     if (VIEW_CHAINS != SCAN_CHAINS) begin
       $fatal(1, "the view lists %0d chains, the design has %0d", VIEW_CHAINS, SCAN_CHAINS);
@@ -308,18 +324,23 @@ module capture_tb;
 
     begin
       int never;
+      int spares_never;
       never = 0;
+      spares_never = 0;
       for (int chain = 0; chain < VIEW_CHAINS; chain++) begin
         for (int position = 0; position < VIEW_LENGTH[chain]; position++) begin
           if (!seen[chain][position]) begin
             $display("never compared: chain %0d position %0d %s", chain, position, view_name[chain][position]);
             never++;
+            spares_never += view_spare[chain][position];
           end
         end
       end
-      $display("%0d of %0d flops compared in at least one pattern", VIEW_FLOPS - never, VIEW_FLOPS);
+      $display("%0d of %0d flops compared in at least one pattern (%0d of %0d spare flops)", VIEW_FLOPS - never,
+               VIEW_FLOPS, VIEW_SPARES - spares_never, VIEW_SPARES);
     end
-    $display("capture: %0d flop captures compared, %0d failures", compared_total, failures);
+    $display("capture: %0d flop captures compared, %0d spare flop captures compared, %0d failures", compared_total,
+             spare_total, failures);
     if (failures > 0) begin
       $error("capture simulation failed");
     end

@@ -17,20 +17,27 @@ def read_view(path):
         fields = line.split()
         if not fields or fields[0].startswith("#"):
             continue
-        if fields[0] == "chain" and len(fields) == 7:
-            index, scan_in, scan_out, clock, length, inverted = fields[1:]
+        if fields[0] == "chain" and len(fields) == 8:
+            index, scan_in, scan_out, clock, length, inverted, spares = fields[1:]
             if int(index) != len(chains) or clock not in CLOCKS or inverted not in ("0", "1"):
                 fail(f"{path}:{number}: bad chain line")
-            chains.append({"clock": CLOCKS.index(clock), "length": int(length), "inverted": int(inverted), "flops": []})
-        elif fields[0] == "flop" and len(fields) == 10:
+            chains.append({"clock": CLOCKS.index(clock), "length": int(length), "inverted": int(inverted),
+                           "spares": int(spares), "flops": []})
+        elif fields[0] in ("flop", "spare") and len(fields) == 10:
             chain, position, instance, register, bit, scan_inverted, rtl_inverted, sram, unknown = fields[1:]
             if not chains or int(chain) != len(chains) - 1 or int(position) != len(chains[-1]["flops"]):
                 fail(f"{path}:{number}: flop out of order")
             if scan_inverted not in ("0", "1") or rtl_inverted not in ("0", "1") or sram not in ("0", "1") \
                     or unknown not in ("1", "2", "-"):
                 fail(f"{path}:{number}: bad inversion, SRAM or unknown field")
-            chains[-1]["flops"].append((instance, register, None if bit == "-" else int(bit), int(scan_inverted),
-                                        int(rtl_inverted), int(sram), 0 if unknown == "-" else int(unknown)))
+            # A spare flop has no register, and nothing but its tied D reaches it.
+            if fields[0] == "spare" and (register, bit, rtl_inverted, sram, unknown) != ("-", "-", "0", "0", "-"):
+                fail(f"{path}:{number}: spare flop with a register, an inversion against it, an SRAM or an unknown")
+            if fields[0] == "flop" and register == "-":
+                fail(f"{path}:{number}: flop without a register")
+            chains[-1]["flops"].append((instance, None if fields[0] == "spare" else register,
+                                        None if bit == "-" else int(bit), int(scan_inverted), int(rtl_inverted),
+                                        int(sram), 0 if unknown == "-" else int(unknown)))
         elif fields[0] == "plain" and len(fields) == 5:
             instance, register, bit, clock = fields[1:]
             if clock not in CLOCKS:
@@ -43,6 +50,9 @@ def read_view(path):
     for index, chain in enumerate(chains):
         if len(chain["flops"]) != chain["length"]:
             fail(f"{path}: chain {index} lists {len(chain['flops'])} flops for length {chain['length']}")
+        listed = sum(flop[1] is None for flop in chain["flops"])
+        if listed != chain["spares"]:
+            fail(f"{path}: chain {index} lists {listed} spare flops for {chain['spares']}")
     return chains, plain
 
 
@@ -60,6 +70,8 @@ def main():
     widest = 1
     for index, chain in enumerate(chains):
         for position, (_, register, bit, _, _, _, _) in enumerate(chain["flops"]):
+            if register is None:
+                continue
             registers[register].append((bit, index, position))
             if bit is not None:
                 widest = max(widest, bit + 1)
@@ -69,6 +81,7 @@ def main():
     out.append(f"localparam int VIEW_LONGEST = {longest};")
     out.append(f"localparam int VIEW_WIDEST = {max(widest, 1024)};")
     out.append(f"localparam int VIEW_FLOPS = {sum(len(chain['flops']) for chain in chains)};")
+    out.append(f"localparam int VIEW_SPARES = {sum(chain['spares'] for chain in chains)};")
     out.append("localparam int VIEW_LENGTH [VIEW_CHAINS] = '{" + ", ".join(str(chain["length"]) for chain in chains) + "};")
     out.append("localparam int VIEW_CLOCK [VIEW_CHAINS] = '{" + ", ".join(str(chain["clock"]) for chain in chains) + "};")
     out.append("localparam bit VIEW_OUT_INVERTED [VIEW_CHAINS] = '{" +
@@ -81,13 +94,16 @@ def main():
     out.append("bit    view_scan_inverted [VIEW_CHAINS][VIEW_LONGEST];")
     out.append("bit    view_rtl_inverted  [VIEW_CHAINS][VIEW_LONGEST];")
     out.append("bit    view_sram          [VIEW_CHAINS][VIEW_LONGEST];")
+    out.append("bit    view_spare         [VIEW_CHAINS][VIEW_LONGEST];")
     out.append("int    view_unknown       [VIEW_CHAINS][VIEW_LONGEST];")
     out.append("string view_name          [VIEW_CHAINS][VIEW_LONGEST];")
     out.append("")
     out.append("task automatic view_setup();")
     for index, chain in enumerate(chains):
-        for position, (instance, _, _, scan_inverted, rtl_inverted, sram, unknown) in enumerate(chain["flops"]):
+        for position, (instance, register, _, scan_inverted, rtl_inverted, sram, unknown) in enumerate(chain["flops"]):
             out.append(f"  view_name[{index}][{position}] = \"{instance}\";")
+            if register is None:
+                out.append(f"  view_spare[{index}][{position}] = 1'b1;")
             if scan_inverted:
                 out.append(f"  view_scan_inverted[{index}][{position}] = 1'b1;")
             if rtl_inverted:
@@ -162,7 +178,8 @@ def main():
 
     with open(args.output, "w") as handle:
         handle.write("\n".join(out) + "\n")
-    print(f"{args.output}: {len(chains)} chains, {sum(len(c['flops']) for c in chains)} flops, {len(registers)} registers")
+    print(f"{args.output}: {len(chains)} chains, {sum(len(c['flops']) for c in chains)} flops "
+          f"({sum(c['spares'] for c in chains)} spare), {len(registers)} registers")
 
 
 if __name__ == "__main__":

@@ -1,4 +1,4 @@
-// Control outputs after the minimum resets from an unknown start, in four states.
+// Control outputs and spare flops after the minimum resets from an unknown start, in four states.
 module reset_tb;
 
   timeunit 1ps;
@@ -47,6 +47,8 @@ module reset_tb;
   int passed;
   int failed;
   int apb_reads;
+  int spares_clocked;
+  int spares_held;
 
   logic [READ_DELAY:0] read_history;
 
@@ -172,6 +174,28 @@ module reset_tb;
     end
   end
 
+  // SPARE FLOPS
+  // A spare flop of a netlist has no reset and its D is tied low. It must store 0 one step
+  // after the first rising edge at its clock pin and still hold it at the end of the run.
+  task automatic check_spare(input logic stored, input string name, input bit first);
+    if (stored === 1'b0) begin
+      passed++;
+      if (first) begin
+        spares_clocked++;
+      end else begin
+        spares_held++;
+      end
+    end else begin
+      failed++;
+      if (failed <= 20) begin
+        $display("FAIL %0t ps: %s holds %b %s, its D is tied low", $time, name, stored,
+                 first ? "after its first clock edge" : "at the end of the run");
+      end
+    end
+  endtask
+
+  `include "spare_checks.svh"
+
   // TRAFFIC AFTER RESET
   // A few reads on each side, so the outputs are also seen while serving.
   task automatic apb_read(input logic [11:0] address);
@@ -219,9 +243,12 @@ module reset_tb;
       $display("FAIL %0d of 3 APB reads ended", apb_reads);
       failed++;
     end
+    check_spares_held();
+    $display("%0d of %0d spare flops at 0 after their first clock edge, %0d at the end of the run", spares_clocked,
+             SPARE_FLOPS, spares_held);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed > 0) begin
-      $error("control outputs unknown after reset");
+      $error("reset simulation failed");
     end
     $finish;
   end
