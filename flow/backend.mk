@@ -8,6 +8,11 @@ export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/cts_pre.tcl
 export CLOCK_GATE_SPAN = 40
 export CTS_ARGS     = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
                       -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -max_slew 55 -sink_clustering_size 32
+# A spare flop further than this from the ungated register that it hangs beside gets its own
+# clock buffer: in release 1.4's first closing attempt one flop 30 um from any ungated
+# register took its leaf to 60.8 ps of slew at TT, over the 60 ps limit.
+export SPARE_CLOCK_REACH  = 10
+export SPARE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export TIMING_SDC   = $(LAYOUT_SDC)

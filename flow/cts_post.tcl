@@ -86,24 +86,52 @@ detailed_placement
 check_placement -verbose
 
 # SPARE FLOPS
+# Each spare flop joins the ungated leaf with a register nearest to it. Ungated registers
+# are sparse, so a flop further than SPARE_CLOCK_REACH from that register gets a buffer of
+# its own beside it, which keeps the long wire off the leaf and the slew at the flop low.
+set block [ord::get_db_block]
+set reach [expr {round($::env(SPARE_CLOCK_REACH) * [$block getDbUnitsPerMicron])}]
+set buffer_master [[ord::get_db] findMaster $::env(SPARE_CLOCK_BUFFER)]
+set buffered 0
 foreach entry $::spare_flops {
   lassign $entry flop root
   lassign [$flop getLocation] x y
   set best ""
   foreach leaf [clock_leaves $root 0] {
-    lassign [driver_location $leaf] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [list $leaf $sink_x $sink_y]
+        set best_distance $distance
+      }
     }
   }
   if {$best eq ""} {
     utl::error FLW 954 "No ungated leaf found on [$root getName] for [$flop getName]."
   }
-  [$flop findITerm CLK] connect $best
+  lassign $best leaf sink_x sink_y
+  if {$best_distance <= $reach} {
+    [$flop findITerm CLK] connect $leaf
+    continue
+  }
+  set name "clkbuf_[$flop getName]"
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm Y] connect $net
+  [$flop findITerm CLK] connect $net
+  $buffer setLocation $sink_x $sink_y
+  $buffer setPlacementStatus PLACED
+  incr buffered
 }
-puts "Spare flops hung on the nearest ungated leaf: [llength $::spare_flops]"
+global_connect
+detailed_placement
+puts "Spare flops hung on the nearest ungated leaf: [llength $::spare_flops], $buffered of them behind a buffer of their own"
 
 # SCAN ORDER ALONG THE TREE
 # Chains are stitched again now that each flop has its clock leaf, so that most hops join

@@ -55,17 +55,89 @@ puts "SRAM clock gates taken off the clock nets: [llength $::macro_clock_gates]"
 # SPARE FLOPS
 # A spare flop sits where its group sits, often far from other ungated registers, so the
 # tree builder would give it a leaf and a branch of its own and delay the rest of the tree
-# to match. It leaves the clock while the tree is built, and cts_post.tcl hangs it on the
-# nearest ungated leaf of its root.
-set ::spare_flops {}
-foreach inst [$block getInsts] {
-  if {[string match spare_*_flop [$inst getName]]} {
-    set clock_pin [$inst findITerm CLK]
-    lappend ::spare_flops [list $inst [$clock_pin getNet]]
-    $clock_pin disconnect
+# to match. It leaves the clock while the tree is built, and cts_post.tcl hangs it on an
+# ungated leaf of its domain, which the chains then follow.
+source [file join [file dirname [info script]] scan_procs.tcl]
+set registers {}
+set spares {}
+dict for {domain flops} [scan_domains $block] {
+  foreach flop $flops {
+    if {[string match spare_*_flop [$flop getName]]} {
+      lappend spares $flop
+    } else {
+      lappend registers [list $domain {*}[$flop getLocation]]
+    }
   }
 }
-puts "Spare flops taken off the clock nets: [llength $::spare_flops]"
+
+# A spare flop takes the domain that holds most registers within SPARE_REACH of it, or the
+# nearest register's where none is that close. A domain left without one takes the spare
+# flop nearest to the centre of its registers, from a domain that has more than one.
+set reach [expr {round($::env(SPARE_REACH) * [$block getDbUnitsPerMicron])}]
+set spare_domains {}
+foreach flop $spares {
+  lassign [$flop getLocation] x y
+  set near {}
+  set nearest ""
+  foreach entry $registers {
+    lassign $entry domain register_x register_y
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$distance <= $reach} {
+      dict incr near $domain
+    }
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $domain
+      set nearest_distance $distance
+    }
+  }
+  set choice $nearest
+  set most 0
+  dict for {domain count} $near {
+    if {$count > $most} {
+      set choice $domain
+      set most $count
+    }
+  }
+  lappend spare_domains $choice
+}
+
+foreach domain [lsort -unique [lmap entry $registers {lindex $entry 0}]] {
+  if {$domain in $spare_domains} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach entry $registers {
+    if {[lindex $entry 0] eq $domain} {
+      incr sum_x [lindex $entry 1]
+      incr sum_y [lindex $entry 2]
+      incr count
+    }
+  }
+  set best ""
+  for {set index 0} {$index < [llength $spares]} {incr index} {
+    if {[llength [lsearch -all -exact $spare_domains [lindex $spare_domains $index]]] < 2} {
+      continue
+    }
+    lassign [[lindex $spares $index] getLocation] x y
+    set distance [expr {abs($x - $sum_x / $count) + abs($y - $sum_y / $count)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  lset spare_domains $best $domain
+}
+
+set ::spare_flops {}
+foreach flop $spares domain $spare_domains {
+  lappend ::spare_flops [list $flop [[$block findBTerm $domain] getNet]]
+  [$flop findITerm CLK] disconnect
+}
+foreach domain [lsort -unique $spare_domains] {
+  puts "Spare flops on $domain: [llength [lsearch -all -exact $spare_domains $domain]]"
+}
 
 # REGISTER GATE COPIES
 # A register gate whose flops spread over more than a cluster's span gets a subtree of
