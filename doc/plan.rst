@@ -730,9 +730,12 @@ Spare flops
 ~~~~~~~~~~~
 
 A spare flop must be scanned and clocked in the base, because a metal-only change can neither add a sink to a leaf driver that it cannot resize nor leave a new state bit outside the chains.
-Each spare flop therefore takes the clock domain of the register nearest to it, is stitched into a chain of that domain just ahead of that register, and has its SE on the scan enable tree.
-While the tree is built the spare flops are off the clock, since a sink far from other ungated registers would get a branch of its own and the tree builder would delay every other branch to match.
-After the tree each one is hung on the nearest ungated leaf of its domain, and the chains are then stitched again along the leaves with the spare flops in them.
+At placement each spare flop is stitched into the chain of the register nearest to it, just ahead of that register, with its SE on the scan enable tree.
+While the tree is built the spare flops are off the clock, so that the tree builder sees release 1.3's sinks. In the first trial, with the spare flops as sinks, the rd_clk tree had 168 to 172 ps of insertion (release 1.3 132 to 141 ps) and the read port's mean missed 166 ps after the tree. The builder's result also moved by tens of picoseconds between trials whose placements differed only slightly, so these trials do not single out the spare sinks as the cause.
+Before the tree each spare flop takes the clock domain that holds most registers within 16 um of it, or the nearest register's where none is that close, and a domain that no spare flop took gets the one nearest to the centre of its registers, so that every domain has at least one.
+After the tree each one joins the ungated leaf of its domain with a register nearest to it.
+Ungated registers are sparse, since most flops sit behind register gates, so a spare flop more than 10 um from that register gets a BUFx4 of its own, placed beside the register and fed from the same leaf, which keeps the long wire off the leaf: a flop hung 30 um from the nearest ungated register took its leaf to 60.8 ps of slew at TT in the first closing attempt, over the 60 ps limit.
+The chains are then stitched again along the leaves with the spare flops in them.
 The spare flops are not ``dont_touch``, because a ``dont_touch`` flop stops the tree builder.
 A change that uses a spare flop rewires only its D and QN, so the tree stays as it is and the flop stays in its chain.
 With D tied low a spare flop captures 0 in every capture cycle.
