@@ -22,15 +22,114 @@ foreach line [split [read $list_file] "\n"] {
 close $list_file
 puts "ECO: [llength $fixes] fixes in $::env(ECO_FIXES)"
 
-# An empty list leaves the database as routed.
-if {[llength $fixes] > 0} {
+# SRAM CLOCK PINS
+# Routing moves the SRAM clock pins by a few ps against the tree stage's estimate, and by
+# up to 9 ps where a gate has a tap buffer of its own. On extracted wires, a gate whose pin
+# lies more than ECO_PIN_TOLERANCE ps from its clock's register mean at SS takes the gate
+# cell, and the cell of its own tap buffer, that bring the pin nearest that mean.
+source [file join [file dirname [info script]] .. flow clock_gates.tcl]
+source [file join [file dirname [info script]] .. flow scan_procs.tcl]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco_before.spef
+read_spef -corner slow $::env(RESULTS_DIR)/5_eco_before.spef
+
+set ::scan_clock_ports {}
+set means {}
+foreach clock [all_clocks] {
+  set arrivals {}
+  foreach source [get_property $clock sources] {
+    foreach sink [clock_sinks [[$block findBTerm [get_full_name $source]] getNet] ""] {
+      set inst [[lindex $sink 0] getInst]
+      if {![[$inst getMaster] isBlock]} {
+        lappend arrivals [clock_arrival [get_pins "[$inst getName]/[[[lindex $sink 0] getMTerm] getName]"] slow]
+      }
+    }
+  }
+  dict set means [get_name $clock] [mean $arrivals]
+}
+
+set trimmed {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set pin ""
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {$pin eq ""} {
+    continue
+  }
+  set target [dict get $means [scan_clock_port [[$gate findITerm CLK] getNet]]]
+  set offset [expr {[clock_arrival $pin slow] - $target}]
+  if {abs($offset) <= $::env(ECO_PIN_TOLERANCE)} {
+    continue
+  }
+
+  set buffer [$block findInst "[$gate getName]_tap"]
+  set buffer_masters {""}
+  if {$buffer ne "NULL" && [[$buffer findITerm Y] getNet] eq [[$gate findITerm CLK] getNet]} {
+    set buffer_masters $::env(ECO_TRIM_BUFFERS)
+  }
+  # The tree stage keeps these cells from repair, which also bars a change of master.
+  foreach inst [list $gate $buffer] {
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch 0
+    }
+  }
+  set best ""
+  foreach buffer_master $buffer_masters {
+    if {$buffer_master ne ""} {
+      $buffer swapMaster [[ord::get_db] findMaster $buffer_master]
+    }
+    foreach gate_master $::env(ECO_TRIM_GATES) {
+      $gate swapMaster [[ord::get_db] findMaster $gate_master]
+      set error [expr {abs([clock_arrival $pin slow] - $target)}]
+      if {$best eq "" || $error < $best_error} {
+        set best [list $buffer_master $gate_master]
+        set best_error $error
+      }
+    }
+  }
+  lassign $best buffer_master gate_master
+  if {$buffer_master ne ""} {
+    $buffer swapMaster [[ord::get_db] findMaster $buffer_master]
+    lappend trimmed $buffer
+  }
+  $gate swapMaster [[ord::get_db] findMaster $gate_master]
+  lappend trimmed $gate
+  foreach inst [list $gate $buffer] {
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch 1
+    }
+  }
+  puts [format "ECO: %s %+.1f ps from the %s mean, now %s%s at %+.1f ps" [$gate getName] $offset \
+    [scan_clock_port [[$gate findITerm CLK] getNet]] $gate_master \
+    [expr {$buffer_master eq "" ? "" : " behind $buffer_master"}] \
+    [expr {[clock_arrival $pin slow] - $target}]]
+}
+
+# An empty list and no trimmed gate leave the database as routed.
+if {[llength $fixes] > 0 || [llength $trimmed] > 0} {
   # LOCKS
-  # Every cell of the routed layout is locked, so that only the added cells find places.
+  # Every cell of the routed layout is locked, so that only the added and trimmed cells
+  # find places.
   set held {}
+  set touched {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held [$inst getName]
+    }
+  }
+  foreach inst $trimmed {
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend touched [$iterm getNet]
+      }
     }
   }
 
@@ -39,7 +138,6 @@ if {[llength $fixes] > 0} {
   # DELAY CELLS
   # Each goes between the net and the register's pin alone, beside the register, and the
   # fillers under that spot make room for it.
-  set touched {}
   set added {}
   foreach fix $fixes {
     lassign $fix register_name pin cell port
@@ -62,7 +160,7 @@ if {[llength $fixes] > 0} {
   }
 
   # ROOM
-  foreach buffer $added {
+  foreach buffer [concat $added $trimmed] {
     set box [$buffer getBBox]
     set reach [expr {3 * $unit}]
     foreach inst [$block getInsts] {

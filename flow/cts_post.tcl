@@ -86,7 +86,8 @@ detailed_placement
 check_placement -verbose
 
 # SPARE FLOPS
-# Each spare flop joins the ungated leaf with a register nearest to it. Ungated registers
+# Each spare flop joins the ungated leaf with a register nearest to it, never a leaf that
+# only another spare flop's buffer feeds. Ungated registers
 # are sparse, so a flop further than SPARE_CLOCK_REACH from that register gets a buffer of
 # its own beside it, which keeps the long wire off the leaf and the slew at the flop low.
 set block [ord::get_db_block]
@@ -99,7 +100,8 @@ foreach entry $::spare_flops {
   set best ""
   foreach leaf [clock_leaves $root 0] {
     foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK" ||
+          [string match spare_*_flop [[$iterm getInst] getName]]} {
         continue
       }
       lassign [[$iterm getInst] getLocation] sink_x sink_y

@@ -212,6 +212,20 @@ set chains [lsort -integer -index 1 $chains]
 set chains [lsort -integer -index 0 $chains]
 set ordered [scan_end_on_reset [lmap chain $chains {lindex $chain 3}] [lmap chain $chains {lindex $chain 2}] $cleared $groups]
 
+# SPARE FLOPS OFF THE PORTS
+# A spare flop at the head of a chain would take scan_in as a port register, late on its
+# own buffer, so the first register of the chain goes ahead of it.
+set ordered [lmap order $ordered {
+  set first 0
+  while {$first < [llength $order] && [string match spare_* [[lindex $order $first] getName]]} {
+    incr first
+  }
+  if {$first > 0 && $first < [llength $order]} {
+    set order [concat [list [lindex $order $first]] [lreplace $order $first $first]]
+  }
+  set order
+}]
+
 # STITCH
 set index 0
 set crossings 0

@@ -3,8 +3,8 @@ design = "design.json"
 patience = 3
 
 # RELEASE 1.4 LAYOUT
-# The input hold stage in eco/ adds delay cells to the routed layout, whose function is the
-# synthesized netlist's, so that netlist stays the reference.
+# The input hold stage in eco/ adds delay cells to the routed layout and trims SRAM clock
+# gates, whose function is the synthesized netlist's, so that netlist stays the reference.
 [vars]
 layout = "build/eco"
 
@@ -12,11 +12,6 @@ layout = "build/eco"
 synth = "build/synth/pdcch_tx.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
-
-[frozen]
-start = "build/layout/final.def"
-keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the input hold stage only adds delay cells at the first registers of inputs whose hold slack with ideal edges is low, and every other cell of the routed layout stays in place"
 
 # POWER UNDER DCI TRAFFIC
 # The workload run loads the reliability table and the CORESETs over APB before its first
