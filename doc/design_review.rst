@@ -249,3 +249,39 @@ These rows are findings 29 to 34 of the architecture review's section on the rel
      - minor
      - The plan, the interface document and the integration notes state that in func the gating follows the raw reset two edges later on both edges, and with ``scan_mode`` at 1 at once.
      - The integration notes (Test) and the interface document (Resets), read against the reset synchronizer's RTL
+
+Release 1.4 plan review
+-----------------------
+
+The plan of the spare-cell job (a new base layout of the frozen RTL with spare groups, and the outline of release 1.5's metal-only change that will use them) was reviewed before the job, and these rows are findings 35 to 38 of the architecture review's section on the release 1.4 plan.
+Findings 35 to 37 are closed in release 1.4, and 38 belongs to release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 35
+     - Spare flops left unclocked and outside the chains would leave a flop that a later change uses as a state bit unscanned, so the block would no longer be full scan and the faults in that flop's D cone could not be observed.
+     - serious
+     - Each spare flop is the design's own scan flop (SDFHx1 L), clocked from an ungated leaf of its domain, D tied low, and stitched into a chain of that domain, never at either end. A change rewires only its D and QN.
+     - The chain view with the spare flops marked (66 in 23 chains, longest chain 527 of at most 800), the capture simulation that expects each spare flop to capture 0 and its must-fail copy with one tied high, and the reset simulation with its must-fail copy (spare-1)
+   * - 36
+     - A spare flop clocked only when a change uses it would take the nearest leaf, often behind a register gate, so the new bit would load only with an unrelated group, and a new sink on a leaf driver that a metal-only change cannot resize breaks sign-off's ``[frozen]`` clock_tree.
+     - serious
+     - As for 35: every spare flop is already a sink of an ungated leaf in the base. The spare flops are taken off the clock while the tree is built and hung on the nearest ungated leaf of their domain after it, 33 of them behind a BUFx4 of their own where no ungated register is within 10 um.
+     - Sign-off's clocks check on release 1.4's layout (slew and port skew at every spare flop, spare-1); release 1.5's ``[frozen]`` check with clock_tree kept (next job)
+   * - 37
+     - The plan sized the spares at 1.5% of the standard-cell area without a derivation, about 125 um2, and gave no area budget before layout.
+     - minor
+     - The plan derives the count from the 20 um rule on a staggered 17 um grid (52 sites, up to 18 more beside control registers) and writes the budget before layout, release 1.3's 8,158.8 um2 plus 70 groups of 1.268 um2, 8,247.6 um2.
+     - The area report with the spares as a class (66 groups, 83.7 um2) against the budget and the 8,468 um2 goal, and ``make spare-spread`` with its must-fail case (spare-1)
+   * - 38
+     - In release 1.5 the router moves neighbouring wires and clock trunks when it routes a changed net, near inputs and SRAM clock pins whose margins are a few ps, and a metal-only change has no cell to repair them. ``[frozen]`` clock_tree compares cells, places and sinks, not wires.
+     - minor
+     - Release 1.5 routes only the changed nets with every other net held, and shows that no unchanged net's wiring moved.
+     - Release 1.5's ECO record (next job, not done here)

@@ -6,7 +6,8 @@ It is timed and signed off on its own, with each port group budgeted against its
 Release 1.1 gates the clocks of the SRAM macros and of most register groups, which brings the block's power over DCI traffic down from 86.2 mW to 41.8 mW.
 Release 1.2 brings the standard-cell area back to 8,158.5 um2, from 8,981.8 um2 in release 1.1 and 8,468.5 um2 in release 1.0.
 Release 1.3 signs the block off in the capture and at-speed test modes as well, hands off the views of all four modes, a scan chain view and the test notes below, and holds every input's hold slack at 0 or more with ideal input edges.
-Its layout is an ECO of release 1.2's routed database that adds six delay cells in front of the first registers of six inputs, and no port, pin, pin order, orientation, function or interface behaviour changed.
+Release 1.4 is a new base layout of the same RTL with 66 spare groups in its rows (Spare cells), so that a later fix of control logic can be made in the metal and via layers alone.
+No port, pin, pin order, orientation, function or interface behaviour changed in releases 1.3 and 1.4.
 
 Sign-off figures come from the record run test-1, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, which rebuilt release 1.2's layout, signed it off with release 1.2's configuration, applied the ECO and signed off its layout with release 1.3's configuration in all four modes.
 Figures labelled test-1 are release 1.3's.
@@ -458,26 +459,26 @@ Chains
 ~~~~~~
 
 The chains are stitched again along the clock leaves after the tree.
-In release 1.3 chains 0 to 21 hold 521 to 523 flops, chain 22 holds 213 and chain 23 holds 165 (11,868 flops).
+In release 1.4 chains 0 to 21 hold 523 to 527 flops, chain 22 holds 214 and chain 23 holds 166 (11,934 flops, 66 of them spare flops, which never end or start a chain).
 Each chain ends on a flop that reset clears, so every ``scan_out`` is known after the resets in func mode.
 The kit's scan flop has only an inverted output, which feeds the next flop's scan input, so every second flop of a chain holds its scan-in bit inverted.
-``scan_out`` is inverted against ``scan_in`` on 13 chains (0, 3, 4, 5, 7, 14, 15, 16, 18, 20, 21, 22 and 23), since the router also put an inverter before the port on some chains, so the inversion does not follow from the length alone.
+``scan_out`` is inverted against ``scan_in`` on 13 chains (1, 2, 4, 5, 6, 8, 10, 11, 12, 13, 14, 15 and 17), since the router also put an inverter before the port on some chains, so the inversion does not follow from the length alone.
 Each flop stores its RTL register's value, not its inverse.
 
 The chain view (``scan_chains.txt``, written by ``make scan-view`` from the routed netlist) gives, for each chain, its ports, clock, length and whether ``scan_out`` is inverted, and for each flop in shift order, from ``scan_in`` on, its instance, RTL register and bit, its inversion against ``scan_in`` and against the register, whether it captures an SRAM output, and the fewest pulses of its clock after which an unknown can reach it.
 It also lists the 16 flops outside the chains with their clocks.
 
 Unknown values for ATPG come from the SRAM outputs and from those 16 flops: the two stages of each reset synchronizer, which ``scan_mode`` bypasses, and the handshake synchronizers between the domains.
-In release 1.3, 128 flops capture an SRAM output directly (``u_code.word`` of the lane and ``u_read.read_word``, 64 each).
+In release 1.4, 128 flops capture an SRAM output directly (``u_code.word`` of the lane and ``u_read.read_word``, 64 each).
 An unknown reaches 253 flops within one pulse of their clock and 695 more within two.
 
 Checks
 ~~~~~~
 
 * The scan shift simulation (``make scan-sim``) shifts a pattern through every chain of the routed netlist and finds each chain's length equal to its stitched length.
-* The capture simulation (``make capture-sim``) loads the chains of the routed netlist with random states through the scan ports, lowers ``scan_en``, pulses one clock once or twice, unloads, and compares every flop, through the chain view, with the RTL's next state from the same state. Flops that an SRAM output or a synchronizer flop can reach are masked where the two designs differ or are unknown, and counted. On release 1.3's routed netlist it compared 93,984 captures in 24 patterns with no mismatch, and 11,866 of the 11,868 scan flops in at least one pattern (the two left are ``u_read.ready_out[1:0]``, which read the rd_clk synchronizer directly). It has no delays, so it checks the capture logic and the protocol, not their timing.
+* The capture simulation (``make capture-sim``) loads the chains of the routed netlist with random states through the scan ports, lowers ``scan_en``, pulses one clock once or twice, unloads, and compares every flop, through the chain view, with the RTL's next state from the same state. Flops that an SRAM output or a synchronizer flop can reach are masked where the two designs differ or are unknown, and counted. Each spare flop must capture 0. On release 1.4's routed netlist it compared 94,070 captures of ordinary flops and 528 of spare flops in 24 patterns with no mismatch, and 11,932 of the 11,934 scan flops in at least one pattern (the two left are ``u_read.ready_out[1:0]``, which read the rd_clk synchronizer directly). It has no delays, so it checks the capture logic and the protocol, not their timing.
 * The equivalence check of the placed netlist with the RTL holds ``scan_en`` at 0 and leaves ``scan_mode`` free, so it covers the capture logic from states reached after reset. Sign-off's own comparison holds both at 0.
-* The four-state reset simulation passed its 13,418 checks on the RTL and on the routed netlist.
+* The four-state reset simulation passed its 13,418 checks on the RTL and its 13,550 checks on the routed netlist, where each spare flop must hold 0 after its first clock edge and at the end of the run.
 
 Sign-off times all four modes at every corner (run record test-1), with setup slack of +125.0 ps in at_speed and +5,415.6 ps in capture at the slow corner, and hold slack of +9.8 ps in both at the fast corner. The timing models of each mode are under Timing models.
 
@@ -593,6 +594,22 @@ The worst VDD point moved from bank 2 to a clk leaf buffer in release 1.2. Relea
 The layout flow's own final report prints a larger static drop, 2.60% on VDD and 2.72% on VSS at 79.3 mW (area-2).
 It analyses the slow corner with the flow's default switching activity on every net, not a simulated workload, so it draws about twice the power of the DCI traffic window at that corner.
 That figure is not the block's drop and is not compared with the budget.
+
+Spare cells
+-----------
+
+The base layers hold 66 spare groups for metal-only fixes of control logic, 52 on a staggered grid of 17 um over the core and 14 beside control registers that the grid leaves further away.
+Each group has two INVx1, two NAND2xp5, two NOR2xp67, one AOI21xp5, one OAI21xp5, one AOI22xp5, one XOR2xp5 and one BUFx2, all R, with its own TIELOx1 and TIEHIx1 and one scan flop of the design's own type (SDFHx1 L).
+The instances are named ``spare_<group>_<role>`` (roles ``inv0``, ``inv1``, ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``aoi21``, ``oai21``, ``aoi22``, ``xor``, ``buf``, ``flop``, ``tielo``, ``tiehi``), and ``scripts/spare_spread.py`` lists them by group from any DEF of the block.
+
+* Every gate input and each flop's D are tied to the group's TIELO (net ``spare_<group>_low``), every gate output is open, and the TIEHI output is open for a change that needs a constant one. The gates and ties are ``dont_touch``.
+* Every register of the APB front end, the configuration registers, ingress, slot control, the lane's sequencer and preparation stage, the grid writer (apart from its write data) and the read port has a complete group within 20 um, Manhattan between cell centres to the group's furthest cell.
+* Each spare flop is clocked in the base from an ungated leaf of its domain (64 on clk, one on rd_clk beside the read port and one on pclk beside the APB front end), 33 of them behind a BUFx4 of their own where no ungated register is within 10 um, and sits inside a scan chain of its domain, never at either end. Its clock arrival is therefore close to its leaf's, but it has no timed path in func, and its own arrival is not balanced against the registers around it.
+* A metal-only change disconnects the inputs of the spare gates that it uses from the tie net and connects them and their outputs with new wires. A spare flop used as a state bit keeps its clock, SE and chain hops, and only its D and QN net change, so the clock tree and the chains stay as they are. The new paths must then be timed like any other change, and a spare flop behind its own buffer should be checked for hold against its new neighbours.
+* The XOR matrices of the datapath (CRC, polar, scrambler, DMRS) are not served, and a fix there needs new base layers.
+
+The chain view marks each spare flop in its chain, the capture simulation expects every spare flop to capture 0, and the four-state reset simulation holds each one at 0 after its first clock edge.
+For ATPG a spare flop is an ordinary scan flop whose D is constant.
 
 Cell list
 ---------
