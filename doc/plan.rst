@@ -770,6 +770,11 @@ Input hold stage
 Release 1.3's six delay cells were placed for release 1.2's layout and do not carry over.
 The input hold stage (``eco/``) times the routed layout flat with the models' constraints in all four modes at the three corners, writes a fix list with one HB1xp67 at the first register of every input under 3 ps, and adds those cells to the routed database as release 1.3's ECO did, so the layout rebuilds from committed files.
 
+Routing moves the SRAM clock pins by a few picoseconds against the tree stage's estimate, and a gate with a tap buffer of its own, which drives a long wire, by up to 9 ps.
+The same stage therefore extracts the routed wires and trims any SRAM clock gate whose pin is more than 8 ps from its clock's register mean at SS.
+It tries the tree stage's gate cells and, where the gate has its own tap buffer, its buffer cells, no wider than those in place so that nothing else moves, and keeps the pair that brings the pin nearest 5 ps from the mean on the side where it was.
+An early pin moved onto the mean would give up its whole lead in the hold checks of its SRAM inputs, which in a trial left 5.55 ps of hold at bank 3's write enable, under release 1.0's +5.6 ps.
+
 Release 1.3 ECO
 ---------------
 

@@ -26,7 +26,9 @@ puts "ECO: [llength $fixes] fixes in $::env(ECO_FIXES)"
 # Routing moves the SRAM clock pins by a few ps against the tree stage's estimate, and by
 # up to 9 ps where a gate has a tap buffer of its own. On extracted wires, a gate whose pin
 # lies more than ECO_PIN_TOLERANCE ps from its clock's register mean at SS takes the gate
-# cell, and the cell of its own tap buffer, that bring the pin nearest that mean.
+# cell, and the cell of its own tap buffer, that bring the pin nearest ECO_PIN_AIM ps from
+# that mean on the side where it was. An early pin moved onto the mean would give up its
+# whole lead in the hold checks of its SRAM inputs, 5.55 ps left at bank 3 in a trial.
 source [file join [file dirname [info script]] .. flow clock_gates.tcl]
 source [file join [file dirname [info script]] .. flow scan_procs.tcl]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -62,16 +64,17 @@ foreach gate [$block getInsts] {
   if {$pin eq ""} {
     continue
   }
-  set target [dict get $means [scan_clock_port [[$gate findITerm CLK] getNet]]]
-  set offset [expr {[clock_arrival $pin slow] - $target}]
+  set mean [dict get $means [scan_clock_port [[$gate findITerm CLK] getNet]]]
+  set offset [expr {[clock_arrival $pin slow] - $mean}]
   if {abs($offset) <= $::env(ECO_PIN_TOLERANCE)} {
     continue
   }
+  set target [expr {$mean + ($offset > 0 ? 1 : -1) * $::env(ECO_PIN_AIM)}]
 
   set buffer [$block findInst "[$gate getName]_tap"]
   set buffer_masters {""}
   if {$buffer ne "NULL" && [[$buffer findITerm Y] getNet] eq [[$gate findITerm CLK] getNet]} {
-    set buffer_masters $::env(ECO_TRIM_BUFFERS)
+    set buffer_masters [list [[$buffer getMaster] getName] {*}$::env(ECO_TRIM_BUFFERS)]
   }
   # The tree stage keeps these cells from repair, which also bars a change of master.
   foreach inst [list $gate $buffer] {
@@ -79,12 +82,26 @@ foreach gate [$block getInsts] {
       $inst setDoNotTouch 0
     }
   }
+  # Only cells no wider than the ones in place are tried, since every neighbour stays locked
+  # and a wider cell can be legalized far away: in a trial the detailed placer moved bank 3's
+  # write gate 153 um.
+  set gate_original [[$gate getMaster] getName]
+  set gate_width [[$gate getMaster] getWidth]
+  if {$buffer ne "NULL"} {
+    set buffer_width [[$buffer getMaster] getWidth]
+  }
   set best ""
   foreach buffer_master $buffer_masters {
     if {$buffer_master ne ""} {
+      if {[[[ord::get_db] findMaster $buffer_master] getWidth] > $buffer_width} {
+        continue
+      }
       $buffer swapMaster [[ord::get_db] findMaster $buffer_master]
     }
-    foreach gate_master $::env(ECO_TRIM_GATES) {
+    foreach gate_master [list $gate_original {*}$::env(ECO_TRIM_GATES)] {
+      if {[[[ord::get_db] findMaster $gate_master] getWidth] > $gate_width} {
+        continue
+      }
       $gate swapMaster [[ord::get_db] findMaster $gate_master]
       set error [expr {abs([clock_arrival $pin slow] - $target)}]
       if {$best eq "" || $error < $best_error} {
@@ -108,7 +125,7 @@ foreach gate [$block getInsts] {
   puts [format "ECO: %s %+.1f ps from the %s mean, now %s%s at %+.1f ps" [$gate getName] $offset \
     [scan_clock_port [[$gate findITerm CLK] getNet]] $gate_master \
     [expr {$buffer_master eq "" ? "" : " behind $buffer_master"}] \
-    [expr {[clock_arrival $pin slow] - $target}]]
+    [expr {[clock_arrival $pin slow] - $mean}]]
 }
 
 # An empty list and no trimmed gate leave the database as routed.

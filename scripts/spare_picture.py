@@ -40,18 +40,16 @@ def main():
         top.shapes(marker).insert(box)
 
     # LAYERS
-    # Routing layers faint, the markers solid red on top.
+    # M4 to M7 in dim colours over the cells, the markers solid red on top.
+    colours = {40: 0x306030, 50: 0x303070, 60: 0x603060, 70: 0x606030, 999: 0xff2020}
     view.clear_layers()
     for info in layout.layer_infos():
+        if info.datatype != 0 or info.layer not in colours:
+            continue
         props = lay.LayerPropertiesNode()
         props.source = f"{info.layer}/{info.datatype}@1"
-        if (info.layer, info.datatype) == (999, 0):
-            props.fill_color = props.frame_color = 0xff2020
-            props.dither_pattern = 0
-        else:
-            props.fill_color = props.frame_color = 0x505050
-            props.dither_pattern = 1
-            props.transparent = True
+        props.fill_color = props.frame_color = colours[info.layer]
+        props.dither_pattern = 0 if info.layer == 999 else 1
         view.insert_layer(view.end_layers(), props)
     view.set_config("background-color", "#000000")
     view.set_config("grid-visible", "false")
