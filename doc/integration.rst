@@ -9,11 +9,11 @@ Release 1.3 signs the block off in the capture and at-speed test modes as well, 
 Release 1.4 is a new base layout of the same RTL with 66 spare groups in its rows (Spare cells), so that a later fix of control logic can be made in the metal and via layers alone.
 No port, pin, pin order, orientation, function or interface behaviour changed in releases 1.3 and 1.4.
 
-Sign-off figures come from the record run test-1, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, which rebuilt release 1.2's layout, signed it off with release 1.2's configuration, applied the ECO and signed off its layout with release 1.3's configuration in all four modes.
-Figures labelled test-1 are release 1.3's.
-Figures labelled area-2 come from release 1.2's record run, whose layout test-1 rebuilt unchanged, and the measurements (``make measure``) still run on that layout; the ECO changes only the six input paths named in the test-1 run record, by one delay cell each.
-A few one-off figures were not repeated on release 1.2's layout, and each of them is marked below as release 1.1's (power-1).
-Releases 1.2 (commit 9fb300c), 1.1 (commit b38d329) and 1.0 (commit 5700f43) remain rebuildable from their commits.
+Sign-off figures come from the record run spare-1, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 2bb7b29, which built release 1.4's layout with its input hold stage and signed it off in all four modes (SIGNOFF PASS, 28 checks).
+Figures labelled spare-1 are release 1.4's and come from that run, and the measurements (``make measure``), the views and their check now run on the released layout.
+A few one-off figures came from a single reading outside ``make signoff`` or from a comparison with another run, so they could not be taken again from spare-1's build.
+Each of them keeps the label of the run that made it: release 1.1's closing run (power-1), release 1.2's record run (area-2) or release 1.2's first build (commit f91ae96).
+Releases 1.3 (commit c2ddad9), 1.2 (commit 9fb300c), 1.1 (commit b38d329) and 1.0 (commit 5700f43) remain rebuildable from their commits.
 Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
 Outline and orientation
@@ -31,9 +31,9 @@ The block is a rectangle with its origin at the lower left corner.
    * - Core
      - (2.160, 2.160) to (190.512, 117.990) um
    * - Cells
-     - 55,284 standard cells, 9 macros
+     - 56,375 standard cells, 9 macros
    * - Utilization
-     - 49.4% without physical-only cells, 97.1% with taps and fillers (macros counted in both)
+     - 49.7% without physical-only cells, 97.1% with taps and fillers (macros counted in both)
    * - Signal layers
      - M2 to M7 for wires (M1 inside the cells), with a third of the M7 tracks left to the processor
    * - Supply layers
@@ -130,8 +130,8 @@ In block coordinates the free stripes run from x = 0.768 k to 0.768 k + 0.224 um
 Each stripe holds the four M7 tracks at x = 0.016, 0.080, 0.144 and 0.208 um past its start.
 Sign-off's routing check found no signal net above M7, and the floorplan check counted 1,004 of the 3,011 M7 tracks (33.3%) reserved in 251 stripes.
 We also scanned the final DEF of release 1.1 (power-1) once for wires in the stripes, and none of its 2,389 M7 signal segments, 4,079 M6 to M7 signal vias and 1,764 M7 vias of the grid lay in a stripe.
-That scan is not part of ``make signoff`` and was not repeated on release 1.2's layout.
-In area-2 the views check found all 251 stripes open in the abstract.
+That scan is not part of ``make signoff`` and was not repeated on the later layouts.
+In spare-1 the views check found all 251 stripes open in the abstract.
 
 Clocks
 ------
@@ -140,15 +140,16 @@ Each clock port drives its own tree, and the clocks are asynchronous to each oth
 Every SRAM clock pin is behind a clock gate in its macro wrapper, 17 in all, which opens only in the cycles that access the macro (write enable for a bank's write clock, read enable for its read clock, chip enable for the table).
 The macro clocks therefore pulse only on accesses.
 Each of these gates is placed beside its pin and fed from the tap of its tree that brings the pin close to the mean clock arrival at the registers of its clock.
-The write and table gates are ICGx4 cells, and the eight read gates are ICGx4DC, ICGx6p67DC or ICGx8DC cells, five of them behind a BUFx12f tap buffer.
-At the slow corner the final gates report puts the clk pins 8.1 ps early to 1.2 ps late against that mean, and the rd_clk pins 5.9 ps early to 6.7 ps late.
-The RTL has 148 register gates, and the tree copies those whose flops spread over 40 um, so the routed netlist has 214 register gates (66 copies).
-Behind them are 10,736 of the 11,494 clk flops and 56 of the 219 rd_clk flops, and pclk has none.
+The write and table gates are ICGx4 cells apart from bank 3's write gate, an ICGx3, and the eight read gates are ICGx4, ICGx5 or ICGx5p33DC cells.
+Eleven of the 17 gates sit behind a tap buffer (BUFx3, BUFx4 or BUFx6f).
+At the slow corner the final gates report puts the clk pins 5.1 ps early to 3.1 ps late against that mean, and the rd_clk pins 0.1 to 5.2 ps late.
+The RTL has 148 register gates, and the tree copies those whose flops spread over 40 um, so the routed netlist has 213 register gates (65 copies).
+Behind them are 10,736 of the 11,558 clk flops and 56 of the 220 rd_clk flops, and pclk has none.
 ``scan_en`` opens every gate, so shift clocks every flop and macro pin.
 The port budgets of the block's SDC count from the mean clock arrival at all registers of the clock.
-The table gives that mean as sign-off's clock check reports it, with the port registers (those that capture from a port or launch to one) that the check compares against it.
+The table gives that mean as sign-off's clock check reports it, with the port registers (those that capture from a port or launch to one) that the check compares against it in func.
 
-.. list-table:: Mean clock arrival at the registers (ps, sign-off of area-2, extracted parasitics)
+.. list-table:: Mean clock arrival at the registers (ps, sign-off of spare-1, extracted parasitics)
    :header-rows: 1
 
    * - Clock
@@ -161,24 +162,24 @@ The table gives that mean as sign-off's clock check reports it, with the port re
    * - clk
      - 0.909 ns
      - 112
-     - 221.1
-     - 164.7
-     - 134.0
-     - 8.4 (slow)
+     - 229.9
+     - 169.7
+     - 136.6
+     - 11.8 (slow)
    * - rd_clk
      - 2.034 ns
-     - 79
-     - 140.2
-     - 99.9
-     - 78.0
-     - 10.3 (fast)
+     - 80
+     - 141.5
+     - 101.6
+     - 79.2
+     - 3.4 (slow)
    * - pclk
      - 10.0 ns
-     - 80
-     - 95.9
-     - 72.6
-     - 59.6
-     - 0.7 (fast)
+     - 81
+     - 97.6
+     - 74.1
+     - 61.0
+     - 1.1 (fast)
 
 The processor's clock should therefore reach the block's clock port that much earlier than it reaches the neighbour's registers.
 ``make measure`` gives the insertion delay at the port registers below.
@@ -186,7 +187,7 @@ It counts from the clock edge at the driving cell of the clock port, as the port
 The earliest and latest arrivals are the extremes with the SDC's derates applied.
 It counts one more port register in each clock than sign-off's clock check.
 
-.. list-table:: Clock insertion delay at the port registers (ps, ``make measure`` in area-2)
+.. list-table:: Clock insertion delay at the port registers (ps, ``make measure`` in spare-1)
    :header-rows: 1
 
    * - Clock
@@ -201,96 +202,95 @@ It counts one more port register in each clock than sign-off's clock check.
    * - clk
      - slow
      - 113
-     - 212.3
-     - 218.5
-     - 229.7
-     - 17.4
-     - 191.8
-     - 252.2
+     - 214.8
+     - 224.6
+     - 232.9
+     - 18.1
+     - 195.8
+     - 254.6
    * - clk
      - typical
      - 113
-     - 157.8
-     - 163.2
-     - 171.9
-     - 14.1
-     - 144.1
-     - 188.0
+     - 159.3
+     - 166.0
+     - 173.9
+     - 14.5
+     - 145.4
+     - 188.5
    * - clk
      - fast
      - 113
-     - 125.8
-     - 133.0
-     - 140.8
-     - 15.1
-     - 115.7
-     - 153.6
+     - 128.2
+     - 133.9
+     - 141.3
+     - 13.2
+     - 117.3
+     - 152.8
    * - rd_clk
      - slow
-     - 80
-     - 133.3
-     - 136.4
-     - 144.0
-     - 10.7
-     - 119.9
-     - 158.4
+     - 81
+     - 139.2
+     - 140.6
+     - 145.1
+     - 5.8
+     - 127.8
+     - 158.6
    * - rd_clk
      - typical
-     - 80
-     - 94.3
-     - 97.0
-     - 106.7
-     - 12.4
-     - 85.3
-     - 117.6
+     - 81
+     - 99.8
+     - 100.9
+     - 104.2
+     - 4.4
+     - 91.8
+     - 113.6
    * - rd_clk
      - fast
-     - 80
-     - 72.4
-     - 75.4
-     - 86.6
-     - 14.2
-     - 65.9
-     - 95.6
+     - 81
+     - 77.7
+     - 78.7
+     - 81.5
+     - 3.8
+     - 71.8
+     - 88.5
    * - pclk
      - slow
-     - 81
-     - 94.9
-     - 95.6
-     - 96.3
+     - 82
+     - 96.6
+     - 97.3
+     - 98.0
      - 1.4
-     - 86.1
-     - 105.2
+     - 87.7
+     - 107.1
    * - pclk
      - typical
-     - 81
-     - 71.5
-     - 72.2
-     - 72.9
-     - 1.4
-     - 65.2
-     - 79.4
+     - 82
+     - 72.7
+     - 73.7
+     - 74.5
+     - 1.8
+     - 66.3
+     - 81.2
    * - pclk
      - fast
-     - 81
-     - 58.5
-     - 59.2
-     - 59.9
-     - 1.4
-     - 53.6
-     - 65.0
+     - 82
+     - 59.4
+     - 60.5
+     - 61.4
+     - 2.0
+     - 54.5
+     - 66.5
 
-The largest clock slew at a register is 38.7 ps at the typical corner, against the limit of 60 ps (sign-off, area-2).
+The largest clock slew at a register is 39.4 ps at the typical corner, against the limit of 60 ps (sign-off, spare-1).
 Shift mode uses the same trees, so the same insertion delays hold there.
 
 Port paths
 ~~~~~~~~~~
 
 The longest path inside the block for each port group, without the outside delay and the clock tree, is listed below.
-The longest ``dci_`` and ``map_`` outputs start at the reset synchronizer of their domain, whose output gates the handshake and data outputs (pdcch_tx interface, Resets).
-The longest ``apb_`` output starts at ``u_apb.prdata_q[20]`` at the slow and typical corners, and at the pclk reset synchronizer at the fast one.
+The longest output of each group starts at the reset synchronizer of its domain at every corner, since that synchronizer's output gates the handshake and data outputs (pdcch_tx interface, Resets).
 
-.. list-table:: Longest path inside the block (ps, ``make measure`` in area-2)
+.. list-table:: Longest path inside the block (ps, ``make measure`` in spare-1)
    :header-rows: 1
 
    * - Group
@@ -303,47 +303,47 @@ The longest ``apb_`` output starts at ``u_apb.prdata_q[20]`` at the slow and typ
    * - ``dci_``
      - in
      - 360
-     - 174.4
-     - 112.5
-     - 78.8
-     - 283.6
+     - 181.2
+     - 117.1
+     - 87.7
+     - 273.4
    * - ``dci_``
      - out
      - 360
-     - 328.4
-     - 230.7
-     - 176.7
-     - 185.6
+     - 317.6
+     - 219.6
+     - 166.0
+     - 171.1
    * - ``map_``
      - in
      - 1,000
-     - 157.5
-     - 101.8
-     - 70.1
-     - 741.9
+     - 126.0
+     - 81.9
+     - 56.7
+     - 793.1
    * - ``map_``
      - out
      - 900
-     - 301.9
-     - 202.5
-     - 146.7
-     - 761.8
+     - 299.1
+     - 198.5
+     - 142.9
+     - 765.7
    * - ``apb_``
      - in
      - 4,000
-     - 141.0
-     - 91.1
-     - 63.3
-     - 5,486.3
+     - 144.5
+     - 94.1
+     - 66.0
+     - 5,483.7
    * - ``apb_``
      - out
      - 4,000
-     - 296.8
-     - 197.6
-     - 140.3
-     - 5,397.5
+     - 304.4
+     - 203.8
+     - 147.4
+     - 5,390.3
 
-The table counts paths to register data pins. ``dci_valid`` also reaches the enable of the input data register's clock gate through one AO21, the only input that meets logic before a register (pdcch_tx interface, Ports). In release 1.2 the gate has copies, and sign-off's worst path of this kind ends at the enable of ``u_ingress.u_data_q_gate.u_icg_copy3``. Sign-off gives it +311.3 ps of setup slack at the typical corner and +356.7 ps at the fast one, where it is the block's worst setup path. Its slack at the slow corner is release 1.1's (+206.8 ps, power-1), from a one-off OpenSTA run, because neither sign-off nor ``make measure`` reports it.
+The table counts paths to register data pins, except the ``dci_`` input at the fast corner, which ends at a clock gate enable. ``dci_valid`` also reaches the enable of the input data register's clock gate through one AO21, the only input that meets logic before a register (pdcch_tx interface, Ports). In release 1.2 the gate has copies, and sign-off's worst path of this kind ends at the enable of ``u_ingress.u_data_q_gate.u_icg_copy3``. Sign-off gives it +308.1 ps of setup slack at the typical corner and +354.8 ps at the fast one, and at both corners it is the worst setup path that ends at a register or gate inside the block. At the fast corner such a path is also the longest ``dci_`` input of ``make measure`` (87.7 ps, to the enable of ``u_icg_copy5``). Its slack at the slow corner is release 1.1's (+206.8 ps, power-1), from a one-off OpenSTA run, because neither sign-off nor ``make measure`` reports it.
 
 Resets
 ------
@@ -480,7 +480,7 @@ Checks
 * The equivalence check of the placed netlist with the RTL holds ``scan_en`` at 0 and leaves ``scan_mode`` free, so it covers the capture logic from states reached after reset. Sign-off's own comparison holds both at 0.
 * The four-state reset simulation passed its 13,418 checks on the RTL and its 13,550 checks on the routed netlist, where each spare flop must hold 0 after its first clock edge and at the end of the run.
 
-Sign-off times all four modes at every corner (run record test-1), with setup slack of +125.0 ps in at_speed and +5,415.6 ps in capture at the slow corner, and hold slack of +9.8 ps in both at the fast corner. The timing models of each mode are under Timing models.
+Sign-off times all four modes at every corner (sign-off of spare-1), with setup slack of +91.7 ps in at_speed and +5,418.4 ps in capture at the slow corner, and hold slack of +9.9 ps in both at the fast corner. The timing models of each mode are under Timing models.
 
 SRAM macros
 ~~~~~~~~~~~
@@ -533,7 +533,7 @@ Power
 Power is signed off at the typical corner (TT, 0.70 V, 25 C) over the DCI traffic of the workload run, from its first descriptor beat (11,481 ns) to its end (20,327 ns).
 Before that window the testbench loads the table and the CORESETs over APB while the lane and the grid idle, so the average over the whole run is lower.
 
-.. list-table:: Power at the typical corner (mW, area-2)
+.. list-table:: Power at the typical corner (mW, spare-1)
    :header-rows: 1
 
    * - Group
@@ -543,17 +543,17 @@ Before that window the testbench loads the table and the CORESETs over APB while
      - 30.9
      - 28.8
    * - sequential (registers)
-     - 5.9
-     - 3.3
+     - 6.0
+     - 3.4
    * - clock tree and clock gates
-     - 2.9
-     - 2.1
+     - 3.1
+     - 2.3
    * - combinational
      - 1.8
      - 0.8
    * - total
-     - 41.5
-     - 35.1
+     - 41.8
+     - 35.3
    * - leakage, included above
      - 1.2
      - 1.2
@@ -569,17 +569,17 @@ IR drop
 The processor's budget is a static drop of 2% of the supply on each rail, and drops add across the levels.
 The processor's own drop to the block's M9 pins and the block's drop from those pins to its cells must together stay within 2%.
 
-.. list-table:: Static drop of the block from its M9 pins over DCI traffic (area-2)
+.. list-table:: Static drop of the block from its M9 pins over DCI traffic (spare-1)
    :header-rows: 1
 
    * - Rail
-     - Typical, signed off (0.70 V, 41.5 mW)
-     - Slow (0.63 V, 39.8 mW)
-     - Worst at
+     - Typical, signed off (0.70 V, 41.8 mW)
+     - Slow (0.63 V, 40.1 mW)
+     - Worst point, typical
    * - VDD
-     - 1.02% (7.11 mV)
-     - 0.99% (6.23 mV)
-     - clock leaf buffer ``clkbuf_leaf_9_clk``, (164.754, 87.75)
+     - 0.63% (4.43 mV)
+     - 0.78% (4.89 mV)
+     - register ``g_lane[0].u_lane.u_code.word[33]``, (66.825, 98.55)
    * - VSS
      - 0.66% (4.59 mV)
      - 0.81% (5.10 mV)
@@ -587,11 +587,12 @@ The processor's own drop to the block's M9 pins and the block's drop from those 
 
 Both columns use the activity of the DCI traffic window, the higher of the two power figures above.
 The typical column is the signed-off one, and the slow one comes from a run of the power and drop checks alone at the SS corner (``signoff/pdcch_tx.slow_window.toml``).
+At the slow corner the worst VDD point is bank 2, at (158.694, 86.688), and the worst VSS point is the same table pin.
 The analysis assigned about 3.3 mW to each bank and 4.3 mW to the table, their Liberty power over the window plus the 3 mW and 2 mW that the specification gives for IR analysis, so these figures lean to the high side.
-The block therefore leaves at least 0.98% of the supply on VDD and 1.19% on VSS for the processor's own grid up to the block's M9 pins.
-The worst VDD point moved from bank 2 to a clk leaf buffer in release 1.2. Release 1.1 left 1.37% and 1.34% (power-1), and release 1.0 left 0.60% and 0.67% (signoff-2).
+The block therefore leaves at least 1.22% of the supply on VDD and 1.19% on VSS for the processor's own grid up to the block's M9 pins.
+Release 1.1 left 1.37% and 1.34% (power-1), and release 1.0 left 0.60% and 0.67% (signoff-2).
 
-The layout flow's own final report prints a larger static drop, 2.60% on VDD and 2.72% on VSS at 79.3 mW (area-2).
+The layout flow's own final report prints a larger static drop, 2.47% on VDD and 2.46% on VSS at 79.3 mW (spare-1).
 It analyses the slow corner with the flow's default switching activity on every net, not a simulated workload, so it draws about twice the power of the DCI traffic window at that corner.
 That figure is not the block's drop and is not compared with the budget.
 
@@ -627,13 +628,13 @@ The yield-approved cell list is generated from the installed ASAP7 Liberty and L
 It prints each master outside the list with its count and reason, and exits with 1 if there is any.
 A hierarchical netlist of the processor can be checked the same way, since the modules it defines count by their contents.
 Within the project, ``make check-cells CHECK_NETLIST=NETLIST.v`` runs the same check.
-The routed netlist of area-2 had 0 of 55,246 cells outside the list, and 221 of them (0.4%) were SLVT cells.
+The routed netlist of spare-1 had 0 of 56,375 cells outside the list, and 263 of them (0.5%) were SLVT cells.
 
 Views
 -----
 
 ``make views`` builds the hand-off views from the final database into ``build/views/``.
-In test-1 they were built from release 1.3's layout, the ECO's, and ``make views-check`` passed on them with no failure.
+In spare-1 they were built from release 1.4's layout, the one that the input hold stage leaves, and ``make views-check`` passed on them with no failure.
 
 .. list-table::
    :header-rows: 1
@@ -686,7 +687,7 @@ In test-1 they were built from release 1.3's layout, the ECO's, and ``make views
 
 The SRAM macros have a typical view only (0.70 V, 25 C), which the constraints derate by 10% at every corner.
 
-The kit has one set of extraction rules, so the three SPEF files come from the same extraction, and sign-off read the same wire capacitance at every corner (50.2 pF in area-2).
+The kit has one set of extraction rules, so the three SPEF files come from the same extraction, and sign-off read the same wire capacitance at every corner (50.7 pF in spare-1).
 The SRAM macros are kit stand-ins without a layout, so their cells in the GDS are empty, and timing, power and drop that involve them are estimates.
 
 Timing models
@@ -708,22 +709,22 @@ The at_speed models keep the func budgets and have no reset arcs, since the rese
 
 Release 1.3's shift SDC adds its own clock gate constraints (``constraints/pdcch_tx_shift_gates.sdc``) to the released ones, which hold the test enable of every clock gate at 0 for the timer.
 With the test enable held at 1, OpenSTA passes only the falling edge through a gate, so it clocks no register behind a gate in shift.
-Timed flat in OpenSTA with the released shift SDC alone at the slow corner, release 1.3's routed netlist has 23 of 24 scan_in ports, 22 of 24 scan_out ports and every descriptor input untimed (test-1).
-With the added file every port is timed, and the 1,054 paths that both readings time have the same slack within 0.01 ps (``make views-shift-flat``, which fails on the released SDC alone in ``make views-shift-flat-bad``).
-Sign-off times the gated registers in either case, and release 1.3's sign-off reads the added file in shift too.
+Timed flat in OpenSTA with the released shift SDC alone at the slow corner, release 1.4's routed netlist has 23 of 24 scan_in ports, 22 of 24 scan_out ports and every descriptor input untimed (spare-1).
+With the added file every port is timed, and the 1,072 paths that both readings time have the same slack within 0.01 ps (``make views-shift-flat``, which fails on the released SDC alone in ``make views-shift-flat-bad``).
+Sign-off times the gated registers in either case, and the sign-off of releases 1.3 and 1.4 reads the added file in shift too.
 
 Every input that has a hold check has hold slack of 0 or more in the models, at every corner in every mode, with ideal input edges.
-``make views-check`` holds that floor and gives the worst input per mode and corner, +3.06 ps at apb_pwdata[13] at the fast corner in test-1, the same in all four modes.
+``make views-check`` holds that floor and gives the worst input per mode and corner, +3.22 ps at apb_pwdata[5] at the fast corner in spare-1, the same in all four modes.
 
-We compared every table of the func and shift models of release 1.2's first build (commit f91ae96, layout of area-1) once, outside make, and did not repeat it on the layout of area-2.
+We compared every table of the func and shift models of release 1.2's first build (commit f91ae96, layout of area-1) once, outside make, and did not repeat it on later layouts.
 The scan ports' arcs have the same values in both at every corner, except the setup arc of scan_in[7], which is smaller in shift by up to 7.1 ps (slow corner), 5.6 ps (typical) and 5.2 ps (fast).
 Apart from the reset arcs and gated outputs above, the shift models differ from the func ones by up to 0.35 ps in the minimum pulse width of clk, by up to 0.45 ps in the clock tree paths of clk and rd_clk, and by 0.01 ps in the hold arcs of apb_psel and apb_penable.
 
 ``make views-check`` times every port of each model in a wrapper, and the routed netlist with its SPEF, both under the SDC of the model's mode without its reference registers.
 The setup and hold slacks of each port must agree within 2 ps, and in shift every scan_in and scan_out must be timed on both sides.
-``make views-check-bad`` shows the check rejecting an abstract with dci_ready on M3 and the first M7 stripes closed, a slow func model with dci_ready moved 30 ps later, a slow shift model with scan_in[0] and scan_out[22] moved 30 ps later, shift tables in which scan_in[3] is untimed, and a slow capture model whose dci_valid hold arc is 40 ps longer, which takes the input below 0 with an ideal edge, and in test-1 it rejected each of them.
+``make views-check-bad`` shows the check rejecting an abstract with dci_ready on M3 and the first M7 stripes closed, a slow func model with dci_ready moved 30 ps later, a slow shift model with scan_in[0] and scan_out[22] moved 30 ps later, shift tables in which scan_in[3] is untimed, and a slow capture model whose dci_valid hold arc is 40 ps longer, which takes the input below 0 with an ideal edge, and in spare-1 it rejected each of them.
 
-.. list-table:: Largest difference of the model from flat timing (ps, 278 ports, ``make views-check`` in test-1)
+.. list-table:: Largest difference of the model from flat timing (ps, 278 ports, ``make views-check`` in spare-1)
    :header-rows: 1
 
    * - Mode
@@ -732,65 +733,65 @@ The setup and hold slacks of each port must agree within 2 ps, and in shift ever
      - Hold
    * - func
      - slow
-     - -0.73 at scan_out[6]
-     - -0.52 at apb_pslverr
+     - -0.70 at scan_out[10]
+     - -0.61 at apb_prdata[10]
    * - func
      - typical
-     - -0.50 at map_rd_data[14]
-     - -0.39 at apb_prdata[1]
+     - +0.29 at apb_prdata[10]
+     - -0.43 at apb_prdata[10]
    * - func
      - fast
-     - -0.41 at scan_out[6]
-     - -0.25 at apb_pslverr
+     - -0.42 at scan_out[20]
+     - -0.25 at apb_prdata[10]
    * - shift
      - slow
-     - -0.73 at scan_out[6]
-     - -0.52 at apb_pslverr
+     - -0.70 at scan_out[10]
+     - -0.61 at apb_prdata[10]
    * - shift
      - typical
-     - +0.26 at apb_prdata[11]
-     - -0.39 at apb_prdata[1]
+     - +0.29 at apb_prdata[10]
+     - -0.43 at apb_prdata[10]
    * - shift
      - fast
-     - -0.41 at scan_out[6]
-     - -0.25 at apb_pslverr
+     - -0.42 at scan_out[20]
+     - -0.25 at apb_prdata[10]
    * - capture
      - slow
-     - -0.73 at scan_out[6]
-     - -0.52 at apb_pslverr
+     - -0.70 at scan_out[10]
+     - -0.61 at apb_prdata[10]
    * - capture
      - typical
-     - +0.26 at apb_prdata[11]
-     - -0.39 at apb_prdata[1]
+     - +0.29 at apb_prdata[10]
+     - -0.43 at apb_prdata[10]
    * - capture
      - fast
-     - -0.41 at scan_out[6]
-     - -0.25 at apb_pslverr
+     - -0.42 at scan_out[20]
+     - -0.25 at apb_prdata[10]
    * - at_speed
      - slow
-     - -0.73 at scan_out[6]
-     - -0.52 at apb_pslverr
+     - -0.70 at scan_out[10]
+     - -0.61 at apb_prdata[10]
    * - at_speed
      - typical
-     - +0.26 at apb_prdata[11]
-     - -0.39 at apb_prdata[1]
+     - +0.29 at apb_prdata[10]
+     - -0.43 at apb_prdata[10]
    * - at_speed
      - fast
-     - -0.41 at scan_out[6]
-     - -0.25 at apb_pslverr
+     - -0.42 at scan_out[20]
+     - -0.25 at apb_prdata[10]
 
 We read the shift models of release 1.1's closing run once in OpenSTA 3.1.0, outside make, in the same wrapper and with the same SDC, and every port with arcs got the slack of the check within 0.001 ps (power-1). That reading was not repeated on the later models.
 
 What stays open
 ---------------
 
-The block is signed off (SIGNOFF PASS in test-1 for release 1.3's configuration, and for release 1.2's on the layout it rebuilt).
+The block is signed off (SIGNOFF PASS in spare-1 for release 1.4's configuration in all four modes).
 What follows was not done or is not covered by that:
 
-* Three one-off figures were not repeated on release 1.2's layout and are release 1.1's (power-1): the DEF scan for wires in the M7 stripes, the slow-corner slack of the ``dci_valid`` path to the clock gate enable, and the OpenSTA reading of the shift models against their check. The comparison of the func and shift model tables comes from release 1.2's first build (f91ae96) and was not repeated on later layouts.
+* Three one-off figures were not repeated on later layouts and are release 1.1's (power-1): the DEF scan for wires in the M7 stripes, the slow-corner slack of the ``dci_valid`` path to the clock gate enable, and the OpenSTA reading of the shift models against their check. The comparison of the func and shift model tables comes from release 1.2's first build (f91ae96) and was not repeated on later layouts.
 * The views have not been read at the processor level. Their own check compares the timing models of all four modes with flat timing of the routed block within 2 ps, holds every input's hold slack with ideal edges at 0 or more, and reads the abstract back.
-* With ideal input edges the worst input hold is +3.06 ps, at apb_pwdata[13] at the fast corner, in every mode (test-1). A top that times the block flat can read a few picoseconds less than the block alone, so it should check the inputs with the least margin.
-* The worst hold slack inside the block is 9.8 ps at the fast corner, on a scan hop between two state registers of the DMRS generator (sign-off, test-1). Into the SRAM pins it is 16.2 ps, at the read enable of bank 2 (area-2, on release 1.2's layout, which the ECO did not touch there), where the 50 ps hold time comes from the SRAM's typical-only view. Flat timing of the processor with the block's netlist can read a few picoseconds less than the block alone, so a top that times the block flat should check these paths.
+* With ideal input edges the worst input hold is +3.22 ps, at apb_pwdata[5] at the fast corner, in every mode (spare-1). A top that times the block flat can read a few picoseconds less than the block alone, so it should check the inputs with the least margin.
+* The worst hold slack inside the block is 9.9 ps at the fast corner, on the scan hop from ``spare_61_flop`` to ``u_dmrs.g_lane[0].valid[3]`` in the DMRS generator (sign-off, spare-1). Into the SRAM pins behind hold buffers it is 14.3 ps, at a read address pin of bank 3 (``make hold-report`` in spare-1), where the 50 ps hold time comes from the SRAM's typical-only view. On release 1.2's layout a one-off reading of all 1,242 SRAM input pins gave the same minimum as the hold report (16.2 ps, area-2), and that reading was not repeated. Flat timing of the processor with the block's netlist can read a few picoseconds less than the block alone, so a top that times the block flat should check these paths.
 * The capture simulation has no delays, so capture timing rests on sign-off's timing of the capture and at_speed modes. The block's own patterns are random states, not ATPG patterns, and no fault coverage was computed.
 * The SRAM macros are stand-ins with typical-only views and no layout, so every figure that involves them is an estimate.
 * The block has no memory BIST, and no memory test was written or run. The table can be written and read in full over APB, but the banks can be reached only through the descriptor stream and the read port, which leave 200 of their 1,024 words and any chosen data pattern out of reach (Test, SRAM macros).

@@ -416,3 +416,43 @@ One row per run that decided something. Slacks are setup on clk at the slow corn
      - 0
      - 8,158.8 um2, 55,252 cells, 2,750 hold buffers
      - release-1.3.rst
+   * - spare-1, trial 2
+     - working tree before b3073c3
+     - layout with the spare groups and the tree builder's own clustering: twice the clock buffers, bank 3's write pin 10.1 ps early
+     - +94.6 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0
+     - 8,306.0 um2, 2,743 hold buffers
+     - spare-1.rst
+   * - spare-1, first closing attempt
+     - b3073c3
+     - sign-off of trial 3 after the input hold stage: SIGNOFF FAIL on clock slew at one spare flop (60.8 ps at TT), and the record check against release 1.2's old figures
+     - +106.5 (sign-off)
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 8,219 um2
+     - spare-1.rst
+   * - spare-1, trial 6
+     - d77098e
+     - spare flop domains before the tree, far spare flops buffered: sign-off's timing and clocks only, port skew failing at a spare flop that headed a chain
+     - +96.4 (sign-off)
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - -
+     - spare-1.rst
+   * - spare-1, closing run
+     - 2bb7b29
+     - make signoff with --record from a clean checkout, SIGNOFF PASS in four modes (28 checks), every own check passing
+     - +91.7 (sign-off)
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 8,236.0 um2, 56,375 cells, 2,728 hold buffers, 66 spare groups
+     - spare-1.rst
