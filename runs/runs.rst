@@ -456,3 +456,13 @@ One row per run that decided something. Slacks are setup on clk at the slow corn
      - 0
      - 8,236.0 um2, 56,375 cells, 2,728 hold buffers, 66 spare groups
      - spare-1.rst
+   * - release-1.4
+     - a736b36
+     - make signoff from a clean checkout, SIGNOFF PASS in four modes (29 checks, record 17 of 17), every own check passing, and the release bars
+     - +91.7 (sign-off)
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 8,236.0 um2, 56,375 cells, 2,728 hold buffers, 66 spare groups
+     - release-1.4.rst

@@ -10,7 +10,8 @@ This is release 1.4 of pdcch_tx, commit a736b36.
 It is a new base layout of the frozen RTL (7de3544) with 66 spare groups in its rows, so that a later fix of control logic can be made in the metal and via layers alone, and it holds every target of release 1.3 in all four modes (run record spare-1; the red boxes in the picture are the spare groups).
 `make signoff` rebuilds the layout from synthesis with the spare stage, adds the input hold stage's delay cells, signs the result off with one configuration (`signoff/pdcch_tx.toml`) in func, shift, capture and at_speed, and runs the project's own checks on it.
 `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 2bb7b29 ended SIGNOFF PASS with every own check passing and wrote the recorded figures (spare-1), and commit a736b36 adds those figures.
-RELEASE_RUN_SENTENCE
+`make signoff` from a clean checkout of a736b36 rebuilt the same layout, ended SIGNOFF PASS (29 checks, record 17 of 17) with every own check passing in 57 min 9 s, and `signoff run signoff/pdcch_tx.toml --release` on its result passed as well (run record release-1.4).
+Later commits change only run records, documents and this README.
 Release 1.3 is commit c2ddad9 (run records test-1 and release-1.3), release 1.2 is commit 9fb300c (area-2 and release-1.2), release 1.1 is commit b38d329 (power-1 and release-1.1) and release 1.0 is commit 5700f43 (signoff-2 and release-1.0).
 `git checkout COMMIT && make signoff` in a clean checkout rebuilds any of them with its own configurations; release 1.3's run also rebuilds release 1.2's layout, on which its ECO stage works.
 
@@ -48,7 +49,7 @@ Slacks are at sign-off with extracted parasitics and 5% OCV, setup at the slow c
 | DCI interval per lane | 96 cycles | 96 cycles | bench `+test=workload`, spare-1 |
 | Coverage | 90% of lines and branches | 99.3% of lines (1,742 of 1,755), 98.9% of branches (562 of 568) | spare-1 |
 | Mutants | 26 of 30, 14 of 20 in control logic | default draw 27 of 30 and 18 of 20, seed 2 28 of 30 and 17 of 20 | spare-1 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS in four modes (28 checks), every own check passing, release bars passing | spare-1, release-1.4 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in four modes (28 checks in the closing run, 29 with the record check in the release build), every own check passing, release bars passing | spare-1, release-1.4 |
 
 Figures that involve the SRAMs rest on their typical-only timing views and on the stated macro power, so they are estimates.
 The power and IR analyses give each macro its Liberty power over the window plus the 3 mW (bank) or 2 mW (table) of the specification.
