@@ -34,24 +34,21 @@ ECO_FLOW = $(LAYOUT_FLOW) WORK_HOME=$(abspath $(ECO_DIR))
 
 # SRAM CLOCK PINS
 # Gates whose SRAM pin the routing left more than 8 ps from the register mean are trimmed
-# with the cells of the tree stage's own cell choice, to 5 ps from the mean. A trim reroutes the gate's nets, which
-# in a trial at 5 ps left the table's pin 14 ps off its estimate, so only the pins near the
-# 10 ps limit are trimmed.
+# with the tree stage's cells (SRAM_TRIM_GATES and SRAM_TRIM_BUFFERS), to 5 ps from the
+# mean. A trim reroutes the gate's nets, which in a trial at 5 ps left the table's pin 14 ps
+# off its estimate, so only the pins near the 10 ps limit are trimmed.
 ECO_PIN_TOLERANCE := 8
 ECO_PIN_AIM       := 5
-ECO_TRIM_GATES    := $(addsuffix _ASAP7_75t_L,ICGx2 ICGx2p67DC ICGx3 ICGx4 ICGx4DC ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC)
-ECO_TRIM_BUFFERS  := $(addsuffix _ASAP7_75t_L,BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24)
 
 # ROUTED DATABASE
-$(ECO_DIR)/route.odb: $(LAYOUT_DIR)/route.odb eco/eco.tcl eco/eco.mk flow/clock_gates.tcl flow/scan_procs.tcl $(ECO_FIXES)
+$(ECO_DIR)/route.odb: $(LAYOUT_DIR)/route.odb eco/eco.tcl eco/eco.mk flow/backend.mk flow/clock_gates.tcl flow/scan_procs.tcl $(ECO_FIXES)
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_RESULTS)
 	cp $(LAYOUT_RESULTS)/5_route.odb $(ECO_RESULTS)/5_0_release.odb
 	cp $(LAYOUT_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=5_eco \
 	  ECO_START=5_0_release.odb ECO_FIXES=$(abspath $(ECO_FIXES)) ECO_PIN_TOLERANCE=$(ECO_PIN_TOLERANCE) \
-	  ECO_PIN_AIM=$(ECO_PIN_AIM) \
-	  ECO_TRIM_GATES="$(ECO_TRIM_GATES)" ECO_TRIM_BUFFERS="$(ECO_TRIM_BUFFERS)"
+	  ECO_PIN_AIM=$(ECO_PIN_AIM)
 	cp $(ECO_RESULTS)/5_route.odb $@
 
 $(ECO_DIR)/%.v: $(ECO_DIR)/%.odb flow/write_netlist.tcl

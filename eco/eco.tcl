@@ -36,18 +36,18 @@ write_spef $::env(RESULTS_DIR)/5_eco_before.spef
 read_spef -corner slow $::env(RESULTS_DIR)/5_eco_before.spef
 
 set ::scan_clock_ports {}
-set means {}
-foreach clock [all_clocks] {
-  set arrivals {}
-  foreach source [get_property $clock sources] {
-    foreach sink [clock_sinks [[$block findBTerm [get_full_name $source]] getNet] ""] {
-      set inst [[lindex $sink 0] getInst]
-      if {![[$inst getMaster] isBlock]} {
-        lappend arrivals [clock_arrival [get_pins "[$inst getName]/[[[lindex $sink 0] getMTerm] getName]"] slow]
-      }
+set means [register_means]
+
+# Only cells no wider than the ones in place are tried, since every neighbour stays locked
+# and a wider cell can be legalized far away: in a trial the detailed placer moved bank 3's
+# write gate 153 um.
+proc cells_within {masters width} {
+  lmap master $masters {
+    if {[[[ord::get_db] findMaster $master] getWidth] > $width} {
+      continue
     }
+    set master
   }
-  dict set means [get_name $clock] [mean $arrivals]
 }
 
 set trimmed {}
@@ -55,12 +55,7 @@ foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     continue
   }
-  set pin ""
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
+  set pin [sram_pin $gate]
   if {$pin eq ""} {
     continue
   }
@@ -73,49 +68,23 @@ foreach gate [$block getInsts] {
 
   set buffer [$block findInst "[$gate getName]_tap"]
   set buffer_masters {""}
-  if {$buffer ne "NULL" && [[$buffer findITerm Y] getNet] eq [[$gate findITerm CLK] getNet]} {
-    set buffer_masters [list [[$buffer getMaster] getName] {*}$::env(ECO_TRIM_BUFFERS)]
+  if {$buffer ne "NULL"} {
+    set buffer_masters [cells_within [list [[$buffer getMaster] getName] {*}$::env(SRAM_TRIM_BUFFERS)] \
+      [[$buffer getMaster] getWidth]]
   }
+  set gate_masters [cells_within [list [[$gate getMaster] getName] {*}$::env(SRAM_TRIM_GATES)] \
+    [[$gate getMaster] getWidth]]
+
   # The tree stage keeps these cells from repair, which also bars a change of master.
   foreach inst [list $gate $buffer] {
     if {$inst ne "NULL"} {
       $inst setDoNotTouch 0
     }
   }
-  # Only cells no wider than the ones in place are tried, since every neighbour stays locked
-  # and a wider cell can be legalized far away: in a trial the detailed placer moved bank 3's
-  # write gate 153 um.
-  set gate_original [[$gate getMaster] getName]
-  set gate_width [[$gate getMaster] getWidth]
-  if {$buffer ne "NULL"} {
-    set buffer_width [[$buffer getMaster] getWidth]
-  }
-  set best ""
-  foreach buffer_master $buffer_masters {
-    if {$buffer_master ne ""} {
-      if {[[[ord::get_db] findMaster $buffer_master] getWidth] > $buffer_width} {
-        continue
-      }
-      $buffer swapMaster [[ord::get_db] findMaster $buffer_master]
-    }
-    foreach gate_master [list $gate_original {*}$::env(ECO_TRIM_GATES)] {
-      if {[[[ord::get_db] findMaster $gate_master] getWidth] > $gate_width} {
-        continue
-      }
-      $gate swapMaster [[ord::get_db] findMaster $gate_master]
-      set error [expr {abs([clock_arrival $pin slow] - $target)}]
-      if {$best eq "" || $error < $best_error} {
-        set best [list $buffer_master $gate_master]
-        set best_error $error
-      }
-    }
-  }
-  lassign $best buffer_master gate_master
+  lassign [nearest_cells $gate $target $gate_masters $buffer_masters 0] buffer_master gate_master
   if {$buffer_master ne ""} {
-    $buffer swapMaster [[ord::get_db] findMaster $buffer_master]
     lappend trimmed $buffer
   }
-  $gate swapMaster [[ord::get_db] findMaster $gate_master]
   lappend trimmed $gate
   foreach inst [list $gate $buffer] {
     if {$inst ne "NULL"} {

@@ -22,6 +22,13 @@ export TIMING_SDC   = $(LAYOUT_SDC)
 # the drive of a BUFx4 (52 ps and 77 ps with ICGx4).
 export MACRO_CLOCK_GATE = ICGx4_ASAP7_75t_L
 
+# The cells that trim an SRAM gate's pin after the tap passes, and again in the input hold
+# stage on extracted wires: the gate cell and, for a gate with a tap buffer of its own, the
+# buffer cell.
+export SRAM_TRIM_GATES   = $(addsuffix _ASAP7_75t_L,ICGx2 ICGx2p67DC ICGx3 ICGx4 ICGx4DC ICGx5 ICGx5p33DC \
+                             ICGx6p67DC ICGx8DC)
+export SRAM_TRIM_BUFFERS = $(addsuffix _ASAP7_75t_L,BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24)
+
 # REPAIR
 # Setup repair aims at 50 ps at every stage, which leaves the routed layout well above the
 # 60 ps that the slow corner must keep for later changes. The tree and global route stages

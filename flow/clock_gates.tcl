@@ -86,6 +86,74 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# SRAM GATE CELLS
+proc register_means {} {
+  set block [ord::get_db_block]
+  set means {}
+  foreach clock [all_clocks] {
+    set arrivals {}
+    foreach source [get_property $clock sources] {
+      set net [[$block findBTerm [get_full_name $source]] getNet]
+      foreach sink [clock_sinks $net ""] {
+        lassign $sink iterm gate
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} {
+          lappend arrivals [clock_arrival [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slow]
+        }
+      }
+    }
+    dict set means [get_name $clock] [mean $arrivals]
+  }
+  return $means
+}
+
+proc sram_pin {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+
+# Each pair of a gate cell and, where the gate has a tap buffer of its own, a buffer cell is
+# tried in list order, and the first that brings the pin nearest the target is kept and
+# returned. The tree stage estimates the wires again after each change; a stage on extracted
+# wires passes estimate 0.
+proc nearest_cells {gate target gate_masters buffer_masters {estimate 1}} {
+  set block [ord::get_db_block]
+  set pin [sram_pin $gate]
+  set buffer [$block findInst "[$gate getName]_tap"]
+  if {$buffer eq "NULL" || [[$buffer findITerm Y] getNet] ne [[$gate findITerm CLK] getNet]} {
+    set buffer_masters {""}
+  }
+  set best ""
+  foreach buffer_master $buffer_masters {
+    if {$buffer_master ne ""} {
+      $buffer swapMaster [[ord::get_db] findMaster $buffer_master]
+    }
+    foreach gate_master $gate_masters {
+      $gate swapMaster [[ord::get_db] findMaster $gate_master]
+      if {$estimate} {
+        estimate_parasitics -placement
+      }
+      set error [expr {abs([clock_arrival $pin slow] - $target)}]
+      if {$best eq "" || $error < $best_error} {
+        set best [list $buffer_master $gate_master]
+        set best_error $error
+      }
+    }
+  }
+  lassign $best buffer_master gate_master
+  if {$buffer_master ne ""} {
+    $buffer swapMaster [[ord::get_db] findMaster $buffer_master]
+  }
+  $gate swapMaster [[ord::get_db] findMaster $gate_master]
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
+  return $best
+}
+
 # SRAM gates against the register leaves, register gates against their flops, and gated
 # against free registers, from late arrivals at both corners. An SRAM clock pin without a
 # gate is an error unless allow_ungated is set, which an older layout needs.

@@ -172,34 +172,6 @@ proc tree_taps {net depth} {
   return $taps
 }
 
-proc register_means {} {
-  set block [ord::get_db_block]
-  set means {}
-  foreach clock [all_clocks] {
-    set arrivals {}
-    foreach source [get_property $clock sources] {
-      set net [[$block findBTerm [get_full_name $source]] getNet]
-      foreach sink [clock_sinks $net ""] {
-        lassign $sink iterm gate
-        set inst [$iterm getInst]
-        if {![[$inst getMaster] isBlock]} {
-          lappend arrivals [clock_arrival [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slow]
-        }
-      }
-    }
-    dict set means [get_name $clock] [mean $arrivals]
-  }
-  return $means
-}
-
-proc sram_pin {gate} {
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-}
-
 proc connect_clock {gate net} {
   set clock_pin [$gate findITerm CLK]
   $clock_pin disconnect
@@ -408,38 +380,6 @@ proc remove_tap_buffer {gate buffer net} {
   estimate_parasitics -placement
 }
 
-# Each pair of a gate cell and, where the gate has a tap buffer of its own, a buffer cell is
-# tried in list order, and the first that brings the pin nearest the target is kept.
-proc nearest_cells {gate target gate_masters buffer_masters} {
-  set block [ord::get_db_block]
-  set pin [sram_pin $gate]
-  set buffer [$block findInst "[$gate getName]_tap"]
-  if {$buffer eq "NULL" || [[$buffer findITerm Y] getNet] ne [[$gate findITerm CLK] getNet]} {
-    set buffer_masters {""}
-  }
-  set best ""
-  foreach buffer_master $buffer_masters {
-    if {$buffer_master ne ""} {
-      $buffer swapMaster [[ord::get_db] findMaster $buffer_master]
-    }
-    foreach gate_master $gate_masters {
-      $gate swapMaster [[ord::get_db] findMaster $gate_master]
-      estimate_parasitics -placement
-      set error [expr {abs([clock_arrival $pin slow] - $target)}]
-      if {$best eq "" || $error < $best_error} {
-        set best [list $buffer_master $gate_master]
-        set best_error $error
-      }
-    }
-  }
-  lassign $best buffer_master gate_master
-  if {$buffer_master ne ""} {
-    $buffer swapMaster [[ord::get_db] findMaster $buffer_master]
-  }
-  $gate swapMaster [[ord::get_db] findMaster $gate_master]
-  estimate_parasitics -placement
-}
-
 # A shallow, wide tree has no tap near a far SRAM that comes early enough. A gate that
 # stays late takes the larger gate cell that brings its pin nearest the mean.
 proc faster_gate {gate target} {
@@ -477,10 +417,6 @@ for {set pass 0} {$pass < 8} {incr pass} {
 # nearest the mean: a smaller gate cell for an early pin, a larger buffer for a late one.
 # A tap buffer drives a long wire to its gate, and the buffer sizes of the passes leave
 # such a pin late by more than the tolerance.
-set ::trim_gates {ICGx2_ASAP7_75t_L ICGx2p67DC_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx4DC_ASAP7_75t_L
-  ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
-set ::trim_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-  BUFx24_ASAP7_75t_L}
 for {set pass 0} {$pass < 3} {incr pass} {
   set misses 0
   foreach entry $::macro_clock_gates {
@@ -489,7 +425,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set target [dict get [register_means] $clock_name]
     if {abs([clock_arrival [sram_pin $gate] slow] - $target) > $::tap_tolerance} {
       incr misses
-      nearest_cells $gate $target $::trim_gates $::trim_buffers
+      nearest_cells $gate $target $::env(SRAM_TRIM_GATES) $::env(SRAM_TRIM_BUFFERS)
     }
   }
   puts "SRAM gate cells, pass $pass: $misses gates outside $::tap_tolerance ps"
