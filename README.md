@@ -11,7 +11,7 @@ It is a new base layout of the frozen RTL (7de3544) with 66 spare groups in its 
 `make signoff` rebuilds the layout from synthesis with the spare stage, adds the input hold stage's delay cells, signs the result off with one configuration (`signoff/pdcch_tx.toml`) in func, shift, capture and at_speed, and runs the project's own checks on it.
 `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 2bb7b29 ended SIGNOFF PASS with every own check passing and wrote the recorded figures (spare-1), and commit a736b36 adds those figures.
 `make signoff` from a clean checkout of a736b36 rebuilt the same layout, ended SIGNOFF PASS (29 checks, record 17 of 17) with every own check passing in 57 min 9 s, and `signoff run signoff/pdcch_tx.toml --release` on its result passed as well (run record release-1.4).
-Later commits change only run records, documents and this README.
+Later commits change run records, documents and this README, and let the tree stage and the input hold stage share their SRAM gate procedures and cell lists; `make eco` from placement at that commit rebuilt the release's final DEFs and routed netlist unchanged.
 Release 1.3 is commit c2ddad9 (run records test-1 and release-1.3), release 1.2 is commit 9fb300c (area-2 and release-1.2), release 1.1 is commit b38d329 (power-1 and release-1.1) and release 1.0 is commit 5700f43 (signoff-2 and release-1.0).
 `git checkout COMMIT && make signoff` in a clean checkout rebuilds any of them with its own configurations; release 1.3's run also rebuilds release 1.2's layout, on which its ECO stage works.
 
