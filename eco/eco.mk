@@ -84,3 +84,11 @@ $(ECO_DIR)/spares.png: $(ECO_DIR)/final.gds $(ECO_DIR)/final.def scripts/spare_p
 spare-picture: $(ECO_DIR)/spares.png
 
 .PHONY: spare-picture
+
+# RELEASE 1.4 BASE
+# Checksums of release 1.4's final DEF and routed netlist, from make eco in a clean checkout
+# of its commit. Release 1.5's ECO starts from this layout, so a rebuild must equal it.
+base-check: $(ECO_DIR)/final.def $(ECO_NETLIST)
+	cd $(ECO_DIR) && md5sum --check --strict $(abspath eco/release-1.4.md5)
+
+.PHONY: base-check
