@@ -31,8 +31,8 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC := constraints/pdcch_tx_func.sdc
 
-# $(call SYNTH,OUT_DIR)
-SYNTH = $(SYNTH_EXE) tools/synth.tcl $(1) $(CELLS_DIR) $(SYNTH_SDC) $(THREADS) $(RTL_FILES)
+# $(call SYNTH,OUT_DIR[,RTL_FILES])
+SYNTH = $(SYNTH_EXE) tools/synth.tcl $(1) $(CELLS_DIR) $(SYNTH_SDC) $(THREADS) $(or $(2),$(RTL_FILES))
 
 synth: $(SYNTH_NETLIST)
 
