@@ -8,6 +8,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/views.mk
 -include eco/eco.mk
+-include eco/idle.mk
 -include flow/measure.mk
 -include flow/breakdown.mk
 -include tests/tests.mk

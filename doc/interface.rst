@@ -445,7 +445,7 @@ Reads have no side effects.
    * - 0x060
      - STATUS
      - RO
-     - Bits 4:0 current slot, bit 8 a slot is current, bit 9 current slot closed, bits 17:16 map_slot_ready as seen in clk
+     - Bits 4:0 current slot, bit 8 a slot is current, bit 9 current slot closed, bit 12 ``idle`` (see below), bits 17:16 map_slot_ready as seen in clk
    * - 0x400 + 0x400 n + 8 w
      - TABLE_LO (lane n, word w = 0 to 127)
      - RW
@@ -471,7 +471,38 @@ A write of TABLE_HI writes the whole word, with the staged low half.
 A read of either half reads the word from the table.
 A table access waits until the lane's current scan ends, and the lane starts no scan while an access waits.
 A DCI therefore always sees a table that no write changes during its scan.
-Software loads a table while the lane is idle, since a scan between two words sees a mixture of old and new words.
+Software loads a table only while STATUS ``idle`` is 1, since a scan between two words sees a mixture of old and new words.
+It stops the L1 controller first, then reads STATUS until ``idle`` reads 1, and then writes the table. No scan runs during those writes, because no descriptor is left in the block to start one.
+
+STATUS ``idle``
+~~~~~~~~~~~~~~~
+
+``idle`` is 1 when the ingress holds no descriptor and no lane holds a DCI.
+The ingress holds a descriptor from the clk edge after the one that takes its first beat until a lane loads it from the queue, or until it leaves the check stage with nothing queued: as a slot marker, dropped by any of checks 1 to 5, or lost to framing.
+For a slot's first descriptor the check stage includes the slot start and the clear of the slot's buffer.
+A lane holds a DCI from the edge that loads it until the edge at which the lane issues its last REG to the grid writer.
+The REGs still in the lane's DMRS and output stages after that edge are written to the grid without reading the table.
+A descriptor whose framing is lost at beat 3 is held no longer than that beat. Its remaining beats are taken and discarded, and they count as beats taken below.
+The bit is formed from the ingress and lane state in the cycle in which the clk side serves the read, so it adds no register and crosses to pclk with the other read data.
+
+For verification, let t1 be the clk edge that takes a descriptor's first beat and t2 the edge at which the descriptor leaves the check stage with nothing queued, or at which its lane issues the DCI's last REG.
+A read of STATUS is served at the clk edge that loads the clk side's read data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read served at clk edge t
+     - ``idle``
+   * - After rst_n with no beat taken since
+     - 1
+   * - t1 + N1 <= t <= t2, with N1 = 2
+     - 0
+   * - t >= t2 + N2, with N2 = 1, no other descriptor held and no beat taken at an edge from t2 to t - N1
+     - 1
+   * - Any other edge
+     - 0 or 1
+
+A read is served at least four clk edges after its request reaches the clk side, and that request leaves the pclk side two pclk cycles after the edge that samples the setup phase, so every read is served more than 20 ns after it starts. N1 is therefore far below the clk-side latency of an APB read, and a read that software starts after the last beat that the L1 controller offered returns 0 while that DCI is in the block.
 
 APB timing and errors
 ~~~~~~~~~~~~~~~~~~~~~
@@ -544,6 +575,8 @@ Where requests meet
      - Each REG of the word reads either its old or its new contents.
    * - APB table access during a scan
      - The access waits for the scan's end. The next scan waits for the access.
+   * - Table load while descriptors arrive
+     - Software stops the L1 controller, reads STATUS until ``idle`` is 1, and then loads the table, so no scan falls between two of its words.
    * - Clear writes and lane writes
      - A lane never writes a buffer that is being cleared, because the slot's DCIs wait for the clear. The clear of one buffer uses bank cycles that lane writes to the other buffer leave free.
    * - Configuration write during a slot
