@@ -55,3 +55,75 @@ idle-function: $(IDLE_DESIGN)
 	signoff run $(IDLE_CONFIG) -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/idle_function
 
 .PHONY: idle-function
+
+# ECO ON RELEASE 1.4'S ROUTED DATABASE
+IDLE_LAYOUT  := $(IDLE_DIR)/layout
+IDLE_RESULTS := $(IDLE_LAYOUT)/results/asap7/$(TOP)/base
+IDLE_CHANGED := $(IDLE_LAYOUT)/changed_nets.txt
+IDLE_DONT_TOUCH := $(IDLE_LAYOUT)/dont_touch.txt
+IDLE_FLOW = $(LAYOUT_FLOW) WORK_HOME=$(abspath $(IDLE_LAYOUT))
+
+# Spare gates joined by query, the changed nets listed and their wires destroyed.
+$(IDLE_RESULTS)/5_1_rewired.odb: $(ECO_DIR)/route.odb eco/idle_rewire.tcl
+	rm -rf $(IDLE_LAYOUT)
+	mkdir -p $(IDLE_RESULTS)
+	cp $(ECO_RESULTS)/5_route.odb $(IDLE_RESULTS)/5_0_base.odb
+	cp $(ECO_RESULTS)/5_route.sdc $(IDLE_RESULTS)/5_route.sdc
+	$(IDLE_FLOW) run RUN_SCRIPT=$(abspath eco/idle_rewire.tcl) RUN_LOG_NAME_STEM=5_1_rewire \
+	  IDLE_START=5_0_base.odb IDLE_CHANGED=$(abspath $(IDLE_CHANGED)) IDLE_DONT_TOUCH=$(abspath $(IDLE_DONT_TOUCH))
+
+# The changed nets routed alone, with every other net held.
+$(IDLE_RESULTS)/5_2_routed.def: $(IDLE_RESULTS)/5_1_rewired.odb eco/idle_route.tcl
+	$(IDLE_FLOW) run RUN_SCRIPT=$(abspath eco/idle_route.tcl) RUN_LOG_NAME_STEM=5_2_route \
+	  IDLE_CHANGED=$(abspath $(IDLE_CHANGED))
+
+# Rewired DEF with the routed changed nets, read back as the routed database.
+$(IDLE_RESULTS)/5_3_spliced.def: $(IDLE_RESULTS)/5_2_routed.def scripts/splice_nets.py
+	python3 scripts/splice_nets.py --base $(IDLE_RESULTS)/5_1_rewired.def --routed $< --nets $(IDLE_CHANGED) --out $@
+
+$(IDLE_LAYOUT)/route.odb: $(IDLE_RESULTS)/5_3_spliced.def eco/idle_load.tcl
+	$(IDLE_FLOW) run RUN_SCRIPT=$(abspath eco/idle_load.tcl) RUN_LOG_NAME_STEM=5_3_load \
+	  IDLE_SPLICED=$(abspath $<) IDLE_DONT_TOUCH=$(abspath $(IDLE_DONT_TOUCH))
+	cp $(IDLE_RESULTS)/5_route.odb $@
+
+$(IDLE_LAYOUT)/%.v: $(IDLE_LAYOUT)/%.odb flow/write_netlist.tcl
+	rm -f $@
+	$(IDLE_FLOW) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl) RUN_LOG_NAME_STEM=$*_netlist \
+	  NETLIST_ODB=$(abspath $<) NETLIST_FILE=$(abspath $@)
+	test -s $@
+
+# FINAL DEF AND MERGED GDS
+$(IDLE_LAYOUT)/final.def $(IDLE_LAYOUT)/final.gds &: $(IDLE_LAYOUT)/route.odb $(FINAL_SCRIPTS) $(CELL_LIST)
+	$(call FINAL_OUTPUTS,$(IDLE_FLOW),$(IDLE_RESULTS),$(IDLE_LAYOUT))
+
+idle-eco: $(IDLE_LAYOUT)/final.def $(IDLE_LAYOUT)/final.gds $(IDLE_LAYOUT)/route.v
+
+.PHONY: idle-eco
+
+# PATHS THROUGH THE CHANGED NETS
+# Worst setup at slow and hold at fast through every changed net, in each mode, on the ECO's
+# layout and on release 1.4's (where the net exists), from the final step's parasitics.
+IDLE_TIMING_DIR := $(IDLE_DIR)/timing
+IDLE_MODE_SDC_func     := constraints/pdcch_tx_func.sdc
+IDLE_MODE_SDC_shift    := constraints/pdcch_tx_shift.sdc constraints/pdcch_tx_shift_gates.sdc
+IDLE_MODE_SDC_capture  := constraints/pdcch_tx_capture.sdc
+IDLE_MODE_SDC_at_speed := constraints/pdcch_tx_at_speed.sdc
+IDLE_MODES   := func shift capture at_speed
+IDLE_CORNERS := slow fast
+IDLE_TIMING_RESULTS = $(if $(filter base,$(1)),$(ECO_RESULTS),$(IDLE_RESULTS))
+
+$(IDLE_TIMING_DIR)/%.txt: $(IDLE_LAYOUT)/final.def eco/idle_timing.tcl
+	mkdir -p $(IDLE_TIMING_DIR)
+	$(eval parts := $(subst -, ,$*))
+	$(IDLE_FLOW) run RUN_SCRIPT=$(abspath eco/idle_timing.tcl) RUN_LOG_NAME_STEM=timing_$* NUM_CORES=2 \
+	  IDLE_DB=$(abspath $(call IDLE_TIMING_RESULTS,$(word 1,$(parts)))/6_final.odb) \
+	  IDLE_SPEF=$(abspath $(call IDLE_TIMING_RESULTS,$(word 1,$(parts)))/6_final.spef) \
+	  IDLE_CORNER=$(word 3,$(parts)) IDLE_SDC="$(abspath $(IDLE_MODE_SDC_$(word 2,$(parts))))" \
+	  IDLE_NETS=$(abspath $(IDLE_CHANGED)) IDLE_OUT=$(abspath $@)
+
+IDLE_TIMING := $(foreach layout,base eco,$(foreach mode,$(IDLE_MODES),$(foreach corner,$(IDLE_CORNERS),\
+  $(IDLE_TIMING_DIR)/$(layout)-$(mode)-$(corner).txt)))
+
+idle-timing: $(IDLE_TIMING)
+
+.PHONY: idle-timing
