@@ -2,28 +2,8 @@ lassign $argv out_dir cells_dir top period threads
 set rtl_files [lrange $argv 5 end]
 file mkdir $out_dir
 
-# LIBRARIES
-# The same libraries, wire figures and cell bars as synth.tcl.
-read_liberty $::env(CELL_LIBS)
-read_liberty $::env(MACRO_LIBS)
-
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
-read_lef -library [list \
-  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $platform/lef/fakeram7_128x64.lef \
-  $platform/lef/fakeregfile_128x64.lef]
-flow_source $platform/setRC.tcl
-
-# CELLS
-set handle [open $cells_dir/dont_use_synth.txt]
-set_dont_use -quiet [split [string trim [read $handle]]]
-close $handle
-
-set_dont_use {DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R ICG*_ASAP7_75t_R DHL*_ASAP7_75t_R DLL*_ASAP7_75t_R}
-set_layout_estimate -figures {leak_price 0.3}
+# LIBRARIES AND CELLS
+source [file join [file dirname [info script]] libraries.tcl]
 
 # DESIGN
 # The other units are boxes, so each unit counts its own cells only.

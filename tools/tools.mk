@@ -36,7 +36,7 @@ SYNTH = $(SYNTH_EXE) tools/synth.tcl $(1) $(CELLS_DIR) $(SYNTH_SDC) $(THREADS) $
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(CELLS_DIR)/dont_use_synth.txt
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/libraries.tcl $(CELLS_DIR)/dont_use_synth.txt
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(call SYNTH,$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
