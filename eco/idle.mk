@@ -38,7 +38,7 @@ idle-copies: $(IDLE_DESIGN)
 IDLE_SYNTH_DIR := $(IDLE_DIR)/synth
 IDLE_SYNTH     := $(IDLE_SYNTH_DIR)/$(TOP).v
 
-$(IDLE_SYNTH): $(IDLE_COPIES)/rtl.done $(SYNTH_SDC) tools/synth.tcl $(CELLS_DIR)/dont_use_synth.txt
+$(IDLE_SYNTH): $(IDLE_COPIES)/rtl.done $(SYNTH_SDC) tools/synth.tcl tools/libraries.tcl $(CELLS_DIR)/dont_use_synth.txt
 	rm -rf $(IDLE_SYNTH_DIR)
 	mkdir -p $(IDLE_SYNTH_DIR)
 	$(call SYNTH,$(IDLE_SYNTH_DIR),$(IDLE_RTL)) > $(IDLE_SYNTH_DIR)/synth.log 2>&1 \
@@ -127,3 +127,54 @@ IDLE_TIMING := $(foreach layout,base eco,$(foreach mode,$(IDLE_MODES),$(foreach 
 idle-timing: $(IDLE_TIMING)
 
 .PHONY: idle-timing
+
+# HAND-OFF VIEWS
+# The LEF abstract and the SDC of every mode must equal release 1.4's, from its release build.
+IDLE_VIEWS_DIR = $(VIEWS_DIR)
+
+idle-views-same:
+	cd $(IDLE_VIEWS_DIR) && md5sum --check --strict $(abspath eco/release-1.4-views.md5)
+
+.PHONY: idle-views-same
+
+# FULL SIGN-OFF
+# Rebuilds release 1.4's layout, checks it against the release's checksums, runs the ECO and
+# signs the ECO's layout off in all four modes. The project's own checks, the breakdown, the
+# measurements and the hand-off views with their checks run on the ECO's layout, and the
+# spread of the spare groups on the base. Every step runs, and the exit status counts them all.
+IDLE_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_idle
+IDLE_NETLIST     := $(IDLE_LAYOUT)/route.v
+IDLE_ON = SIGNOFF_LAYOUT=$(IDLE_LAYOUT) SIGNOFF_DESIGN=$(IDLE_DESIGN) SIGNOFF_SYNTH=$(IDLE_SYNTH) \
+  SIM_RTL_FILES="$(IDLE_RTL)"
+
+signoff: base-check idle-eco $(IDLE_DESIGN) $(IDLE_SYNTH)
+	status=0; \
+	signoff run $(IDLE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(IDLE_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory power-whole-run $(IDLE_ON) || status=1; \
+	$(MAKE) --no-print-directory check-cells CHECK_NETLIST=$(IDLE_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory slvt-share SLVT_NETLIST=$(IDLE_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(IDLE_NETLIST) SCAN_REPORT=$(CTS_LOG) || status=1; \
+	$(MAKE) --no-print-directory reset-sim reset-sim-bad RESET_NETLIST=$(IDLE_NETLIST) $(IDLE_ON) || status=1; \
+	$(MAKE) --no-print-directory scan-view-bad capture-sim capture-sim-bad CAPTURE_NETLIST=$(IDLE_NETLIST) \
+	  $(IDLE_ON) || status=1; \
+	scripts/check_floorplan.py --def $(IDLE_LAYOUT)/final.def --config flow/config.mk \
+	  --pins flow/pin_order.cfg --lef $(FLOW_HOME)/platforms/asap7/lef || status=1; \
+	python3 scripts/hold_buffers.py --max $(HOLD_BUFFERS_MAX) $(IDLE_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory clock-pins clock-pins-bad GATE_REPORTS="$(LAYOUT_DIR)/reports/asap7/$(TOP)/base/4_cts_gates.rpt \
+	  $(IDLE_LAYOUT)/reports/asap7/$(TOP)/base/6_final_gates.rpt" || status=1; \
+	$(MAKE) --no-print-directory hold-buffers-bad || status=1; \
+	$(MAKE) --no-print-directory spare-spread spare-spread-bad || status=1; \
+	$(MAKE) --no-print-directory spare-use rewire-check rewire-check-bad REWIRE_BAD_DEF=$(IDLE_LAYOUT)/final.def \
+	  REWIRE_BAD_LIST=$(IDLE_CHANGED) || status=1; \
+	$(MAKE) --no-print-directory doc-check doc-check-bad || status=1; \
+	$(MAKE) --no-print-directory breakdown breakdown-bad BREAKDOWN_LAYOUT=$(IDLE_LAYOUT) BREAKDOWN_NAME=release \
+	  BREAKDOWN_SIGNOFF=$(IDLE_SIGNOFF_OUT)/report.json || status=1; \
+	$(MAKE) --no-print-directory ir-slow-window $(IDLE_ON) || status=1; \
+	$(MAKE) --no-print-directory measure measure-bad MEASURE_LAYOUT=$(IDLE_LAYOUT) MEASURE_RESULTS=$(IDLE_RESULTS) \
+	  || status=1; \
+	$(MAKE) --no-print-directory views views-check views-check-bad views-shift-flat views-shift-flat-bad \
+	  VIEWS_LAYOUT=$(IDLE_LAYOUT) VIEWS_SIGNOFF=$(IDLE_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory idle-views-same idle-timing || status=1; \
+	exit $$status
+
+.PHONY: signoff

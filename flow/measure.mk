@@ -1,4 +1,6 @@
-MEASURE_DIR     := $(ECO_DIR)/measure
+MEASURE_LAYOUT  ?= $(ECO_DIR)
+MEASURE_RESULTS ?= $(ECO_RESULTS)
+MEASURE_DIR     := $(MEASURE_LAYOUT)/measure
 MEASURE_CORNERS := slow typical fast
 MEASURE_CLOCKS  := clk rd_clk pclk
 MEASURE_GROUPS  := dci map apb
@@ -9,16 +11,16 @@ MEASURE_FLOW = $(LAYOUT_FLOW) run NUM_CORES=$(MEASURE_CORES)
 # RELEASED LAYOUT
 # Both scripts read the input hold stage's final database and its extracted SPEF, which are
 # written together with its final DEF.
-MEASURE_DB   := $(ECO_RESULTS)/6_final.odb
-MEASURE_SPEF := $(ECO_RESULTS)/6_final.spef
+MEASURE_DB   := $(MEASURE_RESULTS)/6_final.odb
+MEASURE_SPEF := $(MEASURE_RESULTS)/6_final.spef
 
-$(MEASURE_DIR)/utilization.txt: $(ECO_DIR)/final.def flow/measure_utilization.tcl
+$(MEASURE_DIR)/utilization.txt: $(MEASURE_LAYOUT)/final.def flow/measure_utilization.tcl
 	mkdir -p $(MEASURE_DIR)
 	$(MEASURE_FLOW) RUN_SCRIPT=$(abspath flow/measure_utilization.tcl) RUN_LOG_NAME_STEM=measure_utilization \
 	  MEASURE_DB=$(abspath $(MEASURE_DB)) MEASURE_OUT=$(abspath $@.tmp)
 	mv $@.tmp $@
 
-$(MEASURE_DIR)/timing_%.txt: $(ECO_DIR)/final.def $(LAYOUT_SDC) flow/measure_timing.tcl flow/clock_gates.tcl
+$(MEASURE_DIR)/timing_%.txt: $(MEASURE_LAYOUT)/final.def $(LAYOUT_SDC) flow/measure_timing.tcl flow/clock_gates.tcl
 	mkdir -p $(MEASURE_DIR)
 	$(MEASURE_FLOW) RUN_SCRIPT=$(abspath flow/measure_timing.tcl) RUN_LOG_NAME_STEM=measure_timing_$* \
 	  MEASURE_DB=$(abspath $(MEASURE_DB)) MEASURE_SPEF=$(abspath $(MEASURE_SPEF)) MEASURE_CORNER=$* \

@@ -2,16 +2,18 @@
 # that is reported beside the signed-off one over DCI traffic.
 include = "signoff/pdcch_tx.common.toml"
 name = "pdcch_tx_whole_run"
-design = "design.json"
+design = "$design"
 patience = 3
 
 # LAYOUT
 # Release 1.2's layout unless -D layout=build/eco names release 1.3's.
 [vars]
 layout = "build/layout"
+design = "design.json"
+synth = "build/synth/pdcch_tx.v"
 
 [files]
-synth = "build/synth/pdcch_tx.v"
+synth = "$synth"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 

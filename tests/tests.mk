@@ -139,6 +139,8 @@ scan-sim-bad: $(SCAN_NETLIST) $(GATE_MODELS) tests/scan/scan_shift_tb.sv
 # spare flops has each of them checked at 0 after its first clock edge.
 RESET_NETLIST ?= $(SYNTH_NETLIST)
 RESET_DIR := $(BUILD)/checks/reset
+# The RTL that the reset and capture simulations run beside a netlist, the patched copies for an ECO.
+SIM_RTL_FILES ?= $(RTL_FILES)
 
 # $(call RESET_FILES,DIR,DESIGN FILES) lists the files of one run, with the include of its spare checks
 RESET_FILES = { echo "+incdir+$(1)"; printf '%s\n' $(2) tests/reset/reset_tb.sv; } > $(1)/files.f
@@ -148,7 +150,7 @@ reset-sim: $(RESET_NETLIST) $(GATE_MODELS) tests/reset/reset_tb.sv tests/reset/s
 	mkdir -p $(RESET_DIR)/rtl $(RESET_DIR)/netlist
 	python3 tests/reset/spare_checks.py $(RESET_DIR)/rtl/spare_checks.svh
 	python3 tests/reset/spare_checks.py $(RESET_DIR)/netlist/spare_checks.svh --netlist $(RESET_NETLIST)
-	$(call RESET_FILES,$(RESET_DIR)/rtl,$(MACRO_MODELS) $(RTL_FILES))
+	$(call RESET_FILES,$(RESET_DIR)/rtl,$(MACRO_MODELS) $(SIM_RTL_FILES))
 	$(call RESET_FILES,$(RESET_DIR)/netlist,rtl/pdcch_pkg.sv $(GATE_MODELS) $(MACRO_MODELS) $(RESET_NETLIST))
 	status=0; \
 	for design in rtl netlist; do \
@@ -205,15 +207,15 @@ slvt-share: $(SLVT_NETLIST)
 slvt-share-bad:
 	! python3 scripts/slvt_share.py tests/cases/slvt_heavy.v
 
-# FULL SIGN-OFF
-# Rebuilds the layout to GDS, adds the input hold stage's delay cells and signs off the
-# released layout in all four modes. The project's own checks, the breakdown, the
+# RELEASE 1.4 SIGN-OFF
+# Rebuilds the layout to GDS, adds the input hold stage's delay cells and signs off release
+# 1.4's layout in all four modes. The project's own checks, the breakdown, the
 # measurements for chip integration, the hand-off views with their check and the capture
 # simulation run on the same layout. Every step runs, and the exit status counts them all.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 CTS_LOG := $(LAYOUT_DIR)/logs/asap7/$(TOP)/base/4_1_cts.log
 
-signoff: eco
+signoff-base: eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory power-whole-run || status=1; \
@@ -250,7 +252,7 @@ hold-buffers-bad: $(ECO_NETLIST)
 # The case holds one pin on each clock 35 and 63 ps late and a read port mean of 170 ps.
 CLOCK_PINS = python3 scripts/clock_pins.py --max-offset 10 --max-read-mean 166
 # The input hold stage's final step writes the report of the released layout.
-GATE_REPORTS := $(LAYOUT_DIR)/reports/asap7/$(TOP)/base/4_cts_gates.rpt $(ECO_DIR)/reports/asap7/$(TOP)/base/6_final_gates.rpt
+GATE_REPORTS ?= $(LAYOUT_DIR)/reports/asap7/$(TOP)/base/4_cts_gates.rpt $(ECO_DIR)/reports/asap7/$(TOP)/base/6_final_gates.rpt
 
 clock-pins: final eco
 	$(CLOCK_PINS) $(GATE_REPORTS)
@@ -260,11 +262,15 @@ clock-pins-bad:
 
 # The signed-off power is averaged over DCI traffic; this gives the figure over the whole
 # workload run, table loading included, on the same layout.
-# SIGNOFF_LAYOUT names the layout's folder.
+# SIGNOFF_LAYOUT names the layout's folder, SIGNOFF_DESIGN and SIGNOFF_SYNTH its design description
+# and reference netlist.
 SIGNOFF_LAYOUT ?= $(ECO_DIR)
+SIGNOFF_DESIGN ?= design.json
+SIGNOFF_SYNTH  ?= $(SYNTH_NETLIST)
+SIGNOFF_VARS = -D layout=$(SIGNOFF_LAYOUT) -D design=$(SIGNOFF_DESIGN) -D synth=$(SIGNOFF_SYNTH)
 
 power-whole-run: eco
-	signoff run $(WHOLE_RUN_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(SIGNOFF_LAYOUT) --only power \
+	signoff run $(WHOLE_RUN_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_VARS) --only power \
 	  --out $(BUILD)/signoff/whole_run
 
 # The static drop at the slow corner with the activity over DCI traffic, for the integration
@@ -272,7 +278,7 @@ power-whole-run: eco
 SLOW_WINDOW_CONFIG := signoff/pdcch_tx.slow_window.toml
 
 ir-slow-window: eco
-	signoff run $(SLOW_WINDOW_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(SIGNOFF_LAYOUT) --only power,ir \
+	signoff run $(SLOW_WINDOW_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_VARS) --only power,ir \
 	  --out $(BUILD)/signoff/slow_window
 
 # SPARE GROUPS
@@ -291,5 +297,50 @@ spare-spread-bad: $(SPARE_DEF)
 	$(SPARE_SPREAD) --def $(SPARE_DEF) --out $(SPARE_BAD)/layout.txt --take-out $(SPARE_BAD)/taken_out.def
 	! $(SPARE_SPREAD) --def $(SPARE_BAD)/taken_out.def --out $(SPARE_BAD)/taken_out.txt
 
-.PHONY: slvt-share slvt-share-bad signoff power-whole-run hold-buffers-bad ir-slow-window clock-pins clock-pins-bad \
+.PHONY: slvt-share slvt-share-bad signoff-base power-whole-run hold-buffers-bad ir-slow-window clock-pins clock-pins-bad \
         spare-spread spare-spread-bad
+
+# SPARE USE AFTER AN ECO
+# The spare cells that a metal-only change used, the groups it left incomplete and the control
+# registers then beyond 20 um of a complete unused group. The report fails nothing, since the
+# 20 um rule stays with spare-spread on the base layout.
+SPARE_USE_DEF ?= $(IDLE_DIR)/layout/final.def
+
+spare-use: $(SPARE_USE_DEF)
+	$(SPARE_SPREAD) --use --def $(SPARE_USE_DEF) --out $(basename $(SPARE_USE_DEF))_spare_use.txt
+
+# REWIRE CHECK
+# Every net off the ECO's list keeps its wiring and connections, and no listed net uses a
+# layer above M5.
+REWIRE_BASE ?= $(ECO_DIR)/final.def
+REWIRE_ECO  ?= $(IDLE_DIR)/layout/final.def
+REWIRE_LIST ?= $(IDLE_DIR)/layout/changed_nets.txt
+REWIRE_CHECK = python3 scripts/rewire_check.py --top-layer M5 \
+  --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+rewire-check: $(REWIRE_BASE) $(REWIRE_ECO) $(REWIRE_LIST)
+	$(REWIRE_CHECK) --base $(REWIRE_BASE) --eco $(REWIRE_ECO) --list $(REWIRE_LIST) \
+	  --out $(basename $(REWIRE_ECO))_rewire.txt
+
+# The copy moves one segment of one unlisted net by one track, and the check must then fail on
+# that net alone. By default the copy is made from the base with an empty list, so no ECO is
+# needed. With REWIRE_BAD_DEF and REWIRE_BAD_LIST set to the ECO's DEF and list, the moved net
+# must be told apart from the ECO's own changes.
+REWIRE_BAD_DEF  ?= $(REWIRE_BASE)
+REWIRE_BAD_LIST ?=
+REWIRE_BAD := $(BUILD)/rewire_check_bad
+REWIRE_BAD_CHECK = $(REWIRE_CHECK) --base $(REWIRE_BASE) --list $(or $(REWIRE_BAD_LIST),$(REWIRE_BAD)/empty.txt)
+
+rewire-check-bad: $(REWIRE_BASE) $(REWIRE_BAD_DEF) $(REWIRE_BAD_LIST)
+	rm -rf $(REWIRE_BAD)
+	mkdir -p $(REWIRE_BAD)
+	: > $(REWIRE_BAD)/empty.txt
+	$(REWIRE_BAD_CHECK) --eco $(REWIRE_BAD_DEF) --out $(REWIRE_BAD)/unmoved.txt
+	$(REWIRE_BAD_CHECK) --eco $(REWIRE_BAD_DEF) --move-one $(REWIRE_BAD)/moved.def
+	! $(REWIRE_BAD_CHECK) --eco $(REWIRE_BAD)/moved.def --out $(REWIRE_BAD)/moved.txt > /dev/null
+	grep '^FAIL ' $(REWIRE_BAD)/moved.txt
+	[ $$(grep -c '^FAIL ' $(REWIRE_BAD)/moved.txt) -eq 1 ]
+	grep -qxF "FAIL changed, not listed: $$(cat $(REWIRE_BAD)/moved.def.net) (wiring, 1 shapes only in the base, 1 only in the ECO)" \
+	  $(REWIRE_BAD)/moved.txt
+
+.PHONY: spare-use rewire-check rewire-check-bad

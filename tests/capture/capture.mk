@@ -63,7 +63,7 @@ CAPTURE_FILES = rm -rf $(2) && mkdir -p $(2) && \
   python3 tests/capture/view_include.py $(1) $(2)/capture_view.svh && \
   sed 's/^module $(TOP) (/module $(TOP)_gates (/' $(3) > $(2)/netlist.v && \
   grep -q '^module $(TOP)_gates (' $(2)/netlist.v && \
-  { echo "+incdir+$(2)"; printf '%s\n' $(GATE_MODELS) $(MACRO_MODELS) $(2)/netlist.v $(RTL_FILES) tests/capture/capture_tb.sv; } > $(2)/files.f
+  { echo "+incdir+$(2)"; printf '%s\n' $(GATE_MODELS) $(MACRO_MODELS) $(2)/netlist.v $(SIM_RTL_FILES) tests/capture/capture_tb.sv; } > $(2)/files.f
 
 capture-sim: scan-view
 	$(call CAPTURE_FILES,$(SCAN_VIEW),$(CAPTURE_DIR)/view,$(CAPTURE_NETLIST))
