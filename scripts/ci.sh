@@ -6,8 +6,8 @@ cd "$(dirname "$0")/.."
 # The function checks run beside everything else from the start. The other two lanes start once the
 # cell list, the synthesized netlist and the placed netlist exist, because most of their steps read
 # these, and two makes that both found one missing would build it at the same time.
-# The thread settings add up to 15 at most. The function checks take 7 throughout, placement takes
-# its own 8 before the other lanes start, and those lanes take 4 each.
+# The thread settings add up to 15 at most. The function checks of both releases take 7 throughout,
+# placement takes its own 8 before the other lanes start, and those lanes take 4 each.
 FUNCTION_CORES=7
 EARLY_CORES=4
 
@@ -49,6 +49,8 @@ start_lane() {
 # LANE 1: FUNCTION
 lane_function() {
   step "sign-off function checks" make --no-print-directory signoff-function SIGNOFF_CORES=$FUNCTION_CORES
+  step "release 1.5 patches apply to copies of the RTL and bench" make --no-print-directory idle-copies
+  step "sign-off function checks of release 1.5 on the patched copies" make --no-print-directory idle-function SIGNOFF_CORES=$FUNCTION_CORES
 }
 
 # LANE 2: PLACED DESIGN
