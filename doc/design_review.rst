@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before the RTL, by reading concrete cases through it, its clock-gating change for release 1.1 once more, its area change for release 1.2 once more, and its test job for release 1.3 once more.
+The plan was reviewed twice against the requirements before the RTL, by reading concrete cases through it, its clock-gating change for release 1.1 once more, its area change for release 1.2, its test job for release 1.3, its spare-cell job for release 1.4 and its metal-only change for release 1.5 once more each.
 Each row gives the failing case, its severity, the change to the plan (or why there is none) and the testbench run or layout run that covers it.
 Runs are named by the bench's plusargs (``+test=NAME``) and by the run records in runs/.
 
@@ -254,7 +254,7 @@ Release 1.4 plan review
 -----------------------
 
 The plan of the spare-cell job (a new base layout of the frozen RTL with spare groups, and the outline of release 1.5's metal-only change that will use them) was reviewed before the job, and these rows are findings 35 to 38 of the architecture review's section on the release 1.4 plan.
-Findings 35 to 37 are closed in release 1.4, and 38 belongs to release 1.5.
+Findings 35 to 37 are closed in release 1.4, and 38 in release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -284,4 +284,75 @@ Findings 35 to 37 are closed in release 1.4, and 38 belongs to release 1.5.
      - In release 1.5 the router moves neighbouring wires and clock trunks when it routes a changed net, near inputs and SRAM clock pins whose margins are a few ps, and a metal-only change has no cell to repair them. ``[frozen]`` clock_tree compares cells, places and sinks, not wires.
      - minor
      - Release 1.5 routes only the changed nets with every other net held, and shows that no unchanged net's wiring moved.
-     - Release 1.5's ECO record (next job, not done here)
+     - ``make rewire-check`` on release 1.5's DEF against release 1.4's, with its must-fail copy that moves one unlisted net (eco-1)
+
+Release 1.5 plan review
+-----------------------
+
+The plan of the metal-only change (STATUS bit 12 ``idle`` on release 1.4's routed database) was reviewed before the job, and rows 39 to 48 are the findings of the architecture review's section on it.
+Row 49 is the finding that asked for the change of function, and the reason for changing the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 39
+     - The spare stage sets dont_touch on every spare gate, tie cell and tie net, and OpenROAD refuses to connect or disconnect a pin of a dont_touch instance or net, so the ECO's first edit stops the script.
+     - serious
+     - The ECO clears dont_touch on each spare gate that it uses and on that group's tie net, rewires them, and sets it again on the tie net and on the used gates. Unused cells keep it throughout.
+     - The ECO stage's log, which prints every used gate, and the list of cleared flags in eco-1
+   * - 40
+     - The plan ended the ``idle`` window when the DCI leaves the lane or is dropped. A slot marker queues nothing, a descriptor lost to framing is no drop by a check, and a new slot's marker waits for its buffer clear, so a bench written from that wording fails correct RTL.
+     - serious
+     - The interface document ends the window when the descriptor leaves the check stage with nothing queued (a marker, a drop by any check, a framing loss) or when its DCI leaves the lane, and for a slot's first descriptor it includes the slot start and buffer clear.
+     - Bench patch: ``idle`` checked after a marker, a dropped and a framing-lost descriptor (eco-1)
+   * - 41
+     - ``crdata[12]`` also carries bit 12 of the CORESET, DROP and table read data, so those paths gain the new gate. A tapped net is rerouted whole, and one with base wiring on M6 or M7 can't be rerouted on M1 to M5 without changing the frozen layers.
+     - serious
+     - The gate at the D pin comes from the group nearest ``crdata[12]``, the ECO stops on a tapped net with wiring above M5 (checked by query), and the paths into ``crdata[12]`` and through every tapped net are held to +60 ps of setup at SS and to hold at FF in every mode.
+     - Sign-off timing in four modes and the path table of ``make idle-timing`` (eco-1)
+   * - 42
+     - The spread check counts a group as complete by its names, so after the ECO it still passes. Made to read connections, it would fail once groups near the configuration registers are used.
+     - serious
+     - The 20 um rule stays a base-layer target, checked on the rebuilt base DEF. On the ECO's DEF a cell counts as used when an input has left its tie net or its output has a load, and a report lists the used cells and any control register left beyond 20 um, without failing.
+     - ``make spare-spread`` on release 1.4's DEF and ``make spare-use`` on release 1.5's (eco-1)
+   * - 43
+     - No file recorded release 1.4's checksums, so "the rebuilt base equals release 1.4" had nothing to compare with.
+     - minor
+     - The MD5 of release 1.4's final DEF and routed netlist, from its release build, were committed before the ECO, and ``make signoff`` compares the rebuilt base with them.
+     - ``make base-check`` in ``make signoff`` (eco-1, release-1.5)
+   * - 44
+     - The kit has no antenna rules and sign-off reports antennas as not applicable, so an antenna fix by a layer change has no check behind it.
+     - minor
+     - The plan and the ECO record state that antennas are not checked on this kit.
+     - eco-1
+   * - 45
+     - An ECO detailed route on ASAP7 can stop with DRT-1231 on an untouched net, and with every other net held and a check that fails on any unlisted net there would be no way forward.
+     - minor
+     - Such a net may join the ECO's list by name with the reason, if it is no clock, input-port or SRAM-pin net, and its slack is shown. The target is none.
+     - The rewire check and eco-1 (no net was added)
+   * - 46
+     - A STATUS read served at the clk edge that takes beat 0 samples the state before that edge and returns 1, and the descriptor's scan then runs during the table writes.
+     - minor
+     - Software stops the L1 controller before it starts the read, and the interface document keeps N1 (2 clk edges) far below the clk-side latency of an APB read.
+     - Bench patch: a read started after the last beat offered returns 0 while that DCI is in the block (eco-1)
+   * - 47
+     - STATUS reads added to the workload run before its first descriptor would move its first beat from 11,481.9 ns, and the fixed power window would then miss the end of the traffic.
+     - minor
+     - The workload run's sequence before its first descriptor stays as it is, and its ``idle`` reads come later.
+     - Power over the unchanged window and the bench figures 3,301 and 96 (eco-1)
+   * - 48
+     - CI ran design, bench and equivalence on the unpatched RTL only, so a patch that no longer applies, or a broken patched bench, would land green.
+     - minor
+     - CI applies the patches and runs the sign-off function checks on the ECO's configuration.
+     - CI, function lane
+   * - 49
+     - The interface document's table rule says that software loads a table only while the lane is idle, but no register shows when that is, so software cannot follow the rule, and a table write can fall between two words of a scan.
+     - serious
+     - STATUS bit 12 ``idle`` (release 1.5), formed from registers that already exist and made as a metal-only change with spare cells. This finding is the reason for changing the frozen RTL.
+     - The bench patch's ``idle`` checks and release 1.5's sign-off (eco-1, release-1.5)

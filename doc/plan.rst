@@ -675,6 +675,46 @@ Clock wires are routed on M5 to M7 and estimated with M5 and M6 values while the
 
 The closing run of release 1.2 (area-2) built trees for 11,494 clk sinks, 219 rd_clk sinks and 171 pclk sinks, with 17 SRAM gates off the tree and 148 register gates on it, 66 more as copies. The SRAM pins lay within -4.5 and +7.7 ps of their register means after the tree and within -8.1 and +6.7 ps at the final step, and the read port's rd_clk mean was 136.4 ps at SS. The first closing run (area-1), before the cell choice, had -7.5 to +14.7 ps after the tree and -8.3 to +10.6 ps at the final step.
 
+Release 1.5 STATUS idle bit
+---------------------------
+
+Release 1.5 adds STATUS bit 12 ``idle`` (interface document, STATUS ``idle``) to release 1.4's routed database in the metal and via layers alone, with the spare cells already in its rows.
+The RTL, bench and model stay as in release 1.4, so make still rebuilds release 1.4's layout from them.
+The RTL and bench changes are patches in ``eco/`` (``rtl.patch``, ``tb.patch``) that make applies to copies in the build folder, and a patch that no longer applies exactly stops the build.
+The finding that asked for the change is row 49 of the design review.
+
+Function
+~~~~~~~~
+
+``idle`` is formed from twelve registers of release 1.4, read in the cycle that serves the STATUS read, with no new register, port or crossing:
+
+* the ingress holds no descriptor: ``beat_count`` 0, ``check_state`` at its empty state and ``queue_count`` 0;
+* the lane holds no DCI: the code stage's ``slot_busy``, the preparation stage's ``busy`` and the REG walk's ``running`` all low.
+
+Every one of them is 1 at its QN pin in the idle state, so the term is an AND of twelve QN nets.
+The lane term ends when the lane issues the DCI's last REG. The REGs still in the DMRS and output stages after that read no table, and the REG queue's pointer comparison would take more gates than a group holds.
+``crdata[12]``, the read data register of STATUS bit 12, then loads its present D or ``idle`` where a STATUS read is served.
+The STATUS read select already exists in the base, since bits 17:16 use it: it is the other input of the OR term that brings ``slot_ready[0]`` into ``crdata[16]``, low when a STATUS read is served, and it already holds the request, the read, the reset and the absence of a table answer, so the new term needs no more of the decode.
+
+ECO
+~~~
+
+* ``eco/idle_rewire.tcl`` finds the twelve registers by name, ``crdata[12]`` and the read select as above, stops on any tapped net with base wiring above M5, and takes the free group nearest to each set of registers: one for the beat count and check state, one for the queue count and the ingress term, one for the lane term and the last queue bit, and the group nearest ``crdata[12]`` for the gate at its D pin. It prints each choice and writes the list of changed nets.
+* Each used gate and its group's tie net lose ``dont_touch`` for the edit. The tie net and the used gates get it back, and unused cells never lose it. Inputs that the function leaves free stay on the tie net, such as an AOI21's B, which makes it a NAND2.
+* ``eco/idle_route.tcl`` copies the wiring of every other net into special wiring, which the router leaves alone, and routes the changed nets on M2 to M5 with their pins on M1. The routed nets are spliced into the rewired DEF, which is read back as the routed database of the final step, so the other nets keep their wiring exactly and the M6 and M7 masks and every via from the M5-to-M6 cut up stay as released.
+* The kit has no antenna rules, so antennas are not checked.
+* An untouched net that the router could not route past (DRT-1231) could join the list by name with its reason, if it is no clock, input-port or SRAM-pin net. The target is none.
+
+Checks of the ECO
+~~~~~~~~~~~~~~~~~
+
+* ``make base-check`` compares the rebuilt release 1.4 final DEF and routed netlist with the checksums of its release build.
+* Sign-off's configuration ``signoff/pdcch_tx_idle.toml`` has the locked limits, the four modes, the patched RTL and bench, the patched RTL synthesized by the unchanged script as the reference of equiv, a ``[frozen]`` table that keeps base layers, ports, pins, pin order, outline, clock tree and the layers from M6 and V5 up against release 1.4's final DEF, and goals of 0 cells added, removed, resized and moved.
+* ``make rewire-check`` compares every net's wiring between release 1.4's and release 1.5's DEF and fails on any change to a net that is not on the list, and ``make rewire-check-bad`` must fail on a copy with one unlisted net moved.
+* The 20 um spread rule stays a base-layer target (``make spare-spread`` on the rebuilt base). ``make spare-use`` lists the used spare cells on the ECO's DEF and any control register left beyond 20 um of a complete group, and fails nothing.
+* ``make idle-timing`` gives the worst setup at SS and hold at FF through every changed net in each mode, on both layouts.
+* The hand-off views are built from the ECO's layout, and ``make idle-views-same`` requires the LEF abstract and the SDC of every mode to equal release 1.4's.
+
 Release 1.4 spare cells
 -----------------------
 
