@@ -87,9 +87,9 @@ check_placement -verbose
 
 # SPARE FLOPS
 # Each spare flop joins the ungated leaf with a register nearest to it, never a leaf that
-# only another spare flop's buffer feeds. Ungated registers
-# are sparse, so a flop further than SPARE_CLOCK_REACH from that register gets a buffer of
-# its own beside it, which keeps the long wire off the leaf and the slew at the flop low.
+# only another spare flop's buffer feeds. Ungated registers are sparse, so a flop further
+# than SPARE_CLOCK_REACH from that register gets a buffer of its own beside it, which keeps
+# the long wire off the leaf and the slew at the flop low.
 set block [ord::get_db_block]
 set reach [expr {round($::env(SPARE_CLOCK_REACH) * [$block getDbUnitsPerMicron])}]
 set buffer_master [[ord::get_db] findMaster $::env(SPARE_CLOCK_BUFFER)]
