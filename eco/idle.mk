@@ -178,3 +178,14 @@ signoff: base-check idle-eco $(IDLE_DESIGN) $(IDLE_SYNTH)
 	exit $$status
 
 .PHONY: signoff
+
+# PICTURE
+# The ECO's GDS with the changed nets drawn over it by layer and the used groups boxed.
+$(IDLE_LAYOUT)/changes.png: $(IDLE_LAYOUT)/final.gds $(IDLE_LAYOUT)/final.def scripts/eco_picture.py \
+                            scripts/rewire_check.py scripts/spare_spread.py
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py --gds $(IDLE_LAYOUT)/final.gds --def $(IDLE_LAYOUT)/final.def \
+	  --list $(IDLE_CHANGED) --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --out $@
+
+idle-picture: $(IDLE_LAYOUT)/changes.png
+
+.PHONY: idle-picture

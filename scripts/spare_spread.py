@@ -159,9 +159,13 @@ def main():
     if not any(is_control.values()):
         raise SystemExit(f"{args.def_path}: no control register matches SPARE_CONTROL_REGISTERS")
     if args.use:
-        report_use(args, groups, complete, registers, is_control, components,
-                   spare_use(groups, {name: master for name, (master, _, _) in components.items()}, macros,
-                             read_connections(args.def_path)))
+        centres = {}
+        for name, (master, x, y) in components.items():
+            width, height = sizes[master]
+            centres[name] = (x / 1000 + width / 2, y / 1000 + height / 2)
+        pins = read_connections(args.def_path)
+        report_use(args, groups, complete, registers, is_control, components, centres, pins,
+                   spare_use(groups, {name: master for name, (master, _, _) in components.items()}, macros, pins))
         return
     if not complete:
         raise SystemExit(f"{args.def_path}: no complete spare group")
@@ -210,7 +214,10 @@ def main():
 # SPARE USE
 # A group counts as complete only while every cell is in place and unused. Registers left
 # beyond the limit are listed for the next change, and nothing fails.
-def report_use(args, groups, complete, registers, is_control, components, used):
+def report_use(args, groups, complete, registers, is_control, components, centres, pins, used):
+    members = {}
+    for (component, pin), net in pins.items():
+        members.setdefault(net, set()).add(component)
     unused = {number: cells for number, cells in complete.items() if number not in used}
     lines = [f"def {args.def_path}",
              f"groups {len(groups)}, complete and unused {len(unused)}, with used cells {len(used)}, "
@@ -221,6 +228,18 @@ def report_use(args, groups, complete, registers, is_control, components, used):
             master, x, y = components[name]
             lines.append(f"  group {number} {name} {master} at ({x / 1000:.3f}, {y / 1000:.3f}) um: "
                          f"{', '.join(used[number][name])}")
+            # Distance to every other cell on its nets, tie nets left out.
+            cx, cy = centres[name]
+            joined = {}
+            for net in {net for (component, _), net in pins.items() if component == name}:
+                if net.startswith("spare_") and net.endswith("_low"):
+                    continue
+                for other in members[net] - {name, "PIN"}:
+                    ox, oy = centres[other]
+                    joined[other] = abs(ox - cx) + abs(oy - cy)
+            if joined:
+                far = max(joined, key=joined.get)
+                lines.append(f"    joins {len(joined)} cells, furthest {far} at {joined[far]:.2f} um")
     if not used:
         lines.append("  none")
     lines.append(f"groups no longer complete: {' '.join(map(str, sorted(set(groups) - set(unused)))) or 'none'}")
