@@ -60,7 +60,6 @@ idle-function: $(IDLE_DESIGN)
 IDLE_LAYOUT  := $(IDLE_DIR)/layout
 IDLE_RESULTS := $(IDLE_LAYOUT)/results/asap7/$(TOP)/base
 IDLE_CHANGED := $(IDLE_LAYOUT)/changed_nets.txt
-IDLE_DONT_TOUCH := $(IDLE_LAYOUT)/dont_touch.txt
 IDLE_FLOW = $(LAYOUT_FLOW) WORK_HOME=$(abspath $(IDLE_LAYOUT))
 
 # Spare gates joined by query, the changed nets listed and their wires destroyed.
@@ -70,20 +69,20 @@ $(IDLE_RESULTS)/5_1_rewired.odb: $(ECO_DIR)/route.odb eco/idle_rewire.tcl
 	cp $(ECO_RESULTS)/5_route.odb $(IDLE_RESULTS)/5_0_base.odb
 	cp $(ECO_RESULTS)/5_route.sdc $(IDLE_RESULTS)/5_route.sdc
 	$(IDLE_FLOW) run RUN_SCRIPT=$(abspath eco/idle_rewire.tcl) RUN_LOG_NAME_STEM=5_1_rewire \
-	  IDLE_START=5_0_base.odb IDLE_CHANGED=$(abspath $(IDLE_CHANGED)) IDLE_DONT_TOUCH=$(abspath $(IDLE_DONT_TOUCH))
+	  IDLE_START=5_0_base.odb IDLE_CHANGED=$(abspath $(IDLE_CHANGED))
 
 # The changed nets routed alone, with every other net held.
 $(IDLE_RESULTS)/5_2_routed.def: $(IDLE_RESULTS)/5_1_rewired.odb eco/idle_route.tcl
 	$(IDLE_FLOW) run RUN_SCRIPT=$(abspath eco/idle_route.tcl) RUN_LOG_NAME_STEM=5_2_route \
 	  IDLE_CHANGED=$(abspath $(IDLE_CHANGED))
 
-# Rewired DEF with the routed changed nets, read back as the routed database.
-$(IDLE_RESULTS)/5_3_spliced.def: $(IDLE_RESULTS)/5_2_routed.def scripts/splice_nets.py
-	python3 scripts/splice_nets.py --base $(IDLE_RESULTS)/5_1_rewired.def --routed $< --nets $(IDLE_CHANGED) --out $@
+# The routed changed nets written into the rewired database, which becomes the routed database
+# of the final step.
+$(IDLE_RESULTS)/5_3_routed_nets.txt: $(IDLE_RESULTS)/5_2_routed.def scripts/routed_nets.py
+	python3 scripts/routed_nets.py --base $(IDLE_RESULTS)/5_1_rewired.def --routed $< --nets $(IDLE_CHANGED) --out $@
 
-$(IDLE_LAYOUT)/route.odb: $(IDLE_RESULTS)/5_3_spliced.def eco/idle_load.tcl
-	$(IDLE_FLOW) run RUN_SCRIPT=$(abspath eco/idle_load.tcl) RUN_LOG_NAME_STEM=5_3_load \
-	  IDLE_SPLICED=$(abspath $<) IDLE_DONT_TOUCH=$(abspath $(IDLE_DONT_TOUCH))
+$(IDLE_LAYOUT)/route.odb: $(IDLE_RESULTS)/5_3_routed_nets.txt eco/idle_load.tcl
+	$(IDLE_FLOW) run RUN_SCRIPT=$(abspath eco/idle_load.tcl) RUN_LOG_NAME_STEM=5_3_load IDLE_ROUTED=$(abspath $<)
 	cp $(IDLE_RESULTS)/5_route.odb $@
 
 $(IDLE_LAYOUT)/%.v: $(IDLE_LAYOUT)/%.odb flow/write_netlist.tcl

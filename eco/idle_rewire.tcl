@@ -315,18 +315,5 @@ foreach name $names {
   }
 }
 
-set out [open $::env(IDLE_DONT_TOUCH) w]
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    puts $out [list inst [$inst getName]]
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    puts $out [list net [$net getName]]
-  }
-}
-close $out
-
 write_db $::env(RESULTS_DIR)/5_1_rewired.odb
 write_def $::env(RESULTS_DIR)/5_1_rewired.def

@@ -17,8 +17,8 @@ close $list_file
 # HELD NETS
 # The router moves neighbouring wires and clock trunks when it routes a net, and FIXED wires
 # stall it. Every other net's wiring is therefore copied shape by shape into special wiring,
-# which the router leaves alone, in this session only. The routed changed nets are spliced
-# into the rewired DEF afterwards.
+# which the router leaves alone, in this session only. The routed changed nets are then written
+# into the rewired database from their DEF statements.
 set shapes [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 set held 0

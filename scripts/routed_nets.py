@@ -12,7 +12,7 @@ def net_blocks(path):
     start = re.search(r"^NETS \d+ ;\n", text, re.M)
     end = re.search(r"^END NETS\n", text, re.M)
     if not start or not end:
-        sys.exit(f"splice_nets: {path} has no NETS section")
+        sys.exit(f"routed_nets: {path} has no NETS section")
     blocks = {}
     order = []
     name = None
@@ -21,43 +21,40 @@ def net_blocks(path):
         if match:
             name = match.group(1)
             if name in blocks:
-                sys.exit(f"splice_nets: {path} holds net {name} twice")
+                sys.exit(f"routed_nets: {path} holds net {name} twice")
             blocks[name] = ""
             order.append(name)
         elif name is None:
-            sys.exit(f"splice_nets: {path}: unreadable line in NETS: {line.strip()}")
+            sys.exit(f"routed_nets: {path}: unreadable line in NETS: {line.strip()}")
         blocks[name] += line
     return text[:start.end()], blocks, order, text[end.start():]
 
 
-parser = argparse.ArgumentParser(description="put the routed wiring of listed nets into a DEF")
-parser.add_argument("--base", required=True, help="DEF whose other nets keep their wiring")
+parser = argparse.ArgumentParser(description="the routed statements of listed nets, checked against the rewired DEF")
+parser.add_argument("--base", required=True, help="rewired DEF, in which the listed nets have no wiring")
 parser.add_argument("--routed", required=True, help="DEF in which the listed nets were routed")
 parser.add_argument("--nets", required=True, help="changed nets, one a line")
-parser.add_argument("--out", required=True)
+parser.add_argument("--out", required=True, help="the listed nets' statements, one a line")
 args = parser.parse_args()
 
 names = [line.split()[0] for line in open(args.nets) if line.strip() and not line.startswith("#")]
-head, base, order, tail = net_blocks(args.base)
+_, base, _, _ = net_blocks(args.base)
 _, routed, _, _ = net_blocks(args.routed)
 
 for name in names:
     if name not in base:
-        sys.exit(f"splice_nets: {name} is not a net of {args.base}")
+        sys.exit(f"routed_nets: {name} is not a net of {args.base}")
     if name not in routed:
-        sys.exit(f"splice_nets: {name} is not a regular net of {args.routed}")
+        sys.exit(f"routed_nets: {name} is not a regular net of {args.routed}")
     if "+ ROUTED" in base[name]:
-        sys.exit(f"splice_nets: {name} still has wiring in {args.base}")
+        sys.exit(f"routed_nets: {name} still has wiring in {args.base}")
     if "+ ROUTED" not in routed[name]:
-        sys.exit(f"splice_nets: {name} was not routed in {args.routed}")
+        sys.exit(f"routed_nets: {name} was not routed in {args.routed}")
     connections = lambda block: re.sub(r"\s+", " ", block.split("+ ROUTED")[0].split("+ USE")[0]).strip()
     if connections(base[name]) != connections(routed[name]):
-        sys.exit(f"splice_nets: {name} has other connections in {args.routed}")
-    base[name] = routed[name]
+        sys.exit(f"routed_nets: {name} has other connections in {args.routed}")
 
 with open(args.out, "w") as out:
-    out.write(head)
-    for name in order:
-        out.write(base[name])
-    out.write(tail)
-print(f"splice_nets: {len(names)} nets spliced into {args.out}")
+    for name in names:
+        out.write(" ".join(routed[name].split()) + "\n")
+print(f"routed_nets: {len(names)} routed nets written to {args.out}")
