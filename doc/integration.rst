@@ -710,6 +710,10 @@ The at_speed models keep the func budgets and have no reset arcs, since the rese
 Release 1.3's shift SDC adds its own clock gate constraints (``constraints/pdcch_tx_shift_gates.sdc``) to the released ones, which hold the test enable of every clock gate at 0 for the timer.
 With the test enable held at 1, OpenSTA passes only the falling edge through a gate, so it clocks no register behind a gate in shift.
 Timed flat in OpenSTA with the released shift SDC alone at the slow corner, release 1.4's routed netlist has 23 of 24 scan_in ports, 22 of 24 scan_out ports and every descriptor input untimed (spare-1).
+Chains 0 to 22 each start on a register behind a clock gate, and only chain 23 (pclk) starts on an ungated one, so ``scan_in[0]`` to ``scan_in[22]`` have no timed endpoint there.
+Release 1.1's reading had 18 untimed scan inputs. The five more since then (``scan_in[5]``, ``[6]``, ``[8]``, ``[9]`` and ``[13]``) start on the rate matcher's, input interleaver's and its pointer's gated registers, since release 1.2 copied the wide register gates and the chains were stitched again along the new leaves, and the stitcher does not prefer an ungated head (93% of the clk flops are gated).
+The clk port budgets count from the register nearest the mean clock arrival, and where the timer resolves that reference to a gated register (in release 1.4, ``u_dmrs.x2_state[428]``), every clk port stays untimed as well until the gate file is read.
+A chip team that times the block with the released shift SDC must therefore read the gate file after it, as sign-off and the views' shift SDC do. These ports were traced on release 1.4's chain view and netlist, which release 1.5 keeps, and release 1.1's figure comes from its own notes.
 With the added file every port is timed, and the 1,072 paths that both readings time have the same slack within 0.01 ps (``make views-shift-flat``, which fails on the released SDC alone in ``make views-shift-flat-bad``).
 Sign-off times the gated registers in either case, and the sign-off of releases 1.3 and 1.4 reads the added file in shift too.
 
