@@ -62,19 +62,15 @@ IDLE_RESULTS := $(IDLE_LAYOUT)/results/asap7/$(TOP)/base
 IDLE_CHANGED := $(IDLE_LAYOUT)/changed_nets.txt
 IDLE_FLOW = $(LAYOUT_FLOW) WORK_HOME=$(abspath $(IDLE_LAYOUT))
 
-# Spare gates joined by query, the changed nets listed and their wires destroyed.
-$(IDLE_RESULTS)/5_1_rewired.odb: $(ECO_DIR)/route.odb eco/idle_rewire.tcl
+# Spare gates joined by query, the changed nets listed, their wires destroyed and the nets
+# routed again in the same session, with every other net held.
+$(IDLE_RESULTS)/5_1_rewired.odb $(IDLE_RESULTS)/5_2_routed.def &: $(ECO_DIR)/route.odb eco/idle_rewire.tcl eco/idle_route.tcl
 	rm -rf $(IDLE_LAYOUT)
 	mkdir -p $(IDLE_RESULTS)
 	cp $(ECO_RESULTS)/5_route.odb $(IDLE_RESULTS)/5_0_base.odb
 	cp $(ECO_RESULTS)/5_route.sdc $(IDLE_RESULTS)/5_route.sdc
 	$(IDLE_FLOW) run RUN_SCRIPT=$(abspath eco/idle_rewire.tcl) RUN_LOG_NAME_STEM=5_1_rewire \
 	  IDLE_START=5_0_base.odb IDLE_CHANGED=$(abspath $(IDLE_CHANGED))
-
-# The changed nets routed alone, with every other net held.
-$(IDLE_RESULTS)/5_2_routed.def: $(IDLE_RESULTS)/5_1_rewired.odb eco/idle_route.tcl
-	$(IDLE_FLOW) run RUN_SCRIPT=$(abspath eco/idle_route.tcl) RUN_LOG_NAME_STEM=5_2_route \
-	  IDLE_CHANGED=$(abspath $(IDLE_CHANGED))
 
 # The routed changed nets written into the rewired database, which becomes the routed database
 # of the final step.

@@ -1,9 +1,17 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(IDLE_START) 5_route.sdc
 
+set_thread_count $::env(NUM_CORES)
+
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set changed {}
+
+# The global router follows every connection and wire change from here on, and routes the
+# nets that they touch when the incremental route ends. The changed nets use M2 to M5, with
+# their pins on M1.
+set_routing_layers -signal M2-M5
+global_route -start_incremental
 
 proc micron {value} {
   format %.2f [expr {double($value) / $::unit}]
@@ -317,3 +325,5 @@ foreach name $names {
 
 write_db $::env(RESULTS_DIR)/5_1_rewired.odb
 write_def $::env(RESULTS_DIR)/5_1_rewired.def
+
+source [file join [file dirname [info script]] idle_route.tcl]

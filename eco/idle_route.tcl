@@ -1,19 +1,3 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_rewired.odb 5_route.sdc
-set_thread_count $::env(NUM_CORES)
-
-set block [ord::get_db_block]
-
-set changed {}
-set list_file [open $::env(IDLE_CHANGED)]
-foreach name [split [string trim [read $list_file]] "\n"] {
-  if {[$block findNet $name] eq "NULL"} {
-    utl::error FLW 980 "Changed net $name is not in the database"
-  }
-  dict set changed $name 1
-}
-close $list_file
-
 # HELD NETS
 # The router moves neighbouring wires and clock trunks when it routes a net, and FIXED wires
 # stall it. Every other net's wiring is therefore copied shape by shape into special wiring,
@@ -24,7 +8,7 @@ set shape [odb::dbShape]
 set held 0
 set boxes 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
+  if {[$net isSpecial] || [lsearch -exact -sorted $names [$net getName]] >= 0} {
     continue
   }
   set wire [$net getWire]
@@ -55,8 +39,7 @@ puts "ECO: $held nets held as special wiring, $boxes shapes"
 # CHANGED NETS
 # On M1 to M5 alone, so the M6 and M7 masks and every via from the M5-to-M6 cut up stay as
 # released. The kit has no antenna rules, so no antenna repair follows.
-set_routing_layers -signal M2-M5
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_2_idle_congestion.rpt -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_2_idle_congestion.rpt
 detailed_route -bottom_routing_layer M2 -top_routing_layer M5 \
   -output_drc $::env(REPORTS_DIR)/5_2_idle_drc.rpt -verbose 1
 
