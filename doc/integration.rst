@@ -8,12 +8,15 @@ Release 1.2 brings the standard-cell area back to 8,158.5 um2, from 8,981.8 um2 
 Release 1.3 signs the block off in the capture and at-speed test modes as well, hands off the views of all four modes, a scan chain view and the test notes below, and holds every input's hold slack at 0 or more with ideal input edges.
 Release 1.4 is a new base layout of the same RTL with 66 spare groups in its rows (Spare cells), so that a later fix of control logic can be made in the metal and via layers alone.
 No port, pin, pin order, orientation, function or interface behaviour changed in releases 1.3 and 1.4.
+Release 1.5 adds STATUS bit 12 ``idle`` in the metal and via layers alone, with spare cells of release 1.4 (Release 1.5 change). Its pins, pin order, LEF abstract and SDC are release 1.4's.
 
-Sign-off figures come from the record run spare-1, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 2bb7b29, which built release 1.4's layout with its input hold stage and signed it off in all four modes (SIGNOFF PASS, 28 checks).
+Release 1.5 was signed off in all four modes by the record run eco-1, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit RECORD_COMMIT, with its own configuration and a ``[frozen]`` table against release 1.4.
+The ECO changed 32 nets and no cell, so the layout figures below that are labelled spare-1 are release 1.4's, and eco-1 gave the same values, timing within 1.3 ps and power within 0.001 mW (comparison in eco-1), unless an eco-1 figure is given.
+Release 1.4's figures come from the record run spare-1, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 2bb7b29, which built release 1.4's layout with its input hold stage and signed it off in all four modes (SIGNOFF PASS, 28 checks).
 Figures labelled spare-1 are release 1.4's and come from that run, and the measurements (``make measure``), the views and their check now run on the released layout.
 A few one-off figures came from a single reading outside ``make signoff`` or from a comparison with another run, so they could not be taken again from spare-1's build.
 Each of them keeps the label of the run that made it: release 1.1's closing run (power-1), release 1.2's record run (area-2) or release 1.2's first build (commit f91ae96).
-Releases 1.3 (commit c2ddad9), 1.2 (commit 9fb300c), 1.1 (commit b38d329) and 1.0 (commit 5700f43) remain rebuildable from their commits.
+Releases 1.4 (commit a736b36), 1.3 (commit c2ddad9), 1.2 (commit 9fb300c), 1.1 (commit b38d329) and 1.0 (commit 5700f43) remain rebuildable from their commits.
 Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
 Outline and orientation
@@ -611,6 +614,18 @@ The instances are named ``spare_<group>_<role>`` (roles ``inv0``, ``inv1``, ``na
 
 The chain view marks each spare flop in its chain, the capture simulation expects every spare flop to capture 0, and the four-state reset simulation holds each one at 0 after its first clock edge.
 For ATPG a spare flop is an ordinary scan flop whose D is constant.
+
+Release 1.5 change
+------------------
+
+Release 1.5 joins 14 spare gates of groups 26, 53, 55 and 60 into the read data of STATUS bit 12 and routes the 32 changed nets on M2 to M5.
+A chip team that holds release 1.4's masks remakes those of M1, V1, M2, V2, M3, V3, M4, V4 and M5. The base layers, M6 to M9 and the vias from V5 up are release 1.4's (sign-off's ``[frozen]`` check, eco-1), and so are the pins, the LEF abstract and the SDC of all four modes, which ``make idle-views-same`` compares with release 1.4's.
+The timing models and the SPEF change with the new wires, by at most 1.3 ps on any port path (eco-1).
+
+Software reads ``idle`` to load a reliability table safely: it stops the L1 controller, reads STATUS until bit 12 is 1, and then writes the table (interface document, STATUS ``idle``).
+
+After the ECO, 62 spare groups are complete and unused, and the four used groups still hold 9 to 12 unused cells each, among them their spare flops, the XOR, the AOI22 and the BUFx2.
+The APB front end and the configuration registers keep a complete unused group within 20 um, but 53 control registers are now further from one, 48 of them in the ingress, 3 in slot control and 2 in the lane, at most 26.11 um (``u_ingress.drop_buf``). A later change there takes the remaining cells of groups 26 and 55 or routes further (``make spare-use``).
 
 Cell list
 ---------

@@ -701,7 +701,7 @@ ECO
 
 * ``eco/idle_rewire.tcl`` finds the twelve registers by name, ``crdata[12]`` and the read select as above, stops on any tapped net with base wiring above M5, and takes the free group nearest to each set of registers: one for the beat count and check state, one for the queue count and the ingress term, one for the lane term and the last queue bit, and the group nearest ``crdata[12]`` for the gate at its D pin. It prints each choice and writes the list of changed nets.
 * Each used gate and its group's tie net lose ``dont_touch`` for the edit. The tie net and the used gates get it back, and unused cells never lose it. Inputs that the function leaves free stay on the tie net, such as an AOI21's B, which makes it a NAND2.
-* ``eco/idle_route.tcl`` copies the wiring of every other net into special wiring, which the router leaves alone, and routes the changed nets on M2 to M5 with their pins on M1. The routed nets' DEF statements are then written into the rewired database, which becomes the routed database of the final step, so the other nets keep their wiring exactly, the pins and flags stay as released, and the M6 and M7 masks and every via from the M5-to-M6 cut up stay as they were.
+* The global router's incremental mode starts before the edits, so it sees every net that they touch. After the rewired database is written, ``eco/idle_route.tcl`` copies the wiring of every other net into special wiring, which the router leaves alone, ends the incremental global route and routes the changed nets in detail on M2 to M5 with their pins on M1. The routed nets' DEF statements are then written into the rewired database, which becomes the routed database of the final step, so the other nets keep their wiring exactly, the pins and flags stay as released, and the M6 and M7 masks and every via from the M5-to-M6 cut up stay as they were.
 * The kit has no antenna rules, so antennas are not checked.
 * An untouched net that the router could not route past (DRT-1231) could join the list by name with its reason, if it is no clock, input-port or SRAM-pin net. The target is none.
 
