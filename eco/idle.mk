@@ -5,7 +5,6 @@
 IDLE_DIR    := $(BUILD)/idle
 IDLE_COPIES := $(IDLE_DIR)/copies
 IDLE_RTL    := $(addprefix $(IDLE_COPIES)/,$(RTL_FILES))
-IDLE_BENCH  := $(IDLE_COPIES)/tb/pdcch_tb_pkg.sv $(IDLE_COPIES)/tb/pdcch_tx_tb.sv
 IDLE_DESIGN := $(IDLE_DIR)/design.json
 
 # PATCHED COPIES
@@ -31,7 +30,20 @@ $(IDLE_DESIGN): design.json scripts/patched_design.py $(IDLE_COPIES)/rtl.done $(
 
 idle-copies: $(IDLE_DESIGN)
 
-.PHONY: idle-copies
+# The RTL patch must refuse a copy in which one line of its context has changed.
+IDLE_PATCH_BAD := $(IDLE_DIR)/patch_bad
+
+idle-patch-bad:
+	rm -rf $(IDLE_PATCH_BAD)
+	mkdir -p $(IDLE_PATCH_BAD)
+	cp --parents $(RTL_FILES) $(IDLE_PATCH_BAD)/
+	sed -i 's/^  assign dci_ready = ready_q & rst_n;$$/  assign dci_ready = rst_n \& ready_q;/' $(IDLE_PATCH_BAD)/rtl/dci_ingress.sv
+	grep -q '^  assign dci_ready = rst_n & ready_q;$$' $(IDLE_PATCH_BAD)/rtl/dci_ingress.sv
+	! $(call PATCH_COPY,$(IDLE_PATCH_BAD),eco/rtl.patch) 2> $(IDLE_PATCH_BAD)/error.txt
+	cat $(IDLE_PATCH_BAD)/error.txt
+	echo "the RTL patch refused the changed copy"
+
+.PHONY: idle-copies idle-patch-bad
 
 # SYNTHESIS OF THE PATCHED RTL
 # The unchanged synthesis script gives the reference netlist of the ECO's equivalence check.

@@ -49,7 +49,7 @@ start_lane() {
 # LANE 1: FUNCTION
 lane_function() {
   step "sign-off function checks" make --no-print-directory signoff-function SIGNOFF_CORES=$FUNCTION_CORES
-  step "release 1.5 patches apply to copies of the RTL and bench" make --no-print-directory idle-copies
+  step "release 1.5 patches apply to copies of the RTL and bench, and the RTL patch refuses a copy with changed context" make --no-print-directory idle-copies idle-patch-bad
   step "sign-off function checks of release 1.5 on the patched copies" make --no-print-directory idle-function SIGNOFF_CORES=$FUNCTION_CORES
 }
 
