@@ -181,7 +181,7 @@ signoff: base-check idle-eco $(IDLE_DESIGN) $(IDLE_SYNTH)
 	  || status=1; \
 	$(MAKE) --no-print-directory views views-check views-check-bad views-shift-flat views-shift-flat-bad \
 	  VIEWS_LAYOUT=$(IDLE_LAYOUT) VIEWS_SIGNOFF=$(IDLE_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory idle-views-same idle-timing || status=1; \
+	$(MAKE) --no-print-directory idle-views-same idle-timing idle-rerouted || status=1; \
 	exit $$status
 
 .PHONY: signoff
@@ -196,3 +196,18 @@ $(IDLE_LAYOUT)/changes.png: $(IDLE_LAYOUT)/final.gds $(IDLE_LAYOUT)/final.def sc
 idle-picture: $(IDLE_LAYOUT)/changes.png
 
 .PHONY: idle-picture
+
+# REROUTED NETS
+# Sign-off's count of rerouted nets must equal the ECO's list. A list with one more name must
+# fail.
+IDLE_REROUTED = python3 -c 'import json, sys; \
+  count = json.load(open(sys.argv[1]))["figures"]["nets_rerouted"]; \
+  listed = sum(1 for line in open(sys.argv[2]) if line.strip()); \
+  print(f"nets_rerouted {count}, listed {listed}"); sys.exit(count != listed)'
+
+idle-rerouted: $(IDLE_CHANGED)
+	$(IDLE_REROUTED) $(IDLE_SIGNOFF_OUT)/report.json $(IDLE_CHANGED)
+	{ cat $(IDLE_CHANGED); echo one_more_net; } > $(IDLE_DIR)/changed_nets_bad.txt
+	! $(IDLE_REROUTED) $(IDLE_SIGNOFF_OUT)/report.json $(IDLE_DIR)/changed_nets_bad.txt
+
+.PHONY: idle-rerouted
