@@ -175,7 +175,7 @@ signoff: base-check idle-eco $(IDLE_DESIGN) $(IDLE_SYNTH)
 	  REWIRE_BAD_LIST=$(IDLE_CHANGED) || status=1; \
 	$(MAKE) --no-print-directory doc-check doc-check-bad || status=1; \
 	$(MAKE) --no-print-directory breakdown breakdown-bad BREAKDOWN_LAYOUT=$(IDLE_LAYOUT) BREAKDOWN_NAME=release \
-	  BREAKDOWN_SIGNOFF=$(IDLE_SIGNOFF_OUT)/report.json || status=1; \
+	  BREAKDOWN_SIGNOFF=$(IDLE_SIGNOFF_OUT)/report.json BREAKDOWN_REFERENCE=$(IDLE_SYNTH) || status=1; \
 	$(MAKE) --no-print-directory ir-slow-window $(IDLE_ON) || status=1; \
 	$(MAKE) --no-print-directory measure measure-bad MEASURE_LAYOUT=$(IDLE_LAYOUT) MEASURE_RESULTS=$(IDLE_RESULTS) \
 	  || status=1; \

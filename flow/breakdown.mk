@@ -13,6 +13,8 @@ BREAKDOWN_RESULTS := $(BREAKDOWN_LAYOUT)/results/asap7/$(TOP)/base
 BREAKDOWN_SYNTH   := $(BREAKDOWN_BUILD)/layout/results/asap7/$(TOP)/base/1_2_yosys.v
 BREAKDOWN_ROUTED  := $(BREAKDOWN_RESULTS)/6_final.v
 BREAKDOWN_SIGNOFF ?= $(BREAKDOWN_BUILD)/signoff/$(TOP)/report.json
+# Sign-off's reference netlist where it is not the layout's own synthesis, as after an ECO
+BREAKDOWN_REFERENCE ?=
 BREAKDOWN_LEF     := $(FLOW_HOME)/platforms/asap7/lef
 BREAKDOWN_CORES   ?= 4
 BREAKDOWN_BAD     := $(BREAKDOWN_DIR)/bad
@@ -24,7 +26,7 @@ BREAKDOWN_FLOW = $(LAYOUT_FLOW) run NUM_CORES=$(BREAKDOWN_CORES) WORK_HOME=$(abs
 # $(call AREA_REPORT,ROUTED_NETLIST,OUT)
 AREA_REPORT = python3 scripts/area_report.py --synth $(BREAKDOWN_SYNTH) --routed $(1) \
   --signoff $(BREAKDOWN_SIGNOFF) --def $(BREAKDOWN_LAYOUT)/final.def --lef $(BREAKDOWN_LEF) \
-  --config flow/config.mk --out $(2)
+  $(if $(BREAKDOWN_REFERENCE),--reference $(BREAKDOWN_REFERENCE)) --config flow/config.mk --out $(2)
 
 $(BREAKDOWN_DIR)/area.txt: $(BREAKDOWN_SYNTH) $(BREAKDOWN_ROUTED) $(BREAKDOWN_SIGNOFF) \
                            scripts/area_report.py scripts/netlist.py scripts/check_floorplan.py

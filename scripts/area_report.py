@@ -196,6 +196,8 @@ def main():
     parser.add_argument("--def", dest="def_path", help="final DEF that the sign-off report must have read")
     parser.add_argument("--lef", required=True, help="folder of the platform's LEF files")
     parser.add_argument("--config", required=True, help="flow settings, for the scan flop master")
+    parser.add_argument("--reference", help="netlist that sign-off's synth_cells counts, where an ECO's patched RTL "
+                        "and not --synth is the reference of its equivalence check")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -211,6 +213,7 @@ def main():
         routed = Netlist(args.routed, lefs)
         before = classify(synthesized, lefs)
         after = classify(routed, lefs, synthesized, scan_pattern)
+        reference = classify(Netlist(args.reference, lefs), lefs) if args.reference else before
     except (AreaError, NetlistError, OSError, ValueError, KeyError) as error:
         print(f"area report: {error}")
         return 1
@@ -221,14 +224,15 @@ def main():
                         f"{figures['cell_area_um2']:.4f} um2")
     if after.cells != figures["placed_cells"]:
         failures.append(f"routed standard cells {after.cells} are not sign-off's placed_cells {figures['placed_cells']}")
-    if before.cells != figures["synth_cells"]:
-        failures.append(f"synthesized standard cells {before.cells} are not sign-off's synth_cells "
-                        f"{figures['synth_cells']}")
+    if reference.cells != figures["synth_cells"]:
+        failures.append(f"standard cells {reference.cells} of {args.reference or args.synth} are not sign-off's "
+                        f"synth_cells {figures['synth_cells']}")
 
     lines = [
         f"Synthesized netlist {os.path.abspath(args.synth)}",
         f"Routed netlist      {os.path.abspath(args.routed)}",
         f"Sign-off report     {os.path.abspath(args.signoff)}",
+    ] + ([f"Sign-off reference  {os.path.abspath(args.reference)} ({reference.cells} cells)"] if args.reference else []) + [
         "",
         "Standard-cell area by kind (um2), from the LEF sizes. Sign-off's cell_area_um2 counts ties and",
         "leaves out taps and fillers, which the netlists do not hold. In the routed column a cell that",
