@@ -10,8 +10,8 @@ Release 1.4 is a new base layout of the same RTL with 66 spare groups in its row
 No port, pin, pin order, orientation, function or interface behaviour changed in releases 1.3 and 1.4.
 Release 1.5 adds STATUS bit 12 ``idle`` in the metal and via layers alone, with spare cells of release 1.4 (Release 1.5 change). Its pins, pin order, LEF abstract and SDC are release 1.4's.
 
-Release 1.5 was signed off in all four modes by the record run eco-1, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit RECORD_COMMIT, with its own configuration and a ``[frozen]`` table against release 1.4.
-The ECO changed 32 nets and no cell, so the layout figures below that are labelled spare-1 are release 1.4's, and eco-1 gave the same values, timing within 1.3 ps and power within 0.001 mW (comparison in eco-1), unless an eco-1 figure is given.
+Release 1.5 was signed off in all four modes by the record run eco-1, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit a294d00, with its own configuration and a ``[frozen]`` table against release 1.4.
+The ECO changed 32 nets and no cell, so the layout figures below that are labelled spare-1 are release 1.4's, and eco-1 gave the same values, sign-off's worst slacks within 0.9 ps, the port path delays of ``make measure`` within 0.2 ps and their slacks within 4.8 ps, and the power over DCI traffic within 0.001 mW (comparison in eco-1), unless an eco-1 figure is given.
 Release 1.4's figures come from the record run spare-1, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 2bb7b29, which built release 1.4's layout with its input hold stage and signed it off in all four modes (SIGNOFF PASS, 28 checks).
 Figures labelled spare-1 are release 1.4's and come from that run, and the measurements (``make measure``), the views and their check now run on the released layout.
 A few one-off figures came from a single reading outside ``make signoff`` or from a comparison with another run, so they could not be taken again from spare-1's build.
@@ -620,7 +620,7 @@ Release 1.5 change
 
 Release 1.5 joins 14 spare gates of groups 26, 53, 55 and 60 into the read data of STATUS bit 12 and routes the 32 changed nets on M2 to M5.
 A chip team that holds release 1.4's masks remakes those of M1, V1, M2, V2, M3, V3, M4, V4 and M5. The base layers, M6 to M9 and the vias from V5 up are release 1.4's (sign-off's ``[frozen]`` check, eco-1), and so are the pins, the LEF abstract and the SDC of all four modes, which ``make idle-views-same`` compares with release 1.4's.
-The timing models and the SPEF change with the new wires, by at most 1.3 ps on any port path (eco-1).
+The timing models and the SPEF change with the new wires. Sign-off's worst slacks moved by at most 0.9 ps, and the paths through the changed nets are given in eco-1.
 
 Software reads ``idle`` to load a reliability table safely: it stops the L1 controller, reads STATUS until bit 12 is 1, and then writes the table (interface document, STATUS ``idle``).
 
@@ -804,8 +804,10 @@ We read the shift models of release 1.1's closing run once in OpenSTA 3.1.0, out
 What stays open
 ---------------
 
-The block is signed off (SIGNOFF PASS in spare-1 for release 1.4's configuration in all four modes).
+The block is signed off (SIGNOFF PASS in eco-1 for release 1.5's configuration in all four modes, and in spare-1 for release 1.4's).
 What follows was not done or is not covered by that:
+
+* The bench sees the lane term of ``idle`` only in two reads after a lone AL16 DCI, since from the ports a lane's hold time has only a loose lower bound, and its bound for a settled 1 is generous (400 clk edges after the last beat, or the slot's ``map_slot_ready``). A second lane was not built, so the lane term of ``LANES`` = 2 has not been run.
 
 * Three one-off figures were not repeated on later layouts and are release 1.1's (power-1): the DEF scan for wires in the M7 stripes, the slow-corner slack of the ``dci_valid`` path to the clock gate enable, and the OpenSTA reading of the shift models against their check. The comparison of the func and shift model tables comes from release 1.2's first build (f91ae96) and was not repeated on later layouts.
 * The views have not been read at the processor level. Their own check compares the timing models of all four modes with flat timing of the routed block within 2 ps, holds every input's hold slack with ideal edges at 0 or more, and reads the abstract back.

@@ -466,3 +466,33 @@ One row per run that decided something. Slacks are setup on clk at the slow corn
      - 0
      - 8,236.0 um2, 56,375 cells, 2,728 hold buffers, 66 spare groups
      - release-1.4.rst
+   * - eco-1, first load
+     - 3ad5a28
+     - ECO with the routed nets spliced into the rewired DEF and that DEF read back: sign-off's equiv, rtl and frozen passed, the views' LEF abstract listed the supply pins first
+     - +91.7 (sign-off, working run)
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 8,236.0 um2, 56,375 cells, 32 nets changed
+     - eco-1.rst
+   * - eco-1, full global route
+     - 97b30fe
+     - ECO with the wires written into the rewired database and a full global route of the changed nets: every own check of the layout passing, LEF and SDC equal to release 1.4's
+     - +141.9 through the changed nets (``make idle-timing``)
+     - 0
+     - +19.6 through the changed nets
+     - 0
+     - 0
+     - 8,236.0 um2, 56,375 cells, 32 nets changed
+     - eco-1.rst
+   * - eco-1, closing run
+     - a294d00
+     - make signoff with --record from a clean checkout, SIGNOFF PASS in four modes, every own check passing
+     - +91.7 (sign-off)
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 8,236.0 um2, 56,375 cells, 32 nets changed, 0 cells added
+     - eco-1.rst
