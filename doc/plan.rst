@@ -710,7 +710,7 @@ Checks of the ECO
 
 * ``make base-check`` compares the rebuilt release 1.4 final DEF and routed netlist with the checksums of its release build.
 * Sign-off's configuration ``signoff/pdcch_tx_idle.toml`` has the locked limits, the four modes, the patched RTL and bench, the patched RTL synthesized by the unchanged script as the reference of equiv, a ``[frozen]`` table that keeps base layers, ports, pins, pin order, outline, clock tree and the layers from M6 and V5 up against release 1.4's final DEF, and goals of 0 cells added, removed, resized and moved.
-* ``make rewire-check`` compares every net's wiring between release 1.4's and release 1.5's DEF and fails on any change to a net that is not on the list, and ``make rewire-check-bad`` must fail on a copy with one unlisted net moved.
+* ``make rewire-check`` compares every net's wiring between release 1.4's and release 1.5's DEF and fails on any change to a net that is not on the list, and ``make rewire-check-bad`` must fail on a copy with one unlisted net moved. ``make idle-rerouted`` requires sign-off's ``nets_rerouted`` to equal the list's length.
 * The 20 um spread rule stays a base-layer target (``make spare-spread`` on the rebuilt base). ``make spare-use`` lists the used spare cells on the ECO's DEF and any control register left beyond 20 um of a complete group, and fails nothing.
 * ``make idle-timing`` gives the worst setup at SS and hold at FF through every changed net in each mode, on both layouts.
 * The hand-off views are built from the ECO's layout, and ``make idle-views-same`` requires the LEF abstract and the SDC of every mode to equal release 1.4's.
