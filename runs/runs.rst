@@ -496,3 +496,13 @@ One row per run that decided something. Slacks are setup on clk at the slow corn
      - 0
      - 8,236.0 um2, 56,375 cells, 32 nets changed, 0 cells added
      - eco-1.rst
+   * - release-1.5
+     - 71f5ea2
+     - make signoff from a clean checkout, SIGNOFF PASS in four modes (30 checks, record 17 of 17), every own check passing, and the release bars
+     - +91.7 (sign-off)
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 8,236.0 um2, 56,375 cells, 32 nets changed, 0 cells added
+     - release-1.5.rst
