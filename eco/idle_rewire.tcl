@@ -264,33 +264,33 @@ proc term {name} {
   dict get $::idle $name
 }
 
+# Two NAND2 and a NOR2 of one group: the AND of four nets.
+proc and_of_four {group nets names} {
+  lassign $nets a b c d
+  lassign $names low_n high_n out
+  set low [use_gate $group nand0 [dict create A $a B $b] [new_net $low_n]]
+  set high [use_gate $group nand1 [dict create A $c B $d] [new_net $high_n]]
+  use_gate $group nor0 [dict create A $low B $high] [new_net $out]
+}
+
 set used {}
 
 # beat count and check state both zero
-set group [nearest_group [lrange $ingress_registers 0 3]]
-set beat_n [use_gate $group nand0 [dict create A [term [lindex $ingress_registers 0]] B [term [lindex $ingress_registers 1]]] \
-  [new_net idle_beat_n]]
-set check_n [use_gate $group nand1 [dict create A [term [lindex $ingress_registers 2]] B [term [lindex $ingress_registers 3]]] \
-  [new_net idle_check_n]]
-set beat_check [use_gate $group nor0 [dict create A $beat_n B $check_n] [new_net idle_beat_check]]
+set registers [lrange $ingress_registers 0 3]
+set beat_check [and_of_four [nearest_group $registers] [lmap name $registers {term $name}] \
+  {idle_beat_n idle_check_n idle_beat_check}]
 
 # queue empty, then the ingress term
-set group [nearest_group [lrange $ingress_registers 4 7]]
-set queue_low_n [use_gate $group nand0 [dict create A [term [lindex $ingress_registers 4]] B [term [lindex $ingress_registers 5]]] \
-  [new_net idle_queue_low_n]]
-set queue_high_n [use_gate $group nand1 [dict create A [term [lindex $ingress_registers 6]] B [term [lindex $ingress_registers 7]]] \
-  [new_net idle_queue_high_n]]
-set queue [use_gate $group nor0 [dict create A $queue_low_n B $queue_high_n] [new_net idle_queue]]
+set registers [lrange $ingress_registers 4 7]
+set group [nearest_group $registers]
+set queue [and_of_four $group [lmap name $registers {term $name}] {idle_queue_low_n idle_queue_high_n idle_queue}]
 set ingress_n [use_gate $group aoi21 [dict create A1 $beat_check A2 $queue] [new_net idle_ingress_n]]
 set ingress [use_gate $group inv0 [dict create A $ingress_n] [new_net idle_ingress]]
 
 # lane term with the last queue bit, then idle low-active
-set group [nearest_group [concat $lane_registers [lrange $ingress_registers 8 8]]]
-set code_n [use_gate $group nand0 [dict create A [term [lindex $lane_registers 0]] B [term [lindex $lane_registers 1]]] \
-  [new_net idle_code_n]]
-set walk_n [use_gate $group nand1 [dict create A [term [lindex $lane_registers 2]] B [term [lindex $ingress_registers 8]]] \
-  [new_net idle_walk_n]]
-set lane [use_gate $group nor0 [dict create A $code_n B $walk_n] [new_net idle_lane]]
+set registers [concat $lane_registers [lrange $ingress_registers 8 8]]
+set group [nearest_group $registers]
+set lane [and_of_four $group [lmap name $registers {term $name}] {idle_code_n idle_walk_n idle_lane}]
 set idle_n [use_gate $group aoi21 [dict create A1 $lane A2 $ingress] [new_net idle_n]]
 
 # STATUS bit 12: D = D_old | (STATUS read & idle)

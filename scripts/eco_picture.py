@@ -6,7 +6,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 from rewire_check import parse_net, read_def, read_list, read_tech, unescape
-from spare_spread import read_components
+from spare_picture import MARKER, mark_group, save_picture, spare_groups
 
 # Colours of the changed nets by layer, the used groups' boxes in red.
 NET_COLOURS = {"M1": 0xffffff, "M2": 0x40c0ff, "M3": 0xffff40, "M4": 0x40ff40, "M5": 0xff40ff}
@@ -51,41 +51,16 @@ def main():
             drawn += 1
 
     # USED GROUPS
-    groups = {}
-    for name, (master, x, y) in read_components(args.def_path).items():
-        match = re.match(r"^spare_(\d+)_", name)
-        if match:
-            groups.setdefault(int(match.group(1)), []).append((x, y))
+    groups = spare_groups(args.def_path)
     used = {int(re.match(r"^spare_(\d+)_low$", name).group(1))
             for name in read_list(args.list) if re.match(r"^spare_\d+_low$", name)}
-    marker = layout.layer(999, 0)
     for group in used:
-        xs = [p[0] for p in groups[group]]
-        ys = [p[1] for p in groups[group]]
-        box = db.Box(int(min(xs) / scale) - 1500, int(min(ys) / scale) - 1500,
-                     int((max(xs) + 1350) / scale) + 1500, int((max(ys) + 270) / scale) + 1500)
-        top.shapes(marker).insert(box)
+        mark_group(layout, top, groups[group], 1500)
 
-    # LAYERS
     # M4 to M7 dim under the changed nets, the used groups' boxes on top.
-    colours = {40: 0x203020, 50: 0x202040, 60: 0x302030, 70: 0x303020}
+    colours = {40: 0x203020, 50: 0x202040, 60: 0x302030, 70: 0x303020, MARKER: 0xff2020}
     colours.update({900 + index: colour for index, colour in enumerate(NET_COLOURS.values())})
-    colours[999] = 0xff2020
-    view.clear_layers()
-    for info in layout.layer_infos():
-        if info.datatype != 0 or info.layer not in colours:
-            continue
-        props = lay.LayerPropertiesNode()
-        props.source = f"{info.layer}/{info.datatype}@1"
-        props.fill_color = props.frame_color = colours[info.layer]
-        props.dither_pattern = 1 if info.layer == 999 or info.layer < 900 else 0
-        view.insert_layer(view.end_layers(), props)
-    view.set_config("background-color", "#000000")
-    view.set_config("grid-visible", "false")
-    view.max_hier()
-    view.zoom_fit()
-    height = int(args.width * top.bbox().height() / top.bbox().width())
-    view.save_image(args.out, args.width, height)
+    save_picture(view, layout, top, colours, set(colours) - {40, 50, 60, 70, MARKER}, args.out, args.width)
     print(f"{args.out}: {drawn} wires of {len(read_list(args.list))} changed nets, {len(used)} used groups marked")
 
 
