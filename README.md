@@ -13,7 +13,7 @@ The RTL, bench and model stay as in release 1.4, and the change of function is a
 `make signoff` rebuilds release 1.4's layout, compares it with the checksums of release 1.4's release build, runs the ECO (`eco/idle_*.tcl`), signs the ECO's layout off with its own configuration (`signoff/pdcch_tx_idle.toml`) in func, shift, capture and at_speed with a `[frozen]` table against release 1.4, and runs the project's own checks on it.
 `make signoff SIGNOFF_ARGS=--record` from a clean checkout of a294d00 ended SIGNOFF PASS and wrote the recorded figures (eco-1); of the own checks only the area report failed, since it counted the layout's own synthesis where sign-off counts the patched RTL's, which 14fb25e mends, and commit 71f5ea2 adds the figures.
 `make signoff` from a clean checkout of 71f5ea2 rebuilt the same layout, ended SIGNOFF PASS (30 checks, record 17 of 17) with every own check passing in 64 min 11 s, and `signoff run signoff/pdcch_tx_idle.toml --release` on its result passed as well, in 29 min 2 s (run record release-1.5).
-Later commits change run records, documents and this README.
+Later commits change run records, documents and this README, and share code within the ECO stage and its picture; `make idle-eco` at a2eca88 gives the same final DEF and routed netlist as the release.
 Release 1.4 is commit a736b36 (spare-1 and release-1.4), release 1.3 is commit c2ddad9 (test-1 and release-1.3), release 1.2 is commit 9fb300c (area-2 and release-1.2), release 1.1 is commit b38d329 (power-1 and release-1.1) and release 1.0 is commit 5700f43 (signoff-2 and release-1.0).
 `git checkout COMMIT && make signoff` in a clean checkout rebuilds any of them with its own configurations; release 1.3's run also rebuilds release 1.2's layout, on which its ECO stage works, and on this release `make signoff-base` signs release 1.4's layout off with release 1.4's configuration.
 
