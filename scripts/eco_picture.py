@@ -3,10 +3,9 @@ import argparse
 import re
 
 import klayout.db as db
-import klayout.lay as lay
 
 from rewire_check import parse_net, read_def, read_list, read_tech, unescape
-from spare_picture import MARKER, mark_group, save_picture, spare_groups
+from spare_picture import MARKER, mark_group, open_view, save_picture, spare_groups
 
 # Colours of the changed nets by layer, the used groups' boxes in red.
 NET_COLOURS = {"M1": 0xffffff, "M2": 0x40c0ff, "M3": 0xffff40, "M4": 0x40ff40, "M5": 0xff40ff}
@@ -22,10 +21,7 @@ def main():
     parser.add_argument("--width", type=int, default=700)
     args = parser.parse_args()
 
-    view = lay.LayoutView()
-    view.load_layout(args.gds, True)
-    layout = view.active_cellview().layout()
-    top = layout.top_cell()
+    view, layout, top = open_view(args.gds)
     scale = layout.dbu * 1000
 
     # CHANGED NETS

@@ -10,6 +10,14 @@ from spare_spread import read_components
 MARKER = 999
 
 
+def open_view(gds):
+    """A layout view of the GDS, its layout and its top cell."""
+    view = lay.LayoutView()
+    view.load_layout(gds, True)
+    layout = view.active_cellview().layout()
+    return view, layout, layout.top_cell()
+
+
 def spare_groups(def_path):
     """Each spare group's cell origins by group number."""
     groups = {}
@@ -59,11 +67,7 @@ def main():
     parser.add_argument("--width", type=int, default=700)
     args = parser.parse_args()
 
-    view = lay.LayoutView()
-    view.load_layout(args.gds, True)
-    layout = view.active_cellview().layout()
-    top = layout.top_cell()
-
+    view, layout, top = open_view(args.gds)
     groups = spare_groups(args.def_path)
     for points in groups.values():
         mark_group(layout, top, points, 1000)
