@@ -148,6 +148,7 @@ Descriptor stream
 A descriptor is four beats of 64 bits.
 Descriptor bit ``64 b + j`` is bit ``j`` of beat ``b``, and beat 3 carries ``dci_last``.
 A beat is taken at each rising edge of clk with ``dci_valid`` and ``dci_ready`` high.
+``dci_valid`` may fall, and ``dci_data`` and ``dci_last`` may change, before a beat is taken.
 ``dci_data`` and ``dci_last`` are ignored while ``dci_valid`` is low.
 
 .. list-table:: Descriptor fields
@@ -176,7 +177,7 @@ A beat is taken at each rising edge of clk with ``dci_valid`` and ``dci_ready`` 
      - First CCE of the candidate
    * - 61
      - last_of_slot
-     - The slot is closed once this descriptor has been taken
+     - The slot is closed when this descriptor leaves the check stage
    * - 62
      - marker
      - Slot marker, carries no DCI
@@ -383,7 +384,8 @@ APB registers
 -------------
 
 Registers are 32 bits at word addresses.
-Every APB input is registered, so a transfer takes at least three pclk cycles (the setup cycle and two access cycles). APB_STATUS is served on the pclk side. Every other register crosses to the clk side and back, so its transfers take longer.
+Bits that the table does not name read as 0, and writes to them are ignored.
+Every APB input is registered, so a transfer takes at least three pclk cycles (the setup cycle and two access cycles). APB_STATUS is served on the pclk side. Every other address, unmapped ones included, crosses to the clk side and back, so its transfers take longer.
 Unmapped addresses and the table window of a lane that is not built end with ``apb_pslverr``: a read then returns 0 and a write changes nothing.
 Reads have no side effects.
 
@@ -472,20 +474,20 @@ A read of either half reads the word from the table.
 A table access waits until the lane's current scan ends, and the lane starts no scan while an access waits.
 A DCI therefore always sees a table that no write changes during its scan.
 Software loads a table only while STATUS ``idle`` is 1, since a scan between two words sees a mixture of old and new words.
-It stops the L1 controller first, then reads STATUS until ``idle`` reads 1, and then writes the table. No scan runs during those writes, because no descriptor is left in the block to start one.
+It stops the L1 controller after the last beat of a descriptor, then reads STATUS until ``idle`` reads 1, and then writes the table. No scan runs during those writes, because no descriptor is left in the block to start one.
 
 STATUS ``idle``
 ~~~~~~~~~~~~~~~
 
 ``idle`` is 1 when the ingress holds no descriptor and no lane holds a DCI.
-The ingress holds a descriptor from the clk edge after the one that takes its first beat until a lane loads it from the queue, or until it leaves the check stage with nothing queued: as a slot marker, dropped by any of checks 1 to 5, or lost to framing.
+The ingress holds a descriptor from the clk edge after the one that takes its first beat until a lane loads it from the queue, or until it leaves the check stage with nothing queued: as a slot marker or dropped by any of checks 1 to 5.
 For a slot's first descriptor the check stage includes the slot start and the clear of the slot's buffer.
 A lane holds a DCI from the edge that loads it until the edge at which the lane issues its last REG to the grid writer.
 The REGs still in the lane's DMRS and output stages after that edge are written to the grid without reading the table.
-A descriptor whose framing is lost at beat 3 is held no longer than that beat. Its remaining beats are taken and discarded, and they count as beats taken below.
+A descriptor lost to framing is held no longer than the beat that loses it (``dci_last`` with beat 0, 1 or 2, or beat 3 without it). After a loss at beat 3 the remaining beats are taken and discarded, and they count as beats taken below.
 The bit is formed from the ingress and lane state in the cycle in which the clk side serves the read, so it adds no register and crosses to pclk with the other read data.
 
-For verification, let t1 be the clk edge that takes a descriptor's first beat and t2 the edge at which the descriptor leaves the check stage with nothing queued, or at which its lane issues the DCI's last REG.
+For verification, let t1 be the clk edge that takes a descriptor's first beat and t2 the edge at which the descriptor leaves the check stage with nothing queued, at which its lane issues the DCI's last REG, or that takes the beat that loses it to framing.
 A read of STATUS is served at the clk edge that loads the clk side's read data.
 
 .. list-table::
@@ -519,7 +521,7 @@ Every transfer ends, with these outcomes:
      - OKAY, read data as stated
    * - Unmapped address
      - ``apb_pslverr``
-   * - The clk-side logic is in reset when the access starts, or enters reset before the access is acknowledged
+   * - An access to any address but APB_STATUS: the clk-side logic is in reset when the access starts, or enters reset before the access is acknowledged
      - ``apb_pslverr``, read data 0, APB_STATUS bit 0 set. A write may or may not have taken effect.
    * - The pclk-side logic is in reset when the access starts
      - The transfer is held with ``apb_pready`` low until the pclk logic leaves reset, then served
@@ -545,7 +547,7 @@ The clocks run during reset.
      - Effect
    * - rst_n
      - 40 ns
-     - Clears the ingress, queue, lanes, DMRS states, grid writer, slot state, counters and configuration (shadow and active sets). ``dci_ready`` low. Grid and table contents are kept. ``map_slot_ready`` falls on the rd_clk side after its synchronizer. An APB access in flight ends with ``apb_pslverr``.
+     - Clears the ingress, queue, lanes, DMRS states, grid writer, slot state, counters, configuration (shadow and active sets) and the TABLE_LO staging registers. ``dci_ready`` low. Grid and table contents are kept. ``map_slot_ready`` falls on the rd_clk side after its synchronizer. An APB access in flight ends with ``apb_pslverr``.
    * - presetn
      - 40 ns
      - Clears the APB front end. ``apb_pready`` and ``apb_pslverr`` low. The clk side is unaffected apart from the abandoned access.
@@ -576,7 +578,7 @@ Where requests meet
    * - APB table access during a scan
      - The access waits for the scan's end. The next scan waits for the access.
    * - Table load while descriptors arrive
-     - Software stops the L1 controller, reads STATUS until ``idle`` is 1, and then loads the table, so no scan falls between two of its words.
+     - Software stops the L1 controller after the last beat of a descriptor, reads STATUS until ``idle`` is 1, and then loads the table, so no scan falls between two of its words.
    * - Clear writes and lane writes
      - A lane never writes a buffer that is being cleared, because the slot's DCIs wait for the clear. The clear of one buffer uses bank cycles that lane writes to the other buffer leave free.
    * - Configuration write during a slot
