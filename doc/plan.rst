@@ -408,10 +408,16 @@ The back stage needs 6 x AL cycles, which is all 96 at AL16, so it takes its nex
 Slot latency
 ~~~~~~~~~~~~
 
-A slot of 32 DCIs per lane takes 31 x 96 = 2,976 cycles from its first DCI to its last one entering a lane.
-The last DCI then needs about 80 (scan) + 32 (fill) + 3 (transform) + 96 (REGs) + 12 (DMRS) + 10 (bank queues) = 233 cycles.
-The first descriptor takes 4 cycles, the slot start about 60 cycles (52 clear rows and the set copy), and the ready bit's synchronizer and output register about 7 clk cycles.
-The total is about 3,280 cycles against the 3,850 allowed (3.5 us), a margin of about 15%.
+The largest latency comes with one lane and slots of 32 AL16 DCIs with A = 140 that follow each other back to back with the queue kept full.
+The slot's first beat is then taken while the previous slot's last seven DCIs are still in the queue (four) and the lane's three stages (scan, fill and transform, back stage).
+The lane loads the four queued DCIs first, one every 96 cycles, so the slot's first DCI enters the lane about 5 x 96 = 480 cycles after that beat.
+The first descriptor's 4 cycles and the slot start (about 60 cycles: 52 clear rows and the set copy) fall within this wait.
+The slot then takes 31 x 96 = 2,976 cycles from its first DCI to its last one entering the lane.
+A lone DCI needs about 80 (scan) + 32 (fill) + 3 (transform) + 96 (REGs) + 12 (DMRS) + 10 (bank queues) = 233 cycles, but the slot's last DCI follows a full lane, and each stage hands it on only when the next one is free, so it moves at the lane's pace: about 3 x 96 + 22 = 310 cycles to its last write.
+The status word, the ready bit's synchronizer and its output register add about 10 clk cycles.
+The total is about 480 + 2,976 + 310 + 10 = 3,776 cycles against the 3,850 allowed (3.5 us), a margin of about 2%.
+With two lanes the four queued DCIs spread over both lanes, and the total is smaller.
+The workload run's traffic, with eight AL16 DCIs among a slot's 32, gives less (its ``slot_cycles`` figure).
 The DMRS states of a new slot take 23 cycles, far less than the 170 cycles that the first DCI needs to reach the back stage.
 
 Scan

@@ -52,7 +52,7 @@ Slacks are at sign-off with extracted parasitics and 5% OCV, setup at the slow c
 | Scan chains | at most 800 flops, one domain each | 22 clk chains of at most 527, rd_clk 214, pclk 166, with 66 spare flops counted; captures of the routed netlist against the patched RTL all matched | eco-1 |
 | Reset | no control output unknown after reset | 13,550 checks passed, 0 failed on the routed netlist, each spare flop at 0 after its first clock edge | eco-1 |
 | Static IR drop | 2% per rail | 0.63% on VDD, 0.66% on VSS at the power over DCI traffic (estimate) | eco-1 |
-| Slot in the grid | 3,850 cycles | 3,301 cycles | bench `+test=workload`, eco-1 |
+| Slot in the grid | 3,850 cycles | 3,301 cycles over the workload run's traffic (eight AL16 DCIs among a slot's 32); about 3,776 cycles, a margin of 2%, with one lane and slots of 32 AL16 DCIs with A = 140 back to back (derived; no committed run measures it) | bench `+test=workload`, eco-1; plan (Slot latency) |
 | DCI interval per lane | 96 cycles | 96 cycles | bench `+test=workload`, eco-1 |
 | Coverage | 90% of lines and branches, patched RTL | 99.3% of lines (1,742 of 1,755), 98.9% of branches (562 of 568) | eco-1 |
 | Mutants | 26 of 30, 14 of 20 in control logic, patched RTL | default draw 27 of 30 and 18 of 20, seed 2 28 of 30 and 17 of 20 | eco-1 |
