@@ -68,4 +68,4 @@ reason = "held request fields load at the transfer's start and stay until the cl
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.rdata_hold", "u_apb.err_hold"]
-reason = "held response, loaded before the acknowledge rises and read by the pclk side on the synchronized acknowledge"
+reason = "held response, loaded at the clk edge at which the acknowledge rises; the pclk side loads it into its read data only on the second synchronizer stage's output, at least one pclk cycle after the first stage takes the acknowledge, and the holds load again only when the next request is answered"
