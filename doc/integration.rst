@@ -622,7 +622,7 @@ Release 1.5 joins 14 spare gates of groups 26, 53, 55 and 60 into the read data 
 A chip team that holds release 1.4's masks remakes those of M1, V1, M2, V2, M3, V3, M4, V4 and M5. The base layers, M6 to M9 and the vias from V5 up are release 1.4's (sign-off's ``[frozen]`` check, eco-1), and so are the pins, the LEF abstract and the SDC of all four modes, which ``make idle-views-same`` compares with release 1.4's.
 The timing models and the SPEF change with the new wires. Sign-off's worst slacks moved by at most 0.9 ps, and the paths through the changed nets are given in eco-1.
 
-Software reads ``idle`` to load a reliability table safely: it stops the L1 controller, reads STATUS until bit 12 is 1, and then writes the table (interface document, STATUS ``idle``).
+Software reads ``idle`` to load a reliability table safely: it stops the L1 controller after the last beat of a descriptor, reads STATUS until bit 12 is 1, and then writes the table (interface document, STATUS ``idle``).
 
 After the ECO, 62 spare groups are complete and unused, and the four used groups still hold 9 to 12 unused cells each, among them their spare flops, the XOR, the AOI22 and the BUFx2.
 The APB front end and the configuration registers keep a complete unused group within 20 um, but 53 control registers are now further from one, 48 of them in the ingress, 3 in slot control and 2 in the lane, at most 26.11 um (``u_ingress.drop_buf``). A later change there takes the remaining cells of groups 26 and 55 or routes further (``make spare-use``).

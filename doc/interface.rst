@@ -547,7 +547,7 @@ The clocks run during reset.
      - Effect
    * - rst_n
      - 40 ns
-     - Clears the ingress, queue, lanes, DMRS states, grid writer, slot state, counters, configuration (shadow and active sets) and the TABLE_LO staging registers. ``dci_ready`` low. Grid and table contents are kept. ``map_slot_ready`` falls on the rd_clk side after its synchronizer. An APB access in flight ends with ``apb_pslverr``.
+     - Clears the ingress, queue, lanes, DMRS states, grid writer, slot state, counters, configuration (shadow and active sets) and the TABLE_LO staging registers. ``dci_ready`` low. Grid and table contents are kept. ``map_slot_ready`` falls on the rd_clk side after its synchronizer. An APB access in flight to any address but APB_STATUS ends with ``apb_pslverr``.
    * - presetn
      - 40 ns
      - Clears the APB front end. ``apb_pready`` and ``apb_pslverr`` low. The clk side is unaffected apart from the abandoned access.
